@@ -1,0 +1,250 @@
+Chambal-IECC specification
+==========================
+
+Chambal-IECC is the inline ECC datapath of one LPDDR5X x32 channel. It sits
+between the memory NoC, which reaches it over a 256-bit AXI4 slave port on the
+west edge, and the channel scheduler on the east edge. For every 64-bit data
+word of a protected region it keeps a SEC-DED (72,64) check byte in a
+carve-out in DRAM, and it caches the check lines that hold those bytes on
+chip. Its translator, encoders and decoders are duplicated, and a checker
+copy running two cycles behind the main copy is compared with it. The block is
+flat, with the one level ``chambal_iecc``, and is built on ASAP7 for 1.1 GHz at
+the slow corner (0.63 V, 100 C).
+
+The ports, registers and everything that can be seen at them are given in the
+interface document (*Chambal-IECC interface*). The pipelines as built are in
+*Chambal-IECC microarchitecture* and the safety unit in *Chambal-IECC safety
+unit and leaf modules*. This document gives the plan: the units, the data
+flow, the memories, the clocks and resets, the floorplan and the budgets, with
+the main sizes derived.
+
+Units
+-----
+
+==================  ==================  =================================================
+Unit                Module              Job
+==================  ==================  =================================================
+AXI interface       ``axi_if``          input and output flops, skid buffers, parity
+                                        checks, burst checks, AR and AW queues, W buffer
+translator          ``addr_translator`` eight-region lookup, data and check-line address
+write path          ``write_path``      byte merge of full lines, four encoders (in the
+                                        lockstep copies), east write data
+read path           ``read_path``       64 read contexts, four decoders (in the lockstep
+                                        copies), poison, AXI R
+check-line cache    ``check_cache``     64 sets of four ways, write-back, pseudo-LRU,
+                                        16 fill slots, byte parity on check words
+merge tracker       ``merge_tracker``   partial writes, read-modify-write, joins
+scheduler link      ``sched_if``        request arbiter (the ordering point), east links
+safety unit         ``safety_unit``     APB registers, error log, fault injection,
+                                        fault outputs
+lockstep pair       ``lockstep_core``   translator, four encoders and four decoders,
+                                        instanced as ``u_main`` and ``u_check``
+comparator          ``lockstep_compare`` two-cycle input delay for ``u_check`` and the
+                                        compare of about 700 output bits
+==================  ==================  =================================================
+
+SRAMs, clock gates, synchronizers and reset synchronizers are reached only
+through wrapper modules.
+
+Data flow
+---------
+
+A burst from the NoC is split into 64-byte lines, and each line is translated
+once. A full write line is encoded one beat a cycle and sent east with all
+byte masks clear, and its eight check bytes replace the line's check word in
+the cache. A partial write line takes a merge-tracker entry, which stores its
+bytes and enables in the merge memories, reads the old line, merges the new
+bytes into the corrected old data, encodes the result and writes the whole
+line east. A read line is granted only when its check word is held in the
+cache. The grant takes a snapshot of the word into a read context, and the
+returning beats are decoded against that snapshot.
+
+The east request arbiter is the single ordering point. Requests to one line
+leave in the order in which they were accepted, reads are granted in even
+cycles and writes in odd cycles, and a write's check word is written into its
+bank in the grant cycle. The bank effects so follow grant order, and two
+full-rate streams never meet on a bank. The scheduler keeps requests to one
+line in order, so each snapshot belongs to the data version that its read
+returns.
+
+Memories
+--------
+
+==================  ======================  =====  ======================================
+Memory              Macro                   Count  Contents
+==================  ======================  =====  ======================================
+check-line data     ``fakeram_256x64``      8      bank k holds word k of every check
+                                                   line, at address {set, way}
+check parity        ``fakeregfile_128x64``  2      64 byte-parity bits for each check
+                                                   line, written one word at a time
+tags                ``fakeram7_64x28``      4      one per way: 24-bit tag and 3 parity
+                                                   bits
+merge data          ``fakeram7_64x256``     2      one per beat, addressed by tracker
+                                                   entry
+byte enables        ``fakeram7_64x21``      4      one per quarter line: 16 enables, one
+                                                   parity bit over them, four over the
+                                                   merge data
+==================  ======================  =====  ======================================
+
+The cache holds 256 check lines (64 sets of four ways). A check line covers
+512 bytes of data, so the cache covers 128 KB of protected data at a time. The
+merge memories are 64 deep, the largest tracker allowed, so a tracker of fewer
+entries uses only their lower rows. The kit ships no usable simulation model
+for several of these macros, so the project keeps its own in ``models/``.
+
+Sizing
+~~~~~~
+
+Throughput is one 256-bit beat per cycle in each direction, 32 bytes every
+0.909 ns or 35.2 GB/s, against the channel's 34.1 GB/s.
+
+* A read context lives from grant to the lookup of its second beat, at most
+  128 cycles with the 120-cycle round trip. One line every two cycles
+  therefore needs 64 contexts.
+* A tracker entry lives from its allocation to the grant of its merged write.
+  The round trip takes 120 cycles and the loop inside the block (grant, output
+  flop, input flop, syndrome, correction and merge, encode, grant of the merged
+  write) 8 more, so an entry lives 128 cycles. With 32 entries one partial line
+  is retired every 128 / 32 = 4 cycles, which is the partial-write rate.
+  ``TRACKER_ENTRIES`` may be set from 16 to 64, never below the 32 that this
+  rate needs.
+* A cold stream needs a fill per check line, that is one fill every eight data
+  lines. Sixteen fill slots cover 16 x 8 = 128 lines of reads in flight, which
+  is more than the 64 that the read contexts allow.
+
+Lockstep and safety
+-------------------
+
+``u_check`` receives every input of ``u_main`` two cycles late, and
+``lockstep_compare`` matches its outputs with the main copy's outputs delayed
+by two cycles. The compare has a register stage on each side, because the two
+copies sit about 10 um apart and the compare gathers about 700 bits from both.
+The region table goes to both copies directly, and a table write waits until
+neither copy has a translation in flight, so both translate every request with
+the same table.
+
+Every interface carries odd parity, checked where it enters and generated
+where it leaves. Each logged error names its unit, its type and whether the
+same unit and type came again before software cleared the log. Fault
+injection reaches the data, check and address paths of either copy, and the
+cache parity of one check word.
+
+Clocks, resets and modes
+------------------------
+
+=============  ==============  =========  =========================================
+Clock          Port            Period     Domain
+=============  ==============  =========  =========================================
+``clk``        ``clk``         0.909 ns   every register except the APB slave
+``apb_pclk``   ``apb_pclk``    10 ns      the APB slave and its half of the
+                                          request and acknowledge handshake
+=============  ==============  =========  =========================================
+
+The clocks are asynchronous. The registers live in the core domain, and an APB
+access crosses by a four-phase request and acknowledge through two-flop
+synchronizers. ``rst_n`` and ``apb_presetn`` each reach only the reset
+synchronizer of their own domain, and every other register resets
+synchronously, because the kit's scan flip-flops have no asynchronous reset.
+What each reset alone does is tabled in the interface document.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz
+with ``scan_en`` and ``scan_mode`` high. There are 16 scan chains, none of
+which mixes the two domains or ends on the first stage of a synchronizer.
+Clock gates wrap the kit's ``ICGx1`` cell with its test enable on
+``scan_en``.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 2:1 with its long side east-west.
+
+* Macro area: 8 x 16.72 x 42.0 + 2 x 8.36 x 33.6 + 4 x 14.63 x 6.0 +
+  2 x 33.25 x 46.8 + 4 x 5.51 x 11.2 = 9,890 um2.
+* Standard cells after scan: about 11,000 um2, to be replaced by the measured
+  figure of the first synthesis.
+* A core of 280 x 140 um (39,200 um2) then starts at (11,000 + 9,890) /
+  39,200 = 53% utilization.
+
+From west to east the core holds the AXI interface and the west half of the
+read pipeline, ``u_check`` with the comparator, a gap of at least 10 um,
+``u_main``, and then the tracker, the read contexts, the cache control, the
+request arbiter and the scheduler interface. The read-modify-write loop and
+the context lookup so stay within the east half. ``u_main`` and ``u_check``
+are exclusive placement regions, and repair and tree buffers that the tools
+add on their nets are moved into their region before each legalization. About
+2,000 to 2,600 nets cross the gap, so the gap holds no cells and is kept free
+for routing.
+
+The macros line the north and south edges in mirrored pairs, their pins (all
+on one vertical edge, M4) facing a shared channel. The eight data banks, the
+two parity files and the four tag memories fill the south edge, 209 um of
+macros or 230 to 245 um with their channels, with the lockstep pair above the
+middle of the row. The merge memories and byte enables sit on the north edge
+over the tracker, east of centre. The APB and fault pins use the north edge
+between the macros, the AXI pins the west edge, the scheduler pins the east
+edge, and the clock, resets and scan pins the south edge.
+
+Signals use M1 to M7, and M8 and M9 carry only the power mesh. The macro grids
+join the macros' M4 supply pins.
+
+Timing
+------
+
+The clock period is 909 ps at SS with 27 ps of setup and 8 ps of hold
+uncertainty, 5% derates early and late on cells and nets, and 10% on the
+macros, whose views are typical only. Hold is also met at FF. An SRAM's clock
+to output is 218 ps typical, so every macro output goes to a flip-flop first,
+except the tag compare, which decides hit and way in the tag read cycle.
+
+===========  =========  ============  =====================================
+Interface    Budget     Left inside   Note
+===========  =========  ============  =====================================
+west AXI     410 ps     472 ps        input and output flops near the edge
+east links   345 ps     537 ps        the scheduler abuts the block
+APB          5 ns       4.97 ns       on ``apb_pclk``
+fault        360 ps     522 ps        outputs only, from ``clk`` flops
+scan         30%        609 ps        of the ``clk`` period, in ``func``
+===========  =========  ============  =====================================
+
+The inside figures are the period less the outside budget and the setup
+uncertainty, before clock skew. Every port so has a flip-flop next to its pin.
+
+Three timings are fixed by the architecture:
+
+* a read beat takes at most six register stages from the east input flop to the
+  west output flop: input, context lookup and snapshot parity check,
+  syndrome, correction and poison, west transit, output,
+* a lockstep mismatch reaches ``fault_lockstep`` at most six cycles after the
+  affected beat or request leaves the block,
+* the check-line hit is decided in the tag read cycle.
+
+The decoders' XOR trees are pipelined (syndrome, then correction) rather than
+sped up with SLVT cells, and SLVT is held to at most 28% of the cells.
+
+Power
+-----
+
+Static IR drop is held to 3% of the supply on each rail, taking 3 mW for
+each 256x64 or 64x256 macro and 0.8 mW for each smaller one. These macro
+figures rest on the typical-only models and are estimates.
+
+Size estimate
+-------------
+
+==========================================  ===========  ======
+Part                                        Flip-flops   Cells
+==========================================  ===========  ======
+AXI interface, AR queue                     2,200        4,800
+translators (2)                             200          3,000
+write path with encoders (2 copies)         1,000        3,600
+read path: contexts, pipeline, decoders     10,200       22,000
+lockstep delay and compare                  3,300        4,200
+check-line cache control, 16 fill slots     1,400        4,600
+merge tracker (32)                          1,800        4,000
+scheduler interface                         1,400        2,400
+safety unit, APB, crossings                 1,000        2,500
+total                                       22,500       51,100
+==========================================  ===========  ======
+
+The measured counts of the first synthesis replace this table in the
+microarchitecture notes, and they set the tracker size and the outline.
