@@ -1,0 +1,7 @@
+# Runs the flow's exit checks on the global placement with a planted fault.
+source flow/common.tcl
+source flow/checks.tcl
+
+load_checkpoint 3_global_place
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} { source $::env(CHECK_EDIT) }
+check_flow

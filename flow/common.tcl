@@ -1,0 +1,98 @@
+source $::env(TECH_SETUP)
+source flow/settings.tcl
+
+set build $::env(BUILD)
+set_thread_count 6
+set design chambal_iecc
+
+proc read_physical {} {
+    read_lef $::tech_tech_lef
+    foreach lef [concat $::tech_cell_lefs $::tech_macro_lefs] { read_lef $lef }
+}
+
+proc read_timing {} {
+    foreach lib $::tech_libs_SS { read_liberty $lib }
+    foreach lib $::tech_macro_libs { read_liberty $lib }
+}
+
+proc set_wire_values {} {
+    dict for {layer values} $::tech_layer_rc {
+        set_layer_rc -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+    }
+    dict for {via resistance} $::tech_via_rc { set_layer_rc -via $via -resistance $resistance }
+    set_wire_rc -signal -resistance [lindex $::tech_signal_wire_rc 0] -capacitance [lindex $::tech_signal_wire_rc 1]
+    # Clock wires are kept on M5 and above, so they are estimated on M5.
+    set_wire_rc -clock -layer M5
+}
+
+# Reads the constraints and notes every query in them that finds nothing.
+set unmatched_queries {}
+proc read_constraints {file} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::checked_$query
+        proc ::$query {args} [format {
+            set found [::checked_%1$s {*}$args]
+            if {![llength $found]} { lappend ::unmatched_queries [concat %1$s $args] }
+            return $found
+        } $query]
+    }
+    set failed [catch {read_sdc $file} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::checked_$query ::$query
+    }
+    if {$failed} { error $message }
+}
+
+proc load_checkpoint {name} {
+    read_physical
+    read_timing
+    read_db $::build/$name/$name.odb
+    read_constraints $::env(SDC)
+    set_wire_values
+    set_dont_use $::tech_layout_dont_use
+    set_routing_layers -signal [join $::tech_signal_layers -] -clock [join $::tech_clock_layers -]
+}
+
+proc save_checkpoint {name} {
+    file mkdir $::build/$name
+    write_db $::build/$name/$name.odb
+    write_def $::build/$name/$name.def
+}
+
+proc core_utilization {} {
+    set block [ord::get_db_block]
+    if {[[$block getCoreArea] dx] == 0} { return 0.0 }
+    set used 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
+    }
+    set core [$block getCoreArea]
+    expr {100.0 * $used / ([$core dx] * double([$core dy]))}
+}
+
+# Prints the stage's figures and fails the stage when a margin is broken.
+proc finish_stage {stage {setup ""}} {
+    if {$setup eq ""} { set setup [worst_slack -max] }
+    set hold [worst_slack -min]
+    set tns [total_negative_slack -max]
+    set utilization [core_utilization]
+    set line [format "%s: WNS %.1f ps, TNS %.1f ps, hold %.1f ps, utilization %.1f%%" \
+                  $stage $setup $tns $hold $utilization]
+    puts "STAGE $line"
+    file mkdir $::build/reports
+    set channel [open $::build/reports/$stage.txt w]
+    puts $channel $line
+    close $channel
+    set limits $::stage_margin($stage)
+    set failed {}
+    if {$setup < [dict get $limits setup]} { lappend failed "setup $setup below [dict get $limits setup]" }
+    if {$hold < [dict get $limits hold]} { lappend failed "hold $hold below [dict get $limits hold]" }
+    if {[llength $failed]} {
+        report_checks -path_delay max -group_path_count 5 -format end
+        report_checks -path_delay min -group_path_count 5 -format end
+        error "STAGE $stage misses its margin: [join $failed {, }]"
+    }
+}

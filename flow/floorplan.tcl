@@ -1,0 +1,192 @@
+source flow/common.tcl
+source flow/scan.tcl
+
+read_physical
+read_timing
+read_verilog $build/1_synth/synth.v
+link_design $design
+read_constraints $::env(SDC)
+set_wire_values
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {round($value * $::dbu)} }
+
+# SIZE
+# The core is sized for the cells with their scan flops and the macros at the
+# starting utilization, two to one, and never narrower than the south macro row.
+set cell_area 0.0
+set macro_area 0.0
+set scan_growth 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[dict exists $tech_scan_pairs [$master getName]]} {
+        set twin [[ord::get_db] findMaster [dict get $tech_scan_pairs [$master getName]]]
+        set scan_growth [expr {$scan_growth + ([$twin getWidth] - [$master getWidth]) * double([$master getHeight]) / $dbu / $dbu}]
+    }
+}
+
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+    }
+    lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+proc width_of {inst} { expr {[[$inst getMaster] getWidth] / double($::dbu)} }
+proc height_of {inst} { expr {[[$inst getMaster] getHeight] / double($::dbu)} }
+
+set banks [macros_of fakeram_256x64]
+set parity [macros_of fakeregfile_128x64]
+set tags [macros_of fakeram7_64x28]
+set merge [macros_of fakeram7_64x256]
+set enables [macros_of fakeram7_64x21]
+foreach {group count} [list banks 8 parity 2 tags 4 merge 2 enables 4] {
+    if {[llength [set $group]] != $count} { error "expected $count macros for $group, found [llength [set $group]]" }
+}
+
+set south [concat $banks $parity $tags]
+set south_width [expr {[llength $south] / 2 * ($macro_channel + $macro_back_gap) - $macro_back_gap}]
+foreach inst $south { set south_width [expr {$south_width + [width_of $inst]}] }
+
+set site_width 0.054
+set row_height 0.27
+set wanted [expr {($cell_area + $scan_growth + $macro_area) / $floorplan_utilization}]
+set core_width [expr {max(sqrt($wanted * $floorplan_aspect), $south_width + 2 * $south_end_margin)}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width / $floorplan_aspect / $row_height) * $row_height}]
+puts [format "FLOORPLAN cells %.0f um2, scan growth %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
+          $cell_area $scan_growth $macro_area $core_width $core_height]
+
+set margin $floorplan_core_margin
+initialize_floorplan -site $tech_site \
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+    -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
+source $tech_tracks
+
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+# MACROS
+# Pairs are mirrored so that their pin edges face a shared channel. Every
+# macro's pins lie on its west edge in R0, so the west macro of a pair is
+# mirrored about its vertical axis.
+proc snap {value step} { expr {ceil($value / $step - 1e-6) * $step} }
+
+proc place_pair {west east x y orient_west orient_east} {
+    place_macro -macro_name [$west getName] -location [list $x $y] -orientation $orient_west -exact
+    set x [expr {$x + [width_of $west] + $::macro_channel}]
+    place_macro -macro_name [$east getName] -location [list [snap $x 0.054] $y] -orientation $orient_east -exact
+    expr {$x + [width_of $east]}
+}
+
+# South edge, west to east: the data banks, the parity files, then the tags
+# under the cache control east of centre.
+set x [snap [expr {$core_x0 + ($core_width - $south_width) / 2}] $site_width]
+foreach {west east} $south {
+    set x [snap [expr {[place_pair $west $east $x $core_y0 MY R0] + $macro_back_gap}] $site_width]
+}
+
+# North edge, over the tracker: the merge memories, the pin window, then the
+# byte enables, all flush with the top of the core.
+set north_width [expr {[width_of [lindex $merge 0]] * 2 + $macro_channel + $north_pin_window}]
+foreach {west east} $enables {
+    set north_width [expr {$north_width + [width_of $west] + [width_of $east] + $macro_channel + $macro_back_gap}]
+}
+set x [snap [expr {$core_x1 - $north_east_margin - $north_width}] $site_width]
+set north_x0 $x
+foreach {west east} $merge {
+    set y [expr {$core_y0 + floor(($core_height - [height_of $west]) / $row_height) * $row_height}]
+    set x [place_pair $west $east $x $y R180 MX]
+}
+set window_x0 $x
+set x [snap [expr {$x + $north_pin_window}] $site_width]
+set window_x1 $x
+foreach {west east} $enables {
+    set y [expr {$core_y0 + floor(($core_height - [height_of $west]) / $row_height) * $row_height}]
+    set x [snap [expr {[place_pair $west $east $x $y R180 MX] + $macro_back_gap}] $site_width]
+}
+foreach inst [concat $south $merge $enables] { $inst setPlacementStatus FIRM }
+
+# SCAN FLOPS
+scan_swap
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tech_tap_cell -endcap_master $tech_tap_cell \
+    -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# PINS
+set die_x1 [expr {$core_width + 2 * $margin}]
+set south_x0 [expr {$core_x0 + ($core_width - $south_width) / 2}]
+set south_x1 [expr {$south_x0 + $south_width}]
+set_io_pin_constraint -pin_names [get_ports axi_*] -region left:*
+set_io_pin_constraint -pin_names [get_ports sch_*] -region right:*
+set_io_pin_constraint -pin_names [get_ports {apb_* fault_*}] \
+    -region [format "top:%.2f-%.2f" [expr {$window_x0 + 1}] [expr {$window_x1 - 1}]]
+set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_en scan_mode scan_in[*]}] \
+    -region [format "bottom:%.2f-%.2f" [expr {$core_x0 + 1}] [expr {$south_x0 - 1}]]
+set_io_pin_constraint -pin_names [get_ports scan_out[*]] \
+    -region [format "bottom:%.2f-%.2f" [expr {$south_x1 + 1}] [expr {$core_x1 - 1}]]
+place_pins -hor_layers [lindex $tech_pin_layers 0] -ver_layers [lindex $tech_pin_layers 1]
+
+# POWER GRID
+source flow/pdn.tcl
+
+# LOCKSTEP REGIONS
+# West to east: the AXI interface, u_check with the comparator, a free gap for
+# the nets between the copies, u_main, then the east units. Each copy gets an
+# exclusive region sized for its cells.
+proc module_area {prefix} {
+    set area 0.0
+    foreach inst [$::block getInsts] {
+        if {[string match $prefix.* [$inst getName]]} {
+            set master [$inst getMaster]
+            set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $::dbu / $::dbu}]
+        }
+    }
+    return $area
+}
+set region_y0 [expr {$core_y0 + [height_of [lindex $banks 0]] + $macro_halo_y}]
+set region_y0 [expr {ceil(($region_y0 - $core_y0) / $row_height) * $row_height + $core_y0}]
+set region_y1 [expr {$core_y1 - $row_height}]
+set region_height [expr {$region_y1 - $region_y0}]
+set x [snap [expr {$core_x0 + $region_west_reserve * $core_width}] $site_width]
+foreach name {u_check u_main} {
+    set width [expr {max($region_min_width, [module_area $name] / $region_density / $region_height)}]
+    set x1 [snap [expr {$x + $width}] $site_width]
+    if {$x1 > $north_x0 - $macro_halo_x} { error "region $name reaches the north macros" }
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [um $x] [um $region_y0] [um $x1] [um $region_y1]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst [$block getInsts] {
+        if {[string match $name.* [$inst getName]]} { $group addInst $inst }
+    }
+    puts [format "REGION %s %.2f %.2f %.2f %.2f" $name $x $region_y0 $x1 $region_y1]
+    set region_box($name) [list $x $x1]
+    set x [snap [expr {$x1 + $region_gap}] $site_width]
+}
+
+# The gap between the copies stays free of cells for the nets that cross it.
+set gap_x0 [lindex $region_box(u_check) 1]
+set gap_x1 [lindex $region_box(u_main) 0]
+odb::dbBlockage_create $block [um $gap_x0] [um $core_y0] [um $gap_x1] [um $core_y1]
+
+# FAN-OUT
+# The scan enable now reaches every flop. Wide fan-outs get their first buffer
+# trees here, so that the floorplan's timing means something; placement
+# builds them again by location.
+set_max_fanout $floorplan_max_fanout [current_design]
+repair_design -pre_placement
+
+save_checkpoint 2_floorplan
+finish_stage floorplan
