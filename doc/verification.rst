@@ -1,0 +1,286 @@
+Verification
+============
+
+The top-level testbench drives Chambal-IECC through its ports only. It was
+written from the Chambal-IECC interface document and checks what that
+document promises at the west, east and north ports and in the registers.
+Where the interface document leaves an order or an outcome free, the
+testbench accepts every allowed outcome. It reads no signal inside the
+design, overrides no parameter and uses no DPI or file.
+
+Testbench structure
+-------------------
+
+The bench is three files, listed in ``tb/files.f``:
+
+=========================  ==================================================================
+File                       Contents
+=========================  ==================================================================
+tb/iecc_ref_pkg.sv         reference model: SEC-DED code, region translation, DRAM as a
+                           sparse memory of 64-byte lines, the AXI-level image with its
+                           write records, read poison overlays, a seeded random generator
+tb/iecc_sched_model.sv     scheduler and DRAM model on the east links
+tb/chambal_iecc_tb.sv      top ``chambal_iecc_tb``: clocks and resets, the design as ``dut``,
+                           AXI master and scoreboard, APB master, fault checker, runs
+=========================  ==================================================================
+
+``clk`` takes its period from ``+period_ns`` (0.909 ns by default) and
+``apb_pclk`` runs at 10 ns from an unrelated phase. Every output of the
+design is sampled at the falling edge of its clock, and every check at the
+next rising edge uses those samples, so the bench does not depend on how the
+flip-flops are modelled in RTL or in a netlist. Inputs change at the rising
+edge through non-blocking assignments.
+
+Random choices come from the bench's own xorshift generator, seeded by
+``+seed``, so a run repeats exactly in every simulator.
+
+The test sequence of each run has its own ``initial`` process, and the APB
+protocol, the error log check and the DRAM comparison each run in one
+process of their own that the tests call. This keeps the model that the
+simulator builds small (Verilator inlines every task at every call).
+
+AXI master and scoreboard
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tests queue bursts, and the master presents them with an optional gap
+before each address and before the first data beat of each burst. W beats
+follow the AW order, and a data gap of 150 cycles puts AW far ahead of W.
+Random runs drop ``valid`` and ``ready`` at random. Parity is generated on
+every input and can be corrupted per burst or per beat.
+
+Each write line is recorded at its AW handshake with its data, strobes and
+the words poisoned by a data parity error, and is marked complete at the
+burst's last W handshake. For every read beat the scoreboard builds the set
+of line values that the interface document allows:
+
+* writes to the line with AW before the read's AR and all data taken before
+  AR are always applied,
+* writes with AW in the same cycle as AR, or with data still arriving at AR,
+  may or may not be applied (any subset, in AW order),
+* later writes are never applied.
+
+Both beats of a line must come from one of these values. A record is folded
+into the image once no open read can still see the line without it. Poison
+follows the merge rule: a wholly written word takes the written poison, a
+partly written word keeps its old poison.
+
+The scoreboard also checks ``rresp``, ``rlast``, zero data and no poison on
+SLVERR beats, per-ID read order, write responses per ID in AW order and
+never before the burst's last data beat, payload stability while ``valid``
+waits for ``ready``, and the parity of every AXI output.
+
+Scheduler and DRAM model
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model keeps the integration rules of the interface document, section
+East port behaviour:
+
+* a request is taken when ``sch_req_valid`` and ``sch_req_ready`` are high,
+* a read's first beat is presented 120 cycles after its request handshake,
+  or later when the read link is busy, so the round trip is 120 cycles port
+  to port,
+* a read returns the beat named by ``sch_req_first`` and then the other beat,
+* reads with one ordering ID return in request order, and both beats of a
+  read leave before the next read of that ordering ID starts,
+* a read sees every earlier write request to its line and no later one (its
+  data is taken when the last earlier write to the line has its data),
+* write data pairs with write requests in order,
+* the model is reset with ``rst_n``, and queued requests and returns are lost.
+
+In the ordered mode, reads return oldest first. In the adversarial mode
+(random runs, cold fills in the ordering run and the region-table test),
+reads of different ordering IDs return in random order with random extra
+latency up to 60 cycles, beats of different reads interleave, and one cycle
+in ten has no beat. ``sch_req_ready`` and ``sch_wd_ready`` can be held low or
+dropped at random.
+
+DRAM is a sparse memory of 64-byte lines that reads as zero where never
+written. The model checks request parity, that every request lies in a
+valid region's window, write data parity, ``sch_wd_last`` on the second beat
+only, all masks clear on protected data lines and check lines, no write beat
+before its request, and, where ``sch_req_ready`` is held high, that reads and
+writes use opposite slot parities. It can flip stored bits and flip parity
+bits of a returned beat.
+
+The top also checks that ``sch_rd_ready`` stays high once ``axi_rready`` has
+been high for 64 cycles outside reset, and that every ready and valid
+output is low from the third cycle of a core reset.
+
+DRAM checks
+~~~~~~~~~~~
+
+At the end of every run, once traffic is idle, every known line in DRAM is
+compared with the AXI image. After a flush (CTRL.FLUSH until it reads 0)
+every check byte of a protected line must encode its data, a poisoned word
+must decode as uncorrectable, and a line whose bits the bench flipped must
+correct to the written data. STATUS.DIRTY must be clear after the flush.
+
+Fault outputs and error log
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each test names the FAULT_STATUS bits that it may cause. A fault output that
+rises without leave, ``fault_irq`` high with every interrupt disabled, or
+``scan_out`` other than zero fails the run. After each error case the bench
+reads FAULT_STATUS, LOG_INFO, LOG_ADDR and LOG_DETAIL, checks the expected
+bits, unit, type, line address, syndrome, word and REPEAT, checks reserved
+bits and that each set status bit has its output high, then clears the log
+with W1C and LOG_CLEAR.
+
+Runs
+----
+
+=========================  =====================================================================
+Plusargs                   What it covers
+=========================  =====================================================================
++test=workload             warm 16 KB read and 16 KB write areas, then 6,400 beats each way of
+                           random full-line bursts (INCR 2 to 16, WRAP 2) at once, no
+                           back-pressure; throughput figures and power activity
++test=partial              352 partial lines with check lines resident: 32-byte writes to
+                           consecutive addresses, lines with strobe holes, INCR 8 bursts
++test=latency              isolated reads of every shape, then 64 back-to-back reads with
+                           WRAP at both offsets, check lines resident
++test=lockstep             INJECT on each copy and each path (data, check, address), two bits,
+                           continuous mode and disarming
++test=stream               cold 1 MB read stream and 1 MB write stream at once, 16-beat bursts
++test=errors               single-bit errors (one and two words), double-bit error, a
+                           double-bit error under a partial write then a read, W data and
+                           control parity, AW and AR parity, east read data and control
+                           parity, parity on a check-line fill, APB parity, decode errors
+                           (no region, past 7/8 of a region), seven unsupported bursts,
+                           misplaced WLAST, an unprotected write with no strobes
++test=safety               register access rules, W1C, interrupt, STATUS.DIRTY and flush,
+                           cache parity on a clean and a dirty line (INJECT path 3),
+                           region-table writes under traffic through other entries
++test=resets               core reset alone in mid-traffic with the NoC and scheduler models,
+                           APB accesses during it and right after it, accesses in the first
+                           cycle after it, APB reset alone in mid-traffic, a planned core
+                           reset after a flush
++test=ordering             read and full write to one line in adjacent cycles in both orders,
+                           AW far ahead of W with a full then a partial write, a partial write
+                           while five lines of its set evict one another, a dirty eviction
+                           under a held write data link then a read-back, 32-byte writes with
+                           reads among them, cold traffic with adversarial returns
++test=models               the nine scenarios of the Model counterexamples document
++test=random +seed=1       500 random bursts over a hot protected area, an unprotected area,
++test=random +seed=2       the edge of a 4 KB region and unmapped space, with back-pressure on
+                           every link and adversarial returns
+=========================  =====================================================================
+
+Every run ends with idle traffic, the DRAM comparison before and after a
+flush, and a check that no unexpected status bit or log entry remains. A
+watchdog fails a run that passes its cycle limit or sees no AXI handshake
+for 5,000 cycles with transfers open.
+
+The design-review findings are covered as follows:
+
+=======  ==================================================================
+Finding  Run and case
+=======  ==================================================================
+DR-1     ordering (five lines of one set), models (scenario 1)
+DR-2     ordering (adjacent cycles, both orders), models (scenario 2)
+DR-3     ordering (adversarial cold traffic), safety (cache parity), errors
+         (fill parity), models (scenario 3)
+DR-4     stream
+DR-5     partial
+DR-6     partial, ordering (32-byte writes with reads)
+DR-7     errors (double-bit error under a partial write)
+DR-8     resets
+DR-9     ordering (held write data link), models (scenario 4)
+DR-10    resets
+DR-11    safety (region-table writes under traffic)
+DR-13    latency
+DR-14    ordering (AW ahead of W), models (scenario 5)
+DR-15    workload
+DR-16    stream
+=======  ==================================================================
+
+DR-12 concerns the floorplan and has no bench case.
+
+Figures
+-------
+
+A run prints ``FIGURE name value``. Cycles are counted from the rising edge
+at which a handshake is taken to the first rising edge at which the result
+is seen, so six register stages give six.
+
+==============================  ========  ====================================================
+Figure                          Run       Measurement
+==============================  ========  ====================================================
+read_gbytes_per_s               workload  R beats x 32 / (4,096 cycles x period), over a
+                                          window that starts 600 cycles into the traffic
+write_gbytes_per_s              workload  W beats in the same window
+partial_cycles_per_line         partial   cycles from the first east write of the 33rd line
+                                          to the last east write of the 321st, over 288
+read_latency_cycles             latency   largest gap from a beat's handshake on ``sch_rd``
+                                          to its first valid cycle on ``axi_r``
+lockstep_report_cycles          lockstep  largest gap from the first affected transfer
+                                          (``sch_wd`` beat for the data path, R beat for
+                                          the check path, ``sch_req`` for the address
+                                          path) to ``fault_lockstep``
+read_stream_gbytes_per_s        stream    all read bytes over first AR to last R
+write_stream_gbytes_per_s       stream    all write bytes over first AW to last B
+==============================  ========  ====================================================
+
+The stream figures are printed and not judged. An address-path fault is
+often reported before its request leaves, which gives a negative gap.
+
+Running
+-------
+
+Verilator builds the bench from the project root with the RTL, the SRAM
+models and ``tb/files.f`` (``--binary --timing``), and the binary runs once
+per plusargs entry with ``+period_ns=0.909`` added. The same files run in
+the team's simulator (see ``tools/``) with the run's plusargs and a seed.
+All twelve runs together take about 11 seconds of simulation in Verilator,
+of which the stream run takes about 6.
+
+Results on the first RTL
+------------------------
+
+=============================  ===========  ======
+Figure                         Measured     Limit
+=============================  ===========  ======
+read_gbytes_per_s              29.4         35.2
+write_gbytes_per_s             28.6         35.2
+partial_cycles_per_line        3.88         4.0
+read_latency_cycles            6            6
+lockstep_report_cycles         4            6
+read_stream_gbytes_per_s       7.2          30.3
+write_stream_gbytes_per_s      7.2          30.3
+=============================  ===========  ======
+
+The partial, latency, lockstep, stream, resets and models runs pass. The
+workload and random runs fail because a WRAP write that starts at the upper
+beat stores its beats in swapped halves. The errors and safety runs fail
+because a check-line fill with a parity error leads to miscorrected read
+data without poison. The ordering run fails with a deadlock of two partial
+writes while five lines of their set are read.
+
+Checking the checks
+-------------------
+
+Each output check was seen to fail on a bad input. A wrapper around the
+design, built outside the repository, corrupted one output at a time by
+plusarg: the parity of ``axi_b``, ``axi_r``, ``sch_req``, ``sch_wd`` and
+APB read data, and, with parity kept consistent, ``rdata``, ``rpoison``,
+``rresp``, ``rlast``, ``rid``, ``bresp``, ``sch_wd_data``, ``sch_wd_mask``,
+``sch_req_addr``, ``scan_out`` and ``fault_correctable``. Every corruption
+failed the latency or lockstep run with the matching message. The DRAM
+comparison, the read scoreboard, the error log check and the watchdog failed
+on the design itself (see the results above).
+
+Not checked
+-----------
+
+* Scan: only that ``scan_out`` is zero in functional mode.
+* The internal ordering point is seen only through data, with no direct
+  check of request order on the east link beyond slot parity.
+* TABLE_PENDING is checked only to be clear after the table writes, and
+  the hold of AXI addresses while a table write waits is not observed.
+* Region-table parity errors, because no input reaches the stored table.
+* A flip of the main copy's check path by two bits, and continuous
+  injection on the main copy.
+* The latency of ``fault_*`` outputs against their status bits, which are
+  not visible at the ports.
+* Units of logged events are accepted from a small set where the interface
+  document does not tie the event to one unit.

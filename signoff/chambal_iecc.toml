@@ -1,0 +1,47 @@
+include = "signoff/chambal_iecc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth/synth.v"
+def = "build/flow/final/final.def"
+gds = "build/flow/final/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["models/fakeram7_64x21.v"]
+
+[sim]
+models = ["models/ICGx1_ASAP7_75t_R.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after the first global placement"

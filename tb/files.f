@@ -1,0 +1,3 @@
+tb/iecc_ref_pkg.sv
+tb/iecc_sched_model.sv
+tb/chambal_iecc_tb.sv
