@@ -48,7 +48,7 @@ column gives the state at the commit named in the README.
      - No data read is granted before its check word is held. Parity is
        checked at the snapshot and a clean line is refetched before the
        grant. A parity error found at return poisons and logs.
-     - bench runs ``test=random`` (adversarial return order) and ``test=ecc``
+     - bench runs ``test=random`` (adversarial return order) and ``test=errors``
        (cache parity injection), with the watchdog; message model deadlock
        check
      - open
@@ -84,7 +84,7 @@ column gives the state at the commit named in the README.
      - An old word that was uncorrectable or failed parity, and is not wholly
        overwritten, is written back with a check byte that decodes as
        uncorrectable, and the event is logged.
-     - bench run ``test=ecc`` (double-bit error under a partial write, then a
+     - bench run ``test=errors`` (double-bit error under a partial write, then a
        read that must return poison)
      - open
    * - DR-8
@@ -94,7 +94,7 @@ column gives the state at the commit named in the README.
      - The core is reset only with the scheduler and NoC port (integration
        rule), a flush precedes a planned reset, and the error log survives a
        core reset.
-     - bench run ``test=reset`` (core reset in mid-traffic with the models
+     - bench run ``test=resets`` (core reset in mid-traffic with the models
        reset too, flush before a planned reset, access in the first cycle
        after)
      - open
@@ -113,7 +113,7 @@ column gives the state at the commit named in the README.
        never comes.
      - The core reset state is synchronized into ``apb_pclk``, and accesses
        during a core reset complete at once with PSLVERR and no effect.
-     - bench run ``test=reset`` (APB access during a core reset and right
+     - bench run ``test=resets`` (APB access during a core reset and right
        after it)
      - open
    * - DR-11

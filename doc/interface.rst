@@ -330,6 +330,10 @@ fails is used as received and logged as an interface parity error.
 Timing figures
 --------------
 
+Each figure counts clock edges: the edge at which the effect is first seen
+less the edge of the handshake that starts it, so six register stages give
+six.
+
 =======================  =============================================================  =====
 Figure                   Definition                                                     Limit
 =======================  =============================================================  =====
@@ -369,7 +373,7 @@ Address    Name            Access  Fields
                                    bit 7 UNSUPPORTED
 0x020      LOG_INFO        RO      bit 31 VALID, bit 30 REPEAT, bits 11:8 UNIT, bits 3:0 TYPE
 0x024      LOG_ADDR        RO      bits 29:0 line address of the first logged error
-0x028      LOG_DETAIL      RO      bits 7:0 syndrome, bits 10:8 word, bit 12 COPY
+0x028      LOG_DETAIL      RO      bits 7:0 syndrome, bits 10:8 word within the line
 0x02C      LOG_CLEAR       WO      writing 1 to bit 0 clears LOG_INFO, LOG_ADDR and LOG_DETAIL
 0x040      INJECT          RW      bit 0 ARM, bit 1 CONTINUOUS, bit 2 COPY, bits 4:3 PATH,
                                    bit 5 TWO_BITS, bits 15:8 BIT0, bits 23:16 BIT1
@@ -386,8 +390,16 @@ Error log
 Every error sets its FAULT_STATUS bit. The log holds the first error since it
 was last cleared: its unit, type, line address and detail, with VALID set. A
 later error of the same unit and type sets REPEAT. Errors of other units or
-types only set their status bits. A single-bit error that is corrected in both
-beats of a line logs once for each word.
+types only set their status bits. When several units report in one cycle, the
+lowest unit number is logged. An error in the same cycle as a LOG_CLEAR write
+becomes the new first error.
+
+LOG_ADDR holds the DRAM line address for ECC, check-line parity and poison
+events, the AXI line address (AXI address bits 35 to 6) for decode errors,
+unsupported bursts and AXI parity errors, and zero for east-link and APB
+parity errors and lockstep mismatches. LOG_DETAIL holds the syndrome and word
+of ECC events and is zero for the others. The comparator cannot tell which
+copy is at fault, so a lockstep mismatch names no copy.
 
 ====  ================  ====  ==========================================
 Unit  Name              Type  Name
@@ -402,6 +414,24 @@ Unit  Name              Type  Name
 8     merge tracker     8     unsupported burst
 9     lockstep compare  9     poison written back by a partial write
 ====  ================  ====  ==========================================
+
+Each event is logged by one unit:
+
+==================================================  =====  =====
+Event                                               Unit   Type
+==================================================  =====  =====
+AXI address or W parity error                       1      1
+unsupported burst or misplaced ``wlast``            1      8
+east read link parity error                         2      1
+APB parity error                                    3      1
+decode error                                        4      4
+region-table parity error                           4      6
+ECC error in a read beat                            5      2, 3
+check-line parity error                             7      5
+ECC error in a partial write's old data             8      2, 3
+uncorrectable old word written back poisoned        8      9
+lockstep mismatch                                   9      7
+==================================================  =====  =====
 
 Fault injection
 ~~~~~~~~~~~~~~~
@@ -468,8 +498,9 @@ CTRL, IRQ_ENABLE,
 INJECT
 FAULT_STATUS, log   kept                                    cleared
 fault outputs       held at their values                    low
-APB port            an access completes at once with        no access (the APB protocol is idle
-                    PSLVERR and no effect                   in reset)
+APB port            an access completes with PSLVERR and    no access (the APB protocol is idle
+                    no effect after at most two wait        in reset)
+                    states, without waiting for the core
 ==================  ======================================  ======================================
 
 A port accepts its first transfer no earlier than the first rising edge of

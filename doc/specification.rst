@@ -248,3 +248,37 @@ total                                       22,500       51,100
 
 The measured counts of the first synthesis replace this table in the
 microarchitecture notes, and they set the tracker size and the outline.
+
+Rules from the protocol models
+------------------------------
+
+The message and pipeline models (*Chambal-IECC protocol models*) found five
+rules that the plan did not state. Each is part of this specification, and
+each has a model run that fails without it:
+
+* the same-line compare that keeps requests to one line in order also covers
+  reads still waiting in the AR queue, so a full write never overtakes an
+  older read that waits for its fill,
+* a partial write may join a tracker entry only until the entry's old data
+  starts to return or another request to the line is accepted, whichever
+  comes first,
+* reads with one AXI ID are granted in acceptance order, because the returns
+  are not reordered,
+* a tracker entry looks up its check line, and so pins its way, only once it
+  is the oldest request to its line, which avoids a deadlock with the
+  in-order grant of same-ID reads,
+* a fill slot that holds only words marked by full writes issues its fill when
+  a lookup waits on its set, and the flush command does the same, so such a
+  slot never stays live for ever.
+
+The models also needed these decisions, which the design follows:
+
+* a read and a write accepted in the same cycle are ordered write first,
+* queued reads and full writes do not pin their way, and look up again if it
+  was evicted,
+* a fill slot pins its way only while its fill is outstanding, and a slot
+  that holds only a victim waiting for its write-back does not pin,
+* a lookup that matches a held victim waits and retries, and neither hits on
+  it nor allocates,
+* a joined partial write adds one pending W transfer, and the merged write
+  waits for all of them.
