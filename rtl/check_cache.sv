@@ -1,0 +1,957 @@
+// Check-line cache: four-way tag lookup, fill slots, check-word banks with byte parity, write-backs and flush.
+module check_cache #(
+  parameter int SLOTS = 16
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Lookup, three stages: tag read, compare, result
+  input  logic         lookup_valid,
+  input  logic [29:0]  lookup_check_line,
+  input  logic [2:0]   lookup_word,
+  input  logic         lookup_need_word,
+  output logic         lookup_result_valid,
+  output logic         lookup_result_retry,
+  output logic         lookup_result_alloc,
+  output logic [5:0]   lookup_result_set,
+  output logic [1:0]   lookup_result_way,
+  output logic [5:0]   pin_query_set,
+  input  logic [3:0]   pin_sched,
+  input  logic [3:0]   pin_write,
+  input  logic [3:0]   pin_tracker,
+
+  // Presence of a check word
+  input  logic         presence_a_valid,
+  input  logic [5:0]   presence_a_set,
+  input  logic [1:0]   presence_a_way,
+  input  logic [2:0]   presence_a_word,
+  output logic         presence_a_ok,
+  input  logic         presence_b_valid,
+  input  logic [5:0]   presence_b_set,
+  input  logic [1:0]   presence_b_way,
+  input  logic [2:0]   presence_b_word,
+  output logic         presence_b_ok,
+
+  // Snapshot read, check word update, refetch
+  input  logic         snapshot_valid,
+  input  logic [5:0]   snapshot_set,
+  input  logic [1:0]   snapshot_way,
+  input  logic [2:0]   snapshot_word,
+  output logic         bank_ok,
+  output logic [63:0]  snapshot_data,
+  output logic [7:0]   snapshot_parity,
+  output logic         snapshot_dirty,
+  input  logic         update_valid,
+  input  logic [5:0]   update_set,
+  input  logic [1:0]   update_way,
+  input  logic [2:0]   update_word,
+  input  logic [63:0]  update_check,
+  input  logic         refetch_valid,
+  input  logic [5:0]   refetch_set,
+  input  logic [1:0]   refetch_way,
+  input  logic [29:0]  refetch_line,
+  output logic         refetch_accept,
+
+  // Fills
+  output logic         fill_request_valid,
+  output logic [29:0]  fill_request_line,
+  output logic [3:0]   fill_request_slot,
+  input  logic         fill_grant,
+  input  logic         rd_valid,
+  input  logic [255:0] rd_data,
+  input  logic [7:0]   rd_tag,
+  input  logic         rd_beat,
+  input  logic [31:0]  rd_datapar,
+
+  // Write-backs
+  output logic         writeback_valid,
+  output logic [29:0]  writeback_line,
+  input  logic         writeback_grant,
+  output logic [255:0] writeback_beat0,
+  output logic [255:0] writeback_beat1,
+  input  logic         writeback_sent,
+
+  input  logic         flush_start,
+  output logic         flush_busy,
+  output logic         cache_dirty,
+
+  input  logic         inject_arm,
+  input  logic         inject_continuous,
+  input  logic [1:0]   inject_path,
+  input  logic [7:0]   inject_bit0,
+  output logic         inject_fired,
+
+  output logic         err_valid,
+  output logic [3:0]   err_type,
+  output logic [29:0]  err_addr,
+  output logic [12:0]  err_detail,
+  output logic [7:0]   err_status
+);
+
+  localparam int SLOT_INDEX = $clog2(SLOTS);
+
+  localparam logic [2:0] SLOT_FREE = 3'd0;
+  localparam logic [2:0] SLOT_IDLE = 3'd1;    // allocated, words marked by full writes, no fill asked
+  localparam logic [2:0] SLOT_WANT = 3'd2;    // fill wanted
+  localparam logic [2:0] SLOT_ISSUED = 3'd3;  // fill request granted
+  localparam logic [2:0] SLOT_DONE = 3'd4;    // line complete, victim write-back still pending
+
+  // ----------------------------------------------------------------------
+  // LINE STATE
+  // ----------------------------------------------------------------------
+
+  logic [63:0][3:0] line_valid;
+  logic [63:0][3:0] line_dirty;
+  logic [63:0][2:0] plru;
+
+  // Pseudo-LRU: bit 2 picks the half, bits 1 and 0 the way within the lower and upper half.
+  function automatic logic [1:0] plru_victim(input logic [2:0] bits);
+    return bits[2] ? {1'b1, bits[0]} : {1'b0, bits[1]};
+  endfunction
+
+  function automatic logic [2:0] plru_touch(input logic [2:0] bits, input logic [1:0] way);
+    logic [2:0] result;
+    result = bits;
+    result[2] = !way[1];
+    if (way[1]) begin
+      result[0] = !way[0];
+    end else begin
+      result[1] = !way[0];
+    end
+    return result;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // FILL SLOTS
+  // ----------------------------------------------------------------------
+
+  logic [SLOTS-1:0][2:0]  slot_state;
+  logic [SLOTS-1:0][29:0] slot_line;
+  logic [SLOTS-1:0][5:0]  slot_set;
+  logic [SLOTS-1:0][1:0]  slot_way;
+  logic [SLOTS-1:0][7:0]  slot_marks;
+  logic [SLOTS-1:0]       slot_beat0;
+  logic [SLOTS-1:0]       slot_beat1;
+  logic [SLOTS-1:0]       slot_victim;       // victim write-back not yet granted
+  logic [SLOTS-1:0][29:0] slot_victim_line;
+  logic [SLOTS-1:0]       slot_victim_read;  // victim words not yet read from the banks
+
+  logic [SLOTS-1:0]       slot_live;
+  logic                   slot_free_found;
+  logic [SLOT_INDEX-1:0]  slot_free_index;
+
+  always_comb begin
+    slot_free_found = 1'b0;
+    slot_free_index = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      slot_live[i] = (slot_state[i] != SLOT_FREE) || slot_victim[i];
+      if (!slot_live[i]) begin
+        slot_free_found = 1'b1;
+        slot_free_index = SLOT_INDEX'(i);
+      end
+    end
+  end
+
+  // A slot on a way that has not got its whole line, and the marks of the queried word
+  function automatic logic word_missing(input logic [SLOTS-1:0][2:0] state, input logic [SLOTS-1:0][5:0] sets,
+                                        input logic [SLOTS-1:0][1:0] ways, input logic [SLOTS-1:0][7:0] marks,
+                                        input logic [5:0] set, input logic [1:0] way, input logic [2:0] word);
+    logic missing;
+    missing = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (state[i] != SLOT_FREE && state[i] != SLOT_DONE && sets[i] == set && ways[i] == way && !marks[i][word]) begin
+        missing = 1'b1;
+      end
+    end
+    return missing;
+  endfunction
+
+  assign presence_a_ok = !word_missing(slot_state, slot_set, slot_way, slot_marks,
+                                       presence_a_set, presence_a_way, presence_a_word);
+  assign presence_b_ok = !word_missing(slot_state, slot_set, slot_way, slot_marks,
+                                       presence_b_set, presence_b_way, presence_b_word);
+
+  // ----------------------------------------------------------------------
+  // TAG MEMORIES
+  // ----------------------------------------------------------------------
+
+  logic [3:0]        tag_ce;
+  logic [3:0]        tag_we;
+  logic [5:0]        tag_addr;
+  logic [27:0]       tag_wdata;
+  logic [3:0][27:0]  tag_rdata;
+
+  for (genvar w = 0; w < 4; w++) begin : g_tag
+    sram_tag u_tag (
+      .clk   (clk),
+      .ce    (tag_ce[w]),
+      .we    (tag_we[w]),
+      .addr  (tag_addr),
+      .wdata (tag_wdata),
+      .rdata (tag_rdata[w])
+    );
+  end
+
+  // ----------------------------------------------------------------------
+  // LOOKUP PIPELINE
+  // ----------------------------------------------------------------------
+
+  logic        a_valid;
+  logic [29:0] a_line;
+  logic [2:0]  a_word;
+  logic        a_need;
+  logic        b_valid;
+  logic [29:0] b_line;
+  logic [2:0]  b_word;
+  logic        b_need;
+  logic [SLOTS-1:0] b_slot_match;
+  logic [SLOTS-1:0] b_victim_match;
+  logic [3:0]       b_slot_pins;      // ways of the set held by fill slots, found in stage A
+  logic        c_alloc_tag;
+  logic [5:0]  c_set;
+  logic [1:0]  c_way;
+  logic [23:0] c_tag;
+  logic        squash;
+  logic        b_commit;
+
+  assign squash = lookup_result_valid && (lookup_result_retry || lookup_result_alloc);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+      b_valid <= 1'b0;
+    end else begin
+      a_valid <= lookup_valid && !squash;
+      b_valid <= a_valid && !squash;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_line <= lookup_check_line;
+    a_word <= lookup_word;
+    a_need <= lookup_need_word;
+    b_line <= a_line;
+    b_word <= a_word;
+    b_need <= a_need;
+    b_slot_pins <= '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      b_slot_match[i] <= (slot_state[i] != SLOT_FREE) && (slot_line[i] == a_line);
+      b_victim_match[i] <= slot_victim[i] && (slot_victim_line[i] == a_line);
+      if (slot_live[i] && slot_set[i] == a_line[5:0]) begin
+        b_slot_pins[slot_way[i]] <= 1'b1;
+      end
+    end
+  end
+
+  // The tag memories are written in the result cycle of an allocation, which drops the lookups behind it.
+  logic flush_tag_read;
+
+  assign tag_addr = c_alloc_tag ? c_set : (a_valid ? a_line[5:0] : flush_set);
+  assign tag_ce = c_alloc_tag ? 4'b0001 << c_way : {4{a_valid || flush_tag_read}};
+  assign tag_we = c_alloc_tag ? 4'b0001 << c_way : 4'b0000;
+  assign tag_wdata = {1'b0, ~^c_tag[23:16], ~^c_tag[15:8], ~^c_tag[7:0], c_tag};
+
+  // COMPARE
+  logic [5:0]  b_set;
+  logic [23:0] b_tag;
+  logic [3:0]  way_parity_ok;
+  logic [3:0]  way_hit;
+  logic        hit;
+  logic [1:0]  hit_way;
+  logic [3:0]  pinned;
+  logic [3:0]  candidate;
+  logic        victim_found;
+  logic [1:0]  victim_way;
+  logic        victim_dirty;
+  logic        slot_hit;
+  logic [SLOT_INDEX-1:0] slot_hit_index;
+  logic        victim_busy;
+  logic        retry;
+  logic        writeback_busy;
+
+  assign b_set = b_line[5:0];
+  assign b_tag = b_line[29:6];
+
+  // Ways pinned outside the cache are asked for in stage A and come back registered by their units.
+  // Lines entering the queues in the two result cycles since then are added from the result register.
+  logic       c_previous_valid;
+  logic [5:0] c_previous_set;
+  logic [1:0] c_previous_way;
+
+  assign pin_query_set = a_line[5:0];
+
+  always_ff @(posedge clk) begin
+    c_previous_set <= lookup_result_set;
+    c_previous_way <= lookup_result_way;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_previous_valid <= 1'b0;
+    end else begin
+      c_previous_valid <= lookup_result_valid && !lookup_result_retry;
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      way_parity_ok[w] = (^{tag_rdata[w][26], tag_rdata[w][23:16]}) && (^{tag_rdata[w][25], tag_rdata[w][15:8]})
+                         && (^{tag_rdata[w][24], tag_rdata[w][7:0]});
+      way_hit[w] = line_valid[b_set][w] && way_parity_ok[w] && (tag_rdata[w][23:0] == b_tag);
+    end
+    hit = |way_hit;
+    hit_way = way_hit[3] ? 2'd3 : (way_hit[2] ? 2'd2 : (way_hit[1] ? 2'd1 : 2'd0));
+    // A line with a live slot has its tag written, even if the tag now fails parity.
+    if (slot_hit) begin
+      hit = 1'b1;
+      hit_way = slot_way[slot_hit_index];
+    end
+  end
+
+  always_comb begin
+    pinned = pin_sched | pin_write | pin_tracker;
+    if (c_previous_valid && c_previous_set == b_set) begin
+      pinned[c_previous_way] = 1'b1;
+    end
+    pinned = pinned | b_slot_pins;
+    if (lookup_result_valid && !lookup_result_retry && lookup_result_set == b_set) begin
+      pinned[lookup_result_way] = 1'b1;
+    end
+    candidate = ~pinned;
+    victim_found = |candidate;
+    victim_way = 2'd0;
+    for (int w = 3; w >= 0; w--) begin
+      if (candidate[w]) begin
+        victim_way = 2'(w);
+      end
+    end
+    if (candidate[plru_victim(plru[b_set])]) begin
+      victim_way = plru_victim(plru[b_set]);
+    end
+    for (int w = 3; w >= 0; w--) begin
+      if (candidate[w] && !line_valid[b_set][w]) begin
+        victim_way = 2'(w);
+      end
+    end
+    victim_dirty = line_valid[b_set][victim_way] && line_dirty[b_set][victim_way] && way_parity_ok[victim_way];
+  end
+
+  always_comb begin
+    slot_hit = 1'b0;
+    slot_hit_index = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (b_slot_match[i] && slot_live[i]) begin
+        slot_hit = 1'b1;
+        slot_hit_index = SLOT_INDEX'(i);
+      end
+    end
+  end
+
+  assign victim_busy = |b_victim_match;
+  assign retry = victim_busy
+                 || (!hit && (!victim_found || !slot_free_found || (victim_dirty && writeback_busy)));
+  assign b_commit = b_valid && !squash;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_result_valid <= 1'b0;
+      lookup_result_retry <= 1'b0;
+      lookup_result_alloc <= 1'b0;
+      c_alloc_tag <= 1'b0;
+    end else begin
+      lookup_result_valid <= b_commit;
+      lookup_result_retry <= b_commit && retry;
+      lookup_result_alloc <= b_commit && !retry && !hit;
+      c_alloc_tag <= b_commit && !retry && !hit;
+    end
+  end
+
+  // Stage C applies what stage B decided, so the tag compare needs to reach only these registers.
+  logic                  c_hit;
+  logic                  c_need;
+  logic [2:0]            c_word;
+  logic [29:0]           c_line;
+  logic                  c_slot_hit;
+  logic [SLOT_INDEX-1:0] c_slot_index;
+  logic                  c_victim_dirty;
+  logic [29:0]           c_victim_line;
+  logic [SLOT_INDEX-1:0] c_free_index;
+  logic                  c_ok;
+  logic                  c_alloc;
+
+  always_ff @(posedge clk) begin
+    lookup_result_set <= b_set;
+    lookup_result_way <= hit ? hit_way : victim_way;
+    c_set <= b_set;
+    c_way <= hit ? hit_way : victim_way;
+    c_tag <= b_tag;
+    c_hit <= hit;
+    c_need <= b_need;
+    c_word <= b_word;
+    c_line <= b_line;
+    c_slot_hit <= slot_hit;
+    c_slot_index <= slot_hit_index;
+    c_victim_dirty <= victim_dirty;
+    c_victim_line <= {tag_rdata[victim_way][23:0], b_set};
+    c_free_index <= slot_free_index;
+  end
+
+  assign c_ok = lookup_result_valid && !lookup_result_retry;
+  assign c_alloc = lookup_result_alloc;
+
+  // ----------------------------------------------------------------------
+  // CHECK-WORD BANKS AND PARITY FILES
+  // ----------------------------------------------------------------------
+
+  logic [7:0]        bank_ce;
+  logic [7:0]        bank_we;
+  logic [7:0][7:0]   bank_addr;
+  logic [7:0][63:0]  bank_wdata;
+  logic [7:0][63:0]  bank_rdata;
+  logic [1:0]        parity_ren;
+  logic [6:0]        parity_raddr;
+  logic [1:0][63:0]  parity_rdata;
+  logic [1:0]        parity_wen;
+  logic [6:0]        parity_waddr;
+  logic [63:0]       parity_wdata;
+  logic [63:0]       parity_wmask;
+
+  for (genvar k = 0; k < 8; k++) begin : g_bank
+    sram_check_data u_bank (
+      .clk   (clk),
+      .ce    (bank_ce[k]),
+      .we    (bank_we[k]),
+      .addr  (bank_addr[k]),
+      .wdata (bank_wdata[k]),
+      .rdata (bank_rdata[k])
+    );
+  end
+
+  for (genvar f = 0; f < 2; f++) begin : g_parity
+    sram_check_parity u_parity (
+      .clk   (clk),
+      .ren   (parity_ren[f]),
+      .raddr (parity_raddr),
+      .rdata (parity_rdata[f]),
+      .wen   (parity_wen[f]),
+      .waddr (parity_waddr),
+      .wdata (parity_wdata),
+      .wmask (parity_wmask)
+    );
+  end
+
+  // FILL REGISTER, THE STAGE AFTER THE EAST INPUT FLOP
+  logic                  fill_valid;
+  logic [SLOT_INDEX-1:0] fill_slot;
+  logic                  fill_beat;
+  logic [255:0]          fill_data;
+  logic [31:0]           fill_datapar;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid <= 1'b0;
+    end else begin
+      fill_valid <= rd_valid && (rd_tag[7:6] == 2'b10);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_slot <= rd_tag[SLOT_INDEX-1:0];
+    fill_beat <= rd_beat;
+    fill_data <= rd_data;
+    fill_datapar <= rd_datapar;
+  end
+
+  // VICTIM AND FLUSH READS
+  logic                  victim_pending;
+  logic [5:0]            victim_set;
+  logic [1:0]            victim_way_q;
+  logic                  victim_from_slot;
+  logic [SLOT_INDEX-1:0] victim_slot;
+  logic [29:0]           victim_line;
+  logic                  victim_read_now;
+  logic                  capture_pending;
+  logic                  wb_valid;
+  logic                  wb_granted;
+  logic [29:0]           wb_line;
+  logic [7:0][63:0]      wb_words;
+  logic [63:0]           wb_parity;
+  logic [1:0]            capture_way;
+
+  logic                  flush_read;
+  logic [5:0]            flush_set;
+  logic [1:0]            flush_way;
+
+  assign victim_read_now = victim_pending && !fill_valid;
+  assign bank_ok = !fill_valid && !victim_pending;
+  assign writeback_busy = victim_pending || capture_pending || wb_valid;
+
+  // CACHE PARITY INJECTION
+  logic parity_inject;
+  logic parity_shot_done;
+  logic [7:0] inject_flip;
+
+  assign parity_inject = inject_arm && (inject_path == 2'd3) && (inject_continuous || !parity_shot_done);
+  assign inject_flip = parity_inject ? (8'd1 << inject_bit0[2:0]) : 8'd0;
+
+  // BANK PORT USE
+  // Fills never wait. A victim read waits only for a fill, and snapshots and updates wait for both.
+  logic        snapshot_pending;
+  logic [2:0]  snapshot_word_q;
+  logic        snapshot_file_q;
+  logic [63:0] update_parity;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      update_parity[8*b+:8] = '0;
+    end
+    for (int b = 0; b < 8; b++) begin
+      update_parity[8*update_word+b] = ~^update_check[8*b+:8] ^ inject_flip[b];
+    end
+  end
+
+  always_comb begin
+    logic [SLOT_INDEX-1:0] s;
+    logic [7:0]            marks;
+    logic                  first_done;
+    logic [2:0]            word;
+    logic [7:0]            bank_addr_common;
+    s = fill_slot;
+    word = '0;
+    marks = slot_marks[s];
+    bank_ce = '0;
+    bank_we = '0;
+    bank_addr = '0;
+    bank_wdata = '0;
+    parity_ren = '0;
+    parity_raddr = '0;
+    parity_wen = '0;
+    parity_waddr = '0;
+    parity_wdata = '0;
+    parity_wmask = '0;
+    first_done = 1'b0;
+    // One address serves every bank: a cycle has one fill, one victim read, or one snapshot or update.
+    if (fill_valid) begin
+      bank_addr_common = {slot_set[s], slot_way[s]};
+    end else if (victim_pending) begin
+      bank_addr_common = {victim_set, victim_way_q};
+    end else if (snapshot_valid) begin
+      bank_addr_common = {snapshot_set, snapshot_way};
+    end else begin
+      bank_addr_common = {update_set, update_way};
+    end
+    for (int k = 0; k < 8; k++) begin
+      bank_addr[k] = bank_addr_common;
+      bank_wdata[k] = fill_valid ? fill_data[64*(k%4)+:64] : update_check;
+    end
+    if (fill_valid) begin
+      for (int j = 0; j < 4; j++) begin
+        word = {fill_beat, 2'(j)};
+        if (!marks[word]) begin
+          bank_ce[word] = 1'b1;
+          bank_we[word] = 1'b1;
+          parity_wmask[8*word+:8] = 8'hFF;
+          parity_wdata[8*word+:8] = fill_datapar[8*j+:8] ^ (first_done ? 8'd0 : inject_flip);
+          first_done = 1'b1;
+        end
+      end
+      parity_wen[slot_way[s][1]] = |parity_wmask;
+      parity_waddr = {slot_set[s], slot_way[s][0]};
+    end else if (victim_pending) begin
+      bank_ce = 8'hFF;
+      parity_ren[victim_way_q[1]] = 1'b1;
+      parity_raddr = {victim_set, victim_way_q[0]};
+    end else begin
+      if (snapshot_valid) begin
+        bank_ce[snapshot_word] = 1'b1;
+        parity_ren[snapshot_way[1]] = 1'b1;
+        parity_raddr = {snapshot_set, snapshot_way[0]};
+      end
+      if (update_valid) begin
+        bank_ce[update_word] = 1'b1;
+        bank_we[update_word] = 1'b1;
+        parity_wen[update_way[1]] = 1'b1;
+        parity_waddr = {update_set, update_way[0]};
+        parity_wdata = update_parity;
+        parity_wmask[8*update_word+:8] = 8'hFF;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parity_shot_done <= 1'b0;
+      inject_fired <= 1'b0;
+    end else begin
+      inject_fired <= 1'b0;
+      if (!inject_arm) begin
+        parity_shot_done <= 1'b0;
+      end else if (parity_inject && !inject_continuous
+                   && ((fill_valid && (|parity_wmask)) || (!fill_valid && !victim_pending && update_valid))) begin
+        parity_shot_done <= 1'b1;
+        inject_fired <= 1'b1;
+      end
+    end
+  end
+
+  // SNAPSHOT OUTPUT
+  // The dirty bit is read in the cycle of the data. A line that turned dirty in between is then not
+  // refetched, which would lose the new word.
+  logic [5:0] snapshot_set_q;
+  logic [1:0] snapshot_way_q;
+
+  always_ff @(posedge clk) begin
+    snapshot_word_q <= snapshot_word;
+    snapshot_file_q <= snapshot_way[1];
+    snapshot_set_q <= snapshot_set;
+    snapshot_way_q <= snapshot_way;
+  end
+
+  assign snapshot_dirty = line_dirty[snapshot_set_q][snapshot_way_q];
+
+  assign snapshot_data = bank_rdata[snapshot_word_q];
+  assign snapshot_parity = parity_rdata[snapshot_file_q][8*snapshot_word_q+:8];
+
+  // ----------------------------------------------------------------------
+  // WRITE-BACK BUFFER
+  // ----------------------------------------------------------------------
+
+  logic wb_parity_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_pending <= 1'b0;
+      wb_valid <= 1'b0;
+      wb_granted <= 1'b0;
+    end else begin
+      capture_pending <= victim_read_now;
+      if (capture_pending) begin
+        wb_valid <= 1'b1;
+        wb_granted <= 1'b0;
+      end else if (writeback_sent) begin
+        wb_valid <= 1'b0;
+      end else if (writeback_grant) begin
+        wb_granted <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (victim_read_now) begin
+      wb_line <= victim_line;
+      capture_way <= victim_way_q;
+    end
+    if (capture_pending) begin
+      wb_words <= bank_rdata;
+      wb_parity <= parity_rdata[capture_way[1]];
+    end
+  end
+
+  always_comb begin
+    wb_parity_error = 1'b0;
+    for (int b = 0; b < 64; b++) begin
+      if (!(^{wb_parity[b], wb_words[b/8][8*(b%8)+:8]})) begin
+        wb_parity_error = 1'b1;
+      end
+    end
+  end
+
+  assign writeback_valid = wb_valid && !wb_granted;
+  assign writeback_line = wb_line;
+  assign writeback_beat0 = {wb_words[3], wb_words[2], wb_words[1], wb_words[0]};
+  assign writeback_beat1 = {wb_words[7], wb_words[6], wb_words[5], wb_words[4]};
+
+  // ----------------------------------------------------------------------
+  // FLUSH
+  // ----------------------------------------------------------------------
+
+  logic [1:0] flush_phase;       // 0 idle, 1 drain fill slots, 2 walk the lines
+  logic [7:0] flush_index;
+  logic       flush_candidate;
+  logic       flush_tag_wait;
+
+  // A dirty line's tag is read when no lookup uses the tag memories, and its words the cycle after.
+  assign flush_set = flush_index[7:2];
+  assign flush_way = flush_index[1:0];
+  assign flush_candidate = line_valid[flush_set][flush_way] && line_dirty[flush_set][flush_way];
+  assign flush_tag_read = (flush_phase == 2'd2) && flush_candidate && !flush_tag_wait && !writeback_busy
+                          && !a_valid && !c_alloc_tag && !b_valid;
+  assign flush_read = flush_tag_wait;
+  assign flush_busy = (flush_phase != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_tag_wait <= 1'b0;
+    end else begin
+      flush_tag_wait <= flush_tag_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_phase <= 2'd0;
+      flush_index <= '0;
+    end else begin
+      case (flush_phase)
+        2'd0: begin
+          if (flush_start) begin
+            flush_phase <= 2'd1;
+          end
+        end
+        2'd1: begin
+          if (!(|slot_live)) begin
+            flush_phase <= 2'd2;
+            flush_index <= '0;
+          end
+        end
+        default: begin
+          if (!flush_candidate || flush_read) begin
+            flush_index <= flush_index + 8'd1;
+            if (flush_index == 8'd255) begin
+              flush_phase <= 2'd0;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // STATE UPDATES
+  // ----------------------------------------------------------------------
+
+  logic                  fill_pick_valid;
+  logic [SLOT_INDEX-1:0] fill_pick;
+  logic                  alloc;
+  logic [SLOT_INDEX-1:0] refetch_slot;
+  logic                  refetch_busy;
+
+  assign alloc = c_alloc;
+
+  always_comb begin
+    refetch_busy = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if ((slot_state[i] != SLOT_FREE) && slot_set[i] == refetch_set && slot_way[i] == refetch_way) begin
+        refetch_busy = 1'b1;
+      end
+    end
+  end
+
+  // Allocation takes the free slot first, so a refetch in the same cycle waits.
+  // A refetch takes the highest free slot and a lookup the lowest, so the two meet only on the last free
+  // slot, which then goes to the lookup.
+  logic                  refetch_free_found;
+
+  always_comb begin
+    refetch_free_found = 1'b0;
+    refetch_slot = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (!slot_live[i]) begin
+        refetch_free_found = 1'b1;
+        refetch_slot = SLOT_INDEX'(i);
+      end
+    end
+  end
+
+  assign refetch_accept = refetch_valid && !refetch_busy && refetch_free_found
+                          && !(c_alloc && refetch_slot == c_free_index)
+                          && !(b_valid && refetch_slot == slot_free_index);
+
+  always_comb begin
+    fill_pick_valid = 1'b0;
+    fill_pick = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (slot_state[i] == SLOT_WANT && !slot_victim_read[i]
+          && !(fill_request_valid && fill_request_slot == 4'(i))) begin
+        fill_pick_valid = 1'b1;
+        fill_pick = SLOT_INDEX'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_request_valid <= 1'b0;
+      fill_request_slot <= '0;
+      fill_request_line <= '0;
+    end else if (!fill_request_valid || fill_grant) begin
+      fill_request_valid <= fill_pick_valid;
+      fill_request_slot <= 4'(fill_pick);
+      fill_request_line <= slot_line[fill_pick];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_valid <= '0;
+      line_dirty <= '0;
+      plru <= '0;
+      slot_state <= '0;
+      slot_victim <= '0;
+      slot_victim_read <= '0;
+      slot_beat0 <= '0;
+      slot_beat1 <= '0;
+      victim_pending <= 1'b0;
+      victim_from_slot <= 1'b0;
+    end else begin
+      // Lookup result
+      if (c_ok) begin
+        plru[c_set] <= plru_touch(plru[c_set], c_way);
+      end
+      if (c_ok && c_hit && c_need && c_slot_hit
+          && slot_state[c_slot_index] == SLOT_IDLE && !slot_marks[c_slot_index][c_word]) begin
+        slot_state[c_slot_index] <= SLOT_WANT;
+      end
+      if (alloc) begin
+        line_valid[c_set][c_way] <= 1'b1;
+        line_dirty[c_set][c_way] <= 1'b0;
+        slot_state[c_free_index] <= c_need ? SLOT_WANT : SLOT_IDLE;
+        slot_line[c_free_index] <= c_line;
+        slot_set[c_free_index] <= c_set;
+        slot_way[c_free_index] <= c_way;
+        slot_marks[c_free_index] <= '0;
+        slot_beat0[c_free_index] <= 1'b0;
+        slot_beat1[c_free_index] <= 1'b0;
+        slot_victim[c_free_index] <= c_victim_dirty;
+        slot_victim_read[c_free_index] <= c_victim_dirty;
+        slot_victim_line[c_free_index] <= c_victim_line;
+        if (c_victim_dirty) begin
+          victim_pending <= 1'b1;
+          victim_from_slot <= 1'b1;
+          victim_set <= c_set;
+          victim_way_q <= c_way;
+          victim_slot <= c_free_index;
+          victim_line <= c_victim_line;
+        end
+      end
+
+      // Refetch of a clean line whose check word failed parity
+      if (refetch_accept) begin
+        slot_state[refetch_slot] <= SLOT_WANT;
+        slot_line[refetch_slot] <= refetch_line;
+        slot_set[refetch_slot] <= refetch_set;
+        slot_way[refetch_slot] <= refetch_way;
+        slot_marks[refetch_slot] <= '0;
+        slot_beat0[refetch_slot] <= 1'b0;
+        slot_beat1[refetch_slot] <= 1'b0;
+        slot_victim[refetch_slot] <= 1'b0;
+        slot_victim_read[refetch_slot] <= 1'b0;
+      end
+
+      // Flush read of a dirty line
+      if (flush_read) begin
+        victim_pending <= 1'b1;
+        victim_from_slot <= 1'b0;
+        victim_set <= flush_set;
+        victim_way_q <= flush_way;
+        victim_line <= {tag_rdata[flush_way][23:0], flush_set};
+        line_dirty[flush_set][flush_way] <= 1'b0;
+      end
+
+      // Victim read done
+      if (victim_read_now) begin
+        victim_pending <= 1'b0;
+        if (victim_from_slot) begin
+          slot_victim_read[victim_slot] <= 1'b0;
+        end
+      end
+
+      // Write-back granted: the victim address is released
+      if (writeback_grant) begin
+        for (int i = 0; i < SLOTS; i++) begin
+          if (slot_victim[i] && slot_victim_line[i] == wb_line) begin
+            slot_victim[i] <= 1'b0;
+            if (slot_state[i] == SLOT_DONE) begin
+              slot_state[i] <= SLOT_FREE;
+            end
+          end
+        end
+      end
+
+      // Flush asks every slot that waits for marks to fetch its line
+      if (flush_phase == 2'd1) begin
+        for (int i = 0; i < SLOTS; i++) begin
+          if (slot_state[i] == SLOT_IDLE) begin
+            slot_state[i] <= SLOT_WANT;
+          end
+        end
+      end
+
+      // Presence queries ask for a fill of a missing word
+      for (int i = 0; i < SLOTS; i++) begin
+        if (slot_state[i] == SLOT_IDLE
+            && ((presence_a_valid && slot_set[i] == presence_a_set && slot_way[i] == presence_a_way
+                 && !slot_marks[i][presence_a_word])
+                || (presence_b_valid && slot_set[i] == presence_b_set && slot_way[i] == presence_b_way
+                    && !slot_marks[i][presence_b_word]))) begin
+          slot_state[i] <= SLOT_WANT;
+        end
+      end
+
+      if (fill_grant) begin
+        slot_state[fill_request_slot[SLOT_INDEX-1:0]] <= SLOT_ISSUED;
+      end
+
+      // Fill beats
+      if (fill_valid) begin
+        if (fill_beat) begin
+          slot_beat1[fill_slot] <= 1'b1;
+        end else begin
+          slot_beat0[fill_slot] <= 1'b1;
+        end
+        if ((fill_beat ? slot_beat0[fill_slot] : slot_beat1[fill_slot])) begin
+          slot_state[fill_slot] <= slot_victim[fill_slot] ? SLOT_DONE : SLOT_FREE;
+        end
+      end
+
+      // Check word update at a write grant
+      if (update_valid && bank_ok) begin
+        line_dirty[update_set][update_way] <= 1'b1;
+        for (int i = 0; i < SLOTS; i++) begin
+          if ((slot_state[i] != SLOT_FREE) && (slot_state[i] != SLOT_DONE)
+              && slot_set[i] == update_set && slot_way[i] == update_way) begin
+            slot_marks[i][update_word] <= 1'b1;
+            if (slot_state[i] == SLOT_IDLE && (slot_marks[i] | (8'd1 << update_word)) == 8'hFF) begin
+              slot_state[i] <= slot_victim[i] ? SLOT_DONE : SLOT_FREE;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Dirty lines, registered for the status register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cache_dirty <= 1'b0;
+    end else begin
+      cache_dirty <= |(line_valid & line_dirty);
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // EVENTS
+  // ----------------------------------------------------------------------
+
+  logic [3:0] tag_error;
+
+  assign tag_error = ~way_parity_ok & line_valid[b_set] & {4{b_commit}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      err_valid <= 1'b0;
+      err_status <= '0;
+    end else begin
+      err_valid <= (|tag_error) || (wb_valid && !wb_granted && writeback_grant && wb_parity_error);
+      err_status <= '0;
+      err_status[5] <= (|tag_error) || (wb_valid && !wb_granted && writeback_grant && wb_parity_error);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    err_type <= 4'd5;
+    err_addr <= (|tag_error) ? b_line : wb_line;
+    err_detail <= '0;
+  end
+
+endmodule

@@ -1,0 +1,69 @@
+// First-in first-out queue with registered storage and a combinational head.
+module queue_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4,
+  parameter int COUNT_WIDTH = $clog2(DEPTH + 1)
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   push,
+  input  logic [WIDTH-1:0]       push_data,
+  input  logic                   pop,
+  output logic [WIDTH-1:0]       head_data,
+  output logic                   empty,
+  output logic                   full,
+  output logic [COUNT_WIDTH-1:0] count,
+  output logic [DEPTH-1:0][WIDTH-1:0] entries,
+  output logic [DEPTH-1:0]       entry_valid
+);
+
+  localparam int INDEX_WIDTH = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
+  logic [INDEX_WIDTH-1:0]      read_index;
+  logic [INDEX_WIDTH-1:0]      write_index;
+
+  function automatic logic [INDEX_WIDTH-1:0] next_index(input logic [INDEX_WIDTH-1:0] index);
+    if (index == INDEX_WIDTH'(DEPTH - 1)) begin
+      return '0;
+    end
+    return index + 1'b1;
+  endfunction
+
+  assign head_data = storage[read_index];
+  assign entries = storage;
+
+  // An entry is live when it lies between the read and write indices.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      logic [INDEX_WIDTH:0] distance;
+      distance = (i >= read_index) ? (INDEX_WIDTH + 1)'(i - read_index) : (INDEX_WIDTH + 1)'(i + DEPTH - read_index);
+      entry_valid[i] = (COUNT_WIDTH'(distance) < count);
+    end
+  end
+  assign empty = (count == '0);
+  assign full = (count == COUNT_WIDTH'(DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_index <= '0;
+      write_index <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_index <= next_index(write_index);
+      end
+      if (pop) begin
+        read_index <= next_index(read_index);
+      end
+      count <= count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      storage[write_index] <= push_data;
+    end
+  end
+
+endmodule
