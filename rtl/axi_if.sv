@@ -509,7 +509,10 @@ module axi_if #(
   end
 
   always_ff @(posedge clk) begin
-    if (b_out_load) begin
+    if (!rst_n) begin
+      {axi_bid, axi_bresp} <= '0;
+      axi_bpar <= 1'b1;
+    end else if (b_out_load && (b_from_queue || b_push)) begin
       {axi_bid, axi_bresp} <= b_next;
       axi_bpar <= ~^b_next;
     end
@@ -559,10 +562,20 @@ module axi_if #(
     end
   end
 
+  // The control fields are cleared in reset; data and its parity are not.
   always_ff @(posedge clk) begin
-    if (r_out_load) begin
-      {axi_rid, axi_rresp, axi_rlast, axi_rpoison, axi_rdata} <= r_next;
+    if (!rst_n) begin
+      {axi_rid, axi_rresp, axi_rlast, axi_rpoison} <= '0;
+      axi_rctlpar <= 1'b1;
+    end else if (r_out_load && (r_from_queue || r_push)) begin
+      {axi_rid, axi_rresp, axi_rlast, axi_rpoison} <= r_next[270:256];
       axi_rctlpar <= ~^r_next[270:256];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r_out_load && (r_from_queue || r_push)) begin
+      axi_rdata <= r_next[255:0];
       for (int b = 0; b < 32; b++) begin
         axi_rdatapar[b] <= ~^r_next[8*b+:8];
       end

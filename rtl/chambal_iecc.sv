@@ -206,6 +206,7 @@ module chambal_iecc #(
   logic         record_valid;
   logic [7:0]   record_id;
   logic [1:0]   record_beats;
+  logic         record_first;
   logic         record_last;
   logic         record_local;
   logic [8:0]   record_count;
@@ -258,7 +259,6 @@ module chambal_iecc #(
   logic         refetch_valid;
   logic [5:0]   refetch_set;
   logic [1:0]   refetch_way;
-  logic [29:0]  refetch_line;
   logic         refetch_accept;
   logic         update_valid;
   logic [5:0]   update_set;
@@ -688,6 +688,7 @@ module chambal_iecc #(
     .record_valid                 (record_valid),
     .record_id                    (record_id),
     .record_beats                 (record_beats),
+    .record_first                 (record_first),
     .record_last                  (record_last),
     .record_local                 (record_local),
     .record_count                 (record_count),
@@ -731,7 +732,6 @@ module chambal_iecc #(
     .refetch_valid                (refetch_valid),
     .refetch_set                  (refetch_set),
     .refetch_way                  (refetch_way),
-    .refetch_line                 (refetch_line),
     .refetch_accept               (refetch_accept),
     .fill_request_valid           (fill_request_valid),
     .fill_request_line            (fill_request_line),
@@ -831,6 +831,7 @@ module chambal_iecc #(
     .record_valid        (record_valid),
     .record_id           (record_id),
     .record_beats        (record_beats),
+    .record_first        (record_first),
     .record_last         (record_last),
     .record_local        (record_local),
     .record_count        (record_count),
@@ -1038,7 +1039,6 @@ module chambal_iecc #(
     .refetch_valid       (refetch_valid),
     .refetch_set         (refetch_set),
     .refetch_way         (refetch_way),
-    .refetch_line        (refetch_line),
     .refetch_accept      (refetch_accept),
     .fill_request_valid  (fill_request_valid),
     .fill_request_line   (fill_request_line),

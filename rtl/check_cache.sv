@@ -49,7 +49,6 @@ module check_cache #(
   input  logic         refetch_valid,
   input  logic [5:0]   refetch_set,
   input  logic [1:0]   refetch_way,
-  input  logic [29:0]  refetch_line,
   output logic         refetch_accept,
 
   // Fills
@@ -175,6 +174,9 @@ module check_cache #(
   // TAG MEMORIES
   // ----------------------------------------------------------------------
 
+  logic [5:0]        flush_set;
+  logic [1:0]        flush_way;
+
   logic [3:0]        tag_ce;
   logic [3:0]        tag_we;
   logic [5:0]        tag_addr;
@@ -246,8 +248,10 @@ module check_cache #(
   // The tag memories are written in the result cycle of an allocation, which drops the lookups behind it.
   logic flush_tag_read;
 
-  assign tag_addr = c_alloc_tag ? c_set : (a_valid ? a_line[5:0] : flush_set);
-  assign tag_ce = c_alloc_tag ? 4'b0001 << c_way : {4{a_valid || flush_tag_read}};
+  logic refetch_tag_read;
+
+  assign tag_addr = c_alloc_tag ? c_set : (a_valid ? a_line[5:0] : (refetch_tag_read ? refetch_set : flush_set));
+  assign tag_ce = c_alloc_tag ? 4'b0001 << c_way : {4{a_valid || refetch_tag_read || flush_tag_read}};
   assign tag_we = c_alloc_tag ? 4'b0001 << c_way : 4'b0000;
   assign tag_wdata = {1'b0, ~^c_tag[23:16], ~^c_tag[15:8], ~^c_tag[7:0], c_tag};
 
@@ -479,8 +483,6 @@ module check_cache #(
   logic [1:0]            capture_way;
 
   logic                  flush_read;
-  logic [5:0]            flush_set;
-  logic [1:0]            flush_way;
 
   assign victim_read_now = victim_pending && !fill_valid;
   assign bank_ok = !fill_valid && !victim_pending;
@@ -675,7 +677,7 @@ module check_cache #(
   assign flush_way = flush_index[1:0];
   assign flush_candidate = line_valid[flush_set][flush_way] && line_dirty[flush_set][flush_way];
   assign flush_tag_read = (flush_phase == 2'd2) && flush_candidate && !flush_tag_wait && !writeback_busy
-                          && !a_valid && !c_alloc_tag && !b_valid;
+                          && !a_valid && !c_alloc_tag && !b_valid && !refetch_tag_read && !refetch_tag_wait;
   assign flush_read = flush_tag_wait;
   assign flush_busy = (flush_phase != 2'd0);
 
@@ -753,9 +755,23 @@ module check_cache #(
     end
   end
 
-  assign refetch_accept = refetch_valid && !refetch_busy && refetch_free_found
+  // A refetch reads the line's tag in a cycle with no lookup, since the read path keeps only set and
+  // way, and takes its slot the cycle after.
+  logic refetch_tag_wait;
+
+  assign refetch_tag_read = refetch_valid && !refetch_tag_wait && !refetch_busy && refetch_free_found
+                            && !a_valid && !c_alloc_tag;
+  assign refetch_accept = refetch_tag_wait && refetch_valid && !refetch_busy && refetch_free_found
                           && !(c_alloc && refetch_slot == c_free_index)
                           && !(b_valid && refetch_slot == slot_free_index);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refetch_tag_wait <= 1'b0;
+    end else begin
+      refetch_tag_wait <= refetch_tag_read;
+    end
+  end
 
   always_comb begin
     fill_pick_valid = 1'b0;
@@ -828,7 +844,7 @@ module check_cache #(
       // Refetch of a clean line whose check word failed parity
       if (refetch_accept) begin
         slot_state[refetch_slot] <= SLOT_WANT;
-        slot_line[refetch_slot] <= refetch_line;
+        slot_line[refetch_slot] <= {tag_rdata[refetch_way][23:0], refetch_set};
         slot_set[refetch_slot] <= refetch_set;
         slot_way[refetch_slot] <= refetch_way;
         slot_marks[refetch_slot] <= '0;
@@ -868,8 +884,9 @@ module check_cache #(
         end
       end
 
-      // Flush asks every slot that waits for marks to fetch its line
-      if (flush_phase == 2'd1) begin
+      // Flush, and a lookup that had to retry, ask every slot that waits for marks to fetch its
+      // line: such slots pin their ways and hold slots until their line is complete.
+      if (flush_phase == 2'd1 || (lookup_result_valid && lookup_result_retry)) begin
         for (int i = 0; i < SLOTS; i++) begin
           if (slot_state[i] == SLOT_IDLE) begin
             slot_state[i] <= SLOT_WANT;
@@ -933,24 +950,34 @@ module check_cache #(
   // EVENTS
   // ----------------------------------------------------------------------
 
+  // Check-line parity events: a tag, a check word sent back by a write-back, or the snapshot of a
+  // clean line that is refetched (the read itself then sees a good word).
   logic [3:0] tag_error;
+  logic       writeback_error;
 
   assign tag_error = ~way_parity_ok & line_valid[b_set] & {4{b_commit}};
+  assign writeback_error = wb_valid && !wb_granted && writeback_grant && wb_parity_error;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       err_valid <= 1'b0;
       err_status <= '0;
     end else begin
-      err_valid <= (|tag_error) || (wb_valid && !wb_granted && writeback_grant && wb_parity_error);
+      err_valid <= (|tag_error) || writeback_error || refetch_accept;
       err_status <= '0;
-      err_status[5] <= (|tag_error) || (wb_valid && !wb_granted && writeback_grant && wb_parity_error);
+      err_status[5] <= (|tag_error) || writeback_error || refetch_accept;
     end
   end
 
   always_ff @(posedge clk) begin
     err_type <= 4'd5;
-    err_addr <= (|tag_error) ? b_line : wb_line;
+    if (|tag_error) begin
+      err_addr <= b_line;
+    end else if (writeback_error) begin
+      err_addr <= wb_line;
+    end else begin
+      err_addr <= {tag_rdata[refetch_way][23:0], refetch_set};
+    end
     err_detail <= '0;
   end
 

@@ -2,8 +2,8 @@
 module sched_if #(
   parameter int TRACKER_ENTRIES = 32,
   parameter int PENDING_DEPTH   = 8,
-  parameter int READ_DEPTH      = 8,
-  parameter int WRITE_DEPTH     = 8,
+  parameter int READ_DEPTH      = 16,
+  parameter int WRITE_DEPTH     = 16,
   parameter int ELB_DEPTH       = 6,
   parameter int MWQ_DEPTH       = 4
 ) (
@@ -71,6 +71,7 @@ module sched_if #(
   output logic         record_valid,
   output logic [7:0]   record_id,
   output logic [1:0]   record_beats,
+  output logic         record_first,
   output logic         record_last,
   output logic         record_local,
   output logic [8:0]   record_count,
@@ -118,7 +119,6 @@ module sched_if #(
   output logic         refetch_valid,
   output logic [5:0]   refetch_set,
   output logic [1:0]   refetch_way,
-  output logic [29:0]  refetch_line,
   input  logic         refetch_accept,
 
   // Read sources
@@ -384,7 +384,8 @@ module sched_if #(
   assign issue_credit = p_write(issue_entry)
                         ? (32'(write_count) + 32'(writes_in_flight) < WRITE_DEPTH)
                         : (32'(read_count) + 32'(reads_in_flight) < READ_DEPTH);
-  assign issue = (pending_issue != pending_tail) && !squash && issue_credit;
+  // Lookups pause while a refetch waits, so it finds a cycle to read its tag.
+  assign issue = (pending_issue != pending_tail) && !squash && issue_credit && !refetch_valid;
 
   assign lookup_valid = issue && p_protected(issue_entry);
   assign lookup_check_line = issue_entry[41:12];
@@ -519,6 +520,7 @@ module sched_if #(
   assign record_valid = (write_count != '0);
   assign record_id = r_id(write_entries[0]);
   assign record_beats = r_beats(write_entries[0]);
+  assign record_first = r_first(write_entries[0]);
   assign record_last = r_last(write_entries[0]);
   assign record_local = r_local(write_entries[0]);
   assign record_count = r_count(write_entries[0]);
@@ -688,7 +690,6 @@ module sched_if #(
   assign refetch_valid = snap_valid && snap_refetch && !snap_requested;
   assign refetch_set = r_set(snap);
   assign refetch_way = r_way(snap);
-  assign refetch_line = r_line(snap);
 
   assign snap_ready = snap_valid && snap_have && !snap_capture && !(snap_parity_bad && !snap_dirty);
 
@@ -792,7 +793,8 @@ module sched_if #(
   logic [44:0] request_out;
 
   skid_buffer #(
-    .WIDTH (45)
+    .WIDTH      (45),
+    .RESET_MASK ({45{1'b1}})
   ) u_request_skid (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -899,8 +901,10 @@ module sched_if #(
     end
   end
 
+  // Mask, last and their parity are cleared in reset; data and its parity are not.
   skid_buffer #(
-    .WIDTH (322)
+    .WIDTH      (322),
+    .RESET_MASK ({1'b1, 32'd0, 1'b1, 32'hFFFF_FFFF, 256'd0})
   ) u_write_data_skid (
     .clk       (clk),
     .rst_n     (rst_n),

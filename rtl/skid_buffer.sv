@@ -1,6 +1,7 @@
 // Two-entry skid buffer with a registered ready and a registered output.
 module skid_buffer #(
-  parameter int WIDTH = 8
+  parameter int               WIDTH      = 8,
+  parameter logic [WIDTH-1:0] RESET_MASK = '0   // output bits cleared in reset
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -36,7 +37,9 @@ module skid_buffer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!out_valid || give) begin
+    if (!rst_n) begin
+      out_data <= out_data & ~RESET_MASK;
+    end else if ((!out_valid || give) && (spare_valid || take)) begin
       out_data <= spare_valid ? spare_data : in_data;
     end
     if (take && ((spare_valid && give) || (out_valid && !give && !spare_valid))) begin

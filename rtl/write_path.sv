@@ -10,6 +10,7 @@ module write_path #(
   input  logic         record_valid,
   input  logic [7:0]   record_id,
   input  logic [1:0]   record_beats,
+  input  logic         record_first,
   input  logic         record_last,
   input  logic         record_local,
   input  logic [8:0]   record_count,
@@ -162,11 +163,20 @@ module write_path #(
     line_poison1 = '0;
     case (record_beats)
       2'b11: begin
-        line_data0 = first_data;
-        line_strb0 = first_strb;
-        line_poison0 = first_poison;
-        line_strb1 = w_strb;
-        line_poison1 = w_poison;
+        // A WRAP burst that starts at the upper beat sends bytes 32 to 63 first.
+        if (record_first) begin
+          line_data1 = first_data;
+          line_strb1 = first_strb;
+          line_poison1 = first_poison;
+          line_strb0 = w_strb;
+          line_poison0 = w_poison;
+        end else begin
+          line_data0 = first_data;
+          line_strb0 = first_strb;
+          line_poison0 = first_poison;
+          line_strb1 = w_strb;
+          line_poison1 = w_poison;
+        end
       end
       2'b01: begin
         line_strb0 = w_strb;
