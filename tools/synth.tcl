@@ -51,6 +51,7 @@ synthesize -stages $out/stages
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
 report_design_area > $out/area.rpt
-report_estimate -path_count 4 > $out/estimate.rpt
+report_estimate -path_count 20 > $out/estimate.rpt
+report_checks -group_path_count 40 > $out/paths.rpt
 report_wns -max > $out/wns.rpt
 write_netlist -flat -paths $out/synth.v

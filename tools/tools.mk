@@ -10,3 +10,13 @@ LAYOUT := laypnr -exit
 EQUIVALENCE := bash tools/equivalence.sh
 # pictures and the check scripts run in OpenROAD itself
 OPENROAD := openroad -no_init -exit
+# worst paths of the synthesis estimate, by RTL unit and signal
+RTL_PATHS := tclsh tools/rtl_paths.tcl
+# every bench run in the simulator: tools/bench_sim.sh OUT_DIR
+BENCH_SIM := bash tools/bench_sim.sh
+
+# fails when one of the tools above is missing
+TOOL_CHECK := for tool in gatesyn laypnr poppy eqcheck; do \
+	command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+# procedures that the layout scripts call for the router's own commands
+export LAYOUT_HOOKS := tools/layout_hooks.tcl

@@ -1,0 +1,14 @@
+# laypnr's own commands and options, which the layout scripts reach only by
+# these procedures.
+
+# The tree builder spends skew on timing unless a bound is given.
+proc build_clock_tree {max_skew args} {
+    clock_tree_synthesis {*}$args -max_skew $max_skew
+}
+
+# Each round extracts, repairs setup and hold at every loaded corner, routes
+# the touched nets again and is kept only if it gained.
+proc repair_routed {rounds setup_margin hold_margin rules} {
+    repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules]
+}
