@@ -1,12 +1,12 @@
 include tools/tools.mk
 
-BUILD := build/flow
+BUILD ?= build/flow
 STAMPS := $(BUILD)/stamps
 RTL_LIST ?= rtl/files.f
 KIT ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_CONFIG ?= signoff/chambal_iecc.toml
 
-export BUILD
+export BUILD KIT
 export TECH_SETUP := $(BUILD)/tech/tech.tcl
 export SDC ?= flow/constraints/func.sdc
 
@@ -18,13 +18,25 @@ SYNTH := $(BUILD)/1_synth/synth.v
 FLOORPLAN := $(BUILD)/2_floorplan/2_floorplan.odb
 GLOBAL_PLACE := $(BUILD)/3_global_place/3_global_place.odb
 PLACE := $(BUILD)/4_place/4_place.odb
-COMMON := flow/common.tcl flow/settings.tcl $(TECH) $(SDC)
+CTS := $(BUILD)/5_1_cts/5_1_cts.odb
+REPAIR := $(BUILD)/5_2_repair/5_2_repair.odb
+HOLD := $(BUILD)/5_3_hold/5_3_hold.odb
+GLOBAL_ROUTE := $(BUILD)/6_1_global_route/6_1_global_route.odb
+DETAIL_ROUTE := $(BUILD)/6_2_detail_route/6_2_detail_route.odb
+ANTENNA := $(BUILD)/6_3_antenna/6_3_antenna.odb
+ECO := $(BUILD)/6_4_eco/6_4_eco.odb
+FINAL := $(BUILD)/final/final.odb
+SPEF := $(BUILD)/final/final.slow.spef
+GDS := $(BUILD)/final/final.gds
+VIEWS := $(BUILD)/views
+COMMON := flow/common.tcl $(TECH) $(SDC)
 
 .DELETE_ON_ERROR:
 
-.PHONY: all tech synth floorplan global-place place ci-flow equivalence early check-floorplan picture \
-        check-cases clean FORCE
-all: place
+.PHONY: all tech synth floorplan global-place place cts repair hold global-route detail-route antenna eco \
+        final extract gds views lef liberty netlist spef sdc signoff ci-flow equivalence equivalence-final \
+        early check-floorplan picture check-cases rtl-paths clean FORCE
+all: gds
 
 # CONTENT STAMPS
 # A stage runs again only when the content of its inputs or its command
@@ -37,19 +49,52 @@ define stamp
 endef
 
 $(STAMPS)/tech: FORCE
-	$(call stamp,flow/tech_setup.tcl $(KIT)/config.mk $(KIT)/setRC.tcl,$(KIT))
+	$(call stamp,flow/tech_setup.tcl $(KIT)/config.mk $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(KIT)/KLayout/asap7.lyt,$(KIT))
 
 $(STAMPS)/synth: $(TECH) FORCE
-	$(call stamp,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/synth_slack.tcl flow/synth_check.tcl $(COMMON),$(SYNTHESIS))
+	$(call stamp,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/synth_slack.tcl flow/synth_check.tcl flow/settings/synth.tcl $(COMMON),$(SYNTHESIS))
 
 $(STAMPS)/floorplan: $(SYNTH) FORCE
-	$(call stamp,$(SYNTH) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(COMMON),$(LAYOUT))
+	$(call stamp,$(SYNTH) flow/floorplan.tcl flow/settings/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(COMMON),$(LAYOUT))
 
 $(STAMPS)/global_place: $(FLOORPLAN) FORCE
-	$(call stamp,$(FLOORPLAN) flow/global_place.tcl flow/scan.tcl flow/regions.tcl flow/checks.tcl $(COMMON),$(LAYOUT))
+	$(call stamp,$(FLOORPLAN) flow/global_place.tcl flow/settings/global_place.tcl flow/scan.tcl flow/regions.tcl flow/checks.tcl $(COMMON),$(LAYOUT))
 
 $(STAMPS)/place: $(GLOBAL_PLACE) FORCE
-	$(call stamp,$(GLOBAL_PLACE) flow/detail_place.tcl flow/regions.tcl $(COMMON),$(LAYOUT))
+	$(call stamp,$(GLOBAL_PLACE) flow/detail_place.tcl flow/settings/place.tcl flow/regions.tcl flow/checks.tcl $(COMMON),$(LAYOUT))
+
+$(STAMPS)/cts: $(PLACE) FORCE
+	$(call stamp,$(PLACE) flow/cts.tcl flow/settings/cts.tcl flow/regions.tcl $(LAYOUT_HOOKS) $(COMMON),$(LAYOUT))
+
+$(STAMPS)/repair: $(CTS) FORCE
+	$(call stamp,$(CTS) flow/repair.tcl flow/settings/repair.tcl flow/regions.tcl $(COMMON),$(LAYOUT))
+
+$(STAMPS)/hold: $(REPAIR) FORCE
+	$(call stamp,$(REPAIR) flow/hold.tcl flow/settings/hold.tcl flow/regions.tcl $(COMMON),$(LAYOUT))
+
+$(STAMPS)/global_route: $(HOLD) FORCE
+	$(call stamp,$(HOLD) flow/global_route.tcl flow/settings/global_route.tcl flow/regions.tcl $(COMMON),$(LAYOUT))
+
+$(STAMPS)/detail_route: $(GLOBAL_ROUTE) FORCE
+	$(call stamp,$(GLOBAL_ROUTE) flow/detail_route.tcl flow/settings/detail_route.tcl $(COMMON),$(LAYOUT))
+
+$(STAMPS)/antenna: $(DETAIL_ROUTE) FORCE
+	$(call stamp,$(DETAIL_ROUTE) flow/antenna.tcl flow/settings/detail_route.tcl $(COMMON),$(LAYOUT))
+
+$(STAMPS)/eco: $(ANTENNA) FORCE
+	$(call stamp,$(ANTENNA) flow/eco.tcl flow/settings/eco.tcl $(LAYOUT_HOOKS) $(COMMON),$(LAYOUT))
+
+$(STAMPS)/final: $(ECO) FORCE
+	$(call stamp,$(ECO) flow/fill.tcl flow/checks.tcl $(COMMON),$(LAYOUT))
+
+$(STAMPS)/extract: $(FINAL) FORCE
+	$(call stamp,$(FINAL) flow/extract.tcl $(COMMON),$(LAYOUT))
+
+$(STAMPS)/gds: $(FINAL) FORCE
+	$(call stamp,$(BUILD)/final/final.def flow/gds.py $(KIT)/KLayout/asap7.lyt,klayout)
+
+$(STAMPS)/views: $(SPEF) FORCE
+	$(call stamp,$(FINAL) $(SPEF) flow/views.tcl $(COMMON),$(LAYOUT))
 
 # TECHNOLOGY
 tech: $(TECH)
@@ -68,11 +113,20 @@ $(SYNTH): $(STAMPS)/synth
 	    || { tail -30 $(BUILD)/logs/1_synth_check.log; exit 1; }
 	@grep '^STAGE\|^SLVT' $(BUILD)/logs/1_synth_check.log
 
+# The worst paths of the synthesis estimate, for the RTL's author. Synthesis
+# writes its estimate even when it misses its margin.
+rtl-paths:
+	@test -f $(BUILD)/1_synth/paths.rpt || { echo "no synthesis timing in $(BUILD)/1_synth"; exit 1; }
+	$(RTL_PATHS) $(BUILD)/1_synth > $(BUILD)/rtl_paths.txt
+	@head -30 $(BUILD)/rtl_paths.txt
+
 # LAYOUT STAGES
+# Each stage loads the checkpoint before it and saves its own, database and
+# DEF, and its log's tagged lines are shown.
 define layout_stage
 	@mkdir -p $(BUILD)/logs
-	$(LAYOUT) $(1) > $(BUILD)/logs/$(2).log 2>&1 || { grep -h '^CHECK\|^STAGE\|ERROR\|Error' $(BUILD)/logs/$(2).log | tail -40; exit 1; }
-	@grep -h '^FLOORPLAN\|^REGION\|^SCAN\|^CHECK\|^STAGE' $(BUILD)/logs/$(2).log
+	$(LAYOUT) $(1) > $(BUILD)/logs/$(2).log 2>&1 || { grep -h '^[A-Z]\+ \|ERROR\|Error' $(BUILD)/logs/$(2).log | tail -40; exit 1; }
+	@grep -h '^\(FLOORPLAN\|REGION\|REGIONS\|SCAN\|CHECK\|CTS\|ROUTE\|ANTENNA\|FILL\|STAGE\) ' $(BUILD)/logs/$(2).log
 endef
 
 floorplan: $(FLOORPLAN)
@@ -87,12 +141,89 @@ place: $(PLACE)
 $(PLACE): $(STAMPS)/place
 	$(call layout_stage,flow/detail_place.tcl,4_place)
 
+cts: $(CTS)
+$(CTS): $(STAMPS)/cts
+	$(call layout_stage,flow/cts.tcl,5_1_cts)
+
+repair: $(REPAIR)
+$(REPAIR): $(STAMPS)/repair
+	$(call layout_stage,flow/repair.tcl,5_2_repair)
+
+hold: $(HOLD)
+$(HOLD): $(STAMPS)/hold
+	$(call layout_stage,flow/hold.tcl,5_3_hold)
+
+global-route: $(GLOBAL_ROUTE)
+$(GLOBAL_ROUTE): $(STAMPS)/global_route
+	$(call layout_stage,flow/global_route.tcl,6_1_global_route)
+
+detail-route: $(DETAIL_ROUTE)
+$(DETAIL_ROUTE): $(STAMPS)/detail_route
+	$(call layout_stage,flow/detail_route.tcl,6_2_detail_route)
+
+antenna: $(ANTENNA)
+$(ANTENNA): $(STAMPS)/antenna
+	$(call layout_stage,flow/antenna.tcl,6_3_antenna)
+
+eco: $(ECO)
+$(ECO): $(STAMPS)/eco
+	$(call layout_stage,flow/eco.tcl,6_4_eco)
+
+# The database and DEF of the finished layout are written here, before any
+# extraction.
+final: $(FINAL)
+$(FINAL): $(STAMPS)/final
+	$(call layout_stage,flow/fill.tcl,6_5_fill)
+
+extract: $(SPEF)
+$(SPEF): $(STAMPS)/extract
+	$(call layout_stage,flow/extract.tcl,7_extract)
+
+gds: $(GDS)
+$(GDS): $(STAMPS)/gds
+	klayout -zz -rd layout_def=$(BUILD)/final/final.def -rd out=$@ -rd tech_setup=$(TECH) -r flow/gds.py \
+	    > $(BUILD)/logs/8_gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/8_gds.log; exit 1; }
+	@grep -h '^GDS ' $(BUILD)/logs/8_gds.log
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session of its own, with only
+# that corner loaded.
+$(VIEWS)/chambal_iecc.lef $(VIEWS)/chambal_iecc.v $(VIEWS)/chambal_iecc.sdc $(VIEWS)/chambal_iecc.slow.spef \
+        $(VIEWS)/chambal_iecc.fast.spef &: $(STAMPS)/views
+	@mkdir -p $(VIEWS)
+	VIEW=layout $(LAYOUT) flow/views.tcl > $(BUILD)/logs/9_views_layout.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/9_views_layout.log; exit 1; }
+$(VIEWS)/chambal_iecc.%.lib: $(STAMPS)/views
+	@mkdir -p $(VIEWS)
+	VIEW=$* $(LAYOUT) flow/views.tcl > $(BUILD)/logs/9_views_$*.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/9_views_$*.log; exit 1; }
+
+lef: $(VIEWS)/chambal_iecc.lef
+liberty: $(VIEWS)/chambal_iecc.slow.lib $(VIEWS)/chambal_iecc.fast.lib
+netlist: $(VIEWS)/chambal_iecc.v
+spef: $(VIEWS)/chambal_iecc.slow.spef $(VIEWS)/chambal_iecc.fast.spef
+sdc: $(VIEWS)/chambal_iecc.sdc
+views: gds lef liberty netlist spef sdc
+
+# SIGN-OFF
+# Everything from a clean checkout to the hand-off views, then the sign-off
+# command and the project's own checks on the final layout.
+signoff: views
+	signoff run $(SIGNOFF_CONFIG)
+	CHECK_DEF=$(BUILD)/final/final.def $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DEF=$(BUILD)/final/final.def $(OPENROAD) scripts/check_lockstep.tcl
+	CHECK_DEF=$(BUILD)/final/final.def $(OPENROAD) scripts/check_slvt.tcl
+
 # CONTINUOUS INTEGRATION
 ci-flow: $(GLOBAL_PLACE)
 	CHECK_DEF=$(BUILD)/3_global_place/3_global_place.def $(OPENROAD) scripts/check_slvt.tcl
 
 equivalence: $(GLOBAL_PLACE)
 	$(EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/3_global_place/netlist.v $(RTL_LIST) $(BUILD)/1_synth/stages $(TECH)
+
+equivalence-final: $(FINAL)
+	$(EQUIVALENCE) $(BUILD)/equivalence_final $(BUILD)/final/final.v $(RTL_LIST) $(BUILD)/1_synth/stages $(TECH)
 
 early: $(PLACE)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place/4_place.def
@@ -109,6 +240,7 @@ FLOW_CASES := unmatched.sdc unconstrained.sdc macro_overlap.tcl supply_open.tcl
 FLOORPLAN_CASES := macro_turned.tcl pin_wrong_edge.tcl chain_broken.tcl
 LOCKSTEP_CASES := cell_outside_region.tcl regions_close.tcl
 SLVT_CASES := slvt_heavy.tcl
+EQUIVALENCE_CASES := gate_swapped.sed
 CHECK_DEF := $(BUILD)/4_place/4_place.def
 export CHECK_DEF
 
@@ -130,11 +262,17 @@ check-cases: $(PLACE)
 	for case in $(LOCKSTEP_CASES); do \
 	    expect_failure $$case '^LOCKSTEP FAIL' CHECK_EDIT=tests/cases/$$case $(OPENROAD) scripts/check_lockstep.tcl; done; \
 	for case in $(SLVT_CASES); do \
-	    expect_failure $$case '^SLVT FAIL' CHECK_EDIT=tests/cases/$$case $(OPENROAD) scripts/check_slvt.tcl; done
+	    expect_failure $$case '^SLVT FAIL' CHECK_EDIT=tests/cases/$$case $(OPENROAD) scripts/check_slvt.tcl; done; \
+	for case in $(EQUIVALENCE_CASES); do \
+	    expect_failure $$case '^EQUIVALENCE FAIL' EQUIVALENCE_EDIT=tests/cases/$$case \
+	        $(EQUIVALENCE) $(BUILD)/cases/equivalence $(BUILD)/3_global_place/netlist.v $(RTL_LIST) \
+	        $(BUILD)/1_synth/stages $(TECH); done
 
 picture: $(PLACE)
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
 clean:
-	rm -rf $(BUILD)/1_synth $(BUILD)/2_floorplan $(BUILD)/3_global_place $(BUILD)/4_place $(STAMPS)
+	rm -rf $(BUILD)/1_synth $(BUILD)/2_floorplan $(BUILD)/3_global_place $(BUILD)/4_place $(BUILD)/5_* $(BUILD)/6_* \
+	    $(BUILD)/final $(VIEWS) $(STAMPS)
+include verify.mk

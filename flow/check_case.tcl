@@ -2,6 +2,9 @@
 source flow/common.tcl
 source flow/checks.tcl
 
+# A planted fault must always fail, whatever the bring-up setting.
+unset -nocomplain ::env(STAGE_MARGINS)
+
 load_checkpoint 3_global_place
 if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} { source $::env(CHECK_EDIT) }
 check_flow

@@ -67,6 +67,6 @@ proc unconnected_supplies {{legal 0}} {
 proc check_flow {{legal 0}} {
     set faults [concat [unconstrained_endpoints] [unmatched_constraints] [illegal_macros] [unconnected_supplies $legal]]
     foreach fault [lrange $faults 0 49] { puts "CHECK $fault" }
-    if {[llength $faults]} { error "CHECK [llength $faults] faults in the flow checks" }
+    if {[llength $faults]} { stage_fault "CHECK [llength $faults] faults in the flow checks"; return }
     puts "CHECK flow checks clean"
 }

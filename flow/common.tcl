@@ -1,5 +1,4 @@
 source $::env(TECH_SETUP)
-source flow/settings.tcl
 
 set build $::env(BUILD)
 set_thread_count 6
@@ -10,9 +9,16 @@ proc read_physical {} {
     foreach lef [concat $::tech_cell_lefs $::tech_macro_lefs] { read_lef $lef }
 }
 
-proc read_timing {} {
-    foreach lib $::tech_libs_SS { read_liberty $lib }
-    foreach lib $::tech_macro_libs { read_liberty $lib }
+# The SRAMs have a typical view only. It serves at both corners, under the
+# wider derate that the constraints give it.
+array set corner_libs {slow tech_libs_SS fast tech_libs_FF}
+proc read_timing {{corners slow}} {
+    if {[llength $corners] > 1} { define_corners {*}$corners }
+    foreach corner $corners {
+        set words [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        foreach lib [set ::$::corner_libs($corner)] { read_liberty {*}$words $lib }
+        foreach lib $::tech_macro_libs { read_liberty {*}$words $lib }
+    }
 }
 
 proc set_wire_values {} {
@@ -45,14 +51,25 @@ proc read_constraints {file} {
     if {$failed} { error $message }
 }
 
-proc load_checkpoint {name} {
+# Loads a saved stage. Behind the tree the clocks are propagated and the
+# constraints are read with clock_tree_built set, so that the port budgets
+# count from the mean arrival at the registers.
+proc load_checkpoint {name args} {
+    set tree [expr {"-tree" in $args}]
+    set corners slow
+    if {[set at [lsearch $args -corners]] >= 0} { set corners [lindex $args $at+1] }
     read_physical
-    read_timing
+    read_timing $corners
     read_db $::build/$name/$name.odb
-    read_constraints $::env(SDC)
     set_wire_values
     set_dont_use $::tech_layout_dont_use
     set_routing_layers -signal [join $::tech_signal_layers -] -clock [join $::tech_clock_layers -]
+    if {$tree} {
+        set ::clock_tree_built 1
+        estimate_parasitics -placement
+    }
+    read_constraints $::env(SDC)
+    if {$tree} { set_propagated_clock [all_clocks] }
 }
 
 proc save_checkpoint {name} {
@@ -67,10 +84,21 @@ proc core_utilization {} {
     set used 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getName] in $::tech_fillers} continue
         set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
     }
     set core [$block getCoreArea]
     expr {100.0 * $used / ([$core dx] * double([$core dy]))}
+}
+
+# Bring-up on a stand-in netlist may carry on past a fault, which is then
+# only reported.
+proc stage_fault {message} {
+    if {[info exists ::env(STAGE_MARGINS)] && $::env(STAGE_MARGINS) eq "report"} {
+        puts "$message (carried on)"
+        return
+    }
+    error $message
 }
 
 # Prints the stage's figures and fails the stage when a margin is broken.
@@ -93,6 +121,24 @@ proc finish_stage {stage {setup ""}} {
     if {[llength $failed]} {
         report_checks -path_delay max -group_path_count 5 -format end
         report_checks -path_delay min -group_path_count 5 -format end
-        error "STAGE $stage misses its margin: [join $failed {, }]"
+        stage_fault "STAGE $stage misses its margin: [join $failed {, }]"
     }
+}
+
+# Counts the markers in a report of the router's checker.
+proc count_markers {report} {
+    if {![file exists $report]} { return 0 }
+    set channel [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+# Extracts the routed wires for the timer. The database must be saved first,
+# because extraction drops the router's patches.
+proc extract_for_timing {} {
+    extract_parasitics -ext_model_file $::tech_rcx_rules
+    file mkdir $::build/reports
+    write_spef $::build/reports/timing.spef
+    read_spef $::build/reports/timing.spef
 }

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/settings/place.tcl
 source flow/regions.tcl
 source flow/checks.tcl
 

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/settings/floorplan.tcl
 source flow/scan.tcl
 
 read_physical
@@ -51,9 +52,17 @@ foreach {group count} [list banks 8 parity 2 tags 4 merge 2 enables 4] {
     if {[llength [set $group]] != $count} { error "expected $count macros for $group, found [llength [set $group]]" }
 }
 
+proc channel_of {inst} {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $::macro_channel_wide $master]} { return [dict get $::macro_channel_wide $master] }
+    return $::macro_channel
+}
+
 set south [concat $banks $parity $tags]
-set south_width [expr {[llength $south] / 2 * ($macro_channel + $macro_back_gap) - $macro_back_gap}]
-foreach inst $south { set south_width [expr {$south_width + [width_of $inst]}] }
+set south_width [expr {-$macro_back_gap}]
+foreach {west east} $south {
+    set south_width [expr {$south_width + [width_of $west] + [channel_of $west] + [width_of $east] + $macro_back_gap}]
+}
 
 set site_width 0.054
 set row_height 0.27
@@ -84,7 +93,7 @@ proc snap {value step} { expr {ceil($value / $step - 1e-6) * $step} }
 
 proc place_pair {west east x y orient_west orient_east} {
     place_macro -macro_name [$west getName] -location [list $x $y] -orientation $orient_west -exact
-    set x [expr {$x + [width_of $west] + $::macro_channel}]
+    set x [expr {$x + [width_of $west] + [channel_of $west]}]
     place_macro -macro_name [$east getName] -location [list [snap $x 0.054] $y] -orientation $orient_east -exact
     expr {$x + [width_of $east]}
 }
@@ -105,15 +114,33 @@ foreach {west east} $enables {
 set x [snap [expr {$core_x1 - $north_east_margin - $north_width}] $site_width]
 set north_x0 $x
 foreach {west east} $merge {
-    set y [expr {$core_y0 + floor(($core_height - [height_of $west]) / $row_height) * $row_height}]
+    set y [expr {$core_y1 - [height_of $west]}]
     set x [place_pair $west $east $x $y R180 MX]
 }
 set window_x0 $x
 set x [snap [expr {$x + $north_pin_window}] $site_width]
 set window_x1 $x
 foreach {west east} $enables {
-    set y [expr {$core_y0 + floor(($core_height - [height_of $west]) / $row_height) * $row_height}]
+    set y [expr {$core_y1 - [height_of $west]}]
     set x [snap [expr {[place_pair $west $east $x $y R180 MX] + $macro_back_gap}] $site_width]
+}
+# PIN TRACKS
+# A macro pin that lies between two M4 tracks has no access point for the
+# router. The core edge under the south row is on the track grid, and each
+# north macro is moved down onto it.
+set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$grid getGridPatternY 0] track_origin track_count track_step
+foreach inst [concat $south $merge $enables] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} break
+    }
+    set box [$iterm getBBox]
+    set off [expr {(([$box yMin] + [$box yMax]) / 2 - $track_origin) % $track_step}]
+    if {!$off} continue
+    if {$inst in $south} { error "[$inst getName]: the south core edge is off the M4 tracks by $off" }
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y - $off}]
 }
 foreach inst [concat $south $merge $enables] { $inst setPlacementStatus FIRM }
 

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/settings/global_place.tcl
 source flow/scan.tcl
 source flow/regions.tcl
 source flow/checks.tcl

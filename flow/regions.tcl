@@ -8,6 +8,16 @@ proc region_of_group {group} {
     list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
+proc move_into_group {inst group} {
+    $group addInst $inst
+    lassign [region_of_group $group] x0 y0 x1 y1
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    set x [expr {min(max($x, $x0), $x1 - [$master getWidth])}]
+    set y [expr {min(max($y, $y0), $y1 - [$master getHeight])}]
+    $inst setLocation $x $y
+}
+
 proc adopt_region_buffers {} {
     set block [ord::get_db_block]
     set adopted 0
@@ -36,18 +46,41 @@ proc adopt_region_buffers {} {
                 }
             }
             if {$outside || [dict size $groups] != 1} continue
-            set group [lindex [dict values $groups] 0]
-            $group addInst $inst
-            lassign [region_of_group $group] x0 y0 x1 y1
-            lassign [$inst getLocation] x y
-            set width [$master getWidth]
-            set height [$master getHeight]
-            set x [expr {min(max($x, $x0), $x1 - $width)}]
-            set y [expr {min(max($y, $y0), $y1 - $height)}]
-            $inst setLocation $x $y
+            move_into_group $inst [lindex [dict values $groups] 0]
             incr adopted
             set changed 1
         }
     }
     puts "REGIONS adopted $adopted added cells"
+}
+
+# A tree buffer whose loads all belong to one region, directly or through
+# buffers already taken in, joins that region, so that each copy's leaves are
+# driven from inside it.
+proc adopt_tree_buffers {} {
+    set block [ord::get_db_block]
+    set adopted 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+            if {[[$inst getMaster] getName] ni $::tech_clock_buffers} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+            set groups {}
+            set outside 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] eq $inst} continue
+                set group [[$iterm getInst] getGroup]
+                if {$group eq "NULL"} { set outside 1; break }
+                dict set groups [$group getName] $group
+            }
+            if {$outside || [dict size $groups] != 1} continue
+            move_into_group $inst [lindex [dict values $groups] 0]
+            incr adopted
+            set changed 1
+        }
+    }
+    puts "REGIONS adopted $adopted tree buffers"
 }

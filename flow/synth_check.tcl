@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/settings/synth.tcl
 
 read_timing
 read_verilog $build/1_synth/synth.v

@@ -3,7 +3,8 @@
 # routing layers. CHECK_DEF names the layout; CHECK_EDIT may name a script
 # that plants a fault.
 source $::env(TECH_SETUP)
-source flow/settings.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/global_place.tcl
 set max_utilization 70.0
 set top_signal_layer 7
 
@@ -66,16 +67,18 @@ foreach inst $macros {
         fault "$name has pins on both vertical edges"
         continue
     }
+    set channel $macro_channel
+    if {[dict exists $macro_channel_wide $master]} { set channel [dict get $macro_channel_wide $master] }
     set partner ""
     foreach other $macros {
         if {$other eq $inst} continue
         set o [$other getBBox]
         if {[$o yMin] != [$box yMin]} continue
         set gap [expr {$side eq "west" ? [$box xMin] - [$o xMax] : [$o xMin] - [$box xMax]}]
-        if {abs([um $gap] - $macro_channel) < 0.1} { set partner $other }
+        if {abs([um $gap] - $channel) < 0.1} { set partner $other }
     }
     if {$partner eq ""} {
-        fault "$name faces no partner across a $macro_channel um channel"
+        fault "$name faces no partner across a $channel um channel"
     } elseif {[pin_side $partner] ne [expr {$side eq "west" ? "east" : "west"}]} {
         fault "$name and [$partner getName] do not face each other"
     } elseif {[[$partner getMaster] getName] ne $master} {

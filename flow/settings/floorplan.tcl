@@ -1,9 +1,12 @@
-# FLOORPLAN
+# OUTLINE
 set floorplan_utilization 0.53
 set floorplan_aspect 2.0             ;# width over height
-set floorplan_core_margin 1.08       ;# core to die, four rows
+set floorplan_core_margin 2.16       ;# core to die, eight rows, on the M4 track grid too
+
+# MACROS
 set macro_channel 5.0                ;# between the pin edges of a mirrored pair
-set macro_back_gap 0.54             ;# between the backs of neighbouring pairs
+set macro_channel_wide {fakeregfile_128x64 10.0}   ;# pins at twice the density of the others
+set macro_back_gap 0.54              ;# between the backs of neighbouring pairs
 set macro_halo_x 3.0                 ;# wider than half a channel, so no row is left inside it
 set macro_halo_y 1.89
 set south_end_margin 18.0            ;# least free core west and east of the south row
@@ -26,21 +29,7 @@ set pdn_m7 {0.544 21.6 2.0}
 set pdn_m8 {1.6 21.6 4.0}
 set pdn_m9 {1.6 21.6 8.0}
 
-# SCAN
-set scan_chains 16
-
-# PLACEMENT
-set place_density 0.62
-set place_seed 1
-
 # STAGE MARGINS
-# Least setup and hold slack in ps with which each stage may end. Clocks are
-# ideal until the tree is built, so hold before it only guards against gross
-# faults; the tree stage repairs hold at both corners. Synthesis is judged by
-# its own estimate of the layout.
-set stage_margin(synth)        {setup 0   hold -60}
-set stage_margin(floorplan)    {setup 0    hold -60}
-set stage_margin(global_place) {setup -350 hold -60}
-set stage_margin(place)        {setup -45 hold -60}
-set stage_margin(cts)          {setup -45 hold 0}
-set stage_margin(global_route) {setup -45 hold 0}
+# Clocks are ideal until the tree is built, so hold before it only guards
+# against gross faults.
+set stage_margin(floorplan) {setup 0 hold -60}

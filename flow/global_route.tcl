@@ -1,0 +1,37 @@
+source flow/common.tcl
+source flow/settings/global_route.tcl
+source flow/regions.tcl
+
+load_checkpoint 5_3_hold -tree -corners {slow fast}
+set report_folder $build/reports
+file mkdir $report_folder
+
+# ROUTES
+dict for {layer share} $route_adjustment { set_global_routing_layer_adjustment $layer $share }
+global_route -congestion_report_file $report_folder/congestion.rpt -allow_congestion -verbose
+
+# TIMING ON THE ROUTES
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+adopt_region_buffers
+detailed_placement
+global_route -end_incremental
+
+# OVERFLOW
+# The congestion report lists every gcell edge that is over capacity after the
+# last route.
+set channel [open $report_folder/congestion.rpt]
+set overflow [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+puts "ROUTE overflow on $overflow gcell edges"
+
+check_placement -verbose
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -format end > $report_folder/global_route_setup_ends.txt
+report_checks -path_delay max -group_path_count 5 > $report_folder/global_route_setup_paths.txt
+save_checkpoint 6_1_global_route
+finish_stage global_route
+if {$overflow} { stage_fault "ROUTE overflow on $overflow gcell edges" }

@@ -1,0 +1,10 @@
+# CLOCK TREE
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_max_skew 30                  ;# ps, the sign-off bound on port registers
+set cts_cluster_size 24
+set cts_cluster_diameter 40          ;# um
+set cts_sram_buffer BUFx8_ASAP7_75t_L
+
+# STAGE MARGINS
+# Setup and hold are repaired in the next two stages.
+set stage_margin(cts) {setup -150 hold -100}

@@ -1,0 +1,13 @@
+# CAPACITY
+# Share of each layer's tracks held back from global routing, so that the
+# detailed router finds room for its vias and pin access. The kit's own flow
+# holds back a quarter on every layer. M5 to M7 are held back less, because
+# the pins of the north macros escape over them.
+set route_adjustment {M2 0.4 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+
+# REPAIR
+set route_setup_margin 5             ;# ps
+set route_hold_margin 5              ;# ps
+
+# STAGE MARGINS
+set stage_margin(global_route) {setup -20 hold 0}
