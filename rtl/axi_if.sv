@@ -8,6 +8,7 @@ module axi_if #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         axi_awvalid,
   output logic         axi_awready,
@@ -426,9 +427,11 @@ module axi_if #(
 
   queue_fifo #(
     .WIDTH (W_WIDTH),
-    .DEPTH (W_DEPTH - 1)
+    .DEPTH (W_DEPTH - 1),
+    .GATED (1'b1)
   ) u_w_buffer (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_n       (rst_n),
     .push        (w_in_valid && !(w_out_load && w_queue_empty)),
     .push_data   (w_in_entry),
@@ -486,6 +489,7 @@ module axi_if #(
     .DEPTH (B_DEPTH - 1)
   ) u_b_queue (
     .clk       (clk),
+    .scan_en   (scan_en),
     .rst_n     (rst_n),
     .push      (b_push && !(b_out_load && b_queue_empty)),
     .push_data ({b_id, b_resp}),
@@ -534,9 +538,11 @@ module axi_if #(
 
   queue_fifo #(
     .WIDTH (271),
-    .DEPTH (R_DEPTH - 1)
+    .DEPTH (R_DEPTH - 1),
+    .GATED (1'b1)
   ) u_r_queue (
     .clk       (clk),
+    .scan_en   (scan_en),
     .rst_n     (rst_n),
     .push      (r_push && !(r_out_load && r_queue_empty)),
     .push_data ({r_id, r_resp, r_last, r_poison, r_data}),

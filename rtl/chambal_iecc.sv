@@ -408,6 +408,7 @@ module chambal_iecc #(
   axi_if u_axi (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .axi_awvalid        (axi_awvalid),
     .axi_awready        (axi_awready),
     .axi_awid           (axi_awid),
@@ -634,6 +635,7 @@ module chambal_iecc #(
   ) u_sched (
     .clk                          (clk),
     .rst_n                        (core_rst_n),
+    .scan_en                      (scan_en),
     .sch_req_valid                (sch_req_valid),
     .sch_req_ready                (sch_req_ready),
     .sch_req_write                (sch_req_write),
@@ -828,6 +830,7 @@ module chambal_iecc #(
   ) u_write (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .record_valid        (record_valid),
     .record_id           (record_id),
     .record_beats        (record_beats),

@@ -519,8 +519,28 @@ module merge_tracker #(
       mwq_word_q[mwq_alloc] <= entry_word[beat_entry];
     end
     if (merged_valid) begin
-      mwq_data[merged_index][merged_beat] <= merged_data;
       mwq_check_q[merged_index][32*merged_beat+:32] <= merged_check;
+    end
+  end
+
+  // One clock gate per merged beat
+  for (genvar i = 0; i < MWQ_DEPTH; i++) begin : g_mwq
+    for (genvar b = 0; b < 2; b++) begin : g_beat
+      logic         beat_clock;
+      logic [255:0] data_q;
+
+      clock_gate u_beat_gate (
+        .clk         (clk),
+        .enable      (merged_valid && MWQ_INDEX'(merged_index) == MWQ_INDEX'(i) && merged_beat == 1'(b)),
+        .test_enable (scan_en),
+        .gated_clk   (beat_clock)
+      );
+
+      always_ff @(posedge beat_clock) begin
+        data_q <= merged_data;
+      end
+
+      assign mwq_data[i][b] = data_q;
     end
   end
 
@@ -581,12 +601,36 @@ module merge_tracker #(
     end
   end
 
+  // The line fields of an entry are written once, at allocation, through a clock gate of its own.
+  for (genvar i = 0; i < TRACKER_ENTRIES; i++) begin : g_entry
+    logic        info_clock;
+    logic [29:0] line_q;
+    logic [5:0]  set_q;
+    logic [1:0]  way_q;
+    logic [2:0]  word_q;
+
+    clock_gate u_info_gate (
+      .clk         (clk),
+      .enable      (allocate && free_index == ENTRY_INDEX'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (info_clock)
+    );
+
+    always_ff @(posedge info_clock) begin
+      line_q <= partial_line;
+      set_q <= partial_set;
+      way_q <= partial_way;
+      word_q <= partial_word;
+    end
+
+    assign entry_line[i] = line_q;
+    assign entry_set[i] = set_q;
+    assign entry_way[i] = way_q;
+    assign entry_word[i] = word_q;
+  end
+
   always_ff @(posedge clk) begin
     if (allocate) begin
-      entry_line[free_index] <= partial_line;
-      entry_set[free_index] <= partial_set;
-      entry_way[free_index] <= partial_way;
-      entry_word[free_index] <= partial_word;
       entry_beats[free_index] <= partial_beats;
     end else if (partial_valid && partial_accept) begin
       entry_beats[target] <= entry_beats[target] | partial_beats;

@@ -2,10 +2,12 @@
 module queue_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
+  parameter bit GATED = 1'b0,   // one clock gate per entry instead of a load enable
   parameter int COUNT_WIDTH = $clog2(DEPTH + 1)
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   push,
   input  logic [WIDTH-1:0]       push_data,
   input  logic                   pop,
@@ -60,9 +62,31 @@ module queue_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      storage[write_index] <= push_data;
+  // STORAGE
+  if (GATED) begin : g_gated
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      logic entry_clock;
+
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (push && write_index == INDEX_WIDTH'(i)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clock)
+      );
+
+      logic [WIDTH-1:0] entry_data;
+
+      always_ff @(posedge entry_clock) begin
+        entry_data <= push_data;
+      end
+
+      assign storage[i] = entry_data;
+    end
+  end else begin : g_enabled
+    always_ff @(posedge clk) begin
+      if (push) begin
+        storage[write_index] <= push_data;
+      end
     end
   end
 

@@ -100,7 +100,6 @@ module read_path #(
   logic [CONTEXTS-1:0]        context_hit;
   logic [CONTEXTS-1:0]        context_release;
   logic [CONTEXTS-1:0]        alloc_mask;
-  logic                       context_clock;
 
   assign context_beat = rd_valid && (rd_tag[7:6] == 2'b00);
   assign context_hit = rd_select[CONTEXTS-1:0] & {CONTEXTS{context_beat}};
@@ -122,27 +121,26 @@ module read_path #(
     end
   end
 
-  // The context fields share one clock gate, opened only in an allocation cycle.
-  clock_gate u_context_gate (
-    .clk         (clk),
-    .enable      (context_alloc),
-    .test_enable (scan_en),
-    .gated_clk   (context_clock)
-  );
+  // Each context row has its own clock gate, opened in the cycle it is allocated.
+  for (genvar i = 0; i < CONTEXTS; i++) begin : g_context
+    logic row_clock;
 
-  always_ff @(posedge context_clock) begin
-    for (int i = 0; i < CONTEXTS; i++) begin
-      if (alloc_mask[i]) begin
-        ctx_id[i] <= context_id;
-        ctx_beats[i] <= context_beats;
-        ctx_first[i] <= context_first;
-        ctx_last[i] <= context_last;
-        ctx_protected[i] <= context_protected;
-        ctx_line[i] <= context_line;
-        ctx_check[i] <= context_check;
-        ctx_parity[i] <= context_parity;
-      end
+    clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (alloc_mask[i]),
+      .test_enable (scan_en),
+      .gated_clk   (row_clock)
+    );
+
+    logic [114:0] row;
+
+    always_ff @(posedge row_clock) begin
+      row <= {context_id, context_beats, context_first, context_last, context_protected, context_line,
+              context_check, context_parity};
     end
+
+    assign {ctx_id[i], ctx_beats[i], ctx_first[i], ctx_last[i], ctx_protected[i], ctx_line[i],
+            ctx_check[i], ctx_parity[i]} = row;
   end
 
   // The next free context is found a cycle ahead. Data reads are granted in even cycles only, so the

@@ -9,6 +9,7 @@ module sched_if #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // East links
   output logic         sch_req_valid,
@@ -218,7 +219,7 @@ module sched_if #(
 );
 
   // ----------------------------------------------------------------------
-  // LINE ORDER HELPERS
+  // LINE ORDER FUNCTIONS
   // ----------------------------------------------------------------------
 
   // Sequence numbers are given in translation order. Fewer than 128 lines are ever pending, so
@@ -302,90 +303,154 @@ module sched_if #(
   localparam int PENDING_WIDTH = 95;
 
   logic [PENDING_DEPTH-1:0][PENDING_WIDTH-1:0] pending;
+  logic [PENDING_DEPTH-1:0]                    pending_live;     // translated, not yet in a queue
+  logic [PENDING_DEPTH-1:0]                    pending_issued;   // in the lookup stages
   logic [PENDING_INDEX:0]                      pending_head;
-  logic [PENDING_INDEX:0]                      pending_issue;
   logic [PENDING_INDEX:0]                      pending_tail;
   logic [7:0]                                  next_sequence;
   logic [PENDING_INDEX:0]                      pending_count;
-  logic [PENDING_INDEX:0]                      pending_count_next;
-
   logic                                        pending_push;
   logic                                        pending_commit;
+  logic                                        head_retire;
 
   assign pending_push = translate_valid;
   assign pending_count = pending_tail - pending_head;
-  assign pending_count_next = pending_count + (PENDING_INDEX + 1)'(pending_push) - (PENDING_INDEX + 1)'(pending_commit);
+
+  // Slots are reused in order; the head passes a slot once its line has gone to a queue.
+  assign head_retire = (pending_count != '0) && (!pending_live[pending_head[PENDING_INDEX-1:0]]
+                       || (pending_commit && stage_c_index == pending_head[PENDING_INDEX-1:0]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       front_ready <= 1'b0;
     end else begin
-      front_ready <= (32'(pending_count_next) + 32'(line_emit) + 32'(line_valid) + 32'(info1_valid) + 1
-                      <= PENDING_DEPTH);
+      front_ready <= (32'(pending_count) + 32'(pending_push) - 32'(head_retire) + 32'(line_emit)
+                      + 32'(line_valid) + 32'(info1_valid) + 1 <= PENDING_DEPTH);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_tail <= '0;
+      pending_head <= '0;
       next_sequence <= '0;
-    end else if (pending_push) begin
-      pending_tail <= pending_tail + 1'b1;
-      next_sequence <= next_sequence + 8'd1;
+    end else begin
+      if (pending_push) begin
+        pending_tail <= pending_tail + 1'b1;
+        next_sequence <= next_sequence + 8'd1;
+      end
+      if (head_retire) begin
+        pending_head <= pending_head + 1'b1;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pending_push) begin
-      pending[pending_tail[PENDING_INDEX-1:0]] <= {info_write, info_id, info_beats, info_first, info_last,
-                                                   info_local, info_count, translate_data_line,
-                                                   translate_check_line, translate_word,
-                                                   translate_protected && !info_local, next_sequence};
+  for (genvar i = 0; i < PENDING_DEPTH; i++) begin : g_pending
+    logic                     row_clock;
+    logic [PENDING_WIDTH-1:0] row;
+
+    clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (pending_push && pending_tail[PENDING_INDEX-1:0] == PENDING_INDEX'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      row <= {info_write, info_id, info_beats, info_first, info_last, info_local, info_count,
+              translate_data_line, translate_check_line, translate_word,
+              translate_protected && !info_local, next_sequence};
     end
+
+    assign pending[i] = row;
   end
 
   // Fields of a pending line
   function automatic logic p_write(input logic [PENDING_WIDTH-1:0] e);     return e[94]; endfunction
   function automatic logic p_local(input logic [PENDING_WIDTH-1:0] e);     return e[81]; endfunction
+  function automatic logic [29:0] p_line(input logic [PENDING_WIDTH-1:0] e); return e[71:42]; endfunction
   function automatic logic p_protected(input logic [PENDING_WIDTH-1:0] e); return e[8]; endfunction
-
-  // Lookup stages A, B and C mirror those of the cache.
-  logic                     stage_a_valid;
-  logic                     stage_a_write;
-  logic                     stage_b_valid;
-  logic                     stage_b_write;
-  logic                     stage_c_valid;
-  logic                     stage_c_write;
-  logic                     stage_c_lookup;
-  logic                     squash;
-  logic                     issue;
-  logic [PENDING_WIDTH-1:0] issue_entry;
-  logic                     issue_credit;
-  logic [PENDING_WIDTH-1:0] commit_entry;
-  logic                     read_insert;
-  logic                     write_insert;
+  function automatic logic [7:0] p_seq(input logic [PENDING_WIDTH-1:0] e);  return e[7:0]; endfunction
 
   localparam int READ_COUNT_WIDTH = $clog2(READ_DEPTH + 1);
   localparam int WRITE_COUNT_WIDTH = $clog2(WRITE_DEPTH + 1);
 
   logic [READ_COUNT_WIDTH-1:0]  read_count;
   logic [WRITE_COUNT_WIDTH-1:0] write_count;
-  logic [2:0]                   reads_in_flight;
-  logic [2:0]                   writes_in_flight;
+
+  // ISSUE
+  // Lines are issued in translation order. A retried line and the lookups behind it are issued
+  // again from their slots.
+  logic                     stage_a_valid;
+  logic                     stage_b_valid;
+  logic                     stage_c_valid;
+  logic [PENDING_INDEX-1:0] stage_a_index;
+  logic [PENDING_INDEX-1:0] stage_b_index;
+  logic [PENDING_INDEX-1:0] stage_c_index;
+  logic                     squash;
+  logic                     issue;
+  logic [PENDING_INDEX-1:0] issue_index;
+  logic [PENDING_WIDTH-1:0] issue_entry;
+  logic [PENDING_WIDTH-1:0] commit_entry;
+  logic                     stage_c_lookup;
+  logic                     read_insert;
+  logic                     write_insert;
+  logic [2:0]               reads_in_flight;
+  logic [2:0]               writes_in_flight;
+  logic                     read_credit;
+  logic                     write_credit;
+  logic                     read_found;
+  logic                     write_found;
+  logic [PENDING_INDEX-1:0] read_index;
+  logic [PENDING_INDEX-1:0] write_index;
+  logic [PENDING_INDEX-1:0] read_age;
+  logic [PENDING_INDEX-1:0] write_age;
 
   assign squash = lookup_result_valid && (lookup_result_retry || lookup_result_alloc);
-  assign issue_entry = pending[pending_issue[PENDING_INDEX-1:0]];
 
-  assign reads_in_flight = 3'(stage_a_valid && !stage_a_write) + 3'(stage_b_valid && !stage_b_write)
-                           + 3'(stage_c_valid && !stage_c_write);
-  assign writes_in_flight = 3'(stage_a_valid && stage_a_write) + 3'(stage_b_valid && stage_b_write)
-                            + 3'(stage_c_valid && stage_c_write);
+  assign reads_in_flight = 3'(stage_a_valid && !p_write(pending[stage_a_index]))
+                           + 3'(stage_b_valid && !p_write(pending[stage_b_index]))
+                           + 3'(stage_c_valid && !p_write(pending[stage_c_index]));
+  assign writes_in_flight = 3'(stage_a_valid && p_write(pending[stage_a_index]))
+                            + 3'(stage_b_valid && p_write(pending[stage_b_index]))
+                            + 3'(stage_c_valid && p_write(pending[stage_c_index]));
+  assign read_credit = 32'(read_count) + 32'(reads_in_flight) < READ_DEPTH;
+  assign write_credit = 32'(write_count) + 32'(writes_in_flight) < WRITE_DEPTH;
 
-  assign issue_credit = p_write(issue_entry)
-                        ? (32'(write_count) + 32'(writes_in_flight) < WRITE_DEPTH)
-                        : (32'(read_count) + 32'(reads_in_flight) < READ_DEPTH);
+  // Oldest waiting read and oldest waiting write, counted from the head
+  always_comb begin
+    read_found = 1'b0;
+    write_found = 1'b0;
+    read_index = '0;
+    write_index = '0;
+    read_age = '0;
+    write_age = '0;
+    for (int k = PENDING_DEPTH - 1; k >= 0; k--) begin
+      logic [PENDING_INDEX-1:0] index;
+      index = pending_head[PENDING_INDEX-1:0] + PENDING_INDEX'(k);
+      if (pending_live[index] && !pending_issued[index]) begin
+        if (p_write(pending[index])) begin
+          write_found = 1'b1;
+          write_index = index;
+          write_age = PENDING_INDEX'(k);
+        end else begin
+          read_found = 1'b1;
+          read_index = index;
+          read_age = PENDING_INDEX'(k);
+        end
+      end
+    end
+  end
+
   // Lookups pause while a refetch waits, so it finds a cycle to read its tag.
-  assign issue = (pending_issue != pending_tail) && !squash && issue_credit && !refetch_valid;
+  logic take_read;
+  logic take_write;
+
+  assign take_read = read_found && read_credit && !(write_found && write_age < read_age);
+  assign take_write = write_found && write_credit && !(read_found && read_age < write_age);
+  assign issue = (take_read || take_write) && !squash && !refetch_valid;
+  assign issue_index = take_read ? read_index : write_index;
+  assign issue_entry = pending[issue_index];
 
   assign lookup_valid = issue && p_protected(issue_entry);
   assign lookup_check_line = issue_entry[41:12];
@@ -397,38 +462,51 @@ module sched_if #(
       stage_a_valid <= 1'b0;
       stage_b_valid <= 1'b0;
       stage_c_valid <= 1'b0;
-      stage_a_write <= 1'b0;
-      stage_b_write <= 1'b0;
-      stage_c_write <= 1'b0;
     end else begin
       stage_a_valid <= issue;
-      stage_a_write <= p_write(issue_entry);
       stage_b_valid <= stage_a_valid && !squash;
-      stage_b_write <= stage_a_write;
       stage_c_valid <= stage_b_valid && !squash;
-      stage_c_write <= stage_b_write;
     end
   end
 
-  // The line in stage C is always the oldest uncommitted one.
-  assign commit_entry = pending[pending_head[PENDING_INDEX-1:0]];
+  always_ff @(posedge clk) begin
+    stage_a_index <= issue_index;
+    stage_b_index <= stage_a_index;
+    stage_c_index <= stage_b_index;
+  end
+
+  assign commit_entry = pending[stage_c_index];
   assign stage_c_lookup = p_protected(commit_entry);
   assign pending_commit = stage_c_valid && !(stage_c_lookup && lookup_result_retry);
   assign read_insert = pending_commit && !p_write(commit_entry);
   assign write_insert = pending_commit && p_write(commit_entry);
 
+  // A retried line and the lookups behind it are issued again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_head <= '0;
-      pending_issue <= '0;
+      pending_live <= '0;
+      pending_issued <= '0;
     end else begin
-      if (pending_commit) begin
-        pending_head <= pending_head + 1'b1;
+      if (issue) begin
+        pending_issued[issue_index] <= 1'b1;
       end
       if (squash) begin
-        pending_issue <= lookup_result_retry ? pending_head : pending_head + 1'b1;
-      end else if (issue) begin
-        pending_issue <= pending_issue + 1'b1;
+        if (stage_a_valid) begin
+          pending_issued[stage_a_index] <= 1'b0;
+        end
+        if (stage_b_valid) begin
+          pending_issued[stage_b_index] <= 1'b0;
+        end
+      end
+      if (stage_c_valid && !pending_commit) begin
+        pending_issued[stage_c_index] <= 1'b0;
+      end
+      if (pending_commit) begin
+        pending_live[stage_c_index] <= 1'b0;
+      end
+      if (pending_push) begin
+        pending_live[pending_tail[PENDING_INDEX-1:0]] <= 1'b1;
+        pending_issued[pending_tail[PENDING_INDEX-1:0]] <= 1'b0;
       end
     end
   end
@@ -472,9 +550,11 @@ module sched_if #(
 
   queue_fifo #(
     .WIDTH (RECORD_WIDTH),
-    .DEPTH (READ_DEPTH)
+    .DEPTH (READ_DEPTH),
+    .GATED (1'b1)
   ) u_read_queue (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_n       (rst_n),
     .push        (read_insert),
     .push_data   (commit_record),
@@ -620,7 +700,7 @@ module sched_if #(
     pick_present <= !snap_refetch && (presence_ok || !r_protected(pick) || r_local(pick));
   end
 
-  // Snapshot reads use even cycles, shared with the tracker's grant-time snapshot.
+  // Snapshot reads use even cycles, as does the tracker's grant-time snapshot.
   logic pick_ready;
 
   assign pick_ready = pick_valid && pick_checked && !pick_blocked && pick_present && !snap_refetch;
@@ -831,6 +911,7 @@ module sched_if #(
     .DEPTH (2)
   ) u_move_queue (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_n       (rst_n),
     .push        (write_slot_taken),
     .push_data   (grant_source),

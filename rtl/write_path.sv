@@ -5,6 +5,7 @@ module write_path #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Head write record
   input  logic         record_valid,
@@ -432,22 +433,69 @@ module write_path #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (admit && to_elb) begin
-      elb_line_q[alloc_index] <= record_line;
-      elb_protected_q[alloc_index] <= record_protected;
-      elb_set_q[alloc_index] <= record_set;
-      elb_way_q[alloc_index] <= record_way;
-      elb_word_q[alloc_index] <= record_word;
-      elb_data[alloc_index][0] <= line_data0;
-      elb_data[alloc_index][1] <= line_data1;
-      elb_poison[alloc_index][0] <= record_protected ? line_poison0 : 4'd0;
-      elb_poison[alloc_index][1] <= record_protected ? line_poison1 : 4'd0;
-      elb_mask[alloc_index][0] <= record_protected ? 32'd0 : ~line_strb0;
-      elb_mask[alloc_index][1] <= record_protected ? 32'd0 : ~line_strb1;
+  // Each entry has clock gates of its own: one for the line fields, one per beat of data, which is
+  // written raw at admission and encoded when it comes back from the encoders.
+  for (genvar i = 0; i < ELB_DEPTH; i++) begin : g_elb
+    logic fields_clock;
+    logic [29:0] line_q;
+    logic        protected_q;
+    logic [5:0]  set_q;
+    logic [1:0]  way_q;
+    logic [2:0]  word_q;
+    logic [1:0][3:0]  poison_q;
+    logic [1:0][31:0] mask_q;
+
+    clock_gate u_fields_gate (
+      .clk         (clk),
+      .enable      (admit && to_elb && alloc_index == ELB_INDEX'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (fields_clock)
+    );
+
+    always_ff @(posedge fields_clock) begin
+      line_q <= record_line;
+      protected_q <= record_protected;
+      set_q <= record_set;
+      way_q <= record_way;
+      word_q <= record_word;
+      poison_q[0] <= record_protected ? line_poison0 : 4'd0;
+      poison_q[1] <= record_protected ? line_poison1 : 4'd0;
+      mask_q[0] <= record_protected ? 32'd0 : ~line_strb0;
+      mask_q[1] <= record_protected ? 32'd0 : ~line_strb1;
     end
+
+    assign elb_line_q[i] = line_q;
+    assign elb_protected_q[i] = protected_q;
+    assign elb_set_q[i] = set_q;
+    assign elb_way_q[i] = way_q;
+    assign elb_word_q[i] = word_q;
+    assign elb_poison[i] = poison_q;
+    assign elb_mask[i] = mask_q;
+
+    for (genvar b = 0; b < 2; b++) begin : g_beat
+      logic         beat_clock;
+      logic         encoded_now;
+      logic [255:0] data_q;
+
+      assign encoded_now = encode_out_valid && !out_merge && out_index == 3'(i) && out_beat == 1'(b);
+
+      clock_gate u_beat_gate (
+        .clk         (clk),
+        .enable      ((admit && to_elb && alloc_index == ELB_INDEX'(i)) || encoded_now),
+        .test_enable (scan_en),
+        .gated_clk   (beat_clock)
+      );
+
+      always_ff @(posedge beat_clock) begin
+        data_q <= encoded_now ? encode_out_data : (b == 0 ? line_data0 : line_data1);
+      end
+
+      assign elb_data[i][b] = data_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (encode_out_valid && !out_merge) begin
-      elb_data[out_index][out_beat] <= encode_out_data;
       elb_check_q[out_index][32*out_beat+:32] <= poisoned_check;
     end
   end

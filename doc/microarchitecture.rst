@@ -1,0 +1,502 @@
+Chambal-IECC microarchitecture
+==============================
+
+Chambal-IECC is built as one flat level, ``chambal_iecc``, around a single
+ordering point: every line that the block sends east is granted by the
+request arbiter in ``sched_if``. AXI bursts are split into lines in handshake
+order, each line is translated once, looked up once in the check-line cache,
+and then waits in a read or write queue until the arbiter grants it. Reads
+are granted in even cycles and writes in odd cycles of a free-running parity
+bit, so one read line and one write line every two cycles fill both 256-bit
+links. These notes describe the RTL as built: pipelines with cycle numbers,
+table sizes, the arbiter and its ordering rules, stalls and bypasses, sizes,
+and the decisions that the Chambal-IECC architecture leaves open. Findings of
+the Design review of the architecture plan are cited as DR-1 to DR-16. Ports
+and registers are specified in the Chambal-IECC interface document and are
+not repeated here.
+
+Units
+-----
+
+==============  ==================  ====================================================  ========
+Instance        Module              Job                                                   Side
+==============  ==================  ====================================================  ========
+u_axi           axi_if              AXI skids, address order queue, line splitter,        west
+                                    W buffer, B and R queues, parity and burst checks
+u_sched         sched_if            pending lines and lookup replay, read and write       east
+                                    queues, same-line checks, request arbiter, write
+                                    data mover, east input flop
+u_write         write_path          W consumer, admission, encoder input, encoded line    middle
+                                    buffer (ELB)
+u_read          read_path           64 read contexts, return pipeline, poison, ECC        east to
+                                    events, answers for failed reads                      west
+u_cache         check_cache         tags, valid, dirty, PLRU, 16 fill slots, check-word   south
+                                    banks and parity files, write-back buffer, flush
+u_tracker       merge_tracker       partial lines, old-line reads, merge, merged write    east
+                                    queue (MWQ), merge memories
+u_main          lockstep_core       translator, four encoders, four decoders              middle
+u_check         lockstep_core       the same, fed two cycles late                         middle
+u_compare       lockstep_compare    checker input delay and output compare                middle
+u_safety        safety_unit         APB, registers, log, injection, region table          north
+==============  ==================  ====================================================  ========
+
+``queue_fifo`` and ``skid_buffer`` are small building blocks used by several units.
+All 20 macros sit behind their wrappers: 8 ``sram_check_data``, 2
+``sram_check_parity`` and 4 ``sram_tag`` in ``u_cache``, and 2
+``sram_merge_data`` and 4 ``sram_byte_enable`` in ``u_tracker``.
+
+Clocks, resets and the parity slot
+----------------------------------
+
+* Everything but the APB half of ``u_safety`` runs on ``clk``. Both resets
+  pass through ``u_core_reset_sync`` and ``u_apb_reset_sync``; every other
+  register resets synchronously, and wide data registers are not reset.
+* Every ready output comes from a flop that is low while its unit is in
+  reset. Skid buffers with a registered ready sit on ``sch_req`` and
+  ``sch_wd``; the AXI inputs are captured in input registers whose readies are
+  credits computed a cycle ahead.
+* ``even_cycle`` in ``u_sched`` toggles from reset. Read grants, snapshot
+  reads and tracker snapshots use even cycles; write grants and check-word
+  updates use odd cycles.
+
+Front end: order, split, translate
+----------------------------------
+
+AW and AR handshakes are captured in input registers and then written, in
+handshake order, into one six-entry address order queue (a write and a read
+taken in the same cycle are queued write first, which the interface allows).
+Because reads and writes share this queue, translation order is handshake
+order, and the sequence number given at translation orders every pending line
+(Chambal-IECC architecture, section Ordering).
+
+The splitter takes the queue head into a burst register, checks it once
+(parity, size 5, INCR 1 to 16 without crossing 4 KB, WRAP 2, 32-byte aligned
+start) and then emits one line per cycle into the line register, which is the
+translator input of ``u_main``:
+
+* INCR: a line covers beats 01, 10 or 11; the first line of a burst that
+  starts at the upper beat asks for beat 1 first (``sch_req_first``), and a
+  beat that the burst does not need is dropped on return.
+* WRAP 2: one line, both beats, first beat from address bit 5 (DR-13).
+* A failed burst becomes one local line that carries its beat count (1 to
+  256). It is never sent east; reads get SLVERR beats, writes drain their W
+  beats and get SLVERR.
+
+``front_ready`` from ``u_sched`` is a credit for the eight-entry pending
+line buffer, counting the line register and both translator stages. Line
+side information is delayed two cycles in ``u_sched`` to meet the translator
+result. A decode error or a region-table parity error makes the line local.
+
+Pending lines and the lookup replay
+-----------------------------------
+
+Translated lines wait in the pending buffer. A protected line is issued to
+the cache's three-stage lookup; other lines pass the same stages without a
+lookup, so lines leave the buffer in order.
+
+=====  =================================================================
+Stage  Work
+=====  =================================================================
+issue  ``u_sched`` picks the next pending line (one per cycle)
+A      tag memories read; fill-slot and victim compares; pin query
+B      tag compare and hit decided in the tag read cycle; victim choice
+       from valid, PLRU and pinned ways; retry decision
+C      result to ``u_sched``; line inserted into the read or write queue;
+       cache state updated; tag written on an allocation
+=====  =================================================================
+
+A result of retry (victim address still waiting for its write-back, no free
+fill slot, all four ways pinned, or a dirty victim while the write-back
+buffer is busy) or alloc squashes stages A and B. The issue pointer rewinds
+to the retried line, or to the line after an allocated one, so the tag write
+of an allocation takes exactly the lookup cycle of the squashed line (DR-16)
+and no lookup reads a tag that is about to change. Hits cost nothing; a miss
+costs three lookup cycles.
+
+Read and write queues hold 16 read lines and 16 write records. Insertion
+checks credits against the lines already in stages A to C, and lines leave
+the pending buffer in translation order.
+
+Note that the front end has no spare capacity: one translation and one lookup
+per cycle is exactly what both links at full rate need. A queue that fills
+stops the pending buffer for both directions, and the time lost is not made
+up later. The queue depths trade flops against that loss (see Open points).
+
+Check-line cache
+----------------
+
+=====================  =========================  =================================
+Table                  Size                       Notes
+=====================  =========================  =================================
+tags                   4 x 64 x (24 + 3 parity)   one macro per way, byte parity
+valid, dirty           2 x 256 flops              a write hit never writes a tag
+PLRU                   64 x 3 flops               tree pseudo-LRU
+fill slots             16                         line, set, way, word marks, state,
+                                                  victim line and state
+check-word banks       8 x 256 x 64               bank k holds word k, address {set, way}
+parity files           2 x 128 x 64               one row per check line, way[1] picks
+                                                  the file, written under mask
+write-back buffer      1 line                     victim or flush line
+=====================  =========================  =================================
+
+Slot states are free, idle (allocated, only marks from full writes), want,
+issued and done (line complete, victim write-back still pending). A full
+write that misses allocates without a fill and marks its word at its grant;
+a slot whose eight words are all marked is freed without a fill (DR-4). A
+read or a one-beat write that looks up asks for the fill at once; a presence
+query that finds an unmarked word in an idle slot asks for it later. A lookup
+that has to retry turns every idle slot into a fill request, because idle
+slots pin their ways and hold slots until their lines are complete; without
+this a set whose four ways carry idle slots would never take a new line. Ways of
+live slots, of queued reads and write records, of ELB lines, tracker entries
+and MWQ lines are pinned: the victim choice skips them and a set with four
+pinned ways retries (DR-1). Pin masks from the other units are computed from
+the stage A set and come back registered; the two most recent results are
+added from the result register.
+
+A dirty victim's words are read in the first cycle with no fill write and
+captured in the write-back buffer. Its line address stays in the slot until
+its write-back is granted, and a lookup that matches it retries (DR-9). The
+slot's own fill is requested only after the victim read.
+
+Bank ports per cycle, in priority order:
+
+1. a fill beat at the stage after the east input flop writes four banks and
+   the parity row (unmarked words only), and never waits;
+2. a victim or flush read of all eight banks;
+3. in even cycles one snapshot read, in odd cycles one check-word update.
+
+``bank_ok`` tells the arbiter that items 1 and 2 are idle; snapshots and
+write grants wait for it. One address serves all banks.
+
+Flush first turns idle slots into fill requests and waits until no slot is
+live, then walks the 256 lines. A dirty line's tag is read in a cycle with
+no lookup, its words the cycle after, and it is written back and marked
+clean. ``cache_dirty`` is the registered OR of valid and dirty.
+
+A check-word snapshot with bad parity on a clean line is refetched before the
+read is granted: lookups pause for a cycle so the cache can read the line's
+tag (the read path keeps only set and way), a slot is taken for the line with
+no marks, the read waits until the word is present again and then reads its
+snapshot again. The cache logs the parity error (unit 7, type 5), since the
+read itself then sees a good word. On a dirty line the read leaves and its
+words are poisoned (DR-3). Cache parity
+injection flips bit BIT0 of the parity of the next check word written, by an
+update or by the first unmarked word of a fill beat.
+
+Ordering rules
+--------------
+
+The arbiter is the single ordering point (DR-2, DR-14). Lines are numbered
+in translation order with 8-bit sequence numbers; fewer than 128 lines are
+ever pending, so the modular difference orders any two of them. The rules
+are kept by two same-line checks, both on registered compare results:
+
+* **Write admission.** A write record at the head of the write queue is
+  admitted (to the ELB, or to the tracker) only when no older read of its
+  line is pending (read queue, pick or snapshot stage, by sequence number)
+  and no write of its line is pending in the tracker or the MWQ. A partial
+  line also waits for an ELB line of its line, unless it can join a tracker
+  entry (see below). After admission a write therefore never waits for
+  ordering again, and the ELB and MWQ are granted in queue order.
+* **Read pick.** The read at the pick stage waits while an older write record
+  of its line is queued (by sequence number) or any ELB, tracker or MWQ line
+  of its line is pending. Those were all admitted before every pending read
+  of their line, so no sequence compare is needed there.
+
+The compares for the head record and the next one run every cycle into
+registers; a new head uses the results of the previous cycle. A record
+admitted in the cycle before, of the same line, is forwarded (its tracker
+entry and beats, or its ELB line), so two halves of a line are admitted in
+consecutive cycles. Lines of different addresses never wait for each other;
+reads of one ARID leave in AR order because the read queue is in order.
+
+Request arbiter:
+
+======  ==========================================================================
+Cycle   Priority
+======  ==========================================================================
+even    fill request, then tracker old-line read (paced, see below), then the read
+        at the snapshot stage (a context must be free)
+odd     write-back, then MWQ head, then ELB head (bank port free for protected lines)
+======  ==========================================================================
+
+Tags and ordering IDs on ``sch_req``:
+
+===============  ==============  ==================  ================
+Request          tag[7:6]        tag[5:0]            ordering ID
+===============  ==============  ==================  ================
+AXI read         00              read context        ARID[3:0]
+old-line read    01              tracker entry       entry[3:0]
+fill             10              fill slot           slot
+writes           00              0                   0
+===============  ==============  ==================  ================
+
+The write data mover keeps granted writes in a two-entry queue and moves their
+two beats into the ``sch_wd`` skid. The first beat of a write is taken only
+once its request has been taken by the scheduler (the same cycle counts, as
+the beat appears a cycle later).
+
+Write path
+----------
+
+The W buffer holds 8 beats (a head register plus seven entries) with the
+strobes already reduced to all-set and any-set flags, and a per-word poison
+bit from the byte parity check. The W consumer works on the head record:
+
+* a local record drains its beats; ``wlast`` is compared with the beat count
+  and a disagreement is logged as an unsupported burst (unit 1);
+* a two-beat record stages its first beat and decides at the second; a WRAP
+  burst that starts at the upper beat sends bytes 32 to 63 first, so its
+  beats are swapped;
+* full protected lines and unprotected lines with any strobe go to the ELB
+  raw and are encoded in place; partial protected lines go to the tracker;
+  unprotected lines without strobes are dropped.
+
+The B response is queued when the last record of the burst has taken its
+beats, which is after every line of the burst is in the write queue in
+sequence order; it is SLVERR if any line of the burst was local.
+
+The encoder input register has two sources: a merged beat from the tracker,
+which cannot wait, and the next raw ELB beat. ELB lines (5 entries) go
+raw, encoded, granted and free; the check word of a line is complete when
+both beats are encoded. Each entry has a clock gate for its fields and one
+per beat of data. A word with a W byte-parity error is written with
+check byte ``encode ^ 0x03``. Data injection flips BIT0 and BIT1 of the next
+encoded beat.
+
+Read return pipeline
+--------------------
+
+Cycle 0 is the handshake on ``sch_rd``.
+
+=====  ===================  =========================================================
+Cycle  Register             Work
+=====  ===================  =========================================================
+0      east input flop      data, tag, beat, parity; one-hot tag select; tag and
+                            beat parity check
+1      decoder input        context or tracker snapshot selected by the one-hot tag,
+                            byte parity check; fill beats go to the cache instead
+2      syndrome             in ``u_main``; snapshot parity and data parity per word
+3      correction, poison   corrected data from ``u_main``; poison and ECC events;
+                            merged beats go to the encoder input instead
+4      west transit         R beat, dropped if the burst did not ask for it
+5      R output register    ``axi_rvalid`` (six register stages, DR-13)
+=====  ===================  =========================================================
+
+A context is allocated at the read grant and freed at the lookup of its
+second beat. It holds ID, beats, first beat, last line, protect bit, line
+address and the 64-bit check word with its 8 parity bits (115 bits, 64
+entries). The free index is found a cycle ahead and is not offered in the
+cycle after an allocation. The context fields share a clock gate opened in
+allocation cycles. Each row has its own clock gate, since the kit has no
+flop with a load enable.
+
+The R queue holds 9 beats including the output register. ``sch_rd_ready`` is
+a flop that is high while at least 8 entries are free, which covers the
+five beats in the pipeline and the ready delay, so ``sch_rd_ready`` falls only
+when ``axi_rready`` holds the queue.
+
+A failed read is answered in ``u_read``: it waits at the snapshot stage until
+no context is live and the pipeline is empty, then its beats are pushed with
+SLVERR and zero data while no data read is granted. Reads of any ID that
+follow it wait too, which keeps ARID order with no per-ID state.
+
+Merge tracker
+-------------
+
+``TRACKER_ENTRIES`` entries (32) hold line, set, way, word, beats with new
+data, state, MWQ index and the check-word snapshot with its parity. Merge
+data and byte-enable rows are addressed by entry; a quarter row holds 16
+byte enables, their parity and one parity bit per 32 data bits, and a word
+that arrived with a byte-parity error is stored with wrong data parity so
+the merge poisons it.
+
+Life of an entry:
+
+1. Allocated at admission; the new bytes go through a two-beat staging
+   register into the merge memories. A second partial line of the same line
+   joins the entry while its old data has not started to return, if the two
+   lines write different beats (DR-6).
+2. The old-line read is requested at once, with or without the check word.
+   Its snapshot is read from the bank in the grant cycle; if the word was not
+   present, the entry takes its snapshot later, as soon as the word is
+   present. This lets the fill of a cold check line and the old-line read
+   overlap.
+3. At the first old beat the entry reserves an MWQ entry. With no free MWQ
+   entry, or no snapshot yet, both beats are dropped and the read is sent
+   again.
+4. The second old beat frees the entry in its input-flop cycle; a new line
+   may take the entry in that same cycle.
+5. At the correction stage each byte takes the new byte where its enable is
+   set, else the corrected old byte. An old word that was uncorrectable, had
+   bad snapshot parity or a data parity error, and is not wholly overwritten,
+   keeps its poison (DR-7); the encoder output then gets ``^ 0x03`` and the
+   event is logged (unit 8, type 9).
+6. The MWQ head is granted in the cycle its second beat leaves the encoders.
+
+A join that arrives while the staging register still holds it when the old
+beat reads the row is forwarded from staging.
+
+Loop budget (DR-5), with a 120-cycle round trip between the east ports: grant
+in cycle g, request on the port in g+1, old beats at the input flop in g+122
+and g+123, entry free and taken again in g+123, next grant in g+124. With the
+even-cycle alignment an entry turns over every 124 to 126 cycles, which is
+3.9 cycles per partial line with 32 entries.
+
+Old-line reads are paced by a token bucket (one token every three cycles, two
+at most), so merged lines cannot arrive faster than the four-entry MWQ drains
+even when entries were allocated in a burst; without it a burst of returns
+overflowed the MWQ and each replay cost a round trip.
+
+Lockstep group
+--------------
+
+``lockstep_core`` holds the translator (two stages), four encoders (one stage,
+output registered) and four decoders (syndrome registered, correction
+combinational) with no stall and no state beyond pipeline registers. Outputs
+are forced to zero without their valid, so unreset data registers can never
+differ between the copies. The inputs of ``u_main`` are registers in their
+units: the line register (``u_axi``), the encoder input register
+(``u_write``) and the decoder input register (``u_read``).
+
+``u_compare`` delays 598 input bits (translator 32, encoder 258, decoder 291,
+injection 17) by two cycles into ``u_check`` and compares 653 output bits
+(translator 67, encoder 289, decoder 297). The injection enables travel
+with their transfer: ``u_main`` gets its own enables, while the delayed
+vector carries the checker's enables in their place. The region table goes
+to both copies directly; ``translate_idle`` is low from a line entering the
+line register until five cycles later, which covers both translator stages
+of both copies, and the splitter stops while ``table_hold`` is high.
+
+Report latency: the mismatch flop is set 5 cycles after the main copy's
+output, the FAULT_STATUS bit one cycle later and ``fault_lockstep`` one cycle
+after that. Measured from the affected transfer's port handshake this was 0
+to 4 cycles (write data 1 to 2, read check path 4, address 0), against the
+limit of 6.
+
+Error events
+------------
+
+========  ==================  ==========================================  ================
+Unit      Source              Types                                       FAULT_STATUS
+========  ==================  ==========================================  ================
+1         u_axi               1 AW/AR/W parity, 8 unsupported or WLAST    PARITY,
+                                                                          UNSUPPORTED
+2         u_sched             1 tag, beat or data byte parity on sch_rd   PARITY
+4         u_sched             4 decode, 6 region-table parity             DECODE,
+                                                                          TABLE_PARITY
+5         u_read              2 correctable, 3 uncorrectable, 5 snapshot  CORR, UNCORR,
+                              parity (data and old-line beats)            CACHE_PARITY
+6         u_write             none (its input errors are unit 1's)
+7         u_cache             5 tag, write-back or refetched snapshot     CACHE_PARITY
+                              parity
+8         u_tracker           9 poison written back                       UNCORR
+9         u_compare           7 lockstep mismatch                         LOCKSTEP
+========  ==================  ==========================================  ================
+
+Each unit raises one event per cycle. ``u_read`` sends a second event of the
+same type a cycle later when two words of one beat share it, so the log marks
+the repeat.
+
+Sizes
+-----
+
+Synthesis of the full design, RVT slow-corner cells, 0.909 ns: 137,853 cells
+(158 of them clock gates), 40,308 flops, 29,635 um2 of cells, met by the
+synthesis estimate with 2 ps to spare. Synthesized one at a time, the units
+come to about 28,000 cells for the tracker, 23,000 for ``sched_if``, 17,000
+each for the write path and the cache, 16,000 for the read path, 13,000 for
+the AXI interface, 7,300 for each lockstep copy and 4,200 for the safety unit.
+
+================  ======  ============================================================
+Unit              Flops   Largest contents
+================  ======  ============================================================
+u_read            8,568   contexts 64 x 115, pipeline 4 x 256
+u_tracker         7,748   entries 32 x 125, MWQ 4 x 620, staging and merge pipeline
+u_axi             5,838   R queue 9 x 271, W buffer 8 x 295, address queue 6 x 59
+u_sched           4,706   pending 8 x 95, read queue 16 x 72, write queue 16 x 72, skids
+u_write           4,082   ELB 5 x 690, first-beat staging, encoder input
+u_compare         3,778   input delay 2 x 598, output delay and sides 4 x 653
+u_cache           2,903   valid, dirty, PLRU, 16 slots, write-back buffer, fill register
+u_safety          1,231   registers, log, region table
+u_main, u_check   1,450   pipeline registers of the two copies
+================  ======  ============================================================
+
+This is about 1.8 times the flops and 2.7 times the cells of the plan's
+estimate (Chambal-IECC architecture, section Size estimate). The difference
+is storage and compare logic that the plan does not count: the R queue that
+lets ``sch_rd_ready`` stay high, the ELB and MWQ line buffers that keep both
+links busy, the tracker's check-word snapshots, and the same-line and
+pinned-way compares over 32 tracker entries. The floorplan and the entry
+count must be set from this synthesis, not from the plan.
+
+Decisions left open by the architecture
+---------------------------------------
+
+* AW and AR share one order queue, so translation order is handshake order.
+* Sequence numbers order lines; writes are checked once, at admission, and
+  reads at the pick stage. A write record waits behind an older read of its
+  line.
+* Lookups replay after a retry or an allocation instead of stalling; retries
+  are victim match, no free slot, all ways pinned, and busy write-back buffer.
+* Queued reads and write records pin their ways, as do tracker, ELB and MWQ
+  lines and fill slots.
+* A snapshot is read in the even cycle before the grant, so a clean line
+  with bad parity can be refetched before the read leaves; the dirty bit is
+  taken a cycle later, so a line that turned dirty is not refetched.
+* Tracker old-line reads take their snapshot at grant, or later if the word
+  is missing, and do not take a read context.
+* Joins are allowed for disjoint beats only, because the merge rows have no
+  write mask.
+* Failed reads are answered locally once every earlier read has returned.
+* Ordering IDs: ARID[3:0] for AXI reads, entry or slot number otherwise.
+* The LOG_ADDR of ECC and merge events is the DRAM data line; of decode and
+  burst errors the AXI line.
+* Fill beats with byte parity errors are stored with the received parity,
+  so the snapshot check catches them.
+* A tag with bad parity is not a hit and its line is dropped without a
+  write-back when evicted; a line with a live slot is taken as a hit even
+  then.
+
+Figures
+-------
+
+Measured with the top-level testbench in Verilator: every run passes.
+
+=========================  =========  =====
+Figure                     Measured   Limit
+=========================  =========  =====
+read_gbytes_per_s          33.8       35.2
+write_gbytes_per_s         33.0       35.2
+partial_cycles_per_line    3.875      4.0
+read_latency_cycles        6          6
+lockstep_report_cycles     4          6
+read_stream_gbytes_per_s   10.8       30.3 (aim)
+write_stream_gbytes_per_s  10.8       30.3 (aim)
+=========================  =========  =====
+
+With sequential full lines in both directions both links run at one beat
+per cycle; the workload run's random burst lengths and addresses make the
+read and write queues fill in turn (see the front-end note above).
+
+Open points
+-----------
+
+* Size is above the plan's and must come down before layout. The largest
+  savings are to hold the ELB and MWQ lines in the unused upper half of the
+  merge memories, to keep the tracker's check-word snapshots in read
+  contexts, and to shrink the compares over the 32 tracker entries.
+* Workload throughput is 4% short. Twice the queue depth (32 each) gave 35.1
+  and 34.7 GB/s; the lasting fix is spare front-end capacity, for example a
+  second line per cycle for bursts whose lines share a region.
+* Cold streams run at a third of the aim: fills wait behind the in-order
+  read queue.
+* Partial writes to check lines that are not resident run at about 6 cycles
+  per line: the old-line beats often arrive before the late snapshot is
+  taken and are read again.
+* The old-line read pacing and the MWQ depth are tuned for the 32-byte
+  consecutive case; a scheduler that holds ``sch_req_ready`` low for long
+  makes merged lines replay, which is slow but correct.
+* A flush can be delayed by a continuous read stream, since it reads tags
+  only in cycles without a lookup.
