@@ -246,8 +246,26 @@ safety unit, APB, crossings                 1,000        2,500
 total                                       22,500       51,100
 ==========================================  ===========  ======
 
-The measured counts of the first synthesis replace this table in the
-microarchitecture notes, and they set the tracker size and the outline.
+Measured size
+~~~~~~~~~~~~~
+
+The first synthesis of the full RTL at 0.909 ns gave 181,540 cells with 44,063
+flip-flops, and the first reductions (shorter queues, clock-gated context
+rows, pipelined compares) brought it to 137,853 cells with 40,308 flip-flops
+and 20,300 um2 of standard cells. The plan's estimate is therefore short by
+a factor of about 2.7 in cells and 1.8 in flip-flops. The main causes are
+line buffers that the plan did not count (the R queue that lets
+``sch_rd_ready`` fall only when ``axi_rready`` is low, the encoded-line buffer
+of the write path and the merged-write queue of the tracker) and the
+same-line and pinned-way compares over the tracker entries, and on ASAP7
+every flip-flop with a load enable costs a multiplexer as well.
+
+``TRACKER_ENTRIES`` stays at 32. The count is far above 50,000 cells at any
+size from 16 to 64, so the nearest allowed size is the smallest that keeps
+``partial_cycles_per_line`` at or below 4.0, and the rate needs 32 entries
+(128-cycle life divided by 4 cycles per line). The planned size of the block
+is corrected to about 140,000 cells, and the outline grows to keep the 53%
+starting utilization (see Floorplan).
 
 Rules from the protocol models
 ------------------------------
