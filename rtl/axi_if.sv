@@ -189,13 +189,64 @@ module axi_if #(
   assign order_room = ORDER_DEPTH - int'(order_count_next) - int'(axi_awvalid && axi_awready)
                       - int'(axi_arvalid && axi_arready);
 
+  // DIRECTION BALANCE
+  // The line pipeline is in order, so a long run of one direction fills its queue and stalls the
+  // other. While both address channels are valid, a direction that is more than BALANCE_MARGIN lines
+  // ahead waits. The difference is counted from the input registers, which keeps the AXI inputs
+  // off the adder, and clamped, so a one-sided phase leaves no debt behind.
+  localparam int BALANCE_MARGIN = 3;
+  localparam int BALANCE_LIMIT  = 12;
+
+  logic signed [5:0] line_balance;   // read lines minus write lines taken
+  logic signed [7:0] balance_sum;
+  logic [4:0]        aw_lines;
+  logic [4:0]        ar_lines;
+
+  // Lines of a supported INCR burst; any other burst is one line.
+  function automatic logic [4:0] burst_lines(input logic [57:0] fields);
+    logic [8:0] span;
+    span = 9'(fields[18]) + 9'(fields[12:5]);
+    return (fields[1:0] == 2'd1 && fields[12:5] < 8'd16) ? 5'(span[8:1]) + 5'd1 : 5'd1;
+  endfunction
+
+  assign aw_lines = aw_in_valid ? burst_lines(aw_in_fields) : 5'd0;
+  assign ar_lines = ar_in_valid ? burst_lines(ar_in_fields) : 5'd0;
+  assign balance_sum = 8'(line_balance) + 8'(ar_lines) - 8'(aw_lines);
+
+  // A burst taken in this cycle is not counted yet, so it is taken to be as long as a burst can be.
+  logic read_ahead;
+  logic write_ahead;
+  logic read_near;
+  logic write_near;
+  logic ar_taken;
+  logic aw_taken;
+
+  assign read_ahead = balance_sum > 8'(BALANCE_MARGIN);
+  assign write_ahead = balance_sum < -8'(BALANCE_MARGIN);
+  assign read_near = balance_sum > 8'(BALANCE_MARGIN - 9);
+  assign write_near = balance_sum < 8'(9 - BALANCE_MARGIN);
+  assign ar_taken = axi_arvalid && axi_arready;
+  assign aw_taken = axi_awvalid && axi_awready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_balance <= '0;
+    end else if (balance_sum > 8'(BALANCE_LIMIT)) begin
+      line_balance <= 6'(BALANCE_LIMIT);
+    end else if (balance_sum < -8'(BALANCE_LIMIT)) begin
+      line_balance <= -6'(BALANCE_LIMIT);
+    end else begin
+      line_balance <= 6'(balance_sum);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_awready <= 1'b0;
       axi_arready <= 1'b0;
     end else begin
-      axi_awready <= !table_hold && (order_room >= 2);
-      axi_arready <= !table_hold && (order_room >= 2);
+      axi_awready <= !table_hold && (order_room >= 2) && !(axi_arvalid && (write_ahead || (aw_taken && write_near)));
+      axi_arready <= !table_hold && (order_room >= 2) && !(axi_awvalid && (read_ahead || (ar_taken && read_near)));
     end
   end
 

@@ -552,8 +552,12 @@ module check_cache #(
         if (!marks[word]) begin
           bank_ce[word] = 1'b1;
           bank_we[word] = 1'b1;
-          parity_wmask[8*word+:8] = 8'hFF;
-          parity_wdata[8*word+:8] = fill_datapar[8*j+:8] ^ (first_done ? 8'd0 : inject_flip);
+          for (int k = 0; k < 8; k++) begin
+            if (word == 3'(k)) begin
+              parity_wmask[8*k+:8] = 8'hFF;
+              parity_wdata[8*k+:8] = fill_datapar[8*j+:8] ^ (first_done ? 8'd0 : inject_flip);
+            end
+          end
           first_done = 1'b1;
         end
       end
@@ -575,7 +579,9 @@ module check_cache #(
         parity_wen[update_way[1]] = 1'b1;
         parity_waddr = {update_set, update_way[0]};
         parity_wdata = update_parity;
-        parity_wmask[8*update_word+:8] = 8'hFF;
+        for (int k = 0; k < 8; k++) begin
+          if (update_word == 3'(k)) parity_wmask[8*k+:8] = 8'hFF;
+        end
       end
     end
   end
@@ -612,7 +618,9 @@ module check_cache #(
   assign snapshot_dirty = line_dirty[snapshot_set_q][snapshot_way_q];
 
   assign snapshot_data = bank_rdata[snapshot_word_q];
-  assign snapshot_parity = parity_rdata[snapshot_file_q][8*snapshot_word_q+:8];
+  logic [63:0] snapshot_parity_row;
+  assign snapshot_parity_row = parity_rdata[snapshot_file_q];
+  assign snapshot_parity = snapshot_parity_row[8*snapshot_word_q+:8];
 
   // ----------------------------------------------------------------------
   // WRITE-BACK BUFFER
@@ -672,6 +680,7 @@ module check_cache #(
   logic       flush_candidate;
   logic       flush_tag_wait;
 
+  logic refetch_tag_wait;
   // A dirty line's tag is read when no lookup uses the tag memories, and its words the cycle after.
   assign flush_set = flush_index[7:2];
   assign flush_way = flush_index[1:0];
@@ -757,7 +766,6 @@ module check_cache #(
 
   // A refetch reads the line's tag in a cycle with no lookup, since the read path keeps only set and
   // way, and takes its slot the cycle after.
-  logic refetch_tag_wait;
 
   assign refetch_tag_read = refetch_valid && !refetch_tag_wait && !refetch_busy && refetch_free_found
                             && !a_valid && !c_alloc_tag;

@@ -519,7 +519,8 @@ module merge_tracker #(
       mwq_word_q[mwq_alloc] <= entry_word[beat_entry];
     end
     if (merged_valid) begin
-      mwq_check_q[merged_index][32*merged_beat+:32] <= merged_check;
+      if (merged_beat) mwq_check_q[merged_index][63:32] <= merged_check;
+      else mwq_check_q[merged_index][31:0] <= merged_check;
     end
   end
 

@@ -496,7 +496,8 @@ module write_path #(
 
   always_ff @(posedge clk) begin
     if (encode_out_valid && !out_merge) begin
-      elb_check_q[out_index][32*out_beat+:32] <= poisoned_check;
+      if (out_beat) elb_check_q[out_index][63:32] <= poisoned_check;
+      else elb_check_q[out_index][31:0] <= poisoned_check;
     end
   end
 
