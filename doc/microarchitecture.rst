@@ -69,6 +69,18 @@ Because reads and writes share this queue, translation order is handshake
 order, and the sequence number given at translation orders every pending line
 (Chambal-IECC architecture, section Ordering).
 
+Both readies also keep the two directions level. ``line_balance`` counts the
+lines of the read bursts taken minus those of the write bursts taken
+(an INCR burst spans ``(addr[5] + len) / 2 + 1`` lines, any other burst one),
+clamped to 12 lines either way so that a phase with traffic in one direction
+only leaves no debt. While both address channels are valid, a direction whose
+lead is more than 3 lines waits. Each burst's line count is formed at its
+handshake and kept beside the input register, and the balance is updated from
+there, which keeps the AXI address inputs off the adder. A burst taken in the
+current cycle is therefore not counted yet, and it is assumed to be 9 lines
+long for the next cycle's decision. A direction is held back only while the
+other one is valid, so neither can stall the other.
+
 The splitter takes the queue head into a burst register, checks it once
 (parity, size 5, INCR 1 to 16 without crossing 4 KB, WRAP 2, 32-byte aligned
 start) and then emits one line per cycle into the line register, which is the
@@ -118,9 +130,17 @@ checks credits against the lines already in stages A to C, and lines leave
 the pending buffer in translation order.
 
 Note that the front end has no spare capacity: one translation and one lookup
-per cycle is exactly what both links at full rate need. A queue that fills
-stops the pending buffer for both directions, and the time lost is not made
-up later. The queue depths trade flops against that loss (see Open points).
+per cycle is exactly what both links at full rate need. Lines leave the
+pending buffer in order, so a queue that fills stops the pending buffer for
+both directions, and the time lost is not made up later. With both address
+channels taken together, the random burst lengths of the workload made runs
+of one direction long enough to fill its queue while the other queue ran dry
+(the read queue was empty for 165 and the write queue for 258 of 4,096
+cycles). The balance at the address channels above bounds these runs, and
+both links then stay busy with 16-entry queues. We also tried a front end that
+carries two lines of one check-line group per translation and lookup. It did
+not change the figures by itself, and the balance reached full rate without
+it, so it was not kept.
 
 Check-line cache
 ----------------
@@ -362,18 +382,23 @@ units: the line register (``u_axi``), the encoder input register
 
 ``u_compare`` delays 598 input bits (translator 32, encoder 258, decoder 291,
 injection 17) by two cycles into ``u_check`` and compares 653 output bits
-(translator 67, encoder 289, decoder 297). The injection enables travel
-with their transfer: ``u_main`` gets its own enables, while the delayed
-vector carries the checker's enables in their place. The region table goes
-to both copies directly; ``translate_idle`` is low from a line entering the
+(translator 67, encoder 289, decoder 297). The main outputs are delayed by two
+registers. Translator and encoder outputs leave both copies from registers,
+so they are compared straight from the second delay register and the
+checker's output registers. The decoder outputs come from the correction
+logic and are registered once more on each side before the compare (297 side
+registers per side). The injection enables travel with their transfer:
+``u_main`` gets its own enables, while the delayed vector carries the
+checker's enables in their place. The region table goes to both copies
+directly; ``translate_idle`` is low from a line entering the
 line register until five cycles later, which covers both translator stages
 of both copies, and the splitter stops while ``table_hold`` is high.
 
-Report latency: the mismatch flop is set 5 cycles after the main copy's
-output, the FAULT_STATUS bit one cycle later and ``fault_lockstep`` one cycle
-after that. Measured from the affected transfer's port handshake this was 0
-to 4 cycles (write data 1 to 2, read check path 4, address 0), against the
-limit of 6.
+Report latency: the mismatch flop is set 4 cycles (translator, encoder) or 5
+cycles (decoder) after the main copy's output, the FAULT_STATUS bit one cycle
+later and ``fault_lockstep`` one cycle after that. Measured from the affected
+transfer's port handshake this was 0 to 4 cycles (write data 1 to 2, read
+check path 4, address 0), against the limit of 6.
 
 Error events
 ------------
@@ -402,28 +427,42 @@ the repeat.
 Sizes
 -----
 
-Synthesis of the full design, RVT slow-corner cells, 0.909 ns: 137,853 cells
-(158 of them clock gates), 40,308 flops, 29,635 um2 of cells, met by the
-synthesis estimate with 2 ps to spare. Synthesized one at a time, the units
-come to about 28,000 cells for the tracker, 23,000 for ``sched_if``, 17,000
-each for the write path and the cache, 16,000 for the read path, 13,000 for
-the AXI interface, 7,300 for each lockstep copy and 4,200 for the safety unit.
+Synthesis of the full design, RVT slow-corner cells, 0.909 ns: 127,845 cells
+(209 of them clock gates), 40,402 flops, 30,915 um2 of cells, met by the
+synthesis estimate with 25 ps to spare. The worst path runs from the lookup
+stage index through the issue select to the cache's stage A word register.
+With the current constraints the previous RTL missed by 104 ps (135,359
+cells, 41,098 flops), on the paths from ``axi_rready`` and ``axi_bready``
+through the output select into the parity flops. Those parities are now
+formed on both sources ahead of the select, and the mover's end-of-write
+signal no longer carries the ``sch_req_ready`` term that only matters for a
+first beat. The margin is small: earlier versions of these changes moved the
+worst path between the mover, the issue select and the address readies, and
+missed by 4 to 56 ps.
+
+Most of the cell saving comes from clock gates in place of enable muxes: the
+tracker's check-word copies have one gate per entry, the write-record
+positions one each, and the tracker's staging register, the W head register
+and the first-beat staging register one gate each. With a gate on the cache's
+write-back buffer, the stream and ordering runs failed the DRAM check after
+the flush when started from random register contents. The cause is not found,
+so that buffer keeps its enable.
 
 ================  ======  ============================================================
 Unit              Flops   Largest contents
 ================  ======  ============================================================
-u_read            8,568   contexts 64 x 115, pipeline 4 x 256
-u_tracker         7,748   entries 32 x 125, MWQ 4 x 620, staging and merge pipeline
-u_axi             5,838   R queue 9 x 271, W buffer 8 x 295, address queue 6 x 59
-u_sched           4,706   pending 8 x 95, read queue 16 x 72, write queue 16 x 72, skids
-u_write           4,082   ELB 5 x 690, first-beat staging, encoder input
-u_compare         3,778   input delay 2 x 598, output delay and sides 4 x 653
-u_cache           2,903   valid, dirty, PLRU, 16 slots, write-back buffer, fill register
-u_safety          1,231   registers, log, region table
-u_main, u_check   1,450   pipeline registers of the two copies
+u_read            8,580   contexts 64 x 115, pipeline 4 x 256
+u_tracker         7,770   entries 32 x 125, MWQ 4 x 620, staging and merge pipeline
+u_axi             5,895   R queue 9 x 271, W buffer 8 x 295, address queue 6 x 59
+u_sched           4,782   pending 8 x 95, read queue 16 x 72, write queue 16 x 72, skids
+u_write           4,083   ELB 5 x 690, first-beat staging, encoder input
+u_cache           3,331   valid, dirty, PLRU, 16 slots, write-back buffer, fill register
+u_compare         3,118   input delay 2 x 598, output delay 2 x 653, decoder sides 2 x 297
+u_safety          1,377   registers, log, region table
+u_main, u_check   1,462   pipeline registers of the two copies
 ================  ======  ============================================================
 
-This is about 1.8 times the flops and 2.7 times the cells of the plan's
+This is about 1.8 times the flops and 2.5 times the cells of the plan's
 estimate (Chambal-IECC architecture, section Size estimate). The difference
 is storage and compare logic that the plan does not count: the R queue that
 lets ``sch_rd_ready`` stay high, the ELB and MWQ line buffers that keep both
@@ -435,6 +474,8 @@ Decisions left open by the architecture
 ---------------------------------------
 
 * AW and AR share one order queue, so translation order is handshake order.
+  Their readies keep the lines taken in each direction within a few lines of
+  each other while both channels are valid.
 * Sequence numbers order lines; writes are checked once, at admission, and
   reads at the pick stage. A write record waits behind an older read of its
   line.
@@ -467,8 +508,8 @@ Measured with the top-level testbench in Verilator: every run passes.
 =========================  =========  =====
 Figure                     Measured   Limit
 =========================  =========  =====
-read_gbytes_per_s          33.8       35.2
-write_gbytes_per_s         33.0       35.2
+read_gbytes_per_s          35.2       35.2
+write_gbytes_per_s         35.2       35.2
 partial_cycles_per_line    3.875      4.0
 read_latency_cycles        6          6
 lockstep_report_cycles     4          6
@@ -476,9 +517,9 @@ read_stream_gbytes_per_s   10.8       30.3 (aim)
 write_stream_gbytes_per_s  10.8       30.3 (aim)
 =========================  =========  =====
 
-With sequential full lines in both directions both links run at one beat
-per cycle; the workload run's random burst lengths and addresses make the
-read and write queues fill in turn (see the front-end note above).
+The workload run moves 4,096 read and 4,096 write beats in its 4,096-cycle
+window, so both links run at one beat per cycle. With testbench seeds 2 to 6
+the run moved the same, apart from seed 5 (4,094 read beats).
 
 Open points
 -----------
@@ -486,10 +527,16 @@ Open points
 * Size is above the plan's and must come down before layout. The largest
   savings are to hold the ELB and MWQ lines in the unused upper half of the
   merge memories, to keep the tracker's check-word snapshots in read
-  contexts, and to shrink the compares over the 32 tracker entries.
-* Workload throughput is 4% short. Twice the queue depth (32 each) gave 35.1
-  and 34.7 GB/s; the lasting fix is spare front-end capacity, for example a
-  second line per cycle for bursts whose lines share a region.
+  contexts, and to shrink the compares over the 32 tracker entries. The
+  memory move needs a port schedule for the old-beat reads, the merged-beat
+  writes and the write data mover, which then reads a cycle ahead.
+* The synthesis margin at 909 ps is 25 ps, which small changes have moved by
+  up to 80 ps (see Sizes).
+* The random run with testbench seed 2 passes only by timing. When a burst of
+  old-line returns finds the four-entry MWQ full, the read is replayed, and a
+  replay among the last partial writes of a run puts the merged write after
+  the testbench's idle point. A deeper MWQ, cheap once it lives in the merge
+  memories, removes these replays.
 * Cold streams run at a third of the aim: fills wait behind the in-order
   read queue.
 * Partial writes to check lines that are not resident run at about 6 cycles

@@ -114,6 +114,15 @@ module axi_if #(
   logic        ar_in_valid;
   logic [57:0] ar_in_fields;
   logic        ar_in_par;
+  logic [4:0]  aw_in_lines;
+  logic [4:0]  ar_in_lines;
+
+  // Lines of a supported INCR burst; any other burst is one line.
+  function automatic logic [4:0] burst_lines(input logic addr_beat, input logic [7:0] len, input logic [1:0] burst);
+    logic [4:0] span;
+    span = 5'(addr_beat) + 5'(len[3:0]);
+    return (burst == 2'd1 && len < 8'd16) ? 5'(span[4:1]) + 5'd1 : 5'd1;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -129,10 +138,12 @@ module axi_if #(
     if (axi_awvalid && axi_awready) begin
       aw_in_fields <= {1'b1, axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst};
       aw_in_par <= axi_awpar;
+      aw_in_lines <= burst_lines(axi_awaddr[5], axi_awlen, axi_awburst);
     end
     if (axi_arvalid && axi_arready) begin
       ar_in_fields <= {1'b0, axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst};
       ar_in_par <= axi_arpar;
+      ar_in_lines <= burst_lines(axi_araddr[5], axi_arlen, axi_arburst);
     end
   end
 
@@ -202,15 +213,8 @@ module axi_if #(
   logic [4:0]        aw_lines;
   logic [4:0]        ar_lines;
 
-  // Lines of a supported INCR burst; any other burst is one line.
-  function automatic logic [4:0] burst_lines(input logic [57:0] fields);
-    logic [8:0] span;
-    span = 9'(fields[18]) + 9'(fields[12:5]);
-    return (fields[1:0] == 2'd1 && fields[12:5] < 8'd16) ? 5'(span[8:1]) + 5'd1 : 5'd1;
-  endfunction
-
-  assign aw_lines = aw_in_valid ? burst_lines(aw_in_fields) : 5'd0;
-  assign ar_lines = ar_in_valid ? burst_lines(ar_in_fields) : 5'd0;
+  assign aw_lines = aw_in_valid ? aw_in_lines : 5'd0;
+  assign ar_lines = ar_in_valid ? ar_in_lines : 5'd0;
   assign balance_sum = 8'(line_balance) + 8'(ar_lines) - 8'(aw_lines);
 
   // A burst taken in this cycle is not counted yet, so it is taken to be as long as a burst can be.
@@ -503,10 +507,17 @@ module axi_if #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (w_out_load) begin
-      w_head_q <= w_from_queue ? w_queue_head : w_in_entry;
-    end
+  logic w_head_clock;
+
+  clock_gate u_w_head_gate (
+    .clk         (clk),
+    .enable      (w_out_load),
+    .test_enable (scan_en),
+    .gated_clk   (w_head_clock)
+  );
+
+  always_ff @(posedge w_head_clock) begin
+    w_head_q <= w_from_queue ? w_queue_head : w_in_entry;
   end
 
   assign {w_strb_full, w_strb_any, w_last, w_poison, w_strb, w_data} = w_head_q;
@@ -569,7 +580,7 @@ module axi_if #(
       axi_bpar <= 1'b1;
     end else if (b_out_load && (b_from_queue || b_push)) begin
       {axi_bid, axi_bresp} <= b_next;
-      axi_bpar <= ~^b_next;
+      axi_bpar <= b_from_queue ? ~^b_head : ~^{b_id, b_resp};
     end
   end
 
@@ -626,16 +637,25 @@ module axi_if #(
       axi_rctlpar <= 1'b1;
     end else if (r_out_load && (r_from_queue || r_push)) begin
       {axi_rid, axi_rresp, axi_rlast, axi_rpoison} <= r_next[270:256];
-      axi_rctlpar <= ~^r_next[270:256];
+      axi_rctlpar <= r_from_queue ? ~^r_head[270:256] : ~^{r_id, r_resp, r_last, r_poison};
+    end
+  end
+
+  // Parity is formed on both sources ahead of the select, which keeps axi_rready off the XOR trees.
+  logic [31:0] head_datapar;
+  logic [31:0] pipe_datapar;
+
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      head_datapar[b] = ~^r_head[8*b+:8];
+      pipe_datapar[b] = ~^r_data[8*b+:8];
     end
   end
 
   always_ff @(posedge clk) begin
     if (r_out_load && (r_from_queue || r_push)) begin
       axi_rdata <= r_next[255:0];
-      for (int b = 0; b < 32; b++) begin
-        axi_rdatapar[b] <= ~^r_next[8*b+:8];
-      end
+      axi_rdatapar <= r_from_queue ? head_datapar : pipe_datapar;
     end
   end
 

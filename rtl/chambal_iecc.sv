@@ -94,6 +94,7 @@ module chambal_iecc #(
   localparam int MWQ_DEPTH = 4;
   localparam int MAIN_IN_WIDTH = 598;
   localparam int OUT_WIDTH = 653;
+  localparam int DECODE_OUT_WIDTH = 297;   // decoder outputs, the low end of the compared vector
 
   // Scan chains are stitched after synthesis.
   assign scan_out = '0;
@@ -607,7 +608,8 @@ module chambal_iecc #(
 
   lockstep_compare #(
     .MAIN_IN_WIDTH (MAIN_IN_WIDTH),
-    .OUT_WIDTH     (OUT_WIDTH)
+    .OUT_WIDTH     (OUT_WIDTH),
+    .LATE_WIDTH    (DECODE_OUT_WIDTH)
   ) u_compare (
     .clk       (clk),
     .rst_n     (core_rst_n),

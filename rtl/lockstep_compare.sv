@@ -1,7 +1,8 @@
 // Input delay for the checker copy and output comparison of the lockstep pair.
 module lockstep_compare #(
   parameter int MAIN_IN_WIDTH = 64,
-  parameter int OUT_WIDTH     = 64
+  parameter int OUT_WIDTH     = 64,
+  parameter int LATE_WIDTH    = 32    // low output bits that leave the copies through logic
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -29,11 +30,16 @@ module lockstep_compare #(
     end
   end
 
-  // MAIN OUTPUT DELAY AND SIDE REGISTERS
-  logic [OUT_WIDTH-1:0] main_delay_1;
-  logic [OUT_WIDTH-1:0] main_delay_2;
-  logic [OUT_WIDTH-1:0] main_side;
-  logic [OUT_WIDTH-1:0] check_side;
+  // MAIN OUTPUT DELAY
+  // The upper output bits leave both copies from registers, so the second delay register is the
+  // main side of their compare. The low LATE_WIDTH bits come from the decoders' correction logic
+  // and take one more register on each side.
+  logic [OUT_WIDTH-1:0]  main_delay_1;
+  logic [OUT_WIDTH-1:0]  main_delay_2;
+  logic [LATE_WIDTH-1:0] main_side;
+  logic [LATE_WIDTH-1:0] check_side;
+  logic [OUT_WIDTH-1:0]  main_compare;
+  logic [OUT_WIDTH-1:0]  check_compare;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -44,16 +50,19 @@ module lockstep_compare #(
     end else begin
       main_delay_1 <= main_out;
       main_delay_2 <= main_delay_1;
-      main_side <= main_delay_2;
-      check_side <= check_out;
+      main_side <= main_delay_2[LATE_WIDTH-1:0];
+      check_side <= check_out[LATE_WIDTH-1:0];
     end
   end
+
+  assign main_compare = {main_delay_2[OUT_WIDTH-1:LATE_WIDTH], main_side};
+  assign check_compare = {check_out[OUT_WIDTH-1:LATE_WIDTH], check_side};
 
   // GROUP COMPARE
   logic [GROUPS*GROUP_WIDTH-1:0] difference;
   logic [GROUPS-1:0]             group_mismatch;
 
-  assign difference = (GROUPS*GROUP_WIDTH)'(main_side ^ check_side);
+  assign difference = (GROUPS*GROUP_WIDTH)'(main_compare ^ check_compare);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -272,16 +272,23 @@ module merge_tracker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (partial_valid && partial_accept) begin
-      staging_entry <= target;
-      staging_data[0] <= partial_data0;
-      staging_data[1] <= partial_data1;
-      staging_strb[0] <= partial_strb0;
-      staging_strb[1] <= partial_strb1;
-      staging_poison[0] <= partial_poison0;
-      staging_poison[1] <= partial_poison1;
-    end
+  logic staging_clock;
+
+  clock_gate u_staging_gate (
+    .clk         (clk),
+    .enable      (partial_valid && partial_accept),
+    .test_enable (scan_en),
+    .gated_clk   (staging_clock)
+  );
+
+  always_ff @(posedge staging_clock) begin
+    staging_entry <= target;
+    staging_data[0] <= partial_data0;
+    staging_data[1] <= partial_data1;
+    staging_strb[0] <= partial_strb0;
+    staging_strb[1] <= partial_strb1;
+    staging_poison[0] <= partial_poison0;
+    staging_poison[1] <= partial_poison1;
   end
 
   // ----------------------------------------------------------------------
@@ -433,10 +440,28 @@ module merge_tracker #(
     if (read_grant || snapshot_grant) begin
       snapshot_entry <= candidate;
     end
-    if (snapshot_capture) begin
-      entry_check[snapshot_entry] <= snapshot_data;
-      entry_parity[snapshot_entry] <= snapshot_parity;
+  end
+
+  // One clock gate per entry's check word
+  for (genvar i = 0; i < TRACKER_ENTRIES; i++) begin : g_check
+    logic        check_clock;
+    logic [63:0] check_q;
+    logic [7:0]  parity_q;
+
+    clock_gate u_check_gate (
+      .clk         (clk),
+      .enable      (snapshot_capture && snapshot_entry == ENTRY_INDEX'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (check_clock)
+    );
+
+    always_ff @(posedge check_clock) begin
+      check_q <= snapshot_data;
+      parity_q <= snapshot_parity;
     end
+
+    assign entry_check[i] = check_q;
+    assign entry_parity[i] = parity_q;
   end
 
   // Snapshot for the decoder input of an old beat

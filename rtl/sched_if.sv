@@ -585,16 +585,26 @@ module sched_if #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < WRITE_DEPTH; i++) begin
-      if (WRITE_COUNT_WIDTH'(i) < write_kept) begin
-        if (record_pop) begin
-          write_entries[i] <= write_entries[(i + 1 < WRITE_DEPTH) ? i + 1 : i];
-        end
-      end else if (WRITE_COUNT_WIDTH'(i) == write_kept && write_insert) begin
-        write_entries[i] <= commit_record;
-      end
+  // One clock gate per record position
+  for (genvar i = 0; i < WRITE_DEPTH; i++) begin : g_write_entry
+    logic                    entry_clock;
+    logic                    shift;
+    logic [RECORD_WIDTH-1:0] entry;
+
+    assign shift = WRITE_COUNT_WIDTH'(i) < write_kept;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((shift && record_pop) || (WRITE_COUNT_WIDTH'(i) == write_kept && write_insert)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry <= shift ? write_entries[(i + 1 < WRITE_DEPTH) ? i + 1 : i] : commit_record;
     end
+
+    assign write_entries[i] = entry;
   end
 
   assign record_valid = (write_count != '0);
@@ -960,7 +970,9 @@ module sched_if #(
 
   // A request taken in this cycle already counts, since its first beat is presented a cycle later.
   assign move_push = !move_queue_empty && data_ready && (move_beat || writes_sent != 3'd0 || request_write_taken);
-  assign move_done = move_push && move_beat;
+  // Written without the request term, which cannot matter for a second beat, to keep sch_req_ready
+  // off the paths that free ELB, MWQ and write-back entries.
+  assign move_done = !move_queue_empty && data_ready && move_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

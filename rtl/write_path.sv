@@ -246,14 +246,21 @@ module write_path #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_first) begin
-      first_data <= w_data;
-      first_strb <= w_strb;
-      first_poison <= w_poison;
-      first_full <= w_strb_full;
-      first_any <= w_strb_any;
-    end
+  logic first_clock;
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (stage_first),
+    .test_enable (scan_en),
+    .gated_clk   (first_clock)
+  );
+
+  always_ff @(posedge first_clock) begin
+    first_data <= w_data;
+    first_strb <= w_strb;
+    first_poison <= w_poison;
+    first_full <= w_strb_full;
+    first_any <= w_strb_any;
   end
 
   // Write response once the last line of the burst has its data and its place in the order.
