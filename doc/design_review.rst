@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work started,
 by reviewers who had no part in it. They worked concrete cases through it and
 reported only faults that they could show. Each finding below keeps its number
 from the review (*Design review of the architecture plan*), with the failing
-case, the fix now in the plan, and the test or run that covers it. The result
-column gives the state at the commit named in the README.
+case, the fix now in the plan, and the test or run that covers it. The last
+column says whether that run passes, and what fails.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +25,10 @@ column gives the state at the commit named in the README.
        merged check word lands in another line.
      - Ways named by a live tracker entry or fill slot are pinned, victim
        choice skips them, and a miss to a fully pinned set waits.
-     - bench run ``test=ordering`` (five lines 32 KB apart in one set during a
-       partial write); pipeline model property
-     - open
+     - bench run ``test=ordering``, step "partial write while five lines of its
+       set evict one another", and ``test=models`` scenario 1; pipeline model
+       property
+     - passes in the twelve-run bench
    * - DR-2
      - high
      - A read snapshots its check word in cycle 10 and a full write to the
@@ -37,9 +38,10 @@ column gives the state at the commit named in the README.
        only with a complete check word and write it in the grant cycle, reads
        snapshot in their grant cycle, reads use even cycles and writes odd
        ones.
-     - bench run ``test=ordering`` (read and full write to one line in
-       adjacent cycles, both orders); pipeline model
-     - open
+     - bench run ``test=ordering``, step "read and full write to one line in
+       adjacent cycles, both orders", and ``test=models`` scenario 2; pipeline
+       model
+     - passes in the twelve-run bench
    * - DR-3
      - high
      - A read's beats return before the fill of its check line and stall at
@@ -48,19 +50,22 @@ column gives the state at the commit named in the README.
      - No data read is granted before its check word is held. Parity is
        checked at the snapshot and a clean line is refetched before the
        grant. A parity error found at return poisons and logs.
-     - bench runs ``test=random`` (adversarial return order) and ``test=errors``
-       (cache parity injection), with the watchdog; message model deadlock
-       check
-     - open
+     - bench runs ``test=ordering`` (cold reads and writes with fills and data
+       returned in adversarial order), ``test=random`` (adversarial returns),
+       ``test=errors`` (parity on a check-line fill), ``test=safety`` (cache
+       parity on a clean and a dirty line) and ``test=models`` scenario 3, each
+       with the watchdog; message model deadlock check
+     - passes in the twelve-run bench
    * - DR-4
      - high
      - A cold full-line write stream that waits for fills runs at about
        4 GB/s.
      - Full writes allocate without a fill and mark their words in the fill
        slot, reads issue their fill when the burst is accepted, 16 fill slots.
-     - bench run ``test=stream``, figures ``read_stream_gbytes_per_s`` and
-       ``write_stream_gbytes_per_s``
-     - open
+     - bench run ``test=stream`` (cold 1 MB read and write streams), figures
+       ``read_stream_gbytes_per_s`` and ``write_stream_gbytes_per_s``
+     - the run passes in the twelve-run bench, but the streams reach 10.8 GB/s
+       each way against the aim of 30.3
    * - DR-5
      - high
      - With the tracker at the west end an entry lives 129 to 133 cycles,
@@ -68,15 +73,17 @@ column gives the state at the commit named in the README.
      - The loop inside the block has an eight-cycle budget, with the
        tracker, merge memories and read contexts east of ``u_main``.
      - bench run ``test=partial``, figure ``partial_cycles_per_line``
-     - open
+     - passes in the twelve-run bench (3.875 cycles, limit 4.0)
    * - DR-6
      - high
      - 32-byte writes to consecutive addresses make the second half of each
        line wait for the first half's read-modify-write.
      - A partial write joins a live entry for its line until that entry's
        old data starts to return.
-     - bench run ``test=partial`` (consecutive 32-byte writes)
-     - open
+     - bench runs ``test=partial``, step "32-byte writes to consecutive
+       addresses", and ``test=ordering``, step "32-byte writes to consecutive
+       addresses with reads among them"
+     - passes in the twelve-run bench
    * - DR-7
      - high
      - A partial write to word 0 re-encodes word 5, which holds a double-bit
@@ -84,9 +91,9 @@ column gives the state at the commit named in the README.
      - An old word that was uncorrectable or failed parity, and is not wholly
        overwritten, is written back with a check byte that decodes as
        uncorrectable, and the event is logged.
-     - bench run ``test=errors`` (double-bit error under a partial write, then a
-       read that must return poison)
-     - open
+     - bench run ``test=errors``, step "double-bit error under a partial write,
+       then a read that must see poison"
+     - passes in the twelve-run bench
    * - DR-8
      - high
      - ``rst_n`` alone clears a dirty cached check word, leaving new data in
@@ -94,28 +101,29 @@ column gives the state at the commit named in the README.
      - The core is reset only with the scheduler and NoC port (integration
        rule), a flush precedes a planned reset, and the error log survives a
        core reset.
-     - bench run ``test=resets`` (core reset in mid-traffic with the models
-       reset too, flush before a planned reset, access in the first cycle
-       after)
-     - open
+     - bench run ``test=resets``, steps "core reset alone in mid-traffic, with
+       the NoC and scheduler models", "an access in the first cycle after the
+       core reset ends" and "planned core reset after a flush keeps every line"
+     - passes in the twelve-run bench
    * - DR-9
      - high
      - A dirty victim's write-back waits behind a write stream, and a refetch
        of that line overtakes it and returns stale check bytes.
      - The victim's address stays in its slot until the write-back is
        granted, and lookups that match it wait.
-     - bench run ``test=ordering`` (dirty eviction under a saturated write
-       data link, then an immediate read-back)
-     - open
+     - bench run ``test=ordering``, step "dirty eviction while the write data
+       link is held, then read back at once", and ``test=models`` scenario 4
+     - passes in the twelve-run bench
    * - DR-10
      - medium
      - A status read while ``rst_n`` is held low waits for an acknowledge that
        never comes.
      - The core reset state is synchronized into ``apb_pclk``, and accesses
        during a core reset complete at once with PSLVERR and no effect.
-     - bench run ``test=resets`` (APB access during a core reset and right
-       after it)
-     - open
+     - bench run ``test=resets``, steps "APB during core reset completes at
+       once with PSLVERR and no effect" and "an access in the first cycle after
+       the core reset ends"
+     - passes in the twelve-run bench
    * - DR-11
      - medium
      - The size estimate was short, and a region-table write between the two
@@ -123,32 +131,35 @@ column gives the state at the commit named in the README.
      - The estimate was raised to about 51,000 cells on 280 x 140 um, and a
        table write takes effect only when the translator pipelines are empty.
      - first synthesis count and floorplan utilization; bench run
-       ``test=ordering`` (table write under traffic, no lockstep fault)
-     - open
+       ``test=safety``, step "region-table writes under traffic through other
+       entries"
+     - the table write passes in the twelve-run bench; the size fails, with
+       about 138,000 cells from synthesis against about 51,000
    * - DR-12
      - medium
      - The south macro row (209 um) is far wider than the lockstep pair.
      - The row spans the core width with the pair above its middle.
      - floorplan picture and the floorplan check script
-     - open
+     - not yet judged on a layout of the full RTL
    * - DR-13
      - medium
      - A WRAP read at the upper beat gets beat 0 first and breaks the
        six-cycle bound.
      - A first-beat bit on the request and a beat index on the read data,
        with the requested beat first as an integration rule.
-     - bench run ``test=latency`` (WRAP at both offsets), figure
-       ``read_latency_cycles``
-     - open
+     - bench run ``test=latency``, step "back to back, WRAP at both offsets
+       among them", figure ``read_latency_cycles``
+     - passes in the twelve-run bench (6 cycles, limit 6)
    * - DR-14
      - medium
      - AW runs ahead of W, and a later partial write's old-line read leaves
        before an earlier full write to the same line.
      - Requests to one line leave in acceptance order, and the same-line
        compare covers full writes still waiting for data.
-     - bench run ``test=ordering`` (AW ahead of W, full then partial write to
-       one line)
-     - open
+     - bench run ``test=ordering``, step "AW far ahead of W: a full then a
+       partial write to one line, reads between", and ``test=models`` scenario
+       5
+     - passes in the twelve-run bench
    * - DR-15
      - low
      - A read context lives 125 to 127 cycles, so one more cycle anywhere
@@ -156,7 +167,7 @@ column gives the state at the commit named in the README.
      - The context life is budgeted at 128 cycles, from grant to the lookup
        of the second beat.
      - bench run ``test=workload``, figure ``read_gbytes_per_s``
-     - open
+     - passes in the twelve-run bench (35.2 GB/s, limit 35.2)
    * - DR-16
      - low
      - Lookups take every cycle at full rate in both directions, so an
@@ -164,4 +175,4 @@ column gives the state at the commit named in the README.
      - An allocation takes one lookup cycle, which costs throughput only on
        misses.
      - bench run ``test=stream``
-     - open
+     - passes in the twelve-run bench

@@ -135,17 +135,22 @@ Plusargs                   What it covers
 +test=workload             warm 16 KB read and 16 KB write areas, then 6,400 beats each way of
                            random full-line bursts (INCR 2 to 16, WRAP 2) at once, no
                            back-pressure; throughput figures and power activity
-+test=partial              352 partial lines with check lines resident: 32-byte writes to
-                           consecutive addresses, lines with strobe holes, INCR 8 bursts
++test=partial              416 partial lines with check lines resident: 32-byte writes to
+                           consecutive addresses with the upper or the lower half first,
+                           lines with strobe holes, INCR 8 bursts;
+                           then 96 lines whose second half follows the first by 20 to 43
+                           lines, around the return of the old data
 +test=latency              isolated reads of every shape, then 64 back-to-back reads with
                            WRAP at both offsets, check lines resident
 +test=lockstep             INJECT on each copy and each path (data, check, address), two bits,
-                           continuous mode and disarming
+                           every bit of a write beat in the checker copy, continuous mode and
+                           disarming
 +test=stream               cold 1 MB read stream and 1 MB write stream at once, 16-beat bursts
-+test=errors               single-bit errors (one and two words), double-bit error, a
-                           double-bit error under a partial write then a read, W data and
-                           control parity, AW and AR parity, east read data and control
-                           parity, parity on a check-line fill, APB parity, decode errors
++test=errors               single-bit errors in one and two words and at every bit position
+                           of every word (64 lines), double-bit error, a double-bit error
+                           under a partial write then a read, W data and control parity,
+                           AW and AR parity, east read data and control parity, parity on
+                           a check-line fill, APB parity, decode errors
                            (no region, past 7/8 of a region), seven unsupported bursts,
                            misplaced WLAST, an unprotected write with no strobes
 +test=safety               register access rules, W1C, interrupt, STATUS.DIRTY and flush,
@@ -158,8 +163,10 @@ Plusargs                   What it covers
 +test=ordering             read and full write to one line in adjacent cycles in both orders,
                            AW far ahead of W with a full then a partial write, a partial write
                            while five lines of its set evict one another, a dirty eviction
-                           under a held write data link then a read-back, 32-byte writes with
-                           reads among them, cold traffic with adversarial returns
+                           under a held write data link then a read-back, a read of the
+                           newest of 1 to 10 full writes waiting behind a held request link,
+                           32-byte writes with reads among them, cold traffic with adversarial
+                           returns
 +test=models               the nine scenarios of the Model counterexamples document
 +test=random +seed=1       500 random bursts over a hot protected area, an unprotected area,
 +test=random +seed=2       the edge of a 4 KB region and unmapped space, with back-pressure on
@@ -231,30 +238,108 @@ Verilator builds the bench from the project root with the RTL, the SRAM
 models and ``tb/files.f`` (``--binary --timing``), and the binary runs once
 per plusargs entry with ``+period_ns=0.909`` added. The same files run in
 the team's simulator (see ``tools/``) with the run's plusargs and a seed.
-All twelve runs together take about 11 seconds of simulation in Verilator,
-of which the stream run takes about 6.
+All twelve runs together take about 18 seconds in Verilator, of which the
+stream run takes about 7 and the lockstep run about 3.5.
 
-Results on the first RTL
-------------------------
+Four-state check
+----------------
+
+``make xcheck`` runs a short bench of its own, ``xcheck_tb`` in
+``tb/xcheck_tb.sv``, in the simulator with four-state values and no
+register initialization. It is not one of the twelve runs. The RTL is copied
+into the output folder first, so a planted fault never touches ``rtl/``.
+
+The clocks run from time zero with both resets high, so every register is
+unknown. The bench fails if no ready or valid output is unknown at that
+point, because a simulator that initializes registers would prove nothing.
+Then it goes through these steps:
+
+* both resets, the APB reset released 30 ``clk`` cycles before the core
+  reset,
+* two region-table entries, then light traffic: a full write, a partial
+  write with a read beside it, an unprotected partial write and an unmapped
+  read, against a scheduler model that returns reads in order after 120
+  cycles,
+* the core reset alone with a read and a write open, an APB access during
+  it and one right after it, the table programmed again and more traffic,
+* the APB reset alone under AXI traffic, then traffic once more.
+
+From four cycles after the first release, outputs are checked at every
+falling edge of their clock, later resets included:
+
+=======================================================  =================================
+Outputs                                                  Must be 0 or 1
+=======================================================  =================================
+every ready and valid, ``axi_bid``, ``axi_bresp``,       in every ``clk`` cycle
+``axi_bpar``, ``axi_rid``, ``axi_rresp``, ``axi_rlast``,
+``axi_rpoison``, ``axi_rctlpar``, ``sch_req_write``,
+``sch_req_tag``, ``sch_req_order``, ``sch_req_first``,
+``sch_req_par``, ``sch_wd_last``, ``sch_wd_ctlpar``,
+the five fault outputs, ``scan_out``
+``apb_pready``, ``apb_pslverr``                          in every ``apb_pclk`` cycle
+``axi_rdata``, ``axi_rdatapar``                          while ``axi_rvalid`` is high
+``sch_req_addr``                                         while ``sch_req_valid`` is high
+``sch_wd_data``, ``sch_wd_mask``, ``sch_wd_datapar``     while ``sch_wd_valid`` is high
+``apb_prdata``, ``apb_prdatapar``                        when a read completes
+=======================================================  =================================
+
+Data registers carry no reset, so the byte parity made from data is judged
+with its data. A transfer that waits 2,000 cycles is a stall and fails the
+run, and so does a run that judged fewer than 1,000 ``clk`` cycles or
+completed fewer than 12 writes and 15 reads. The run prints ``XCHECK PASS``
+or ``XCHECK FAIL`` and takes about a second.
+
+Scan shift check
+----------------
+
+``make scan-sim`` works on the netlist after global placement, the first
+stage that has scan chains. It follows each ``scan_out`` bit back through
+buffers, inverters and scan flops to its ``scan_in`` bit, which gives the
+length of the chain and whether it inverts, and it requires every scan flop
+to lie on exactly one chain. The kit's scan flop has only an inverting
+output, so a chain inverts when it holds an odd number of flops and
+inverters.
+
+The netlist is then simulated with the kit's cell models, the SRAM and
+clock-gate models of ``models/`` and timing checks off. ``scan_en`` and
+``scan_mode`` are held high, both clocks run in phase at 100 MHz, and every
+``scan_in`` bit gets a pseudo-random sequence of its own for the longest
+chain plus 512 cycles. The shift bench, ``scan_shift_tb`` in
+``tb/scan_shift_tb.sv``, finds for each chain the delay after which
+``scan_out`` repeats its input, plain or inverted, in every cycle. A chain
+passes when that delay and polarity are its traced length and polarity.
+The check prints ``SCAN SIM PASS`` or ``SCAN SIM FAIL`` and takes about ten
+seconds.
+
+On the netlist of the full RTL (41,098 scan flops, six flops without scan:
+the four reset synchronizer flops and two first stages of synchronizers):
+
+=====  ============  ==========  ========  ============
+Chain  Clock         Length      Inverts   Shift result
+=====  ============  ==========  ========  ============
+0-14   ``clk``       2,734 each  no        as traced
+15     ``apb_pclk``  88          no        as traced
+=====  ============  ==========  ========  ============
+
+Results
+-------
+
+All twelve runs pass in Verilator and in the simulator. The figures are:
 
 =============================  ===========  ======
 Figure                         Measured     Limit
 =============================  ===========  ======
-read_gbytes_per_s              29.4         35.2
-write_gbytes_per_s             28.6         35.2
-partial_cycles_per_line        3.88         4.0
+read_gbytes_per_s              35.2         35.2
+write_gbytes_per_s             35.2         35.2
+partial_cycles_per_line        3.875        4.0
 read_latency_cycles            6            6
 lockstep_report_cycles         4            6
-read_stream_gbytes_per_s       7.2          30.3
-write_stream_gbytes_per_s      7.2          30.3
+read_stream_gbytes_per_s       10.8         30.3
+write_stream_gbytes_per_s      10.8         30.3
 =============================  ===========  ======
 
-The partial, latency, lockstep, stream, resets and models runs pass. The
-workload and random runs fail because a WRAP write that starts at the upper
-beat stores its beats in swapped halves. The errors and safety runs fail
-because a check-line fill with a parity error leads to miscorrected read
-data without poison. The ordering run fails with a deadlock of two partial
-writes while five lines of their set are read.
+The cold streams stay far below their aim. The four-state check and the scan
+shift check pass.
 
 Checking the checks
 -------------------
@@ -267,12 +352,67 @@ APB read data, and, with parity kept consistent, ``rdata``, ``rpoison``,
 ``sch_req_addr``, ``scan_out`` and ``fault_correctable``. Every corruption
 failed the latency or lockstep run with the matching message. The DRAM
 comparison, the read scoreboard, the error log check and the watchdog failed
-on the design itself (see the results above).
+on earlier versions of the design, on a WRAP write stored in swapped halves,
+on miscorrected data after a fill with a parity error and on a deadlock of
+two partial writes.
+
+Two steps were added for mutants that the runs missed, and each failed on
+its mutant: the single-bit error at every position on a checker-copy
+corrector with one bit of a column constant inverted (an unexpected lockstep
+fault), and the sweep of every injected data bit on a checker-copy injection
+decoder with one bit of its index inverted (``fault_lockstep`` never rises
+for bit 19).
+
+The two checks outside the bench each have a planted fault in
+``tests/cases/``:
+
+=====================  ==========================================  ==========================
+Target                 Fault                                       Seen
+=====================  ==========================================  ==========================
+``make xcheck-case``   the output valid of the skid buffer loses   ``sch_req_valid`` and
+                       its reset (a patch on a copy of the RTL)    ``sch_wd_valid`` unknown
+``make scan-sim-case`` the scan enable of the first flop of chain  chain 3 shows no delayed
+                       3 is tied low (an edit of a copy of the     copy of its input
+                       netlist)
+=====================  ==========================================  ==========================
+
+Mutant check
+------------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic, and starts every run from all-ones register contents. With no
+mutant on, all twelve runs pass. On the current RTL it catches 26 of 30 (26
+needed) and 12 of 20 in control logic (14 needed), so the check still fails.
+
+=============================================  ======  =============================================
+Survivor                                       Draw    Why the runs miss it
+=============================================  ======  =============================================
+fill slot 13 never free                        all     one slot fewer only costs throughput
+a write record at depth 8 not compared         all     a write that deep still has data arriving
+against a new read                                     at the read's AR, so either order is allowed
+first APB reset synchronizer flop without      all     the APB port leaves reset one cycle early,
+reset                                                  which the interface allows
+tracker entry 17 joinable in every state       all     no second partial write reaches entry 17 in
+                                                       the cycles of its old data's return
+entry 13's beat 1 never set at allocation      control seen from a zero start (upper half first,
+                                                       ``test=partial``), hidden by the all-ones
+                                                       start
+``axi_bid`` reloaded while ``axi_bvalid`` is   control the B fields are read only with valid
+low
+read-data select taken without a handshake,    control not yet analysed
+a fill slot marked on every cycle, refetch
+ignored at issue, presence and slot-hit
+compares, AR line count without a handshake
+=============================================  ======  =============================================
 
 Not checked
 -----------
 
-* Scan: only that ``scan_out`` is zero in functional mode.
+* Scan capture, and ``scan_mode``, which no cell of the netlist reads. The
+  scan check covers shifting only.
+* The four-state check runs light traffic, so a control register that is
+  only reached by rare traffic could still start unknown unseen. Sign-off's
+  gate-level runs from random start states cover part of this.
 * The internal ordering point is seen only through data, with no direct
   check of request order on the east link beyond slot parity.
 * TABLE_PENDING is checked only to be clear after the table writes, and

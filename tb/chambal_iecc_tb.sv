@@ -1483,6 +1483,13 @@ module chambal_iecc_tb;
     wait_idle();
     sched.check_slots = 1;
 
+    // 32-byte writes to consecutive addresses, the upper half of each line first
+    for (int i = 0; i < 64; i++) begin
+      void'(queue_write(make_cmd(base + 36'h7000 + 36'(64 * i + 32), 1)));
+      void'(queue_write(make_cmd(base + 36'h7000 + 36'(64 * i), 1)));
+    end
+    wait_idle();
+
     // 32-byte writes to consecutive addresses, two to a line
     for (int i = 0; i < 192; i++) begin
       bit [35:0] addr;
@@ -1524,6 +1531,22 @@ module chambal_iecc_tb;
     else begin
       rate = real'(last_cycle - first_cycle) / (last_index - first_index);
       $display("FIGURE partial_cycles_per_line %0.3f", rate);
+    end
+
+    // the second half of a line while the first half's old data returns, the
+    // second half of line j following its first half by 20 + j / 4 lines
+    begin
+      int next_upper;
+      next_upper = 0;
+      for (int i = 0; next_upper < 96; i++) begin
+        if (i < 96)
+          void'(queue_write(make_cmd(base + 36'h5800 + 36'(64 * i), 1)));
+        while (next_upper < 96 && i >= next_upper + 20 + next_upper / 4) begin
+          void'(queue_write(make_cmd(base + 36'h5800 + 36'(64 * next_upper + 32), 1)));
+          next_upper++;
+        end
+      end
+      wait_idle();
     end
   endtask
 
@@ -1705,6 +1728,21 @@ module chambal_iecc_tb;
     wait_idle();
     expect_log("checker copy detail", ST_LOCKSTEP, 0, 16'h0200, 16'h0080);
 
+    // every bit of a write beat in the checker copy
+    allowed_status = ST_LOCKSTEP;
+    for (int b = 0; b < 256; b++) begin
+      longint seen;
+      apb_write(REG_INJECT, 32'h1 | (32'h1 << 2) | (32'(b) << 8));
+      void'(write_line(base + 36'h1F00));
+      wait_fault(0, 400, seen);
+      if (seen < 0)
+        fail($sformatf("checker copy data bit %0d: fault_lockstep never rises", b));
+      if (b < 255)
+        apb_write(REG_FAULT_STATUS, ST_LOCKSTEP);
+    end
+    wait_idle();
+    expect_log("checker copy, every data bit", ST_LOCKSTEP, 0, 16'h0200, 16'h0080, 0, 0, 0, -1, -1, 1);
+
     // continuous injection until ARM is cleared
     allowed_status = ST_LOCKSTEP;
     apb_write(REG_INJECT, 32'h3 | (32'h1 << 2) | (32'd40 << 8));
@@ -1756,6 +1794,16 @@ module chambal_iecc_tb;
     void'(read_line(addr));
     expect_log("single-bit errors in both beats", ST_CORR, 0, 16'h0020, 16'h0004, 1, line, addr[35:6],
                int'(h_column(3)), 1, 1);
+
+    // a single-bit error at every position of every word, one in each word of a line
+    allowed_status = ST_CORR;
+    for (int k = 0; k < 64; k++) begin
+      addr = base + 36'h1000 + 36'(64 * k);
+      for (int w = 0; w < 8; w++)
+        tamper(addr, w, (k + 8 * w) % 64);
+      void'(read_line(addr));
+    end
+    expect_log("single-bit errors at every position", ST_CORR, 0, 16'h0020, 16'h0004, 0, 0, 0, -1, -1, 1);
 
     // double-bit error
     addr = base + 36'h0C0;
@@ -2339,6 +2387,20 @@ module chambal_iecc_tb;
     wait_idle();
     flush();
     check_dram("after evictions", 1);
+
+    // a read of the newest of n waiting writes, with the request link held
+    for (int n = 1; n <= 10; n++) begin
+      sched.req_ready_percent = 0;
+      for (int i = 0; i < n; i++)
+        void'(write_line(base + 36'h1400 + 36'(64 * i)));
+      for (int t = 0; t < 300 && w_queue.size() > 0; t++)
+        tick(1);
+      tick(8);
+      void'(read_line(base + 36'h1400 + 36'(64 * (n - 1))));
+      tick(40);
+      sched.req_ready_percent = 100;
+      wait_idle();
+    end
 
     // 32-byte writes to consecutive addresses with reads among them
     for (int i = 0; i < 16; i++) begin
