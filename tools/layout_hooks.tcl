@@ -12,3 +12,9 @@ proc repair_routed {rounds setup_margin hold_margin rules} {
     repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules]
 }
+
+# The router, the repairs and the wire estimates keep these nets on the given
+# layers, written as LOW-HIGH.
+proc keep_on_layers {layers nets} {
+    set_net_routing -layers $layers $nets
+}
