@@ -32,6 +32,10 @@ VIEWS := $(BUILD)/views
 COMMON := flow/common.tcl $(TECH) $(SDC)
 
 .DELETE_ON_ERROR:
+# A stage that fails, a missed margin included, keeps what it wrote so that it
+# can be read, and loses its stamp so that the next call runs it again.
+.PRECIOUS: $(SYNTH) $(FLOORPLAN) $(GLOBAL_PLACE) $(PLACE) $(CTS) $(REPAIR) $(HOLD) $(GLOBAL_ROUTE) \
+           $(DETAIL_ROUTE) $(ANTENNA) $(ECO) $(FINAL) $(SPEF)
 
 .PHONY: all tech synth floorplan global-place place cts repair hold global-route detail-route antenna eco \
         final extract gds views lef liberty netlist spef sdc signoff ci-flow equivalence equivalence-final \
@@ -58,10 +62,10 @@ $(STAMPS)/floorplan: $(SYNTH) FORCE
 	$(call stamp,$(SYNTH) flow/floorplan.tcl flow/settings/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(COMMON),$(LAYOUT))
 
 $(STAMPS)/global_place: $(FLOORPLAN) FORCE
-	$(call stamp,$(FLOORPLAN) flow/global_place.tcl flow/settings/global_place.tcl flow/scan.tcl flow/regions.tcl flow/checks.tcl $(COMMON),$(LAYOUT))
+	$(call stamp,$(FLOORPLAN) flow/global_place.tcl flow/settings/global_place.tcl flow/scan.tcl flow/regions.tcl flow/checks.tcl $(LAYOUT_HOOKS) $(COMMON),$(LAYOUT))
 
 $(STAMPS)/place: $(GLOBAL_PLACE) FORCE
-	$(call stamp,$(GLOBAL_PLACE) flow/detail_place.tcl flow/settings/place.tcl flow/regions.tcl flow/checks.tcl $(COMMON),$(LAYOUT))
+	$(call stamp,$(GLOBAL_PLACE) flow/detail_place.tcl flow/settings/global_place.tcl flow/settings/place.tcl flow/scan.tcl flow/regions.tcl flow/checks.tcl $(LAYOUT_HOOKS) $(COMMON),$(LAYOUT))
 
 $(STAMPS)/cts: $(PLACE) FORCE
 	$(call stamp,$(PLACE) flow/cts.tcl flow/settings/cts.tcl flow/regions.tcl $(LAYOUT_HOOKS) $(COMMON),$(LAYOUT))
@@ -107,10 +111,10 @@ $(SYNTH): $(STAMPS)/synth
 	@mkdir -p $(BUILD)/1_synth $(BUILD)/logs
 	@test -f $(RTL_LIST) || { echo "no file list $(RTL_LIST)"; exit 1; }
 	$(SYNTHESIS) $(TECH) $(RTL_LIST) $(SDC) $(BUILD)/1_synth > $(BUILD)/logs/1_synth.log 2>&1 \
-	    || { tail -20 $(BUILD)/logs/1_synth.log; exit 1; }
-	$(SYNTHESIS_SLACK) $(BUILD)/logs/1_synth.log > $(BUILD)/1_synth/estimate_slack.txt
+	    || { rm -f $<; tail -20 $(BUILD)/logs/1_synth.log; exit 1; }
+	$(SYNTHESIS_SLACK) $(BUILD)/logs/1_synth.log > $(BUILD)/1_synth/estimate_slack.txt || { rm -f $<; exit 1; }
 	$(LAYOUT) flow/synth_check.tcl > $(BUILD)/logs/1_synth_check.log 2>&1 \
-	    || { tail -30 $(BUILD)/logs/1_synth_check.log; exit 1; }
+	    || { rm -f $<; tail -30 $(BUILD)/logs/1_synth_check.log; exit 1; }
 	@grep '^STAGE\|^SLVT' $(BUILD)/logs/1_synth_check.log
 
 # The worst paths of the synthesis estimate, for the RTL's author. Synthesis
@@ -125,7 +129,8 @@ rtl-paths:
 # DEF, and its log's tagged lines are shown.
 define layout_stage
 	@mkdir -p $(BUILD)/logs
-	$(LAYOUT) $(1) > $(BUILD)/logs/$(2).log 2>&1 || { grep -h '^[A-Z]\+ \|ERROR\|Error' $(BUILD)/logs/$(2).log | tail -40; exit 1; }
+	$(LAYOUT) $(1) > $(BUILD)/logs/$(2).log 2>&1 \
+	    || { rm -f $<; grep -h '^[A-Z]\+ \|ERROR\|Error' $(BUILD)/logs/$(2).log | tail -40; exit 1; }
 	@grep -h '^\(FLOORPLAN\|REGION\|REGIONS\|SCAN\|CHECK\|CTS\|ROUTE\|ANTENNA\|FILL\|STAGE\) ' $(BUILD)/logs/$(2).log
 endef
 

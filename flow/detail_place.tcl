@@ -1,5 +1,8 @@
 source flow/common.tcl
+source flow/settings/global_place.tcl
 source flow/settings/place.tcl
+source flow/scan.tcl
+source $::env(LAYOUT_HOOKS)
 source flow/regions.tcl
 source flow/checks.tcl
 
@@ -7,6 +10,12 @@ load_checkpoint 3_global_place
 estimate_parasitics -placement
 
 # LEGALIZATION
+detailed_placement
+
+# SCAN ENABLE TREE AND OUTPUTS
+# Built on the legal places, in place of what repair made of these nets.
+scan_enable_tree
+scan_out_repeaters
 detailed_placement
 
 # TIMING

@@ -59,7 +59,7 @@ proc channel_of {inst} {
 }
 
 set south [concat $banks $parity $tags]
-set south_width [expr {-$macro_back_gap}]
+set south_width [expr {$south_pin_window - $macro_back_gap}]
 foreach {west east} $south {
     set south_width [expr {$south_width + [width_of $west] + [channel_of $west] + [width_of $east] + $macro_back_gap}]
 }
@@ -99,10 +99,18 @@ proc place_pair {west east x y orient_west orient_east} {
 }
 
 # South edge, west to east: the data banks, the parity files, then the tags
-# under the cache control east of centre.
+# under the cache control east of centre. The clock and the scan enable reach
+# every register, so their pins enter through a window in the middle of the
+# row, after the third pair.
 set x [snap [expr {$core_x0 + ($core_width - $south_width) / 2}] $site_width]
+set pair 0
 foreach {west east} $south {
     set x [snap [expr {[place_pair $west $east $x $core_y0 MY R0] + $macro_back_gap}] $site_width]
+    if {[incr pair] == 3} {
+        set south_window_x0 [expr {$x - $macro_back_gap}]
+        set x [snap [expr {$south_window_x0 + $south_pin_window}] $site_width]
+        set south_window_x1 $x
+    }
 }
 
 # North edge, over the tracker: the merge memories, the pin window, then the
@@ -160,7 +168,7 @@ set_io_pin_constraint -pin_names [get_ports sch_*] -region right:*
 set_io_pin_constraint -pin_names [get_ports {apb_* fault_*}] \
     -region [format "top:%.2f-%.2f" [expr {$window_x0 + 1}] [expr {$window_x1 - 1}]]
 set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_en scan_mode scan_in[*]}] \
-    -region [format "bottom:%.2f-%.2f" [expr {$core_x0 + 1}] [expr {$south_x0 - 1}]]
+    -region [format "bottom:%.2f-%.2f" [expr {$south_window_x0 + 1}] [expr {$south_window_x1 - 1}]]
 set_io_pin_constraint -pin_names [get_ports scan_out[*]] \
     -region [format "bottom:%.2f-%.2f" [expr {$south_x1 + 1}] [expr {$core_x1 - 1}]]
 place_pins -hor_layers [lindex $tech_pin_layers 0] -ver_layers [lindex $tech_pin_layers 1]
@@ -171,11 +179,16 @@ source flow/pdn.tcl
 # LOCKSTEP REGIONS
 # West to east: the AXI interface, u_check with the comparator, a free gap for
 # the nets between the copies, u_main, then the east units. Each copy gets an
-# exclusive region sized for its cells.
-proc module_area {prefix} {
+# exclusive region sized for its cells. Left outside, the comparator's flops
+# were pushed out of the regions by legalization and piled up at their edges.
+proc member_of {name prefixes} {
+    foreach prefix $prefixes { if {[string match $prefix.* $name]} { return 1 } }
+    return 0
+}
+proc module_area {prefixes} {
     set area 0.0
     foreach inst [$::block getInsts] {
-        if {[string match $prefix.* [$inst getName]]} {
+        if {[member_of [$inst getName] $prefixes]} {
             set master [$inst getMaster]
             set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $::dbu / $::dbu}]
         }
@@ -188,7 +201,8 @@ set region_y1 [expr {$core_y1 - $row_height}]
 set region_height [expr {$region_y1 - $region_y0}]
 set x [snap [expr {$core_x0 + $region_west_reserve * $core_width}] $site_width]
 foreach name {u_check u_main} {
-    set width [expr {max($region_min_width, [module_area $name] / $region_density / $region_height)}]
+    set prefixes [dict get $region_members $name]
+    set width [expr {max($region_min_width, [module_area $prefixes] / $region_density / $region_height)}]
     set x1 [snap [expr {$x + $width}] $site_width]
     if {$x1 > $north_x0 - $macro_halo_x} { error "region $name reaches the north macros" }
     set region [odb::dbRegion_create $block $name]
@@ -196,7 +210,7 @@ foreach name {u_check u_main} {
     odb::dbBox_create $region [um $x] [um $region_y0] [um $x1] [um $region_y1]
     set group [odb::dbGroup_create $region $name]
     foreach inst [$block getInsts] {
-        if {[string match $name.* [$inst getName]]} { $group addInst $inst }
+        if {[member_of [$inst getName] $prefixes]} { $group addInst $inst }
     }
     puts [format "REGION %s %.2f %.2f %.2f %.2f" $name $x $region_y0 $x1 $region_y1]
     set region_box($name) [list $x $x1]
@@ -207,6 +221,20 @@ foreach name {u_check u_main} {
 set gap_x0 [lindex $region_box(u_check) 1]
 set gap_x1 [lindex $region_box(u_main) 0]
 odb::dbBlockage_create $block [um $gap_x0] [um $core_y0] [um $gap_x1] [um $core_y1]
+
+# The legalizer refuses fixed cells under a hard blockage, so the taps that fell
+# into the gap are removed. The gap is narrower than the tap distance, so every
+# cell beside it keeps a tap within reach along both of its wells.
+set removed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tech_tap_cell} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > [um $gap_x0] && [$box xMin] < [um $gap_x1]} {
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+puts "FLOORPLAN removed $removed taps from the gap between the copies"
 
 # FAN-OUT
 # The scan enable now reaches every flop. Wide fan-outs get their first buffer

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/settings/global_place.tcl
 source flow/scan.tcl
+source $::env(LAYOUT_HOOKS)
 source flow/regions.tcl
 source flow/checks.tcl
 
@@ -12,12 +13,15 @@ scan_stitch $scan_chains
 
 # TIMING-DRIVEN PLACEMENT
 estimate_parasitics -placement
-global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+global_placement -timing_driven -routability_driven -incremental -density $place_density -random_seed $place_seed
 
 # DESIGN RULES
-# The scan enable's tree and the other wide fan-outs are built again by location.
+# The wide fan-outs are built again by location, and the scan enable gets its
+# own tree, so that this stage's timing counts it as it will be. Placement
+# builds the tree again on the legal places.
 estimate_parasitics -placement
 repair_design
+scan_enable_tree
 adopt_region_buffers
 estimate_parasitics -placement
 

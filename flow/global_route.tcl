@@ -8,7 +8,8 @@ file mkdir $report_folder
 
 # ROUTES
 dict for {layer share} $route_adjustment { set_global_routing_layer_adjustment $layer $share }
-global_route -congestion_report_file $report_folder/congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $report_folder/congestion.rpt -congestion_iterations $route_congestion_iterations \
+    -allow_congestion -verbose
 
 # TIMING ON THE ROUTES
 estimate_parasitics -global_routing

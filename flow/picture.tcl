@@ -3,4 +3,6 @@ read_lef $tech_tech_lef
 foreach lef [concat $tech_cell_lefs $tech_macro_lefs] { read_lef $lef }
 read_def $::env(CHECK_DEF)
 
-save_image -resolution 0.25 doc/images/chambal_iecc_placed.png
+# The supply straps cover the whole core and would hide the cells and regions.
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    doc/images/chambal_iecc_placed.png

@@ -197,3 +197,250 @@ proc scan_stitch {count} {
     }
     if {$chain != $count} { error "stitched $chain chains, expected $count" }
 }
+
+# SCAN ENABLE TREE
+# The scan enable is built as a tree of its own by location, and kept from
+# repair, which otherwise rebuilds it as the slowest net of the block. Every
+# cut halves a set of sinks across its longer side, and a buffer is placed at
+# the centre of its loads every three cuts. Sinks of the two copies get
+# subtrees of their own, whose buffers join the copy's region, and these hang
+# from the root of the rest.
+
+proc enable_points_box {points} {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+
+# A leaf takes a few sinks that lie close together, because its slew sets
+# the setup time of the scan enable pins.
+proc enable_compact {points} {
+    if {[llength $points] <= 1} { return 1 }
+    lassign [enable_points_box $points] x0 y0 x1 y1
+    set span [expr {($x1 - $x0 + $y1 - $y0) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    expr {[llength $points] <= $::scan_enable_leaf && $span <= $::scan_enable_leaf_span}
+}
+
+proc enable_halves {points} {
+    lassign [enable_points_box $points] x0 y0 x1 y1
+    set sorted [lsort -real -index [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+}
+
+# Repeaters along the path from a driver at x y to a far load, first upright,
+# then along the rows. Returns the first repeater, or the load if it is near.
+# From a pin, the first repeater stands at the pin itself.
+proc enable_repeaters {x y load {group ""} {from_pin 0}} {
+    lassign $load lx ly
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set length [expr {abs($lx - $x) + abs($ly - $y)}]
+    set count [expr {int($length / ($::scan_enable_repeater_distance * $dbu))}]
+    set rise [expr {abs($ly - $y)}]
+    for {set step $count} {$step >= ($from_pin ? 0 : 1)} {incr step -1} {
+        set along [expr {$length * $step / ($count + 1.0)}]
+        if {$along <= $rise} {
+            set px $x
+            set py [expr {$y + ($ly > $y ? 1 : -1) * $along}]
+        } else {
+            set px [expr {$x + ($lx > $x ? 1 : -1) * ($along - $rise)}]
+            set py $ly
+        }
+        set load [enable_buffer [list [list $px $py [lindex $load 2]]] [dict get $::scan_enable_buffers trunk] $group]
+    }
+    return $load
+}
+
+# Places a buffer at the centre of its loads and wires them to it, with
+# repeaters towards loads that lie far. Returns the buffer as a point for the
+# level above.
+proc enable_buffer {loads master group {far 0}} {
+    set block [ord::get_db_block]
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+        set x [expr {$x + [lindex $load 0]}]
+        set y [expr {$y + [lindex $load 1]}]
+    }
+    set x [expr {round($x / [llength $loads])}]
+    set y [expr {round($y / [llength $loads])}]
+    set index [incr ::enable_buffer_count]
+    if {$far} { set loads [lmap load $loads { enable_repeaters $x $y $load $group }] }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${::buffer_prefix}_buffer_$index]
+    set net [odb::dbNet_create $block ${::buffer_prefix}_$index]
+    [$inst findITerm Y] connect $net
+    foreach load $loads { [lindex $load 2] connect $net }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    if {$group ne ""} { $group addInst $inst }
+    lappend ::enable_buffers $inst
+    list $x $y [$inst findITerm A]
+}
+
+proc enable_subtree {points group {extra {}}} {
+    lassign [enable_points_box $points] x0 y0 x1 y1
+    set span [expr {($x1 - $x0 + $y1 - $y0) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    if {[enable_compact $points] && ![llength $extra]} {
+        return [enable_buffer $points [dict get $::scan_enable_buffers leaf] $group]
+    }
+    set parts [list $points]
+    for {set cut 0} {$cut < 3} {incr cut} {
+        set next {}
+        foreach part $parts {
+            if {[enable_compact $part]} { lappend next $part } else { lappend next {*}[enable_halves $part] }
+        }
+        set parts $next
+    }
+    set loads [concat [lmap part $parts { enable_subtree $part $group }] $extra]
+    set master [dict get $::scan_enable_buffers [expr {$span < $::scan_enable_trunk_span ? "branch" : "trunk"}]]
+    enable_buffer $loads $master $group 1
+}
+
+proc scan_enable_tree {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set port [$block findBTerm scan_en]
+    set root_net [$port getNet]
+
+    # Any earlier tree is taken down to its sinks. Repair may have left
+    # inverter pairs in it.
+    set sinks {}
+    set doomed {}
+    set doomed_nets {}
+    set nets [list [list $root_net 0]]
+    while {[llength $nets]} {
+        set nets [lassign $nets item]
+        lassign $item net inverted
+        $net setDoNotTouch 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV)} $master]} {
+                $inst setDoNotTouch 0
+                lappend nets [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match *INV* $master]}]]
+                lappend doomed $inst
+            } elseif {$inverted} {
+                error "[$inst getName] takes the scan enable inverted"
+            } else {
+                lappend sinks $iterm
+            }
+        }
+        if {$net ne $root_net} { lappend doomed_nets $net }
+    }
+    foreach iterm $sinks { $iterm disconnect }
+    foreach inst $doomed { odb::dbInst_destroy $inst }
+    foreach net $doomed_nets { odb::dbNet_destroy $net }
+
+    # Sinks by region. The clock gates are clocked about 180 ps ahead of the
+    # flops, so their enables take a short tree of their own from the pin.
+    set partitions {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        set inst [$iterm getInst]
+        set group [$inst getGroup]
+        if {$group ne "NULL"} {
+            set key $group
+        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+            set key gates
+        } else {
+            set key flops
+        }
+        dict lappend partitions $key [list $x $y $iterm]
+    }
+    set ::buffer_prefix scan_enable
+    set ::enable_buffer_count 0
+    set ::enable_buffers {}
+    set roots {}
+    dict for {key points} $partitions {
+        if {$key ni {gates flops}} { lappend roots [enable_subtree $points $key] }
+    }
+    set tops [list [enable_subtree [dict get $partitions flops] "" $roots]]
+    if {[dict exists $partitions gates]} { lappend tops [enable_subtree [dict get $partitions gates] ""] }
+
+    # Repeaters from the pin to each root
+    set box [$port getBBox]
+    foreach top $tops {
+        set load [enable_repeaters [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $top "" 1]
+        [lindex $load 2] connect $root_net
+    }
+
+    # Wired, the tree is kept from repair. Its trunk runs on the upper layers,
+    # which have a third of the resistance of M2 and M3.
+    set trunk {}
+    foreach inst $::enable_buffers {
+        set net [[$inst findITerm Y] getNet]
+        $inst setDoNotTouch 1
+        $net setDoNotTouch 1
+        if {[[$inst getMaster] getName] eq [dict get $::scan_enable_buffers trunk]} { lappend trunk [$net getName] }
+    }
+    $root_net setDoNotTouch 1
+    keep_on_layers $::scan_enable_trunk_layers [get_nets $trunk]
+    global_connect
+    puts "SCAN enable tree: [llength $sinks] sinks, $::enable_buffer_count buffers, [llength $trunk] trunk nets on $::scan_enable_trunk_layers, [llength $doomed] earlier buffers removed"
+}
+
+# SCAN OUTPUTS
+# A chain ends wherever its last flop lies, up to 300 um from its pin, and
+# repair left such wires on weak buffers. Each last flop drives a chain of
+# repeaters of its own to the port buffer, which stands at the pin.
+proc scan_out_repeaters {} {
+    set block [ord::get_db_block]
+    set ::buffer_prefix scan_out
+    set ::enable_buffer_count 0
+    set ::enable_buffers {}
+    set removed 0
+    foreach port [$block getBTerms] {
+        if {![string match {scan_out*} [$port getName]]} continue
+        set driver [net_driver [$port getNet]]
+        if {[lindex $driver 0] ne "pin"} continue
+        set port_buffer [[lindex $driver 1] getInst]
+        set input [$port_buffer findITerm A]
+        set net [$input getNet]
+
+        # Back through the buffers and inverter pairs to the last flop
+        set source ""
+        set walk $net
+        for {set depth 0} {$depth < 32} {incr depth} {
+            set from [net_driver $walk]
+            if {[lindex $from 0] ne "pin"} break
+            set inst [[lindex $from 1] getInst]
+            if {[$inst findITerm SI] ne "NULL"} { set source [lindex $from 1]; break }
+            set walk [[$inst findITerm A] getNet]
+        }
+        if {$source eq ""} { error "[$port getName] is not driven from a scan flop" }
+
+        # The buffers that fed only the port buffer are taken out.
+        $input disconnect
+        while {$net ne [$source getNet] && [llength [$net getITerms]] == 1} {
+            set inst [[lindex [$net getITerms] 0] getInst]
+            set upstream [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+            set net $upstream
+        }
+
+        set box [$port getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        $port_buffer setLocation $px $py
+        lappend ::enable_buffers $port_buffer
+        lassign [$source getAvgXY] found sx sy
+        set head [enable_repeaters $sx $sy [list $px $py $input] "" 1]
+        [lindex $head 2] connect [$source getNet]
+    }
+    set long {}
+    foreach inst $::enable_buffers {
+        set net [[$inst findITerm Y] getNet]
+        $inst setDoNotTouch 1
+        if {[string match scan_out_buffer_* [$inst getName]]} {
+            $net setDoNotTouch 1
+            lappend long [$net getName]
+        }
+    }
+    keep_on_layers $::scan_enable_trunk_layers [get_nets $long]
+    global_connect
+    puts "SCAN outputs: $::enable_buffer_count repeaters to the ports, $removed earlier buffers removed"
+}

@@ -1,3 +1,8 @@
 run,record,stage reached,WNS ps,TNS ps,hold ps,overflow edges,DRC markers,cell area um2,cells,registers,note
-1,synthesis_equivalence.rst,synthesis,-369,-3440785,,,,33749.6,165682,39837,"estimate of the layout; TNS by ideal timing; equivalence exit 0"
+1,synthesis_equivalence.rst,synthesis,-369,-3440785,,,,33749.6,165682,39837,estimate of the layout; TNS by ideal timing; equivalence exit 0
 2,synthesis_size.rst,synthesis,-114,,,,,33819.0,163950,39915,"estimate of the layout; over the 90,000-cell bar for placement"
+3,run3_first_layout.rst,global route,-49.3,-520.9,6.8,1011,,28555,134392,41080,"first layout of the full RTL; taps removed from the gap; scan enable tree of our own; 9,746 SE ends failing after the clock tree; cell area with taps and without macros, from utilization"
+4,run4_regions_and_trunk.rst,global route,-151.9,-53429.1,8.4,825,,28753,134392,41080,"u_compare in the u_check region; merge channel 12 um; scan enable trunk on M5-M7; placement +20.6 ps; scan enable fails again on the routes; cell area with taps and without macros, from utilization"
+5,run5_pin_window.rst,global route,-18.3,-63.5,8.1,1522,,28928,135393,41104,"clock and test pins in the middle of the south row; repair +6.8 ps; overflow in the lockstep column; cell area with taps and without macros, from utilization"
+6,run6_spread.rst,global route,11.0,0.0,6.1,172,,29059,135393,41104,"placement density 0.56; M2 held back 25%; scan output repeaters; 73 edges with M4 held back 20%, all with free tracks; cell area with taps and without macros, from utilization"
+7,run7_region_density.rst,global route,-53.1,-740.2,5.0,228,,29455,135393,41104,"regions at density 0.48; scan enable tree also at global placement; M4 held back 20%; overflow moved to the west bank pairs; cell area with taps and without macros, from utilization"

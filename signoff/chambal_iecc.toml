@@ -39,6 +39,12 @@ model = ["models/fakeram7_64x21.v"]
 [sim]
 models = ["models/ICGx1_ASAP7_75t_R.v"]
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the test mode is held high in shift and read by no cell, because the clock gates take their test enable from scan_en"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

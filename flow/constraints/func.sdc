@@ -55,7 +55,7 @@ set_output_delay {*}$apb_edge -min 0 $apb_out
 # SOUTH: TEST
 # The test inputs stay timed in this mode, at 30% of the period of the clock
 # that they reach. The last chain holds the APB domain's flops.
-set test_in [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+set test_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
                         scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set test_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
                          scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
@@ -63,8 +63,15 @@ set_input_delay {*}$core_edge -max 273 $test_in
 set_input_delay {*}$core_edge -min 0 $test_in
 set_output_delay {*}$core_edge -max 273 $test_out
 set_output_delay {*}$core_edge -min 0 $test_out
+# No cell reads the test mode in this mode, and a delay from the tree's
+# reference pin would leave the port as an endpoint of its own.
+set_input_delay -clock clk -max 273 [get_ports scan_mode]
+set_input_delay -clock clk -min 0 [get_ports scan_mode]
 set_input_delay {*}$apb_edge -max 3000 [get_ports scan_in[15]]
 set_input_delay {*}$apb_edge -min 0 [get_ports scan_in[15]]
+# The scan enable reaches the flops of both clocks, so it has a delay in each.
+set_input_delay {*}$apb_edge -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_edge -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$apb_edge -max 3000 [get_ports scan_out[15]]
 set_output_delay {*}$apb_edge -min 0 [get_ports scan_out[15]]
 
@@ -80,6 +87,11 @@ set_max_delay -ignore_clock_latency -from [get_ports apb_presetn] 10000
 set_false_path -hold -from [get_ports apb_presetn]
 
 # CROSSINGS
+# The scan enable is timed against each clock by the delay in that clock, so
+# its delay in the other clock starts no path.
+set_false_path -from [get_clocks apb_pclk] -through [get_ports scan_en] -to [get_clocks clk]
+# As above, for the flops of the APB domain.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks apb_pclk]
 # APB requests and acknowledges cross in a four-phase handshake through
 # two-flop synchronizers, and the core's reset state crosses the same way. The
 # data beside them is held for the whole handshake. A bound of one core period

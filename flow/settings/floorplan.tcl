@@ -5,18 +5,21 @@ set floorplan_core_margin 2.16       ;# core to die, eight rows, on the M4 track
 
 # MACROS
 set macro_channel 5.0                ;# between the pin edges of a mirrored pair
-set macro_channel_wide {fakeregfile_128x64 10.0}   ;# pins at twice the density of the others
+# Pins at twice the density of the others, or 1,042 pins facing each other
+set macro_channel_wide {fakeregfile_128x64 10.0 fakeram7_64x256 12.0}
 set macro_back_gap 0.54              ;# between the backs of neighbouring pairs
 set macro_halo_x 3.0                 ;# wider than half a channel, so no row is left inside it
 set macro_halo_y 1.89
 set south_end_margin 18.0            ;# least free core west and east of the south row
 set north_east_margin 20.0           ;# scheduler interface beside the merge memories
 set north_pin_window 24.0            ;# APB and fault pins, between the north macros
+set south_pin_window 10.0            ;# clock, reset and test pins, in the middle of the south row
 set tap_distance 25.0
 set floorplan_max_fanout 32          ;# first buffer trees, before placement
 
 # LOCKSTEP REGIONS
 set region_west_reserve 0.14         ;# share of the core width kept for the AXI interface
+set region_members {u_check {u_check u_compare} u_main {u_main}}
 set region_gap 12.0                  ;# free routing gap between u_check and u_main
 set region_density 0.55
 set region_min_width 20.0
@@ -32,4 +35,4 @@ set pdn_m9 {1.6 21.6 8.0}
 # STAGE MARGINS
 # Clocks are ideal until the tree is built, so hold before it only guards
 # against gross faults.
-set stage_margin(floorplan) {setup 0 hold -60}
+set stage_margin(floorplan) {setup -150 hold -60}

@@ -2,4 +2,4 @@
 set repair_setup_margin 10           ;# ps kept for the routes to come
 
 # STAGE MARGINS
-set stage_margin(repair) {setup -20 hold -100}
+set stage_margin(repair) {setup 0 hold -100}
