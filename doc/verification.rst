@@ -120,7 +120,7 @@ Fault outputs and error log
 
 Each test names the FAULT_STATUS bits that it may cause. A fault output that
 rises without leave, ``fault_irq`` high with every interrupt disabled, or
-``scan_out`` other than zero fails the run. After each error case the bench
+``scan_out`` unknown fails the run. After each error case the bench
 reads FAULT_STATUS, LOG_INFO, LOG_ADDR and LOG_DETAIL, checks the expected
 bits, unit, type, line address, syndrome, word and REPEAT, checks reserved
 bits and that each set status bit has its output high, then clears the log

@@ -786,8 +786,9 @@ module chambal_iecc_tb;
         last_axi_activity = now_cycle;
       end else
         r_was_pending = 0;
-      if (s_scan_out !== 0)
-        fail("scan_out is not zero in functional mode");
+      // A netlist shows its chain ends here, so only a known value is required.
+      if ($isunknown(s_scan_out))
+        fail("scan_out is unknown in functional mode");
       if (check_fault_outputs)
         watch_faults();
       commit_writes(open_reads.size() > 0 ? open_reads[first_open_read()] : NEVER);
