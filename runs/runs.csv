@@ -6,3 +6,4 @@ run,record,stage reached,WNS ps,TNS ps,hold ps,overflow edges,DRC markers,cell a
 5,run5_pin_window.rst,global route,-18.3,-63.5,8.1,1522,,28928,135393,41104,"clock and test pins in the middle of the south row; repair +6.8 ps; overflow in the lockstep column; cell area with taps and without macros, from utilization"
 6,run6_spread.rst,global route,11.0,0.0,6.1,172,,29059,135393,41104,"placement density 0.56; M2 held back 25%; scan output repeaters; 73 edges with M4 held back 20%, all with free tracks; cell area with taps and without macros, from utilization"
 7,run7_region_density.rst,global route,-53.1,-740.2,5.0,228,,29455,135393,41104,"regions at density 0.48; scan enable tree also at global placement; M4 held back 20%; overflow moved to the west bank pairs; cell area with taps and without macros, from utilization"
+8,run8_to_gds.rst,GDS and views,13.7,0.0,6.3,77,0,29522,135393,41104,"regions at density 0.55 again; extracted SS setup and FF hold; 77 edges over the held-back share only, router left no marker; cell area with taps and without macros, from utilization"

@@ -33,7 +33,7 @@ set apb_edge [at_mean_arrival apb_pclk]
 # CORE DOMAIN PORTS
 # The last chain holds the APB domain's flops.
 set core_in [get_ports {axi_* sch_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
-                        scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}
+                        scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]} \
                  -filter "direction == input"]
 set core_out [get_ports {axi_* sch_* fault_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
                          scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]

@@ -14,4 +14,4 @@ set place_density 0.56               ;# near the average, so that no area packs 
 set place_seed 1
 
 # STAGE MARGINS
-set stage_margin(global_place) {setup -240 hold -60}
+set stage_margin(global_place) {setup -450 hold -60}
