@@ -69,6 +69,12 @@ SLVERR beats, per-ID read order, write responses per ID in AW order and
 never before the burst's last data beat, payload stability while ``valid``
 waits for ``ready``, and the parity of every AXI output.
 
+While a run of one-line bursts has both address channels valid, the master
+also checks that the readies keep the two directions level: after each
+channel's first run of handshakes (which may pay off the lead of an earlier
+one-sided phase, up to 12 lines), neither channel takes more than six
+handshakes in a row while the other waits.
+
 Scheduler and DRAM model
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -139,9 +145,12 @@ Plusargs                   What it covers
                            consecutive addresses with the upper or the lower half first,
                            lines with strobe holes, INCR 8 bursts;
                            then 96 lines whose second half follows the first by 20 to 43
-                           lines, around the return of the old data
+                           lines, around the return of the old data; then 48 lower halves
+                           alone, back to back, on lines whose upper half stays as it was
 +test=latency              isolated reads of every shape, then 64 back-to-back reads with
-                           WRAP at both offsets, check lines resident
+                           WRAP at both offsets, check lines resident; then 32 one-line
+                           reads and 32 one-line writes presented together, with the
+                           address channel balance watched
 +test=lockstep             INJECT on each copy and each path (data, check, address), two bits,
                            every bit of a write beat in the checker copy, continuous mode and
                            disarming
@@ -382,7 +391,21 @@ Mutant check
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic, and starts every run from all-ones register contents. With no
 mutant on, all twelve runs pass. On the current RTL it catches 26 of 30 (26
-needed) and 12 of 20 in control logic (14 needed), so the check still fails.
+needed) and 14 of 20 in control logic (14 needed), so both bars are met.
+
+Two steps were added for control mutants that the runs missed:
+
+* Tracker entry 13's beat 1 never set at allocation keeps its old mark for
+  ever, and from any start an earlier line with both halves leaves it set.
+  The partial run now ends with 48 lower halves alone, back to back, so that
+  every entry takes a line with new bytes in its first beat only; with the
+  mutant, entry 13 merges the earlier line's upper half into the new line,
+  which the DRAM comparison sees.
+* The AR line count loaded without a handshake never follows the bursts
+  taken, so the balance counts every read as its start value (0 or 31
+  lines). The latency run now ends with one-line reads and writes presented
+  together, with the balance watch of the master on; with the mutant, after
+  every read seven or more writes are taken in a row while AR waits.
 
 =============================================  ======  =============================================
 Survivor                                       Draw    Why the runs miss it
@@ -394,15 +417,20 @@ first APB reset synchronizer flop without      all     the APB port leaves reset
 reset                                                  which the interface allows
 tracker entry 17 joinable in every state       all     no second partial write reaches entry 17 in
                                                        the cycles of its old data's return
-entry 13's beat 1 never set at allocation      control seen from a zero start (upper half first,
-                                                       ``test=partial``), hidden by the all-ones
-                                                       start
 ``axi_bid`` reloaded while ``axi_bvalid`` is   control the B fields are read only with valid
 low
-read-data select taken without a handshake,    control not yet analysed
-a fill slot marked on every cycle, refetch
-ignored at issue, presence and slot-hit
-compares, AR line count without a handshake
+read-data select taken without a handshake     control not visible at the ports: the select
+                                                       is read only in the cycle after a
+                                                       handshake, which loads it in both
+                                                       designs, and every register loaded from
+                                                       it is read only with its valid
+a fill slot's beat 0 cleared on every cycle    control only the slot that the lookup stage
+                                                       names as free is cleared, which is a
+                                                       filling slot only while all 16 slots are
+                                                       live, and then only between beats of a
+                                                       fill that arrive apart
+refetch ignored at issue, presence and         control not yet analysed
+slot-hit compares
 =============================================  ======  =============================================
 
 Not checked

@@ -736,6 +736,18 @@ module chambal_iecc_tb;
   bit reset_reported = 0;
   bit link_reported = 0;
 
+  // Address channel balance, watched during one-line bursts only: while both
+  // address channels are valid, a run of handshakes on one channel while the
+  // other waits is at most BALANCE_RUN long. The first run of each channel
+  // may be longer, since it can pay off the lead of an earlier one-sided phase.
+  localparam int BALANCE_RUN = 6;
+  bit watch_balance = 0;
+  int aw_run = 0;
+  int ar_run = 0;
+  int aw_runs = 0;
+  int ar_runs = 0;
+  int longest_run = 0;
+
   always @(posedge clk) begin
     if (!rst_n || !s_rst_n) begin
       reset_master();
@@ -758,6 +770,32 @@ module chambal_iecc_tb;
       if (run_cycles > 64 && rready_cycles > 64 && s_sch_rd_ready !== 1'b1 && !link_reported) begin
         fail("sch_rd_ready low with axi_rready held high");
         link_reported = 1;
+      end
+
+      // channel balance
+      if (watch_balance && axi_awvalid && axi_arvalid) begin
+        if (s_awready === 1'b1 && s_arready !== 1'b1) begin
+          if (aw_run == 0)
+            aw_runs++;
+          aw_run++;
+          ar_run = 0;
+        end else if (s_arready === 1'b1 && s_awready !== 1'b1) begin
+          if (ar_run == 0)
+            ar_runs++;
+          ar_run++;
+          aw_run = 0;
+        end else if (s_awready === 1'b1) begin
+          aw_run = 0;
+          ar_run = 0;
+        end
+        if ((aw_runs > 1 && aw_run > longest_run) || (ar_runs > 1 && ar_run > longest_run))
+          longest_run = aw_run > ar_run ? aw_run : ar_run;
+        if ((aw_runs > 1 && aw_run == BALANCE_RUN + 1) || (ar_runs > 1 && ar_run == BALANCE_RUN + 1))
+          fail($sformatf("%0d %s handshakes in a row while %s waits", BALANCE_RUN + 1,
+                         aw_run > ar_run ? "AW" : "AR", aw_run > ar_run ? "AR" : "AW"));
+      end else begin
+        aw_run = 0;
+        ar_run = 0;
       end
 
       // handshakes of the cycle that ends now
@@ -1549,6 +1587,13 @@ module chambal_iecc_tb;
       end
       wait_idle();
     end
+
+    // lower halves alone, on lines whose upper half is not written again, so
+    // that every tracker entry, last used by lines with both halves, takes a
+    // line with new bytes in its first beat only
+    for (int i = 0; i < 48; i++)
+      void'(queue_write(make_cmd(base + 36'h7000 + 36'(64 * i), 1)));
+    wait_idle();
   endtask
 
   // READ LATENCY
@@ -1601,6 +1646,20 @@ module chambal_iecc_tb;
     else
       $display("FIGURE read_latency_cycles %0d", max_latency);
     $display("latency: %0d beats timed", latency_samples);
+
+    // one-line reads and writes presented together: the readies keep the two
+    // directions level
+    wait_idle();
+    aw_runs = 0;
+    ar_runs = 0;
+    watch_balance = 1;
+    for (int i = 0; i < 32; i++) begin
+      void'(queue_read(make_cmd(base + 36'(64 * (192 + i)), 2)));
+      void'(queue_write(make_cmd(base + 36'(64 * (224 + i)), 2)));
+    end
+    wait_idle();
+    watch_balance = 0;
+    $display("latency: longest later one-sided run of address handshakes %0d", longest_run);
   endtask
 
   // STREAMS
