@@ -7,3 +7,4 @@ run,record,stage reached,WNS ps,TNS ps,hold ps,overflow edges,DRC markers,cell a
 6,run6_spread.rst,global route,11.0,0.0,6.1,172,,29059,135393,41104,"placement density 0.56; M2 held back 25%; scan output repeaters; 73 edges with M4 held back 20%, all with free tracks; cell area with taps and without macros, from utilization"
 7,run7_region_density.rst,global route,-53.1,-740.2,5.0,228,,29455,135393,41104,"regions at density 0.48; scan enable tree also at global placement; M4 held back 20%; overflow moved to the west bank pairs; cell area with taps and without macros, from utilization"
 8,run8_to_gds.rst,GDS and views,13.7,0.0,6.3,77,0,29522,135393,41104,"regions at density 0.55 again; extracted SS setup and FF hold; 77 edges over the held-back share only, router left no marker; cell area with taps and without macros, from utilization"
+9,run9_committed_rtl.rst,GDS and sign-off run,14.1,0.0,8.2,79,0,,127845,40402,"committed RTL 2f61d5a with the flow of 4e4f02d, from a clean checkout; ECO-stage figures; first whole sign-off run"
