@@ -69,9 +69,6 @@ set_input_delay -clock clk -max 273 [get_ports scan_mode]
 set_input_delay -clock clk -min 0 [get_ports scan_mode]
 set_input_delay {*}$apb_edge -max 3000 [get_ports scan_in[15]]
 set_input_delay {*}$apb_edge -min 0 [get_ports scan_in[15]]
-# The scan enable reaches the flops of both clocks, so it has a delay in each.
-set_input_delay {*}$apb_edge -max 3000 -add_delay [get_ports scan_en]
-set_input_delay {*}$apb_edge -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$apb_edge -max 3000 [get_ports scan_out[15]]
 set_output_delay {*}$apb_edge -min 0 [get_ports scan_out[15]]
 
@@ -87,11 +84,6 @@ set_max_delay -ignore_clock_latency -from [get_ports apb_presetn] 10000
 set_false_path -hold -from [get_ports apb_presetn]
 
 # CROSSINGS
-# The scan enable is timed against each clock by the delay in that clock, so
-# its delay in the other clock starts no path.
-set_false_path -from [get_clocks apb_pclk] -through [get_ports scan_en] -to [get_clocks clk]
-# As above, for the flops of the APB domain.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks apb_pclk]
 # APB requests and acknowledges cross in a four-phase handshake through
 # two-flop synchronizers, and the core's reset state crosses the same way. The
 # data beside them is held for the whole handshake. A bound of one core period
