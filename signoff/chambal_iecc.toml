@@ -51,3 +51,25 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after the first global placement"
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after the first global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+reason = "asynchronous resets, each released through the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_safety.request", "u_safety.core_ack", "u_core_reset_sync.rst_n_out", "u_apb_reset_sync.rst_n_out"]
+reason = "the APB request and acknowledge of the four-phase handshake, and each domain's reset state seen in the other domain, pass two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_safety.request_addr", "u_safety.request_write", "u_safety.request_wdata", "u_safety.request_parity_error", "u_safety.core_rdata", "u_safety.core_error"]
+reason = "held for the whole handshake and read only after the synchronized request or acknowledge"
