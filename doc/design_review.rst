@@ -134,13 +134,16 @@ column says whether that run passes, and what fails.
        ``test=safety``, step "region-table writes under traffic through other
        entries"
      - the table write passes in the twelve-run bench; the size fails, with
-       about 138,000 cells from synthesis against about 51,000
+       127,845 cells from the synthesis of run 9 against about 51,000, and
+       the planned size is corrected in the specification
    * - DR-12
      - medium
      - The south macro row (209 um) is far wider than the lockstep pair.
      - The row spans the core width with the pair above its middle.
      - floorplan picture and the floorplan check script
-     - not yet judged on a layout of the full RTL
+     - the placed layout of run 9 passes the floorplan check script, and its
+       picture shows the south row across most of the core with the lockstep
+       columns above its western half
    * - DR-13
      - medium
      - A WRAP read at the upper beat gets beat 0 first and breaks the
