@@ -5,6 +5,8 @@ STAMPS := $(BUILD)/stamps
 RTL_LIST ?= rtl/files.f
 KIT ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_CONFIG ?= signoff/chambal_iecc.toml
+# Four checks at a time keep a whole run under 24 GB at this size.
+SIGNOFF_JOBS ?= 4
 
 export BUILD KIT
 export TECH_SETUP := $(BUILD)/tech/tech.tcl
@@ -214,11 +216,15 @@ views: gds lef liberty netlist spef sdc
 # SIGN-OFF
 # Everything from a clean checkout to the hand-off views, then the sign-off
 # command and the project's own checks on the final layout.
+# The own checks run even when the sign-off command fails, and the target
+# fails if any of them did.
 signoff: views
-	signoff run $(SIGNOFF_CONFIG)
-	CHECK_DEF=$(BUILD)/final/final.def $(OPENROAD) scripts/check_floorplan.tcl
-	CHECK_DEF=$(BUILD)/final/final.def $(OPENROAD) scripts/check_lockstep.tcl
-	CHECK_DEF=$(BUILD)/final/final.def $(OPENROAD) scripts/check_slvt.tcl
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	for check in check_floorplan check_lockstep check_slvt; do \
+	    CHECK_DEF=$(BUILD)/final/final.def $(OPENROAD) scripts/$$check.tcl || { echo "FAILED $$check"; status=1; }; \
+	done; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 ci-flow: $(GLOBAL_PLACE)
