@@ -176,7 +176,21 @@ Plusargs                   What it covers
                            newest of 1 to 10 full writes waiting behind a held request link,
                            32-byte writes with reads among them, cold traffic with adversarial
                            returns
-+test=models               the nine scenarios of the Model counterexamples document
++test=models               the nine scenarios of the Model counterexamples document, then
+                           after a flush and a planned core reset:
+                           16 full writes to 16 cold check lines, then a read or a full write
+                           to a 17th, and four full writes to one set, then a fifth miss there;
+                           a full write or a read that hit, held back by withheld write data
+                           while five other lines of its set miss, then a read-back;
+                           a partial, a full and a partial write to one line with one ID, back
+                           to back, with the old-line read outstanding;
+                           INJECT path 3 on the fill of a clean line, with correct data, no
+                           poison and a check-line parity entry of unit 7;
+                           a read 0 to 3 cycles after a write of its line, same and other ID,
+                           check line resident and cold, then a read after B;
+                           a read stream with eight writes while ``sch_req_ready`` is high in
+                           every second cycle, in both phases, with 120- and 40-cycle round
+                           trips, every write leaving east and answered within 500 cycles
 +test=random +seed=1       500 random bursts over a hot protected area, an unprotected area,
 +test=random +seed=2       the edge of a 4 KB region and unmapped space, with back-pressure on
                            every link and adversarial returns
@@ -271,7 +285,13 @@ Then it goes through these steps:
   cycles,
 * the core reset alone with a read and a write open, an APB access during
   it and one right after it, the table programmed again and more traffic,
-* the APB reset alone under AXI traffic, then traffic once more.
+* the APB reset alone under AXI traffic, then traffic once more,
+* beside all of this, a second copy of the design that powers up with
+  ``clk`` stopped: both resets are asserted and the APB reset is released
+  before ``clk`` starts, and the core reset is released six cycles after.
+  From four cycles later its fault outputs must be 0 in every ``clk``
+  cycle, and ID, FAULT_STATUS, LOG_INFO, LOG_ADDR and LOG_DETAIL must read
+  back over APB as the ID value and zeros.
 
 From four cycles after the first release, outputs are checked at every
 falling edge of their clock, later resets included:

@@ -230,6 +230,7 @@ module chambal_iecc_tb;
   bit [31:0]  beat_parflip [int];
   bit         beat_ctlflip [int];
   bit         beat_last [int];
+  int         beat_gap [int];        // idle cycles before a later beat of the burst
   int         next_burst = 0;
 
   command_t   read_cmds [int];
@@ -344,6 +345,7 @@ module chambal_iecc_tb;
 
   // Statistics
   longint r_beats = 0;
+  longint newest_beats = 0;     // read beats that match the newest allowed line value
   longint w_beats = 0;
   longint b_count = 0;
   longint last_axi_activity = 0;
@@ -466,6 +468,8 @@ module chambal_iecc_tb;
       window_w_beats++;
     if (w_beat < int'(write_cmds[number].len)) begin
       w_beat++;
+      if (beat_gap.exists(number * 32 + w_beat))
+        w_wait = beat_gap[number * 32 + w_beat];
       return;
     end
     w_beat = 0;
@@ -520,6 +524,7 @@ module chambal_iecc_tb;
         beat_parflip.delete(number * 32 + k);
         beat_ctlflip.delete(number * 32 + k);
         beat_last.delete(number * 32 + k);
+        beat_gap.delete(number * 32 + k);
       end
   endfunction
 
@@ -653,6 +658,8 @@ module chambal_iecc_tb;
       state.alive &= fits;
       if (fits == 0)
         state.alive = '1;
+      if (candidates.size() <= 32 && fits[candidates.size() - 1])
+        newest_beats++;
     end
     state.beat++;
     if (state.beat > int'(cmd.len)) begin
@@ -2675,6 +2682,522 @@ module chambal_iecc_tb;
     $display("random: %0d reads and %0d writes beats, %0d east requests", r_beats, w_beats, sched.request_count);
   endtask
 
+  // BACK-PRESSURE ON THE REQUEST LINK
+
+  int free_parity = -1;             // model cycle parity of reads taken with the link free
+
+  // A write must leave on the request link and get its B response within
+  // WRITE_BOUND cycles of being queued. Ahead of it there are at most the two
+  // skid entries and five ELB lines, at one request in every two cycles, and a
+  // partial write adds the 120-cycle round trip of its old-line read. The bound
+  // is more than twice that, and the read stream runs for at least 2,400 cycles.
+  localparam int WRITE_BOUND = 500;
+  localparam int STREAM_READS = 1200;
+  localparam int STREAM_WRITES = 8;
+
+  // The request link is ready in every second cycle, in either phase counted
+  // from the release of the core reset. With the 120-cycle round trip the 64
+  // read contexts limit the read rate, which leaves gaps on the link, so each
+  // phase also runs with reads returned after 40 cycles, which keeps a read
+  // ready for every read slot.
+  task automatic test_backpressure();
+    bit [35:0] read_base;
+    bit [35:0] write_base;
+    read_base = R0_AXI + 36'h2_0000;
+    write_base = R0_AXI + 36'h2_4000;
+    preload_area(read_base, 16384);
+    preload_area(write_base, 16384);
+    warm(read_base, 16384);
+    warm(write_base, 16384);
+    wait_idle();
+    free_parity = sched.read_taken_parity;
+    for (int phase = 0; phase < 2; phase++) begin
+      backpressure_stream(phase, 120, read_base, write_base + 36'(8192 * phase));
+      backpressure_stream(phase, 40, read_base, write_base + 36'(8192 * phase + 4096));
+    end
+  endtask
+
+  task automatic backpressure_stream(int phase, int latency, bit [35:0] read_base, bit [35:0] write_base);
+    int        reads_queued;
+    int        numbers [$];
+    bit [35:0] addrs [$];
+    bit [29:0] lines [$];
+    longint    queued_at [$];
+    longint    b_cycle [$];
+    longint    east_cycle [$];
+    int        reads_left [$];
+    bit        reported [$];
+    int        east_seen;
+    int        next_write;
+    int        open_count;
+    longint    start;
+    longint    reads_before;
+    longint    writes_before;
+    sched.latency = latency;
+    sched.req_ready_alternate = 1;
+    sched.req_ready_phase = phase;
+    $display("backpressure: %0d-cycle round trip, sch_req_ready high in model cycles of parity %0d, reads taken in parity %0d with the link free",
+             latency, phase, free_parity);
+    start = now_cycle;
+    reads_queued = 0;
+    next_write = 0;
+    east_seen = sched.data_write_lines.size();
+    reads_before = sched.read_request_count;
+    writes_before = sched.data_write_lines.size();
+
+    // reads keep coming, and the writes start 300 cycles in, 50 cycles apart
+    forever begin
+      int stream_left;
+      if (reads_queued < STREAM_READS && ar_queue.size() < 2) begin
+        void'(read_line(read_base + 36'(64 * rand_below(256))));
+        reads_queued++;
+      end
+      stream_left = STREAM_READS - reads_queued + ar_queue.size() + open_reads.size();
+      if (next_write < STREAM_WRITES && now_cycle - start >= 300 + 50 * next_write) begin
+        bit [35:0] addr;
+        addr = write_base + 36'(64 * 5 * next_write);
+        if (next_write % 4 == 3)
+          numbers.push_back(queue_write(make_cmd(addr + 36'(32 * (next_write / 4)), 1)));
+        else
+          numbers.push_back(write_line(addr));
+        addrs.push_back(addr);
+        lines.push_back(data_line_of(addr));
+        queued_at.push_back(now_cycle);
+        b_cycle.push_back(-1);
+        east_cycle.push_back(-1);
+        reads_left.push_back(0);
+        reported.push_back(0);
+        next_write++;
+      end
+
+      // B responses, east writes and the bound
+      for (int i = east_seen; i < sched.data_write_lines.size(); i++)
+        foreach (lines[w])
+          if (east_cycle[w] < 0 && sched.data_write_lines[i] == lines[w])
+            east_cycle[w] = sched.data_write_cycles[i];
+      east_seen = sched.data_write_lines.size();
+      open_count = 0;
+      foreach (numbers[w]) begin
+        if (b_cycle[w] < 0 && !write_cmds.exists(numbers[w])) begin
+          b_cycle[w] = now_cycle;
+          void'(read_line(addrs[w]));
+        end
+        if (b_cycle[w] >= 0 && east_cycle[w] >= 0 && reads_left[w] == 0)
+          reads_left[w] = stream_left;
+        if ((b_cycle[w] < 0 || east_cycle[w] < 0) && !reported[w]) begin
+          open_count++;
+          if (now_cycle - queued_at[w] > WRITE_BOUND) begin
+            string missing;
+            if (b_cycle[w] < 0 && east_cycle[w] < 0)
+              missing = "no B response and no east request";
+            else if (b_cycle[w] < 0)
+              missing = "no B response";
+            else
+              missing = "no east request";
+            reported[w] = 1;
+            fail($sformatf("backpressure phase %0d, round trip %0d: write %0d to line 0x%0h, queued in cycle %0d, has %s after %0d cycles with %0d stream reads still to go",
+                           phase, latency, w, lines[w], queued_at[w], missing, WRITE_BOUND, stream_left));
+          end
+        end
+      end
+      if (reads_queued == STREAM_READS && next_write == STREAM_WRITES && open_count == 0)
+        break;
+      tick(1);
+    end
+
+    foreach (numbers[w])
+      $display("backpressure: write %0d queued in cycle %0d, east request after %0d cycles, B after %0d cycles, %0d stream reads still to go",
+               w, queued_at[w], east_cycle[w] < 0 ? -1 : east_cycle[w] - queued_at[w],
+               b_cycle[w] < 0 ? -1 : b_cycle[w] - queued_at[w], reads_left[w]);
+    wait_idle(48, 20000);
+    $display("backpressure: %0d east reads and %0d east data writes in %0d cycles",
+             sched.read_request_count - reads_before, sched.data_write_lines.size() - writes_before,
+             now_cycle - start);
+    sched.req_ready_alternate = 0;
+    sched.latency = 120;
+  endtask
+
+  // DIRECTED CACHE AND ORDERING CASES
+
+  // Every step must go idle within its bound, or the run stops with what is open.
+  // Quiet counts from the last east request or returned beat, because a merge
+  // can follow the return of its old data with no request in between.
+  task automatic settle(string what, int limit);
+    longint start;
+    longint beats;
+    int     quiet;
+    start = now_cycle;
+    beats = sched.rd_beat_count;
+    quiet = 0;
+    forever begin
+      @(negedge clk);
+      if (master_idle() && sched.idle() && sched.rd_beat_count == beats
+          && now_cycle - sched.last_request_cycle > 48 && now_cycle - last_axi_activity > 4)
+        quiet++;
+      else
+        quiet = 0;
+      beats = sched.rd_beat_count;
+      if (quiet > 48)
+        break;
+      if (now_cycle - start > limit) begin
+        fail($sformatf("%s: hung, still open after %0d cycles: %0d reads, %0d writes (%0d AW, %0d W, %0d AR queued), %0d east reads, %0d east writes, last east request in cycle %0d",
+                       what, limit, open_reads.size(), open_writes, aw_queue.size(), w_queue.size(),
+                       ar_queue.size(), sched.reads.size(), sched.write_queue.size(), sched.last_request_cycle));
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic bit [29:0] check_line_of(bit [35:0] addr);
+    map_t map;
+    map = translate(addr);
+    return map.check_line;
+  endfunction
+
+  function automatic longint fills_of(bit [35:0] addr);
+    bit [29:0] line;
+    line = check_line_of(addr);
+    return sched.line_read_count.exists(line) ? sched.line_read_count[line] : 0;
+  endfunction
+
+  // Fill slots that hold only full-write marks. A step waits at most
+  // SLOT_BOUND cycles: the 16 fills take 32 cycles to issue and 120 to return,
+  // and the waiting miss then needs one more fill round trip.
+  localparam int SLOT_BOUND = 2000;
+
+  task automatic idle_slot_cases();
+    bit [35:0] base;
+    bit [35:0] addr;
+    longint    fills;
+    longint    start;
+    base = R1_AXI + 36'h2_0000;
+    preload_area(base, 65536);
+    for (int k = 0; k < 6; k++)
+      preload_area(base + 36'h1_0000 + 36'(32768 * k), 2048);
+
+    for (int variant = 0; variant < 2; variant++) begin
+      bit [35:0] group;
+      string     kind;
+      kind = variant == 0 ? "read" : "full write";
+      group = base + 36'(variant * 16 * 512 * 2);
+      fills = sched.check_read_count;
+      for (int i = 0; i < 16; i++)
+        void'(write_line(group + 36'(512 * i)));
+      settle($sformatf("idle slots, variant %0d, 16 full writes", variant), SLOT_BOUND);
+      tick(200);
+      $display("idle slots: %0d fills after 16 full writes to 16 check lines", sched.check_read_count - fills);
+      addr = group + 36'(512 * 16);
+      start = now_cycle;
+      if (variant == 0)
+        void'(read_line(addr));
+      else
+        void'(write_line(addr));
+      settle($sformatf("idle slots, 17th miss (%s)", kind), SLOT_BOUND);
+      $display("idle slots: 17th miss (%s) done in %0d cycles, %0d fills since the 16 writes",
+               kind, now_cycle - start, sched.check_read_count - fills);
+      for (int i = 0; i <= 16; i++)
+        void'(read_line(group + 36'(512 * i)));
+      settle("idle slots, read back", SLOT_BOUND);
+    end
+
+    // same set: four ways carry slots with one marked word each
+    for (int variant = 0; variant < 2; variant++) begin
+      bit [35:0] group;
+      string     kind;
+      kind = variant == 0 ? "read" : "full write";
+      group = base + 36'h1_0000 + 36'(64 * 8 * (variant + 1));
+      fills = sched.check_read_count;
+      for (int k = 0; k < 4; k++)
+        void'(write_line(same_set(group, k)));
+      settle("idle slots, four full writes to one set", SLOT_BOUND);
+      tick(200);
+      $display("idle slots: %0d fills after four full writes to one set", sched.check_read_count - fills);
+      start = now_cycle;
+      if (variant == 0)
+        void'(read_line(same_set(group, 4)));
+      else
+        void'(write_line(same_set(group, 4)));
+      settle($sformatf("idle slots, fifth miss to the set (%s)", kind), SLOT_BOUND);
+      $display("idle slots: fifth miss to the set (%s) done in %0d cycles, fills of the four lines %0d %0d %0d %0d",
+               kind, now_cycle - start, fills_of(same_set(group, 0)),
+               fills_of(same_set(group, 1)), fills_of(same_set(group, 2)), fills_of(same_set(group, 3)));
+      for (int k = 0; k < 5; k++)
+        void'(read_line(same_set(group, k)));
+      settle("idle slots, read back of the set", SLOT_BOUND);
+    end
+  endtask
+
+  // A queued hit whose data or grant is held back while misses
+  // evict its set. The write data is held for HOLD cycles, and every step
+  // then has HOLD_BOUND cycles, room for two slow fills after the release.
+  // Read misses complete and free their ways, so in that variant the fills
+  // are slowed to outlast the hold: each other line then keeps its way, and
+  // a fourth line of the set can only get a way before the release by
+  // taking the queued write's.
+  localparam int HOLD = 400;
+  localparam int HOLD_BOUND = 1500;
+
+  task automatic queued_hit_cases();
+    bit [35:0] base;
+    base = R1_AXI + 36'h6_0000;
+    for (int k = 0; k < 7; k++)
+      preload_area(base + 36'(32768 * k), 2048);
+
+    for (int variant = 0; variant < 4; variant++) begin
+      bit [35:0] line_a;
+      command_t  cmd;
+      int        number;
+      longint    release_cycle;
+      longint    filled [6];
+      int        filled_before;
+      string     what;
+      line_a = base + 36'(512 * variant);
+      what = variant == 0 ? "full write, data held, read misses"
+             : variant == 1 ? "full write, second beat held, full-write misses"
+             : variant == 2 ? "read behind a held write, read misses"
+             : "read behind a held write, full-write misses";
+      void'(read_line(line_a));
+      settle("queued hit, line A resident", HOLD_BOUND);
+      for (int k = 1; k < 6; k++)
+        filled[k] = fills_of(same_set(line_a, k));
+
+      cmd = make_cmd(line_a, 2, 0, 1);
+      if (variant == 1) begin
+        number = queue_write(cmd);
+        beat_gap[number * 32 + 1] = HOLD;
+      end else begin
+        cmd.w_gap = HOLD;
+        number = queue_write(cmd);
+      end
+      release_cycle = now_cycle + HOLD;
+      if (variant == 0)
+        sched.check_latency = HOLD;
+      tick(12);
+      if (variant >= 2)
+        void'(read_line(line_a, 2));
+      tick(12);
+      for (int k = 1; k < 6; k++)
+        if (variant == 1 || variant == 3)
+          void'(write_line(same_set(line_a, k), 3));
+        else
+          void'(read_line(same_set(line_a, k), 3));
+      while (now_cycle < release_cycle)
+        tick(1);
+      filled_before = 0;
+      for (int k = 1; k < 6; k++)
+        if (fills_of(same_set(line_a, k)) != filled[k] || (variant % 2 == 1 && east_write_seen(same_set(line_a, k))))
+          filled_before++;
+      $display("queued hit (%s): %0d of 5 other lines of the set took a way before the write data was released",
+               what, filled_before);
+      settle($sformatf("queued hit (%s)", what), HOLD_BOUND);
+      sched.check_latency = 0;
+      void'(read_line(line_a));
+      for (int k = 1; k < 6; k++)
+        void'(read_line(same_set(line_a, k)));
+      settle($sformatf("queued hit (%s), read back", what), HOLD_BOUND);
+    end
+  endtask
+
+  function automatic bit east_write_seen(bit [35:0] addr);
+    bit [29:0] line;
+    line = data_line_of(addr);
+    foreach (sched.data_write_lines[i])
+      if (sched.data_write_lines[i] == line)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic int east_writes_of(bit [35:0] addr);
+    bit [29:0] line;
+    int count;
+    line = data_line_of(addr);
+    count = 0;
+    foreach (sched.data_write_lines[i])
+      if (sched.data_write_lines[i] == line)
+        count++;
+    return count;
+  endfunction
+
+  function automatic longint reads_of(bit [35:0] addr);
+    bit [29:0] line;
+    line = data_line_of(addr);
+    return sched.line_read_count.exists(line) ? sched.line_read_count[line] : 0;
+  endfunction
+
+  // Partial, full and partial write to one line with one ID, back to back.
+  // A step has two old-line reads in series and at most one fill, each a
+  // 120-cycle round trip, which JOIN_BOUND covers several times.
+  localparam int JOIN_BOUND = 1500;
+
+  task automatic join_order_cases();
+    bit [35:0] base;
+    base = R1_AXI + 36'hA_0000;
+    preload_area(base, 4096);
+    warm(base, 4096);
+    for (int variant = 0; variant < 6; variant++) begin
+      bit [35:0] line;
+      int        writes_before;
+      longint    reads_before;
+      string     what;
+      line = base + 36'(64 * 3 * variant);
+      writes_before = east_writes_of(line);
+      reads_before = reads_of(line);
+      case (variant)
+        0: begin
+          what = "P1 lower beat, P2 upper beat";
+          void'(queue_write(make_cmd(line, 1, 0, 5), 32'h0F0F_F00F));
+          void'(write_line(line, 5));
+          void'(queue_write(make_cmd(line + 32, 1, 0, 5), 32'hFF00_00FF));
+        end
+        1: begin
+          what = "P1 upper beat, P2 lower beat";
+          void'(queue_write(make_cmd(line + 32, 1, 0, 5)));
+          void'(write_line(line, 5));
+          void'(queue_write(make_cmd(line, 1, 0, 5)));
+        end
+        2: begin
+          what = "P1 and P2 other bytes of the lower beat";
+          void'(queue_write(make_cmd(line, 1, 0, 5), 32'h0000_FFFF));
+          void'(write_line(line, 5));
+          void'(queue_write(make_cmd(line, 1, 0, 5), 32'hFFFF_0000));
+        end
+        3: begin
+          what = "P1 and P2 whole lines with other strobes";
+          void'(queue_write(make_cmd(line, 2, 0, 5), 32'h00FF_00FF));
+          void'(write_line(line, 5));
+          void'(queue_write(make_cmd(line, 2, 0, 5), 32'hFF00_FF00));
+        end
+        4: begin
+          what = "P1 lower beat, P2 upper beat, F with a 30-cycle data gap";
+          void'(queue_write(make_cmd(line, 1, 0, 5)));
+          begin
+            command_t cmd;
+            cmd = make_cmd(line, 2, 0, 5);
+            cmd.w_gap = 30;
+            void'(queue_write(cmd));
+          end
+          void'(queue_write(make_cmd(line + 32, 1, 0, 5)));
+        end
+        default: begin
+          what = "P1 lower beat, P2 upper beat, check line not resident";
+          line = base + 36'h1_0000;
+          writes_before = east_writes_of(line);
+          reads_before = reads_of(line);
+          void'(queue_write(make_cmd(line, 1, 0, 5)));
+          void'(write_line(line, 5));
+          void'(queue_write(make_cmd(line + 32, 1, 0, 5)));
+        end
+      endcase
+      settle($sformatf("join order (%s)", what), JOIN_BOUND);
+      $display("join order (%s): %0d old-line reads and %0d east writes of the line",
+               what, reads_of(line) - reads_before, east_writes_of(line) - writes_before);
+      void'(read_line(line, 5));
+      void'(read_line(line, 6));
+      settle($sformatf("join order (%s), read back", what), JOIN_BOUND);
+    end
+  endtask
+
+  // Bad check-word parity on a clean line is refetched. A step is one read
+  // with at most a fill and a refetch, two round trips, so STEP_BOUND leaves
+  // a wide margin.
+  localparam int STEP_BOUND = 2000;
+
+  task automatic clean_parity_cases();
+    bit [35:0] base;
+    base = R1_AXI + 36'hC_0000;
+    preload_area(base, 2048);
+    for (int variant = 0; variant < 2; variant++) begin
+      bit [35:0] group;
+      bit [31:0] address;
+      longint    fills;
+      int        first;
+      group = base + 36'(512 * variant);
+      first = variant == 0 ? 0 : 5;
+      allowed_status = ST_CACHE_PARITY;
+      fills = fills_of(group);
+      apb_write(REG_INJECT, 32'h1 | (32'd3 << 3) | (32'(variant == 0 ? 3 : 6) << 8));
+      for (int i = 0; i < 8; i++) begin
+        void'(read_line(group + 36'(64 * ((first + i) % 8))));
+        settle("clean parity, reads of the check line", STEP_BOUND);
+      end
+      apb_expect(REG_INJECT, 0, 32'h1);
+      apb_read(REG_LOG_ADDR, address);
+      $display("clean parity: %0d fills of check line 0x%0h, LOG_ADDR 0x%0h", fills_of(group) - fills,
+               check_line_of(group), address);
+      expect_log($sformatf("clean parity, first read of word %0d", first), ST_CACHE_PARITY, 0,
+                 16'h0080, 16'h0020);
+    end
+  endtask
+
+  // A read right after a write of its line.
+  task automatic write_then_read_cases();
+    bit [35:0] warm_base;
+    bit [35:0] cold_base;
+    int        pairs;
+    int        saw_write [4];
+    warm_base = R1_AXI + 36'hE_0000;
+    cold_base = R1_AXI + 36'h10_0000;
+    preload_area(warm_base, 4096);
+    warm(warm_base, 4096);
+    pairs = 0;
+    saw_write = '{0, 0, 0, 0};
+    for (int resident = 1; resident >= 0; resident--)
+      for (int gap = 0; gap < 4; gap++)
+        for (int same_id = 0; same_id < 2; same_id++)
+          for (int k = 0; k < 4; k++) begin
+            bit [35:0] line;
+            command_t  write_cmd;
+            command_t  read_cmd;
+            longint    newest;
+            if (resident)
+              line = warm_base + 36'(64 * (16 * gap + 8 * same_id + 2 * k));
+            else begin
+              line = cold_base + 36'(512 * (8 * gap + 4 * same_id + k)) + 36'(64 * k);
+              preload(line, {rand256(), rand256()});
+            end
+            write_cmd = make_cmd(line, 2, 0, 7);
+            read_cmd = make_cmd(line, 2, 0, same_id ? 7 : 8 + k);
+            read_cmd.gap = gap;
+            if (k == 3)
+              void'(queue_write(make_cmd(line + 32, 1, 0, 7), 32'hF0F0_0FF0));
+            else
+              void'(queue_write(write_cmd));
+            newest = newest_beats;
+            void'(queue_read(read_cmd));
+            settle($sformatf("write then read, read %0d cycles after a write, %s ID, check line %s", gap,
+                             same_id ? "same" : "other", resident ? "resident" : "cold"), STEP_BOUND);
+            if (newest_beats - newest == 2)
+              saw_write[gap]++;
+            void'(read_line(line, 9));
+            settle("write then read, read after B", STEP_BOUND);
+            pairs++;
+          end
+    $display("write then read: %0d write and read pairs, the read returned the written line in %0d, %0d, %0d and %0d of 16 with gaps of 0 to 3 cycles",
+             pairs, saw_write[0], saw_write[1], saw_write[2], saw_write[3]);
+  endtask
+
+  // The directed cases follow the model scenarios in their run, after a flush
+  // and a planned core reset, so that they start from an empty cache.
+  task automatic test_directed();
+    flush();
+    @(negedge clk);
+    rst_n = 0;
+    clear_regions();
+    forget_region_shadow();
+    tick(30);
+    @(posedge clk);
+    #(0.1ns);
+    rst_n = 1;
+    tick(10);
+    program_regions();
+    idle_slot_cases();
+    queued_hit_cases();
+    join_order_cases();
+    clean_parity_cases();
+    write_then_read_cases();
+    test_backpressure();
+  endtask
+
   // RUN SELECTION
 
   string run_names [11] = '{"workload", "partial", "latency", "lockstep", "stream",
@@ -2694,9 +3217,9 @@ module chambal_iecc_tb;
   initial begin wait (selected == 7); test_resets();   test_done = 1; end
   initial begin wait (selected == 8); test_ordering(); test_done = 1; end
   initial begin wait (selected == 9); test_random();   test_done = 1; end
-  initial begin wait (selected == 10); test_models();   test_done = 1; end
+  initial begin wait (selected == 10); test_models(); test_directed(); test_done = 1; end
 
-  longint run_limits [11] = '{40000, 30000, 30000, 60000, 300000, 150000, 100000, 100000, 60000, 100000, 60000};
+  longint run_limits [11] = '{40000, 30000, 30000, 60000, 300000, 150000, 100000, 100000, 60000, 100000, 150000};
 
   initial begin
     prng_seed(1);

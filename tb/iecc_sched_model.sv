@@ -37,6 +37,8 @@ module iecc_sched_model
   int  check_latency = 0;         // extra cycles for check-line reads
   bit  adversarial = 0;           // random return order and bubbles
   int  req_ready_percent = 100;
+  bit  req_ready_alternate = 0;   // ready in every second cycle only
+  int  req_ready_phase = 0;       // cycle parity of those cycles, counted from reset release
   int  wd_ready_percent = 100;
   bit  wd_hold = 0;
   bit  check_slots = 0;           // reads even, writes odd
@@ -134,6 +136,10 @@ module iecc_sched_model
   longint       last_request_cycle = 0;
   longint       rd_beat_count = 0;
   int           slot_parity = -1;
+  longint       run_cycle = 0;           // cycles since the model left reset
+  longint       line_read_count [bit [29:0]];
+  longint       line_read_cycle [bit [29:0]];   // last read request of each line
+  int           read_taken_parity = -1;         // run_cycle parity of the last read taken
 
   function automatic bit idle();
     return reads.size() == 0 && write_queue.size() == 0 && !presenting;
@@ -210,6 +216,9 @@ module iecc_sched_model
         entry.data = dram_read(line);
         entry.ready = 1;
       end
+      line_read_count[line] = line_read_count.exists(line) ? line_read_count[line] + 1 : 1;
+      line_read_cycle[line] = now_cycle;
+      read_taken_parity = int'(run_cycle % 2);
       reads[next_read] = entry;
       order_queue[entry.order].push_back(next_read);
       if (!entry.ready)
@@ -365,6 +374,7 @@ module iecc_sched_model
   always @(posedge clk) begin
     if (!s_rst_n || !rst_n) begin
       clear_state();
+      run_cycle = 0;
       sch_req_ready <= 0;
       sch_wd_ready <= 0;
       sch_rd_valid <= 0;
@@ -381,7 +391,11 @@ module iecc_sched_model
         sch_rd_valid <= 0;
         choose_beat();
       end
-      sch_req_ready <= req_ready_percent >= 100 || chance(req_ready_percent);
+      run_cycle++;
+      if (req_ready_alternate)
+        sch_req_ready <= int'(run_cycle % 2) == req_ready_phase;
+      else
+        sch_req_ready <= req_ready_percent >= 100 || chance(req_ready_percent);
       sch_wd_ready <= !wd_hold && (wd_ready_percent >= 100 || chance(wd_ready_percent));
     end
   end

@@ -110,6 +110,59 @@ module xcheck_tb;
 
   chambal_iecc dut (.*);
 
+  // POWER-UP INSTANCE
+
+  // A second copy powers up with its core clock stopped: both resets are
+  // asserted and the APB reset is released before clk ever runs. It sees no
+  // AXI or scheduler traffic, only APB reads of the log.
+  logic         cold_clk = 0;
+  bit           cold_clk_run = 0;
+  logic         cold_rst_n = 1;
+  logic         cold_presetn = 1;
+  logic         cold_psel = 0;
+  logic         cold_penable = 0;
+  logic [11:0]  cold_paddr = 0;
+  logic         cold_pctlpar = 1;
+  logic         cold_pready;
+  logic [31:0]  cold_prdata;
+  logic [3:0]   cold_prdatapar;
+  logic         cold_pslverr;
+  logic [4:0]   cold_faults;
+  logic [15:0]  cold_scan_out;
+
+  initial forever begin
+    #(0.455ns);
+    if (cold_clk_run)
+      cold_clk = 1;
+    #(0.454ns) cold_clk = 0;
+  end
+
+  chambal_iecc cold (
+    .clk (cold_clk), .rst_n (cold_rst_n), .scan_en (1'b0), .scan_mode (1'b0), .scan_in (16'h0),
+    .scan_out (cold_scan_out),
+    .axi_awvalid (1'b0), .axi_awready (), .axi_awid (8'h0), .axi_awaddr (36'h0), .axi_awlen (8'h0),
+    .axi_awsize (3'd5), .axi_awburst (2'd1), .axi_awpar (1'b1),
+    .axi_wvalid (1'b0), .axi_wready (), .axi_wdata (256'h0), .axi_wstrb (32'h0), .axi_wlast (1'b0),
+    .axi_wdatapar ('1), .axi_wctlpar (1'b1),
+    .axi_bvalid (), .axi_bready (1'b1), .axi_bid (), .axi_bresp (), .axi_bpar (),
+    .axi_arvalid (1'b0), .axi_arready (), .axi_arid (8'h0), .axi_araddr (36'h0), .axi_arlen (8'h0),
+    .axi_arsize (3'd5), .axi_arburst (2'd1), .axi_arpar (1'b1),
+    .axi_rvalid (), .axi_rready (1'b1), .axi_rid (), .axi_rdata (), .axi_rresp (), .axi_rlast (),
+    .axi_rpoison (), .axi_rdatapar (), .axi_rctlpar (),
+    .sch_req_valid (), .sch_req_ready (1'b1), .sch_req_write (), .sch_req_addr (), .sch_req_tag (),
+    .sch_req_order (), .sch_req_first (), .sch_req_par (),
+    .sch_wd_valid (), .sch_wd_ready (1'b1), .sch_wd_data (), .sch_wd_mask (), .sch_wd_last (),
+    .sch_wd_datapar (), .sch_wd_ctlpar (),
+    .sch_rd_valid (1'b0), .sch_rd_ready (), .sch_rd_data (256'h0), .sch_rd_tag (8'h0), .sch_rd_beat (1'b0),
+    .sch_rd_datapar ('1), .sch_rd_ctlpar (1'b1),
+    .apb_pclk (apb_pclk), .apb_presetn (cold_presetn), .apb_psel (cold_psel), .apb_penable (cold_penable),
+    .apb_pwrite (1'b0), .apb_paddr (cold_paddr), .apb_pwdata (32'h0), .apb_pwdatapar (4'hF),
+    .apb_pctlpar (cold_pctlpar), .apb_pready (cold_pready), .apb_prdata (cold_prdata),
+    .apb_prdatapar (cold_prdatapar), .apb_pslverr (cold_pslverr),
+    .fault_lockstep (cold_faults[0]), .fault_uncorrectable (cold_faults[1]),
+    .fault_correctable (cold_faults[2]), .fault_interface (cold_faults[3]), .fault_irq (cold_faults[4])
+  );
+
   // UNKNOWN CHECKS
 
   localparam int MARGIN = 4;           // cycles after a reset release before outputs are judged
@@ -194,6 +247,106 @@ module xcheck_tb;
         unknown("apb_prdatapar", apb_prdatapar, 4);
       end
     end
+  end
+
+  // POWER-UP CHECKS
+
+  localparam string FAULT_NAMES [5] = '{"fault_lockstep", "fault_uncorrectable", "fault_correctable",
+                                        "fault_interface", "fault_irq"};
+  localparam int COLD_REGISTERS = 5;
+
+  bit     cold_judged = 0;
+  longint cold_cycle = 0;
+  longint cold_checks = 0;
+  int     cold_reads = 0;
+  bit     cold_reported [string];
+
+  // A fault of the power-up copy lasts for the whole run, so each name is reported once.
+  function automatic void cold_failure(string name, string what);
+    if (cold_reported.exists(name))
+      return;
+    cold_reported[name] = 1;
+    failures++;
+    $display("XCHECK cold.%s %s at %t (clk cycle %0d)", name, what, $realtime, cold_cycle);
+  endfunction
+
+  always @(negedge cold_clk) begin
+    cold_cycle <= cold_cycle + 1;
+    if (cold_judged) begin
+      cold_checks <= cold_checks + 1;
+      for (int i = 0; i < 5; i++)
+        if ($isunknown(cold_faults[i]))
+          cold_failure(FAULT_NAMES[i], "unknown");
+        else if (cold_faults[i])
+          cold_failure(FAULT_NAMES[i], "asserted");
+      if ($isunknown(cold_scan_out))
+        cold_failure("scan_out", "unknown");
+    end
+  end
+
+  // Read data is taken at the falling edge where pready is seen high.
+  task automatic cold_read(string name, bit [11:0] addr, bit [31:0] expected);
+    int waits = 0;
+    logic [31:0] data;
+    logic [3:0] parity;
+    logic error;
+    @(posedge apb_pclk);
+    cold_psel <= 1;
+    cold_penable <= 0;
+    cold_paddr <= addr;
+    cold_pctlpar <= ~^{addr, 1'b0};
+    @(posedge apb_pclk);
+    cold_penable <= 1;
+    forever begin
+      @(negedge apb_pclk);
+      if (cold_pready === 1'b1 || waits >= 200)
+        break;
+      waits++;
+    end
+    data = cold_prdata;
+    parity = cold_prdatapar;
+    error = cold_pslverr;
+    @(posedge apb_pclk);
+    cold_psel <= 0;
+    cold_penable <= 0;
+    if (waits >= 200)
+      cold_failure(name, "read stalled");
+    else if ($isunknown({data, parity, error}))
+      cold_failure(name, "unknown");
+    else if (error)
+      cold_failure(name, "read with PSLVERR");
+    else if (data !== expected)
+      cold_failure(name, $sformatf("reads 0x%08h", data));
+    else if (parity !== byte_parity(256'(data))[3:0])
+      cold_failure(name, "read with wrong parity");
+    else
+      cold_reads++;
+  endtask
+
+  initial begin
+    #(2ns);
+    if (!$isunknown(cold_faults)) begin
+      failures++;
+      $display("XCHECK the power-up copy did not start unknown, so its checks prove nothing");
+    end
+    cold_rst_n = 0;
+    cold_presetn = 0;
+    repeat (8) @(posedge apb_pclk);
+    cold_presetn <= 1;
+    repeat (8) @(posedge apb_pclk);
+
+    cold_clk_run = 1;
+    repeat (6) @(posedge cold_clk);
+    cold_rst_n <= 1;
+    repeat (MARGIN) @(posedge cold_clk);
+    cold_judged = 1;
+    repeat (MARGIN) @(posedge apb_pclk);
+
+    cold_read("ID", 12'h000, 32'h1ECC_0100);
+    cold_read("FAULT_STATUS", 12'h010, 32'h0);
+    cold_read("LOG_INFO", 12'h020, 32'h0);
+    cold_read("LOG_ADDR", 12'h024, 32'h0);
+    cold_read("LOG_DETAIL", 12'h028, 32'h0);
   end
 
   // SCHEDULER AND DRAM
@@ -472,6 +625,13 @@ module xcheck_tb;
     light_traffic(36'h7000);
     repeat (200) @(posedge clk);
 
+    if (cold_checks < 1000 || cold_reads + cold_reported.size() < COLD_REGISTERS) begin
+      failures++;
+      $display("XCHECK too little was judged in the power-up copy: %0d clk cycles, %0d registers read",
+               cold_checks, cold_reads);
+    end
+    $display("XCHECK power-up copy: %0d clk cycles judged, %0d of %0d registers read back as expected",
+             cold_checks, cold_reads, COLD_REGISTERS);
     if (core_checks < 1000 || apb_checks < 50 || bursts_written < 12 || bursts_read < 15) begin
       failures++;
       $display("XCHECK too little was judged: %0d clk and %0d apb_pclk cycles, %0d writes and %0d reads",
