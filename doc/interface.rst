@@ -481,9 +481,15 @@ Resets
 
 Both resets assert asynchronously and are released through a two-flop reset
 synchronizer in their own domain. Every other register is reset synchronously
-or not at all. The core reset is also synchronized into the APB domain, and the
-APB reset into the core domain, where it clears the error log and the sticky
-fault state.
+or not at all. The core reset is also synchronized into the APB domain. The
+APB reset sets a clear request in the APB domain, which stays set until the
+core domain has seen it. While the core domain sees the request, it holds the
+error log, FAULT_STATUS and the fault outputs cleared. The clear therefore
+takes effect even when ``clk`` starts only after ``apb_presetn`` has been
+released, as at power-up, when the core clock's PLL is started over APB. The
+log, FAULT_STATUS and the fault outputs are valid from the third rising edge of
+``clk``, so ``rst_n`` must stay asserted for at least three ``clk`` cycles
+after the clock starts.
 
 ==================  ======================================  ======================================
 Item                ``rst_n`` low (core reset alone)        ``apb_presetn`` low (APB reset alone)

@@ -158,6 +158,32 @@ module safety_unit (
     end
   end
 
+  // LOG CLEAR REQUEST
+  // The APB reset's clear of the log and fault state is held as a request until the core clock
+  // has taken it, because the core clock may not run while the APB reset is asserted (the PLL
+  // that makes it is started over APB).
+  logic clear_request;
+  logic clear_taken;                      // request seen in clk
+  logic clear_done;                       // clear_taken seen back in apb_pclk
+
+  always_ff @(posedge apb_pclk) begin
+    if (!apb_presetn_sync) begin
+      clear_request <= 1'b1;
+    end else if (clear_done) begin
+      clear_request <= 1'b0;
+    end
+  end
+
+  sync_2ff #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_clear_ack_sync (
+    .clk   (apb_pclk),
+    .rst_n (apb_presetn_sync),
+    .d     (clear_taken),
+    .q     (clear_done)
+  );
+
   // Held while the request is high, and read from the core clock only then.
   always_ff @(posedge apb_pclk) begin
     if (access && !request && core_ready && !ack_seen) begin
@@ -173,7 +199,6 @@ module safety_unit (
   // ======================================================================
 
   logic request_seen;
-  logic apb_active;                       // APB reset released, seen in clk
 
   sync_2ff #(
     .WIDTH       (1),
@@ -185,15 +210,16 @@ module safety_unit (
     .q     (request_seen)
   );
 
-  // Kept out of the core reset, because the log and FAULT_STATUS must survive it.
+  // Kept out of the core reset, because the log and FAULT_STATUS must survive it. The log and
+  // fault state are cleared while the synchronized request is high.
   sync_2ff #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
-  ) u_apb_reset_sync (
+  ) u_clear_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     (apb_presetn_sync),
-    .q     (apb_active)
+    .d     (clear_request),
+    .q     (clear_taken)
   );
 
   // ADDRESS DECODE
@@ -369,7 +395,7 @@ module safety_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (!apb_active) begin
+    if (clear_taken) begin
       fault_status <= '0;
     end else if (write_accepted && select_fault_status) begin
       fault_status <= (fault_status & ~request_wdata[7:0]) | status_set;
@@ -380,7 +406,7 @@ module safety_unit (
 
   // An event in the cycle of a LOG_CLEAR write becomes the new first error.
   always_ff @(posedge clk) begin
-    if (!apb_active) begin
+    if (clear_taken) begin
       log_valid <= 1'b0;
       log_repeat <= 1'b0;
       log_unit <= '0;
@@ -402,7 +428,7 @@ module safety_unit (
   // FAULT OUTPUTS
   // Held through a core reset, cleared by the APB reset.
   always_ff @(posedge clk) begin
-    if (!apb_active) begin
+    if (clear_taken) begin
       fault_lockstep <= 1'b0;
       fault_uncorrectable <= 1'b0;
       fault_correctable <= 1'b0;

@@ -61,8 +61,8 @@ reason = "asynchronous resets, each released through the two-flop reset synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_safety.request", "u_safety.core_ack", "u_core_reset_sync.rst_n_out", "u_apb_reset_sync.rst_n_out"]
-reason = "the APB request and acknowledge of the four-phase handshake, and each domain's reset state seen in the other domain, pass two-flop synchronizers"
+from = ["u_safety.request", "u_safety.core_ack", "u_safety.clear_request", "u_safety.u_clear_sync.q", "u_core_reset_sync.rst_n_out"]
+reason = "the APB request and acknowledge of the four-phase handshake, the APB reset's log clear request and its acknowledge, and the core reset state seen in the APB domain pass two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
