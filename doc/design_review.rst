@@ -179,3 +179,89 @@ column says whether that run passes, and what fails.
        misses.
      - bench run ``test=stream``
      - passes in the twelve-run bench
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan and the requirements found six cases, without
+running anything. Each case below held for the plan as written. For each we
+added a directed test and ran it on the design as it stands. The design was
+changed only where the test failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 26 26 8
+
+   * - No.
+     - Case
+     - Test
+     - Finding
+     - Result
+   * - SR-1
+     - Full writes that miss leave idle fill slots that pin their ways, so
+       16 scattered full writes fill every slot, or four in one set pin every
+       way, and the next miss waits for ever.
+     - bench run ``test=models``, steps "idle slots": 16 full writes to cold
+       check lines then a 17th miss (read, full write), and four full writes
+       to one set then a fifth miss, all read back
+     - Already handled: a lookup that retries turns every idle slot into a
+       fill request. The 17th miss completes in 456 cycles (bound 2,000).
+       With that rule removed from a copy of the RTL the step hangs.
+     - passes
+   * - SR-2
+     - A queued full write or read that hit loses its way to later misses
+       before its grant, so its check word goes to another line or the read
+       never leaves.
+     - bench run ``test=models``, steps "queued hit": the write data or a
+       read behind it is held for 400 cycles while five lines of the set
+       miss, then everything is read back
+     - Already handled: queued reads and write records pin their ways, so
+       only three of the five lines take a way before the release. With the
+       write-record pin removed from a copy, data is wrong and ECC events
+       appear.
+     - passes
+   * - SR-3
+     - A partial write joins an older partial write's tracker entry ahead of
+       a full write between them, and its bytes are overwritten.
+     - bench run ``test=models``, steps "join order": partial, full, partial
+       to one line with one ID, six variants
+     - Already handled: write records are admitted in queue order, and the
+       full write can't be admitted while the first entry is pending, so the
+       second partial write never reaches the tracker before it. Every
+       variant shows three east writes and the final line is the full write
+       with the second partial write's bytes on top.
+     - passes
+   * - SR-4
+     - Check-word parity is known only after the read's grant, and a word
+       read early can miss an older write's update.
+     - bench run ``test=models``, steps "clean parity" (cache parity
+       injection on a clean line, then reads) and "write then read" (reads 0
+       to 3 cycles after a write of their line, 64 pairs)
+     - Already handled: the snapshot is read in the even cycle before the
+       grant and checked before it, and a read waits at the pick stage while
+       any older write of its line is pending. The clean line is fetched a
+       second time and every read returns the written data.
+     - passes
+   * - SR-5
+     - The APB reset reaches the core domain only through a synchronizer
+       clocked by ``clk``. If ``clk`` starts after the APB reset has ended,
+       the log, FAULT_STATUS and the fault outputs keep their power-up
+       values.
+     - four-state run (``make xcheck``), power-up copy with ``clk`` stopped
+       through the APB reset
+     - Failed: fault outputs and the log registers were unknown. Fixed: the
+       APB reset sets a clear request that is held until the core domain has
+       seen it (Chambal-IECC interface, Resets).
+     - passes after the fix
+   * - SR-6
+     - With ``sch_req_ready`` high in every second cycle, the request skid
+       frees a place in one phase only, so reads (even cycles) or writes (odd
+       cycles) could take every place.
+     - bench run ``test=models``, steps "backpressure": a read stream with
+       eight writes, both phases, 120- and 40-cycle round trips
+     - Writes wait up to 162 cycles (bound 500) and always leave. The read
+       stream has gaps (read contexts, the pick stage), through which the
+       writes pass. A variant with 16-beat read bursts gave waits of up to
+       272 cycles. No run starved, but no rule in the arbiter prevents it,
+       so it stays listed as a weakness.
+     - passes

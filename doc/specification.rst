@@ -292,11 +292,18 @@ each has a model run that fails without it:
 The models also needed these decisions, which the design follows:
 
 * a read and a write accepted in the same cycle are ordered write first,
-* queued reads and full writes do not pin their way, and look up again if it
-  was evicted,
-* a fill slot pins its way only while its fill is outstanding, and a slot
-  that holds only a victim waiting for its write-back does not pin,
 * a lookup that matches a held victim waits and retries, and neither hits on
   it nor allocates,
 * a joined partial write adds one pending W transfer, and the merged write
   waits for all of them.
+
+Two decisions of the models differ in the design, which pins more ways:
+
+* in the models, queued reads and full writes do not pin their way and look
+  up again if it was evicted. The design pins the ways of queued reads and
+  write records until their grant, so their line can't be evicted.
+* in the models, a fill slot pins its way only while its fill is
+  outstanding, and a slot that holds only a victim waiting for its write-back
+  does not pin. The design pins the way of every live slot, idle ones and
+  those whose victim still waits included, and a lookup that has to retry
+  turns every idle slot into a fill request.
