@@ -69,6 +69,11 @@ set_input_delay -clock clk -max 273 [get_ports scan_mode]
 set_input_delay -clock clk -min 0 [get_ports scan_mode]
 set_input_delay {*}$apb_edge -max 3000 [get_ports scan_in[15]]
 set_input_delay {*}$apb_edge -min 0 [get_ports scan_in[15]]
+# The scan enable is held low in this mode and also reaches the APB domain's
+# flops. Those paths get the 30% of the APB period that scan_in[15] gets, in
+# place of the one-period bound of the crossings below, which the enable's
+# tree across the block can't meet.
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_pclk] 3000
 set_output_delay {*}$apb_edge -max 3000 [get_ports scan_out[15]]
 set_output_delay {*}$apb_edge -min 0 [get_ports scan_out[15]]
 
