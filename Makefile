@@ -55,7 +55,7 @@ define stamp
 endef
 
 $(STAMPS)/tech: FORCE
-	$(call stamp,flow/tech_setup.tcl $(KIT)/config.mk $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(KIT)/KLayout/asap7.lyt,$(KIT))
+	$(call stamp,flow/tech_setup.tcl $(wildcard flow/layer_rc.tcl) $(KIT)/config.mk $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(KIT)/KLayout/asap7.lyt,$(KIT))
 
 $(STAMPS)/synth: $(TECH) FORCE
 	$(call stamp,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/synth_slack.tcl flow/synth_check.tcl flow/settings/synth.tcl $(COMMON),$(SYNTHESIS))

@@ -141,6 +141,16 @@ close $rc_file
 dict set layer_rc M8 {8.4E-03 1.0E-01}
 dict set layer_rc M9 {8.9E-03 1.0E-01}
 
+# The kit's table was fitted on other designs, and its M2 and M3 resistance
+# is far above that of the extraction rules. Where flow/layer_rc.tcl holds
+# values fitted to this block's extraction, they replace the kit's.
+set fitted [file join [file dirname [info script]] layer_rc.tcl]
+if {[file exists $fitted]} {
+    source $fitted
+    set layer_rc [dict merge $layer_rc $fitted_layer_rc]
+    set via_rc [dict merge $via_rc $fitted_via_rc]
+}
+
 # WRITE
 file mkdir [file dirname $out]
 set channel [open $out w]
