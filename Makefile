@@ -1,4 +1,5 @@
 include tools/tools.mk
+include checks.mk
 
 BUILD ?= build/flow
 STAMPS := $(BUILD)/stamps
@@ -40,7 +41,7 @@ COMMON := flow/common.tcl $(TECH) $(SDC)
            $(DETAIL_ROUTE) $(ANTENNA) $(ECO) $(FINAL) $(SPEF)
 
 .PHONY: all tech synth floorplan global-place place cts repair hold global-route detail-route antenna eco \
-        final extract gds views lef liberty netlist spef sdc signoff ci-flow equivalence equivalence-final \
+        final extract gds views lef liberty netlist spef sdc signoff own-checks ci-flow equivalence equivalence-final \
         early check-floorplan picture check-cases rtl-paths clean FORCE
 all: gds
 
@@ -221,8 +222,23 @@ views: gds lef liberty netlist spef sdc
 signoff: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# OWN CHECKS ON THE FINAL LAYOUT
+# The correlations compare with the sign-off command's own extraction at the
+# slow corner, which the flow's extraction exceeds by about 8% of capacitance.
+SIGNOFF_SPEF := build/signoff/chambal_iecc/parasitics/SS.spef
+OWN_CHECKS := scan-sim xcheck correlation-rc correlation-wns check-port-clocks check-utilization
+
+own-checks:
+	@status=0; \
 	for check in check_floorplan check_lockstep check_slvt; do \
 	    CHECK_DEF=$(BUILD)/final/final.def $(OPENROAD) scripts/$$check.tcl || { echo "FAILED $$check"; status=1; }; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD)/final/final.v FINAL_SPEF=$(SIGNOFF_SPEF) \
+	        CHECK_OUT=build/checks/$$check || { echo "FAILED $$check"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -1,0 +1,70 @@
+# LAYOUT CHECKS AND CORRELATIONS
+# Own checks on a finished run: the layer RC fit against extraction, the two
+# correlations of the global-route estimate, the clocks at the port registers
+# and the core utilization. They read BUILD and write to CHECK_OUT only, so
+# they also serve on a run kept elsewhere (make BUILD=... FINAL_SPEF=...).
+# They build nothing: a missing database or SPEF fails the check.
+
+CHECK_OUT ?= build/checks
+FINAL_SPEF ?= $(BUILD)/final/final.slow.spef
+LAYER_RC ?=
+UTILIZATION_DEF ?= $(BUILD)/final/final.def
+export CHECK_OUT FINAL_SPEF LAYER_RC
+
+.PHONY: fit-layer-rc correlation-rc correlation-wns check-port-clocks check-utilization \
+        fit-layer-rc-case correlation-rc-case correlation-wns-case check-port-clocks-case check-utilization-case \
+        layout-check-cases
+
+fit-layer-rc:
+	FIT_SPEF=$(FINAL_SPEF) python3 scripts/fit_layer_rc.py
+
+correlation-rc:
+	$(LAYOUT) scripts/correlation_rc.tcl
+
+correlation-wns:
+	WNS_PART=estimate $(LAYOUT) scripts/correlation_wns.tcl
+	WNS_PART=extracted $(LAYOUT) scripts/correlation_wns.tcl
+
+check-port-clocks:
+	$(LAYOUT) scripts/check_port_clocks.tcl
+
+check-utilization:
+	CHECK_DEF=$(UTILIZATION_DEF) $(OPENROAD) scripts/check_utilization.tcl
+
+# FAILURE CASES
+# Each case plants a fault and must fail with its own message. The logs go to
+# CHECK_OUT, because BUILD may be a run that is only read.
+CHECK_EXPECT_FAILURE = expect_failure() { \
+	    name=$$1 expected=$$2; shift 2; mkdir -p $(CHECK_OUT)/cases; \
+	    if env "$$@" > $(CHECK_OUT)/cases/$$name.log 2>&1; then echo "$$name: the check passed a planted fault"; return 1; fi; \
+	    if ! grep -q "$$expected" $(CHECK_OUT)/cases/$$name.log; then echo "$$name: failed without its message"; return 1; fi; \
+	    echo "$$name: fails as it must"; grep "^[A-Z ]*FAIL" $(CHECK_OUT)/cases/$$name.log | tail -1 | sed 's/^/    /'; }
+
+fit-layer-rc-case:
+	@$(CHECK_EXPECT_FAILURE); expect_failure fit_nets_renamed.py '^FIT FAIL: only 0 nets' \
+	    FIT_SPEF=$(FINAL_SPEF) FIT_EDIT=tests/cases/fit_nets_renamed.py FIT_OUT=$(CHECK_OUT)/cases/layer_rc.tcl \
+	    python3 scripts/fit_layer_rc.py
+
+# The estimate moves far above the band: under 10% of the nets stay within it.
+correlation-rc-case:
+	@$(CHECK_EXPECT_FAILURE); expect_failure rc_doubled_c.tcl '^CORRELATION RC FAIL: [0-9]\.[0-9]% of nets' \
+	    CHECK_EDIT=tests/cases/rc_doubled_c.tcl CHECK_OUT=$(CHECK_OUT)/cases/rc $(LAYOUT) scripts/correlation_rc.tcl
+
+# The estimate moves by two periods, so the difference has four digits.
+correlation-wns-case:
+	@$(CHECK_EXPECT_FAILURE); expect_failure wns_shifted.tcl '^CORRELATION WNS FAIL: WNS differs by +[0-9]\{4\}\.' \
+	    CHECK_EDIT=tests/cases/wns_shifted.tcl CHECK_OUT=$(CHECK_OUT)/cases/wns \
+	    sh -c 'WNS_PART=estimate $(LAYOUT) scripts/correlation_wns.tcl && WNS_PART=extracted $(LAYOUT) scripts/correlation_wns.tcl'
+
+check-port-clocks-case:
+	@$(CHECK_EXPECT_FAILURE); expect_failure port_budget_ideal.tcl \
+	    '^PORT CLOCKS FAIL: axi_ input on clk: insertion .* where the constraints assume 0.0 ps' \
+	    CHECK_EDIT=tests/cases/port_budget_ideal.tcl CHECK_OUT=$(CHECK_OUT)/cases/port_clocks \
+	    $(LAYOUT) scripts/check_port_clocks.tcl
+
+check-utilization-case:
+	@$(CHECK_EXPECT_FAILURE); expect_failure core_halved.tcl '^UTILIZATION FAIL: [0-9.]*% over' \
+	    CHECK_DEF=$(UTILIZATION_DEF) CHECK_EDIT=tests/cases/core_halved.tcl $(OPENROAD) scripts/check_utilization.tcl
+
+layout-check-cases: fit-layer-rc-case correlation-rc-case correlation-wns-case check-port-clocks-case \
+        check-utilization-case
