@@ -64,8 +64,24 @@ proc unconnected_supplies {{legal 0}} {
     return $faults
 }
 
+# After legalization every data input drives buffers alone.
+proc unbuffered_inputs {} {
+    set faults {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {[$port getIoType] ne "INPUT" || [$port getName] in {clk apb_pclk}} continue
+        set loads [[$port getNet] getITerms]
+        if {![llength $loads]} { lappend faults "[$port getName] drives nothing" }
+        foreach load $loads {
+            if {[string match BUF* [[[$load getInst] getMaster] getName]]} continue
+            lappend faults "[$port getName] drives [[$load getInst] getName], which is no buffer"
+        }
+    }
+    return $faults
+}
+
 proc check_flow {{legal 0}} {
     set faults [concat [unconstrained_endpoints] [unmatched_constraints] [illegal_macros] [unconnected_supplies $legal]]
+    if {$legal} { set faults [concat $faults [unbuffered_inputs]] }
     foreach fault [lrange $faults 0 49] { puts "CHECK $fault" }
     if {[llength $faults]} { stage_fault "CHECK [llength $faults] faults in the flow checks"; return }
     puts "CHECK flow checks clean"

@@ -16,6 +16,27 @@ detailed_placement
 # Built on the legal places, in place of what repair made of these nets.
 scan_enable_tree
 scan_out_repeaters
+
+# INPUT PORT BUFFERS
+# Every data input drives a single buffer placed on its pin, kept out of
+# repair, so that each port sees one known load. The clocks have their trees,
+# and the scan enable its own tree from the pin.
+set port_buffer_cell BUFx4_ASAP7_75t_R
+set block [ord::get_db_block]
+set port_buffers 0
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getName] in {clk apb_pclk scan_en}} continue
+    set net [$port getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] isDoNotTouch]} continue
+    set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name input_port_buffer]
+    set inst [$block findInst [get_full_name $buffer]]
+    set box [$port getBBox]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setDoNotTouch 1
+    incr port_buffers
+}
+puts "PORTS $port_buffers input buffers"
 detailed_placement
 
 # TIMING
