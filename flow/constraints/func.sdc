@@ -21,8 +21,65 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core_edge [at_mean_arrival clk]
-set apb_edge [at_mean_arrival apb_pclk]
+
+# PORT BUDGET REFERENCE
+# The port budgets count from the register nearest the clock's mean arrival.
+# That register must not sit behind a clock gate: the gates' test enable is
+# the scan_en input, and a timing report from an input that gates the clock
+# ahead of the reference pin doesn't end. A gated choice is replaced by the
+# ungated register nearest the mean.
+proc behind_clock_gate {pin} {
+    set net [get_nets -of_objects $pin]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} { return 0 }
+        set cell [get_property [get_cells -of_objects $driver] ref_name]
+        if {[string match ICG* $cell]} { return 1 }
+        if {![string match {BUF*} $cell] && ![string match {INV*} $cell]} { return 0 }
+        set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+    }
+    return 0
+}
+
+proc ungated_reference {clock} {
+    set words [at_mean_arrival $clock]
+    if {[llength $words] < 4 || ![behind_clock_gate [lindex $words 3]]} { return $words }
+    # Register latencies at each corner, from the same measure that picked the pin.
+    set latencies {}
+    set objects {}
+    if {[info commands ::clock_arrival::measure] ne ""} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        dict for {pin corners} $pins {
+            dict set latencies [get_full_name $pin] $corners
+            dict set objects [get_full_name $pin] $pin
+        }
+    } else {
+        dict for {corner pins} [::clock_arrival::sinks $clock] {
+            dict for {pin time} $pins {
+                dict set latencies [get_full_name $pin] $corner $time
+                dict set objects [get_full_name $pin] $pin
+            }
+        }
+    }
+    set means {}
+    dict for {pin corners} $latencies { dict for {corner time} $corners { dict lappend means $corner $time } }
+    set means [dict map {corner times} $means { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
+    set best ""
+    set best_off 0
+    foreach name [lsort [dict keys $latencies]] {
+        set off 0
+        dict for {corner time} [dict get $latencies $name] { set off [expr {max($off, abs($time - [dict get $means $corner]))}] }
+        if {$best ne "" && $off >= $best_off} continue
+        if {[behind_clock_gate [dict get $objects $name]]} continue
+        set best $name
+        set best_off $off
+    }
+    if {$best eq ""} { return $words }
+    list -clock $clock -reference_pin [dict get $objects $best]
+}
+
+set core_edge [ungated_reference clk]
+set apb_edge [ungated_reference apb_pclk]
 
 # WEST: AXI SLAVE
 set axi_in [get_ports axi_* -filter "direction == input"]
