@@ -11,7 +11,7 @@ LAYER_RC ?=
 UTILIZATION_DEF ?= $(BUILD)/final/final.def
 export CHECK_OUT FINAL_SPEF LAYER_RC
 
-.PHONY: fit-layer-rc correlation-rc correlation-wns check-port-clocks check-utilization \
+.PHONY: ir-estimate fit-layer-rc correlation-rc correlation-wns check-port-clocks check-utilization \
         fit-layer-rc-case correlation-rc-case correlation-wns-case check-port-clocks-case check-utilization-case \
         layout-check-cases
 
@@ -68,3 +68,9 @@ check-utilization-case:
 
 layout-check-cases: fit-layer-rc-case correlation-rc-case correlation-wns-case check-port-clocks-case \
         check-utilization-case
+
+# GRID ESTIMATE
+# The flow's own static drop estimate on a database, used to size the grid.
+IR_DATABASE ?= $(BUILD)/final/final.odb
+ir-estimate:
+	IR_DATABASE=$(IR_DATABASE) $(LAYOUT) scripts/estimate_ir.tcl
