@@ -23,9 +23,12 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
-# The SRAMs' supply pins are M4 straps across the whole macro. The core's M5
-# straps run over them and take vias down to the pins.
+# The SRAMs' supply pins are M4 straps across the whole macro. Dense M5
+# straps of their own take vias down to every pin and up to the core's M6.
 define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {1.0 1.0 1.0 1.0}
+lassign $pdn_sram_m5 width pitch offset
+add_pdn_stripe -grid sram -layer M5 -width $width -pitch $pitch -offset $offset
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen

@@ -25,12 +25,20 @@ set region_density 0.55
 set region_min_width 20.0
 
 # POWER GRID
+# Each SRAM draws about 3 mW at the sign-off corner, the small ones too, and
+# their current enters the grid over a few um at the north and south edges.
+# M6 twice as wide, M7 and M8 at a quarter of the first pitch, M9 at half of
+# it and M5 straps of their own over the macros took the worst static drop
+# from 76.8 mV on run 10 to 17.0 mV (2.4%) by the flow's grid analysis, on a
+# trial layout that routed with +7.5 ps. Doubling the count of M6 straps instead cost 100 ps of
+# routed slack, because M6 is the only horizontal layer over the macros.
 set pdn_rail_width 0.018
 set pdn_m5 {0.12 5.4 0.300}          ;# width pitch offset
-set pdn_m6 {0.288 10.8 0.513}
-set pdn_m7 {0.544 21.6 2.0}
-set pdn_m8 {1.6 21.6 4.0}
-set pdn_m9 {1.6 21.6 8.0}
+set pdn_m6 {0.576 10.8 0.513}
+set pdn_m7 {0.544 5.4 2.0}
+set pdn_m8 {1.6 5.4 4.0}
+set pdn_m9 {1.6 10.8 8.0}
+set pdn_sram_m5 {0.216 1.08 0.27}
 
 # STAGE MARGINS
 # Clocks are ideal until the tree is built, so hold before it only guards
