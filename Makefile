@@ -6,8 +6,10 @@ STAMPS := $(BUILD)/stamps
 RTL_LIST ?= rtl/files.f
 KIT ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_CONFIG ?= signoff/chambal_iecc.toml
-# Four checks at a time keep a whole run under 24 GB at this size.
+# Four checks at a time keep a whole run under 24 GB at this size. A whole
+# run records its main figures in runs/signoff.csv, to be committed with it.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_RECORD ?= --record
 
 export BUILD KIT
 export TECH_SETUP := $(BUILD)/tech/tech.tcl
@@ -221,7 +223,7 @@ views: gds lef liberty netlist spef sdc
 # fails if any of them did.
 signoff: views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
