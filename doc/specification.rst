@@ -21,27 +21,27 @@ the main sizes derived.
 Units
 -----
 
-==================  ==================  =================================================
-Unit                Module              Job
-==================  ==================  =================================================
-AXI interface       ``axi_if``          input and output flops, skid buffers, parity
-                                        checks, burst checks, AR and AW queues, W buffer
-translator          ``addr_translator`` eight-region lookup, data and check-line address
-write path          ``write_path``      byte merge of full lines, four encoders (in the
-                                        lockstep copies), east write data
-read path           ``read_path``       64 read contexts, four decoders (in the lockstep
-                                        copies), poison, AXI R
-check-line cache    ``check_cache``     64 sets of four ways, write-back, pseudo-LRU,
-                                        16 fill slots, byte parity on check words
-merge tracker       ``merge_tracker``   partial writes, read-modify-write, joins
-scheduler link      ``sched_if``        request arbiter (the ordering point), east links
-safety unit         ``safety_unit``     APB registers, error log, fault injection,
-                                        fault outputs
-lockstep pair       ``lockstep_core``   translator, four encoders and four decoders,
-                                        instanced as ``u_main`` and ``u_check``
-comparator          ``lockstep_compare`` two-cycle input delay for ``u_check`` and the
-                                        compare of about 700 output bits
-==================  ==================  =================================================
+==================  ====================  =================================================
+Unit                Module                Job
+==================  ====================  =================================================
+AXI interface       ``axi_if``            input and output flops, skid buffers, parity
+                                          checks, burst checks, AR and AW queues, W buffer
+translator          ``addr_translator``   eight-region lookup, data and check-line address
+write path          ``write_path``        byte merge of full lines, four encoders (in the
+                                          lockstep copies), east write data
+read path           ``read_path``         64 read contexts, four decoders (in the lockstep
+                                          copies), poison, AXI R
+check-line cache    ``check_cache``       64 sets of four ways, write-back, pseudo-LRU,
+                                          16 fill slots, byte parity on check words
+merge tracker       ``merge_tracker``     partial writes, read-modify-write, joins
+scheduler link      ``sched_if``          request arbiter (the ordering point), east links
+safety unit         ``safety_unit``       APB registers, error log, fault injection,
+                                          fault outputs
+lockstep pair       ``lockstep_core``     translator, four encoders and four decoders,
+                                          instanced as ``u_main`` and ``u_check``
+comparator          ``lockstep_compare``  two-cycle input delay for ``u_check`` and the
+                                          compare of about 700 output bits
+==================  ====================  =================================================
 
 SRAMs, clock gates, synchronizers and reset synchronizers are reached only
 through wrapper modules.
@@ -184,8 +184,26 @@ over the tracker, east of centre. The APB and fault pins use the north edge
 between the macros, the AXI pins the west edge, the scheduler pins the east
 edge, and the clock, resets and scan pins the south edge.
 
-Signals use M1 to M7, and M8 and M9 carry only the power mesh. The macro grids
-join the macros' M4 supply pins.
+Signals use M1 to M7, and M8 and M9 carry only the power mesh. The static
+drop must stay under 3% per rail. In the sign-off power run every SRAM draws
+about 3.1 mW (a register file 6.1 mW), and the small ones at the north and
+south edges take that current over a few um, so the grid is dense where it
+feeds them:
+
+=======  ===========  ===========  ==========================================
+Layer    Width (um)   Pitch (um)   Note
+=======  ===========  ===========  ==========================================
+M1, M2   0.018        row          rails
+M5       0.12         5.4          core; 0.216 at 1.08 over the SRAMs
+M6       0.576        10.8         the only horizontal layer over the SRAMs
+M7       0.544        5.4
+M8       1.6          5.4          power only
+M9       1.6          10.8         power only, the block's supply pins
+=======  ===========  ===========  ==========================================
+
+The macro grids join the macros' M4 supply pins to their own M5 straps and
+those to the core's M6. M6 straps are wide rather than many, because M6 is
+the only layer that signals can cross the SRAMs on from east to west.
 
 Timing
 ------
