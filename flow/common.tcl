@@ -31,7 +31,8 @@ proc set_wire_values {} {
     set_wire_rc -clock -layer M5
 }
 
-# Reads the constraints and notes every query in them that finds nothing.
+# Reads the constraints and notes every query in them that finds nothing,
+# except those with -quiet, which may find nothing on purpose.
 set unmatched_queries {}
 proc read_constraints {file} {
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
@@ -39,7 +40,7 @@ proc read_constraints {file} {
         rename ::$query ::checked_$query
         proc ::$query {args} [format {
             set found [::checked_%1$s {*}$args]
-            if {![llength $found]} { lappend ::unmatched_queries [concat %1$s $args] }
+            if {![llength $found] && "-quiet" ni $args} { lappend ::unmatched_queries [concat %1$s $args] }
             return $found
         } $query]
     }
