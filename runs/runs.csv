@@ -8,3 +8,6 @@ run,record,stage reached,WNS ps,TNS ps,hold ps,overflow edges,DRC markers,cell a
 7,run7_region_density.rst,global route,-53.1,-740.2,5.0,228,,29455,135393,41104,"regions at density 0.48; scan enable tree also at global placement; M4 held back 20%; overflow moved to the west bank pairs; cell area with taps and without macros, from utilization"
 8,run8_to_gds.rst,GDS and views,13.7,0.0,6.3,77,0,29522,135393,41104,"regions at density 0.55 again; extracted SS setup and FF hold; 77 edges over the held-back share only, router left no marker; cell area with taps and without macros, from utilization"
 9,run9_committed_rtl.rst,GDS and sign-off run,14.1,0.0,8.2,79,0,,127845,40402,"committed RTL 2f61d5a with the flow of 4e4f02d, from a clean checkout; ECO-stage figures; first whole sign-off run"
+10,run10_whole_signoff.rst,GDS and whole sign-off run,-2.1,-14.9,7.0,221,0,,127845,40402,"clean checkout of 3d72623; ECO-stage figures by the flow's timer; sign-off: 16 checks pass, slack -11.9 ps (scan_en into the APB domain), IR 10.97%, 374 unbuffered inputs, audit session timed out"
+11,run12_grid_and_ports.rst,GDS and views,6.8,0.0,6.9,362,0,,127598,40405,"RTL with the log clear request (9016a4b), fitted layer RC, scan enable bound into the APB domain; global route -83.0 ps against -2.0 ps routed"
+12,run12_grid_and_ports.rst,GDS and whole sign-off run,8.1,0.0,7.1,453,0,,127598,40405,"clean checkout of 3ad2469: input port buffers, power grid for the SRAMs, global-route repair without the scan enable, ungated port reference"
