@@ -90,9 +90,9 @@ Rules under test
 Each rule is a constant in the model, and ``make -C model mutants`` sets it
 to false in a copy.
 
-======================  ======================================================  =========================
-Constant                Rule                                                    Source
-======================  ======================================================  =========================
+======================  =======================================================  =========================
+Constant                Rule                                                     Source
+======================  =======================================================  =========================
 RULE_PIN_TRACKER        a live tracker entry pins its way                        DR-1
 RULE_HOLD_CHECK         a read is granted only with its check word held          DR-3
 RULE_VICTIM_HOLD        a lookup that matches a victim waits for its write-back  DR-9
@@ -102,7 +102,7 @@ RULE_COMPARE_READS      later requests also wait for reads still queued         
 RULE_JOIN_CLOSE         a join closes when a later request to the line arrives   found by the model
 RULE_READ_ID_ORDER      reads of one AXI ID are granted in acceptance order      found by the model
 RULE_TRACKER_OLDEST     a tracker entry looks up only once oldest on its line    found by the model
-======================  ======================================================  =========================
+======================  =======================================================  =========================
 
 Results
 -------
@@ -113,8 +113,8 @@ four threads, and include rumur's liveness proof.
 ==========  =========  ==========  ========
 Model       States     Rules       Time (s)
 ==========  =========  ==========  ========
-messages      736,332   2,103,518        18
-pipeline    5,421,218  11,303,754       130
+messages    736,332    2,103,518   18
+pipeline    5,421,218  11,303,754  130
 ==========  =========  ==========  ========
 
 With one rule removed, each model fails as follows. The whole

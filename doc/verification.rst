@@ -296,21 +296,21 @@ Then it goes through these steps:
 From four cycles after the first release, outputs are checked at every
 falling edge of their clock, later resets included:
 
-=======================================================  =================================
-Outputs                                                  Must be 0 or 1
-=======================================================  =================================
-every ready and valid, ``axi_bid``, ``axi_bresp``,       in every ``clk`` cycle
+========================================================  =================================
+Outputs                                                   Must be 0 or 1
+========================================================  =================================
+every ready and valid, ``axi_bid``, ``axi_bresp``,        in every ``clk`` cycle
 ``axi_bpar``, ``axi_rid``, ``axi_rresp``, ``axi_rlast``,
 ``axi_rpoison``, ``axi_rctlpar``, ``sch_req_write``,
 ``sch_req_tag``, ``sch_req_order``, ``sch_req_first``,
 ``sch_req_par``, ``sch_wd_last``, ``sch_wd_ctlpar``,
 the five fault outputs, ``scan_out``
-``apb_pready``, ``apb_pslverr``                          in every ``apb_pclk`` cycle
-``axi_rdata``, ``axi_rdatapar``                          while ``axi_rvalid`` is high
-``sch_req_addr``                                         while ``sch_req_valid`` is high
-``sch_wd_data``, ``sch_wd_mask``, ``sch_wd_datapar``     while ``sch_wd_valid`` is high
-``apb_prdata``, ``apb_prdatapar``                        when a read completes
-=======================================================  =================================
+``apb_pready``, ``apb_pslverr``                           in every ``apb_pclk`` cycle
+``axi_rdata``, ``axi_rdatapar``                           while ``axi_rvalid`` is high
+``sch_req_addr``                                          while ``sch_req_valid`` is high
+``sch_wd_data``, ``sch_wd_mask``, ``sch_wd_datapar``      while ``sch_wd_valid`` is high
+``apb_prdata``, ``apb_prdatapar``                         when a read completes
+========================================================  =================================
 
 Data registers carry no reset, so the byte parity made from data is judged
 with its data. A transfer that waits 2,000 cycles is a stall and fails the
@@ -395,15 +395,15 @@ for bit 19).
 The two checks outside the bench each have a planted fault in
 ``tests/cases/``:
 
-=====================  ==========================================  ==========================
-Target                 Fault                                       Seen
-=====================  ==========================================  ==========================
-``make xcheck-case``   the output valid of the skid buffer loses   ``sch_req_valid`` and
-                       its reset (a patch on a copy of the RTL)    ``sch_wd_valid`` unknown
-``make scan-sim-case`` the scan enable of the first flop of chain  chain 3 shows no delayed
-                       3 is tied low (an edit of a copy of the     copy of its input
-                       netlist)
-=====================  ==========================================  ==========================
+======================  ==========================================  ==========================
+Target                  Fault                                       Seen
+======================  ==========================================  ==========================
+``make xcheck-case``    the output valid of the skid buffer loses   ``sch_req_valid`` and
+                        its reset (a patch on a copy of the RTL)    ``sch_wd_valid`` unknown
+``make scan-sim-case``  the scan enable of the first flop of chain  chain 3 shows no delayed
+                        3 is tied low (an edit of a copy of the     copy of its input
+                        netlist)
+======================  ==========================================  ==========================
 
 Mutant check
 ------------
@@ -427,31 +427,31 @@ Two steps were added for control mutants that the runs missed:
   together, with the balance watch of the master on; with the mutant, after
   every read seven or more writes are taken in a row while AR waits.
 
-=============================================  ======  =============================================
-Survivor                                       Draw    Why the runs miss it
-=============================================  ======  =============================================
-fill slot 13 never free                        all     one slot fewer only costs throughput
-a write record at depth 8 not compared         all     a write that deep still has data arriving
-against a new read                                     at the read's AR, so either order is allowed
-first APB reset synchronizer flop without      all     the APB port leaves reset one cycle early,
-reset                                                  which the interface allows
-tracker entry 17 joinable in every state       all     no second partial write reaches entry 17 in
-                                                       the cycles of its old data's return
-``axi_bid`` reloaded while ``axi_bvalid`` is   control the B fields are read only with valid
+=============================================  =======  =============================================
+Survivor                                       Draw     Why the runs miss it
+=============================================  =======  =============================================
+fill slot 13 never free                        all      one slot fewer only costs throughput
+a write record at depth 8 not compared         all      a write that deep still has data arriving
+against a new read                                      at the read's AR, so either order is allowed
+first APB reset synchronizer flop without      all      the APB port leaves reset one cycle early,
+reset                                                   which the interface allows
+tracker entry 17 joinable in every state       all      no second partial write reaches entry 17 in
+                                                        the cycles of its old data's return
+``axi_bid`` reloaded while ``axi_bvalid`` is   control  the B fields are read only with valid
 low
-read-data select taken without a handshake     control not visible at the ports: the select
-                                                       is read only in the cycle after a
-                                                       handshake, which loads it in both
-                                                       designs, and every register loaded from
-                                                       it is read only with its valid
-a fill slot's beat 0 cleared on every cycle    control only the slot that the lookup stage
-                                                       names as free is cleared, which is a
-                                                       filling slot only while all 16 slots are
-                                                       live, and then only between beats of a
-                                                       fill that arrive apart
-refetch ignored at issue, presence and         control not yet analysed
+read-data select taken without a handshake     control  not visible at the ports: the select
+                                                        is read only in the cycle after a
+                                                        handshake, which loads it in both
+                                                        designs, and every register loaded from
+                                                        it is read only with its valid
+a fill slot's beat 0 cleared on every cycle    control  only the slot that the lookup stage
+                                                        names as free is cleared, which is a
+                                                        filling slot only while all 16 slots are
+                                                        live, and then only between beats of a
+                                                        fill that arrive apart
+refetch ignored at issue, presence and         control  not yet analysed
 slot-hit compares
-=============================================  ======  =============================================
+=============================================  =======  =============================================
 
 Not checked
 -----------
