@@ -1,5 +1,8 @@
 include = "signoff/chambal_iecc.limits.toml"
 design = "design.json"
+# The func audit session at SS takes about two hours at this size (about 2 s
+# for each of 1,567 ports, twice), twice the default time-out.
+patience = 3
 
 [files]
 synth = "build/flow/1_synth/synth.v"
