@@ -93,3 +93,7 @@ max = 6
 [[goal]]
 figure = "bench_max_lockstep_report_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 67500
