@@ -14,8 +14,8 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {round($value * $::dbu)} }
 
 # SIZE
-# The core is sized for the cells with their scan flops and the macros at the
-# starting utilization, two to one, and never narrower than the south macro row.
+# The outline is fixed. The starting utilization counts the cells with their
+# scan flops and the macros.
 set cell_area 0.0
 set macro_area 0.0
 set scan_growth 0.0
@@ -66,12 +66,13 @@ foreach {west east} $south {
 
 set site_width 0.054
 set row_height 0.27
-set wanted [expr {($cell_area + $scan_growth + $macro_area) / $floorplan_utilization}]
-set core_width [expr {max(sqrt($wanted * $floorplan_aspect), $south_width + 2 * $south_end_margin)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $floorplan_aspect / $row_height) * $row_height}]
-puts [format "FLOORPLAN cells %.0f um2, scan growth %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-          $cell_area $scan_growth $macro_area $core_width $core_height]
+foreach {name size step} [list core_width $core_width $site_width core_height $core_height $row_height] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} { error "$name $size is not a multiple of $step" }
+}
+if {$core_width < $south_width + 2 * $south_end_margin} { error "core narrower than the south macro row" }
+set utilization [expr {($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]
+puts [format "FLOORPLAN cells %.0f um2, scan growth %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+          $cell_area $scan_growth $macro_area $core_width $core_height [expr {100 * $utilization}]]
 
 set margin $floorplan_core_margin
 initialize_floorplan -site $tech_site \

@@ -33,10 +33,11 @@ foreach inst [$block getInsts] {
 
 # UTILIZATION AND OUTLINE
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-set aspect [expr {[$core dx] / double([$core dy])}]
 puts [format "FLOORPLAN core %.2f x %.2f um, utilization %.1f%%" [um [$core dx]] [um [$core dy]] $utilization]
 if {$utilization > $max_utilization} { fault [format "utilization %.1f%% over %.0f%%" $utilization $max_utilization] }
-if {abs($aspect - $floorplan_aspect) > 0.02 * $floorplan_aspect} { fault [format "core is %.3f to 1, not %.1f" $aspect $floorplan_aspect] }
+if {abs([um [$core dx]] - $core_width) > 0.001 || abs([um [$core dy]] - $core_height) > 0.001} {
+    fault [format "core is %.3f x %.3f um, not the fixed %.3f x %.3f um" [um [$core dx]] [um [$core dy]] $core_width $core_height]
+}
 
 # MACRO ROWS AND ORIENTATION
 set south_masters {fakeram_256x64 fakeregfile_128x64 fakeram7_64x28}

@@ -1,6 +1,10 @@
 # OUTLINE
-set floorplan_utilization 0.53
-set floorplan_aspect 2.0             ;# width over height
+# Fixed from the frozen netlist's measured area (21,266 um2 of cells, 2,945 um2
+# of scan growth, 9,890 um2 of macros) at 53% and two to one: 6,644 sites by
+# 665 rows, a die of 363.10 x 183.87 um (66,763 um2).
+set core_width 358.776
+set core_height 179.55
+set floorplan_utilization 0.53       ;# checked, not used for sizing
 set floorplan_core_margin 2.16       ;# core to die, eight rows, on the M4 track grid too
 
 # MACROS
