@@ -36,8 +36,8 @@ column says whether that run passes, and what fails.
        data with the old check word.
      - The request arbiter is the single ordering point. Writes are granted
        only with a complete check word and write it in the grant cycle, reads
-       snapshot in their grant cycle, reads use even cycles and writes odd
-       ones.
+       snapshot before their grant, and a snapshot read never takes the bank
+       port in a cycle with a check-word update.
      - bench run ``test=ordering``, step "read and full write to one line in
        adjacent cycles, both orders", and ``test=models`` scenario 2; pipeline
        model
@@ -237,7 +237,7 @@ changed only where the test failed.
      - bench run ``test=models``, steps "clean parity" (cache parity
        injection on a clean line, then reads) and "write then read" (reads 0
        to 3 cycles after a write of their line, 64 pairs)
-     - Already handled: the snapshot is read in the even cycle before the
+     - Already handled: the snapshot is read at least two cycles before the
        grant and checked before it, and a read waits at the pick stage while
        any older write of its line is pending. The clean line is fetched a
        second time and every read returns the written data.
@@ -259,9 +259,11 @@ changed only where the test failed.
        cycles) could take every place.
      - bench run ``test=models``, steps "backpressure": a read stream with
        eight writes, both phases, 120- and 40-cycle round trips
-     - Writes wait up to 162 cycles (bound 500) and always leave. The read
-       stream has gaps (read contexts, the pick stage), through which the
-       writes pass. A variant with 16-beat read bursts gave waits of up to
-       272 cycles. No run starved, but no rule in the arbiter prevents it,
-       so it stays listed as a weakness.
+     - Fixed: reads and writes take turns at the arbiter. The turn passes at
+       every grant and when its side has nothing to grant, and a waiting side
+       keeps it until it is granted, so the first waiting request of each
+       side is granted within two cycles of link ready (four cycles here).
+       Snapshot reads leave the bank port to check-word updates, which never
+       come in two cycles running. In the bench steps writes reach the
+       scheduler within 163 cycles of being queued (bound 500).
      - passes

@@ -305,9 +305,10 @@ The block keeps these rules:
   returning beat never waits for anything but ``axi_rready``,
 * requests to one line are sent in the order in which their AXI requests were
   accepted,
-* reads are sent in even cycles and writes in odd cycles of a free-running
-  parity counter, so one read line and one write line can be sent every two
-  cycles.
+* reads and writes take turns while both wait, so one read line and one
+  write line can be sent every two cycles, and with ``sch_req_ready`` high at
+  least every second cycle the first waiting request of each kind is granted
+  within four cycles.
 
 Write data
 ~~~~~~~~~~

@@ -2,18 +2,17 @@ Chambal-IECC microarchitecture
 ==============================
 
 Chambal-IECC is built as one flat level, ``chambal_iecc``, around a single
-ordering point: every line that the block sends east is granted by the
-request arbiter in ``sched_if``. AXI bursts are split into lines in handshake
-order, each line is translated once, looked up once in the check-line cache,
-and then waits in a read or write queue until the arbiter grants it. Reads
-are granted in even cycles and writes in odd cycles of a free-running parity
-bit, so one read line and one write line every two cycles fill both 256-bit
-links. These notes describe the RTL as built: pipelines with cycle numbers,
-table sizes, the arbiter and its ordering rules, stalls and bypasses, sizes,
-and the decisions that the Chambal-IECC architecture leaves open. Findings of
-the Design review of the architecture plan are cited as DR-1 to DR-16. Ports
-and registers are specified in the Chambal-IECC interface document and are
-not repeated here.
+ordering point: every line that the block sends east is granted by the request
+arbiter in ``sched_if``. AXI bursts are split into lines in handshake order,
+each line is translated once, looked up once in the check-line cache, and then
+waits in a read or write queue until the arbiter grants it. Reads and writes
+take turns at the arbiter, so one read line and one write line every two
+cycles fill both 256-bit links. These notes describe the RTL as built:
+pipelines with cycle numbers, table sizes, the arbiter and its ordering rules,
+stalls and bypasses, sizes, and the decisions that the Chambal-IECC
+architecture leaves open. Findings of the Design review of the architecture
+plan are cited as DR-1 to DR-16. Ports and registers are specified in the
+Chambal-IECC interface document and are not repeated here.
 
 Units
 -----
@@ -45,8 +44,8 @@ All 20 macros sit behind their wrappers: 8 ``sram_check_data``, 2
 ``sram_check_parity`` and 4 ``sram_tag`` in ``u_cache``, and 2
 ``sram_merge_data`` and 4 ``sram_byte_enable`` in ``u_tracker``.
 
-Clocks, resets and the parity slot
-----------------------------------
+Clocks and resets
+-----------------
 
 * Everything but the APB half of ``u_safety`` runs on ``clk``. Both resets
   pass through ``u_core_reset_sync`` and ``u_apb_reset_sync``; every other
@@ -55,9 +54,6 @@ Clocks, resets and the parity slot
   reset. Skid buffers with a registered ready sit on ``sch_req`` and
   ``sch_wd``; the AXI inputs are captured in input registers whose readies are
   credits computed a cycle ahead.
-* ``even_cycle`` in ``u_sched`` toggles from reset. Read grants, snapshot
-  reads and tracker snapshots use even cycles; write grants and check-word
-  updates use odd cycles.
 
 Front end: order, split, translate
 ----------------------------------
@@ -184,10 +180,17 @@ Bank ports per cycle, in priority order:
 1. a fill beat at the stage after the east input flop writes four banks and
    the parity row (unmarked words only), and never waits;
 2. a victim or flush read of all eight banks;
-3. in even cycles one snapshot read, in odd cycles one check-word update.
+3. one check-word update, at the grant of a protected write;
+4. one snapshot read: the tracker's (at an old-line read grant, or later),
+   then a refetched read's second one, then the one of the read that enters
+   the snapshot stage.
 
 ``bank_ok`` tells the arbiter that items 1 and 2 are idle; snapshots and
-write grants wait for it. One address serves all banks.
+protected write grants wait for it. One address serves all banks, so a
+snapshot read is never issued in a cycle with an update. Updates come only
+with write grants, and a write grant always passes the turn to reads, so
+updates never fall in two cycles running and a snapshot waits at most one
+cycle for them.
 
 Flush first turns idle slots into fill requests and waits until no slot is
 live, then walks the 256 lines. A dirty line's tag is read in a cycle with
@@ -233,13 +236,29 @@ reads of one ARID leave in AR order because the read queue is in order.
 
 Request arbiter:
 
-======  ==========================================================================
-Cycle   Priority
-======  ==========================================================================
-even    fill request, then tracker old-line read (paced, see below), then the read
-        at the snapshot stage (a context must be free)
-odd     write-back, then MWQ head, then ELB head (bank port free for protected lines)
-======  ==========================================================================
+======  ===============================================================  =============
+Turn    Priority                                                         Longest wait
+======  ===============================================================  =============
+read    fill request, then tracker old-line read (paced, see below),     4 cycles, two
+        then the read at the snapshot stage (a context must be free)     link ready
+write   write-back, then MWQ head, then ELB head (bank port free for     4 cycles, two
+        protected lines)                                                 link ready
+======  ===============================================================  =============
+
+One request is granted in a cycle, into the request skid, and only on the
+side that holds the turn. The turn is a register (``write_turn``). It passes
+to the other side at every grant, and in any cycle in which its own side has
+nothing that could be granted, so either kind can be granted in any cycle.
+While a side waits it keeps the turn, even through cycles in which the skid
+is full, and it loses it only by a grant. The first waiting request of a
+side is therefore granted at the second request that the skid takes at the
+latest, after at most one request of the other side. The longest wait in the
+table holds for that request with ``sch_req_ready`` high at least every
+second cycle (Chambal-IECC specification, section Request arbiter). Grants read
+only the turn register and their own side's inputs, which keeps the other
+side's logic off the grant paths. Reads are never granted in two cycles
+running, which the read contexts rely on (the free index is found a cycle
+ahead).
 
 Tags and ordering IDs on ``sch_req``:
 
@@ -360,9 +379,9 @@ beat reads the row is forwarded from staging.
 
 Loop budget (DR-5), with a 120-cycle round trip between the east ports: grant
 in cycle g, request on the port in g+1, old beats at the input flop in g+122
-and g+123, entry free and taken again in g+123, next grant in g+124. With the
-even-cycle alignment an entry turns over every 124 to 126 cycles, which is
-3.9 cycles per partial line with 32 entries.
+and g+123, entry free and taken again in g+123, next grant in g+124. Waiting
+for the read turn adds up to two cycles, so an entry turns over every 124 to
+126 cycles, which is 3.9 cycles per partial line with 32 entries.
 
 Old-line reads are paced by a token bucket (one token every three cycles, two
 at most), so merged lines cannot arrive faster than the four-entry MWQ drains
@@ -483,7 +502,7 @@ Decisions left open by the architecture
   are victim match, no free slot, all ways pinned, and busy write-back buffer.
 * Queued reads and write records pin their ways, as do tracker, ELB and MWQ
   lines and fill slots.
-* A snapshot is read in the even cycle before the grant, so a clean line
+* A snapshot is read two cycles or more before the grant, so a clean line
   with bad parity can be refetched before the read leaves; the dirty bit is
   taken a cycle later, so a line that turned dirty is not refetched.
 * Tracker old-line reads take their snapshot at grant, or later if the word

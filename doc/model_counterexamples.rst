@@ -38,10 +38,10 @@ cycle (written two cycles later instead). Pipeline model.
 
 #. In one cycle, a full write W of L2 (AW) and a read R of L2 (AR) are
    accepted. W is ordered first.
-#. R misses C1. The fill is granted in an even cycle and returns.
-#. W's data arrives. W is granted in the next odd cycle and leaves. Its
-   bank write is still pending.
-#. R is granted in the next even cycle and snapshots the old check word.
+#. R misses C1. The fill is granted and returns.
+#. W's data arrives. W is granted and leaves. Its bank write is still
+   pending.
+#. R is granted in the next cycle and snapshots the old check word.
 #. The scheduler serves W and then R, so R returns W's data, decoded with
    the old check word.
 
@@ -82,7 +82,7 @@ granted. Both models.
 #. R1 misses C1 and evicts the dirty C0. C0's address and words are held
    for the write-back. C1 is fetched and filled.
 #. R0 looks up again, misses C0, evicts C1 and issues a refetch of C0.
-#. The refetch is granted in an even cycle, and the write-back after it.
+#. The refetch is granted, and the write-back after it.
    The scheduler serves them in that order, so the refetch returns C0
    without W's check word.
 

@@ -12,8 +12,8 @@ then fails. Generated C, verifiers and logs go to ``build/model``.
 The message model (``model/messages.m``) treats every unit action as one
 atomic step: acceptance, lookup, grant, scheduler service, return. The
 pipeline model (``model/pipeline.m``) has the same tables but runs them cycle
-by cycle. Each unit acts at most once per cycle, reads and fills are granted
-in even cycles and writes and write-backs in odd ones, the snapshot is read
+by cycle. Each unit acts at most once per cycle, reads and fills take turns
+with writes and write-backs as in the RTL's arbiter, the snapshot is read
 and the bank written in the grant cycle, and an allocation's tag write takes
 the next lookup cycle. The arbiter, the lookup port and the context lookup
 never idle while they have work, while the AXI master and the scheduler can
@@ -108,13 +108,13 @@ Results
 -------
 
 Both models pass with every rule in place. Run times are wall-clock with
-four threads, and include rumur's liveness proof.
+two threads, and include rumur's liveness proof.
 
 ==========  =========  ==========  ========
 Model       States     Rules       Time (s)
 ==========  =========  ==========  ========
-messages    736,332    2,103,518   18
-pipeline    5,421,218  11,303,754  130
+messages    736,332    2,103,518   26
+pipeline    5,334,503  11,126,083  183
 ==========  =========  ==========  ========
 
 With one rule removed, each model fails as follows. The whole
@@ -212,8 +212,8 @@ Left out
 - More than one set, more than one way, and more than three AXI requests per
   run.
 - Bank port conflicts between fills, snapshots and bank writes. The pipeline
-  model grants one request per cycle, so the even and odd rule matters only
-  for bank ports, which it does not count.
+  model grants one request per cycle and does not count bank ports, so the
+  rule that keeps snapshot reads out of update cycles is not modelled.
 - The lockstep copy and the APB registers.
 - Livelock. Rumur proves that quiescence can be reached, not that it is
   reached under fair scheduling, so an eviction ping-pong between two

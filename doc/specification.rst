@@ -60,12 +60,61 @@ cache. The grant takes a snapshot of the word into a read context, and the
 returning beats are decoded against that snapshot.
 
 The east request arbiter is the single ordering point. Requests to one line
-leave in the order in which they were accepted, reads are granted in even
-cycles and writes in odd cycles, and a write's check word is written into its
-bank in the grant cycle. The bank effects so follow grant order, and two
-full-rate streams never meet on a bank. The scheduler keeps requests to one
-line in order, so each snapshot belongs to the data version that its read
-returns.
+leave in the order in which they were accepted, and a write's check word is
+written into its bank in the grant cycle, so the bank effects follow grant
+order. The scheduler keeps requests to one line in order, so each snapshot
+belongs to the data version that its read returns.
+
+Request arbiter
+~~~~~~~~~~~~~~~
+
+The arbiter grants at most one request a cycle into the two-entry request
+skid, whose ready is a register. Requests come from two sides, each with a
+fixed priority:
+
+* reads: a fill, then an old-line read of the merge tracker, then the AXI read
+  at the snapshot stage,
+* writes: a write-back, then the head of the merged write queue, then the head
+  of the encoded line buffer.
+
+The two sides take turns. A turn register names the side that may be
+granted, and the turn passes to the other side at every grant and in any cycle
+in which its own side has nothing to grant. Either kind can so be granted in
+any cycle, and two waiting sides alternate. A side that waits keeps the turn,
+also through cycles in which the skid is full, until it is granted.
+
+The check-word banks have one port for snapshot reads and check-word updates.
+An update is written in the grant cycle of a protected write. A snapshot read
+(of an AXI read before its grant, or the merge tracker's) takes the port only
+in a cycle without an update, after fills and victim reads. Because a write
+grant passes the turn to reads, updates never come in two cycles running, and
+a snapshot waits at most one cycle for them.
+
+We bound the wait of the first request of a side, in its priority order, that
+can be granted from cycle t on:
+
+* the turn reaches its side after at most one grant of the other side, and
+  stays there until the request is granted,
+* after a grant that fills the skid, the skid is ready again in the cycle
+  after the next cycle with ``sch_req_ready`` high.
+
+In the worst case the skid is full in cycle t, ``sch_req_ready`` is first
+high in t+1, the skid takes the other side's request in t+2 and is full again,
+and ``sch_req_ready`` is high again in t+3. The request is therefore granted at
+the latest in the cycle after the second cycle with ``sch_req_ready`` high,
+counted from t. With ``sch_req_ready`` high at least every second cycle, this
+is cycle t+4, so the first request of each side waits at most four cycles, two
+of them with link ready.
+
+Further down a side's priority, a request also waits for each request ahead
+of it that is granted first, and each of those costs at most the same again:
+an AXI read waits for fills and old-line reads, an ELB line for write-backs
+and merged lines. Fills are limited by the 16 fill slots and write-backs by
+the one write-back buffer. Old-line reads are paced to two, then one every
+three cycles, which leaves AXI reads at least one read turn in three while
+``sch_req_ready`` is high in every cycle. With ``sch_req_ready`` high only
+every second cycle, old-line reads and then merged lines can take every turn
+of their side for as long as partial writes keep the tracker busy.
 
 Memories
 --------

@@ -119,7 +119,7 @@ var
   issued : 0..BUDGET;
 
   -- cycle state
-  cyc        : 0..1;       -- reads and fills granted in 0, writes in 1
+  wturn      : boolean;    -- the arbiter's turn: writes and write-backs, else reads and fills
   did_ar     : boolean;
   did_aw     : boolean;
   did_w      : boolean;
@@ -332,40 +332,83 @@ begin
           & !pinned(w) & exists t : slot_t do !slot[t].live end));
 end;
 
+-- A request waits for the arbiter when only the turn and room in the
+-- scheduler queue keep it from its grant.
+function read_waits(r : req_t) : boolean;
+begin
+  return req[r].live & req[r].kind = RD & req[r].st = QUEUED
+    & deps_clear(r) & (forall j : req_t do !req[r].iddep[j] end)
+    & (!RULE_HOLD_CHECK | word_held(r));
+end;
+
+function old_waits(r : req_t) : boolean;
+begin
+  return req[r].live & req[r].kind = PW & req[r].st = QUEUED
+    & deps_clear(r) & word_held(r);
+end;
+
+function merged_waits(r : req_t) : boolean;
+begin
+  return req[r].live & req[r].kind = PW & req[r].st = MERGED
+    & req[r].ndata = 0 & !bw.valid;
+end;
+
+function full_waits(r : req_t) : boolean;
+begin
+  return req[r].live & req[r].kind = FW & req[r].st = QUEUED
+    & req[r].ndata = 0 & deps_clear(r) & !bw.valid;
+end;
+
+function fill_waits(s : slot_t) : boolean;
+begin
+  return slot[s].live & slot[s].fst = FNEED;
+end;
+
+function wb_waits(s : slot_t) : boolean;
+begin
+  return slot[s].live & slot[s].vic;
+end;
+
+function reads_wait() : boolean;
+begin
+  return (exists r : req_t do read_waits(r) | old_waits(r) end)
+       | (exists s : slot_t do fill_waits(s) end);
+end;
+
+function writes_wait() : boolean;
+begin
+  return (exists r : req_t do merged_waits(r) | full_waits(r) end)
+       | (exists s : slot_t do wb_waits(s) end);
+end;
+
 function can_read(r : req_t) : boolean;
 begin
-  return cyc = 0 & req[r].live & req[r].kind = RD & req[r].st = QUEUED
-    & deps_clear(r) & (forall j : req_t do !req[r].iddep[j] end)
-    & (!RULE_HOLD_CHECK | word_held(r))
-    & sq_count() < SCHQ;
+  return !wturn & read_waits(r) & sq_count() < SCHQ;
 end;
 
 function can_old(r : req_t) : boolean;
 begin
-  return cyc = 0 & req[r].live & req[r].kind = PW & req[r].st = QUEUED
-    & deps_clear(r) & word_held(r) & sq_count() < SCHQ;
+  return !wturn & old_waits(r) & sq_count() < SCHQ;
 end;
 
 function can_merged(r : req_t) : boolean;
 begin
-  return cyc = 1 & req[r].live & req[r].kind = PW & req[r].st = MERGED
-    & req[r].ndata = 0 & sq_count() < SCHQ & !bw.valid;
+  return wturn & merged_waits(r) & sq_count() < SCHQ;
 end;
 
 function can_full(r : req_t) : boolean;
 begin
-  return cyc = 1 & req[r].live & req[r].kind = FW & req[r].st = QUEUED
-    & req[r].ndata = 0 & deps_clear(r) & sq_count() < SCHQ & !bw.valid;
+  return wturn & full_waits(r) & sq_count() < SCHQ;
 end;
 
 function can_fill(s : slot_t) : boolean;
 begin
-  return cyc = 0 & slot[s].live & slot[s].fst = FNEED & sq_count() < SCHQ;
+  return !wturn & fill_waits(s) & sq_count() < SCHQ;
 end;
 
 function can_wb(s : slot_t) : boolean;
 begin
-  return cyc = 1 & slot[s].live & slot[s].vic & sq_count() < SCHQ;
+  return wturn & wb_waits(s) & sq_count() < SCHQ;
 end;
 
 function can_link() : boolean;
@@ -746,7 +789,10 @@ rule "clock"
   & (did_link | !can_link())
 ==>
 begin
-  cyc := 1 - cyc;
+  -- The turn passes at a grant, and when its side has nothing waiting.
+  if did_grant | (wturn & !writes_wait()) | (!wturn & !reads_wait()) then
+    wturn := !wturn;
+  end;
   did_ar := false;
   did_aw := false;
   did_w := false;
@@ -792,7 +838,7 @@ begin
   undefine wq;
   wqn := 0;
   issued := 0;
-  cyc := 0;
+  wturn := false;
   did_ar := false;
   did_aw := false;
   did_w := false;

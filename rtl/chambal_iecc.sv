@@ -338,7 +338,6 @@ module chambal_iecc #(
   logic [31:0]  rd_datapar;
   logic [31:0]  rd_byte_error;
   logic [63:0]  rd_select;
-  logic         even_cycle;
   logic [31:0]  tracker_check;
   logic [3:0]   tracker_parity;
   logic [29:0]  tracker_line;
@@ -809,7 +808,6 @@ module chambal_iecc #(
     .rd_datapar                   (rd_datapar),
     .rd_byte_error                (rd_byte_error),
     .rd_select                    (rd_select),
-    .even_cycle                   (even_cycle),
     .east_err_valid               (err_valid[1]),
     .east_err_type                (err_type[1]),
     .east_err_addr                (err_addr[1]),

@@ -143,8 +143,9 @@ module read_path #(
             ctx_check[i], ctx_parity[i]} = row;
   end
 
-  // The next free context is found a cycle ahead. Data reads are granted in even cycles only, so the
-  // index is simply not offered in the cycle after an allocation, when it may be the one just taken.
+  // The next free context is found a cycle ahead. The arbiter never grants data reads in two cycles
+  // running, so the index is simply not offered in the cycle after an allocation, when it may be the
+  // one just taken.
   logic [CONTEXTS-1:0] free_after;
 
   assign free_after = ~context_live;

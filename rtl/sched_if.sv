@@ -204,8 +204,6 @@ module sched_if #(
   output logic [31:0]  rd_byte_error,
   output logic [63:0]  rd_select,
 
-  output logic         even_cycle,
-
   output logic         east_err_valid,
   output logic [3:0]   east_err_type,
   output logic [29:0]  east_err_addr,
@@ -229,18 +227,6 @@ module sched_if #(
     distance = second - first;
     return (distance != 8'd0) && !distance[7];
   endfunction
-
-  // ----------------------------------------------------------------------
-  // PARITY SLOT
-  // ----------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      even_cycle <= 1'b0;
-    end else begin
-      even_cycle <= !even_cycle;
-    end
-  end
 
   // ----------------------------------------------------------------------
   // TRANSLATION ALIGNMENT
@@ -710,14 +696,17 @@ module sched_if #(
     pick_present <= !snap_refetch && (presence_ok || !r_protected(pick) || r_local(pick));
   end
 
-  // Snapshot reads use even cycles, as does the tracker's grant-time snapshot.
+  // A snapshot read takes the bank port in a cycle without a check-word update, after the tracker's
+  // snapshot. Updates come only with write grants, and never in two cycles running.
   logic pick_ready;
+  logic snapshot_port;
 
+  assign snapshot_port = bank_ok && !update_valid;
   assign pick_ready = pick_valid && pick_checked && !pick_blocked && pick_present && !snap_refetch;
-  assign snap_again = snap_valid && snap_refetch && snap_requested && presence_ok && even_cycle
-                      && bank_ok && !tracker_snapshot;
+  assign snap_again = snap_valid && snap_refetch && snap_requested && presence_ok && snapshot_port
+                      && !tracker_snapshot;
   assign pick_move = pick_ready && (!snap_valid || snap_grant) && !snap_again
-                     && (!r_protected(pick) || (even_cycle && bank_ok && !tracker_snapshot));
+                     && (!r_protected(pick) || (snapshot_port && !tracker_snapshot));
 
   assign snapshot_valid = tracker_snapshot || snap_again || (pick_move && r_protected(pick));
   assign snapshot_set = tracker_snapshot ? tracker_read_set : (snap_again ? r_set(snap) : r_set(pick));
@@ -794,9 +783,13 @@ module sched_if #(
   logic        read_grant_data;
   logic        read_grant_local;
   logic        write_slot_taken;
+  logic        write_turn;        // writes hold the turn
+  logic        tracker_read_ready;
+  logic        data_read_ready;
+  logic        read_waiting;
+  logic        write_waiting;
+  logic        protected_write_ok;
 
-  // Reads in even cycles: fills first, then the tracker's old-line reads, then AXI reads.
-  assign fill_grant = even_cycle && request_ready && fill_request_valid;
   // Old-line reads are paced to one every three cycles, with bursts of two, so their merged lines
   // cannot arrive faster than the merged write queue drains. The partial-write rate needs one every
   // four cycles.
@@ -817,14 +810,36 @@ module sched_if #(
     end
   end
 
-  assign tracker_read_grant = even_cycle && request_ready && !fill_request_valid && tracker_read_valid && bank_ok
-                              && (tracker_tokens != 2'd0);
-  assign tracker_snapshot_grant = even_cycle && tracker_snapshot_request && bank_ok;
+  // Requests that can be granted on each side
+  assign tracker_read_ready = tracker_read_valid && bank_ok && (tracker_tokens != 2'd0);
+  assign data_read_ready = snap_ready && !r_local(snap) && context_free_valid && !local_busy;
+  assign read_waiting = fill_request_valid || tracker_read_ready || data_read_ready;
+
+  assign protected_write_ok = bank_ok;
+  assign write_waiting = write_queue_space && (writeback_valid || (mwq_valid && protected_write_ok)
+                         || (!mwq_valid && elb_valid && (!elb_protected || protected_write_ok)));
+
+  // Reads and writes take turns from a register, which keeps the grants off the other side's logic.
+  // The turn passes at every grant, and also in a cycle when its own side has nothing to grant, so
+  // a side that waits gets the next grant but one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_turn <= 1'b0;
+    end else if (write_turn) begin
+      write_turn <= write_waiting && !write_slot_taken;
+    end else begin
+      write_turn <= !read_waiting || read_slot_taken || read_grant_data;
+    end
+  end
+
+  // Reads: fills first, then the tracker's old-line reads, then AXI reads.
+  assign fill_grant = request_ready && !write_turn && fill_request_valid;
+  assign tracker_read_grant = request_ready && !write_turn && !fill_request_valid && tracker_read_ready;
+  assign tracker_snapshot_grant = tracker_snapshot_request && bank_ok && !update_valid;
   assign tracker_snapshot = tracker_read_grant || tracker_snapshot_grant;
   assign read_slot_taken = fill_grant || tracker_read_grant;
 
-  assign read_grant_data = even_cycle && request_ready && !read_slot_taken && snap_ready && !r_local(snap)
-                           && context_free_valid && !local_busy;
+  assign read_grant_data = request_ready && !write_turn && !read_slot_taken && data_read_ready;
   assign read_grant_local = snap_ready && r_local(snap) && local_idle;
   assign snap_grant = read_grant_data || read_grant_local;
 
@@ -843,14 +858,12 @@ module sched_if #(
   assign local_count = r_count(snap);
   assign local_last = r_last(snap);
 
-  // Writes in odd cycles: write-backs first, then merged partial lines, then AXI lines.
-  logic protected_write_ok;
-
-  assign protected_write_ok = bank_ok;
-  assign writeback_grant = !even_cycle && request_ready && write_queue_space && writeback_valid;
-  assign mwq_grant = !even_cycle && request_ready && write_queue_space && !writeback_valid && mwq_valid
+  // Writes: write-backs first, then merged partial lines, then AXI lines. A protected write takes
+  // the bank port for its check-word update, which the snapshot reads then leave free.
+  assign writeback_grant = request_ready && write_turn && write_queue_space && writeback_valid;
+  assign mwq_grant = request_ready && write_turn && write_queue_space && !writeback_valid && mwq_valid
                      && protected_write_ok;
-  assign elb_grant = !even_cycle && request_ready && write_queue_space && !writeback_valid && !mwq_valid
+  assign elb_grant = request_ready && write_turn && write_queue_space && !writeback_valid && !mwq_valid
                      && elb_valid && (!elb_protected || protected_write_ok);
   assign write_slot_taken = writeback_grant || mwq_grant || elb_grant;
 
