@@ -239,26 +239,32 @@ Request arbiter:
 ======  ===============================================================  =============
 Turn    Priority                                                         Longest wait
 ======  ===============================================================  =============
-read    fill request, then tracker old-line read (paced, see below),     4 cycles, two
-        then the read at the snapshot stage (a context must be free)     link ready
-write   write-back, then MWQ head, then ELB head (bank port free for     4 cycles, two
+read    fill request, then tracker old-line read (paced, see below)      4 cycles, two
+        or the read at the snapshot stage (a context must be free)       link ready
+write   write-back, then MWQ head or ELB head (bank port free for        4 cycles, two
         protected lines)                                                 link ready
 ======  ===============================================================  =============
 
-One request is granted in a cycle, into the request skid, and only on the
-side that holds the turn. The turn is a register (``write_turn``). It passes
-to the other side at every grant, and in any cycle in which its own side has
-nothing that could be granted, so either kind can be granted in any cycle.
-While a side waits it keeps the turn, even through cycles in which the skid
-is full, and it loses it only by a grant. The first waiting request of a
-side is therefore granted at the second request that the skid takes at the
+One request is granted in a cycle, into the request skid, and only on the side
+that holds the turn. The turn is a register (``write_turn``). It passes to the
+other side at every grant, and in any cycle in which its own side has nothing
+that could be granted, so either kind can be granted in any cycle. While a
+side waits it keeps the turn, even through cycles in which the skid is full,
+and it loses it only by a grant. The request that a waiting side would grant
+first is therefore granted at the second request that the skid takes at the
 latest, after at most one request of the other side. The longest wait in the
-table holds for that request with ``sch_req_ready`` high at least every
-second cycle (Chambal-IECC specification, section Request arbiter). Grants read
-only the turn register and their own side's inputs, which keeps the other
-side's logic off the grant paths. Reads are never granted in two cycles
-running, which the read contexts rely on (the free index is found a cycle
-ahead).
+table holds for that request with ``sch_req_ready`` high at least every second
+cycle (Chambal-IECC specification, section Request arbiter). Grants read only
+the turn register and their own side's inputs, which keeps the other side's
+logic off the grant paths. Reads are never granted in two cycles running,
+which the read contexts rely on (the free index is found a cycle ahead).
+
+Old-line reads and snapshot-stage reads alternate while both wait, and so do
+MWQ and ELB heads. Two registers hold the choice (``data_first``,
+``elb_first``). Each is set when the other source is granted while its own
+waits, and cleared when its own source is granted or no longer waits. The two
+sources never hold the same line (the read pick and the write admission keep
+them apart), so either order keeps the line order.
 
 Tags and ordering IDs on ``sch_req``:
 

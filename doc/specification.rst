@@ -69,13 +69,16 @@ Request arbiter
 ~~~~~~~~~~~~~~~
 
 The arbiter grants at most one request a cycle into the two-entry request
-skid, whose ready is a register. Requests come from two sides, each with a
-fixed priority:
+skid, whose ready is a register. Requests come from two sides:
 
-* reads: a fill, then an old-line read of the merge tracker, then the AXI read
-  at the snapshot stage,
-* writes: a write-back, then the head of the merged write queue, then the head
-  of the encoded line buffer.
+* reads: a fill first, then an old-line read of the merge tracker or the AXI
+  read at the snapshot stage,
+* writes: a write-back first, then the head of the merged write queue or the
+  head of the encoded line buffer (ELB).
+
+Below the fill and the write-back, the two sources of a side alternate while
+both wait. An old-line read and an AXI read never wait on the same line, and
+neither do a merged line and an ELB line, so this keeps the line order.
 
 The two sides take turns. A turn register names the side that may be
 granted, and the turn passes to the other side at every grant and in any cycle
@@ -90,7 +93,7 @@ in a cycle without an update, after fills and victim reads. Because a write
 grant passes the turn to reads, updates never come in two cycles running, and
 a snapshot waits at most one cycle for them.
 
-We bound the wait of the first request of a side, in its priority order, that
+We bound the wait of the request that its side would grant first, and that
 can be granted from cycle t on:
 
 * the turn reaches its side after at most one grant of the other side, and
@@ -103,18 +106,13 @@ high in t+1, the skid takes the other side's request in t+2 and is full again,
 and ``sch_req_ready`` is high again in t+3. The request is therefore granted at
 the latest in the cycle after the second cycle with ``sch_req_ready`` high,
 counted from t. With ``sch_req_ready`` high at least every second cycle, this
-is cycle t+4, so the first request of each side waits at most four cycles, two
-of them with link ready.
-
-Further down a side's priority, a request also waits for each request ahead
-of it that is granted first, and each of those costs at most the same again:
-an AXI read waits for fills and old-line reads, an ELB line for write-backs
-and merged lines. Fills are limited by the 16 fill slots and write-backs by
-the one write-back buffer. Old-line reads are paced to two, then one every
-three cycles, which leaves AXI reads at least one read turn in three while
-``sch_req_ready`` is high in every cycle. With ``sch_req_ready`` high only
-every second cycle, old-line reads and then merged lines can take every turn
-of their side for as long as partial writes keep the tracker busy.
+is cycle t+4, so that request waits at most four cycles, two of them with
+link ready. Any other request that can be granted waits in addition for the
+requests of its side that go first, each costing at most the same again: at
+most one request of the other source of its side, and the fills or
+write-backs waiting meanwhile. At most 16 fills can be asked at a time, one
+for each fill slot, and a slot asks again only after its fill has returned.
+There is one write-back buffer.
 
 Memories
 --------

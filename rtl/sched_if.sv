@@ -789,6 +789,9 @@ module sched_if #(
   logic        read_waiting;
   logic        write_waiting;
   logic        protected_write_ok;
+  logic        elb_ready;
+  logic        data_first;        // an AXI read goes before the next old-line read
+  logic        elb_first;         // the ELB head goes before the next merged line
 
   // Old-line reads are paced to one every three cycles, with bursts of two, so their merged lines
   // cannot arrive faster than the merged write queue drains. The partial-write rate needs one every
@@ -813,11 +816,24 @@ module sched_if #(
   // Requests that can be granted on each side
   assign tracker_read_ready = tracker_read_valid && bank_ok && (tracker_tokens != 2'd0);
   assign data_read_ready = snap_ready && !r_local(snap) && context_free_valid && !local_busy;
-  assign read_waiting = fill_request_valid || tracker_read_ready || data_read_ready;
+  assign read_waiting = fill_request_valid || (tracker_read_ready && !data_first) || data_read_ready;
 
   assign protected_write_ok = bank_ok;
-  assign write_waiting = write_queue_space && (writeback_valid || (mwq_valid && protected_write_ok)
-                         || (!mwq_valid && elb_valid && (!elb_protected || protected_write_ok)));
+  assign elb_ready = elb_valid && (!elb_protected || protected_write_ok);
+  assign write_waiting = write_queue_space && (writeback_valid || (mwq_valid && protected_write_ok && !elb_first)
+                         || ((!mwq_valid || elb_first) && elb_ready));
+
+  // Below fills and write-backs, old-line reads and AXI reads alternate while both wait, as do
+  // merged lines and ELB lines. They never share a line, so either order keeps the line order.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_first <= 1'b0;
+      elb_first <= 1'b0;
+    end else begin
+      data_first <= data_read_ready && !read_grant_data && (data_first || tracker_read_grant);
+      elb_first <= elb_ready && !elb_grant && (elb_first || mwq_grant);
+    end
+  end
 
   // Reads and writes take turns from a register, which keeps the grants off the other side's logic.
   // The turn passes at every grant, and also in a cycle when its own side has nothing to grant, so
@@ -834,7 +850,8 @@ module sched_if #(
 
   // Reads: fills first, then the tracker's old-line reads, then AXI reads.
   assign fill_grant = request_ready && !write_turn && fill_request_valid;
-  assign tracker_read_grant = request_ready && !write_turn && !fill_request_valid && tracker_read_ready;
+  assign tracker_read_grant = request_ready && !write_turn && !fill_request_valid && tracker_read_ready
+                              && !data_first;
   assign tracker_snapshot_grant = tracker_snapshot_request && bank_ok && !update_valid;
   assign tracker_snapshot = tracker_read_grant || tracker_snapshot_grant;
   assign read_slot_taken = fill_grant || tracker_read_grant;
@@ -862,9 +879,9 @@ module sched_if #(
   // the bank port for its check-word update, which the snapshot reads then leave free.
   assign writeback_grant = request_ready && write_turn && write_queue_space && writeback_valid;
   assign mwq_grant = request_ready && write_turn && write_queue_space && !writeback_valid && mwq_valid
-                     && protected_write_ok;
-  assign elb_grant = request_ready && write_turn && write_queue_space && !writeback_valid && !mwq_valid
-                     && elb_valid && (!elb_protected || protected_write_ok);
+                     && protected_write_ok && !elb_first;
+  assign elb_grant = request_ready && write_turn && write_queue_space && !writeback_valid
+                     && (!mwq_valid || elb_first) && elb_ready;
   assign write_slot_taken = writeback_grant || mwq_grant || elb_grant;
 
   assign update_valid = mwq_grant || (elb_grant && elb_protected);
