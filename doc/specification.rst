@@ -233,7 +233,10 @@ on one vertical edge, M4) facing a shared channel. The eight data banks, the
 two parity files and the four tag memories fill the south edge, 209 um of
 macros or 230 to 245 um with their channels, with the lockstep pair above the
 middle of the row. The merge memories and byte enables sit on the north edge
-over the tracker, east of centre. The APB and fault pins use the north edge
+over the tracker, east of centre. The two merge memories face a channel of
+36 um, which holds the tracker's merge datapath next to their 1,042 pins, so
+that its nets do not cross a memory on M6, the only horizontal layer over
+the macros. The APB and fault pins use the north edge
 between the macros, the AXI pins the west edge, the scheduler pins the east
 edge, and the clock, resets and scan pins the south edge.
 

@@ -116,7 +116,7 @@ foreach {west east} $south {
 
 # North edge, over the tracker: the merge memories, the pin window, then the
 # byte enables, all flush with the top of the core.
-set north_width [expr {[width_of [lindex $merge 0]] * 2 + $macro_channel + $north_pin_window}]
+set north_width [expr {[width_of [lindex $merge 0]] * 2 + [channel_of [lindex $merge 0]] + $north_pin_window}]
 foreach {west east} $enables {
     set north_width [expr {$north_width + [width_of $west] + [width_of $east] + $macro_channel + $macro_back_gap}]
 }

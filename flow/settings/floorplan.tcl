@@ -9,8 +9,11 @@ set floorplan_core_margin 2.16       ;# core to die, eight rows, on the M4 track
 
 # MACROS
 set macro_channel 5.0                ;# between the pin edges of a mirrored pair
-# Pins at twice the density of the others, or 1,042 pins facing each other
-set macro_channel_wide {fakeregfile_128x64 10.0 fakeram7_64x256 12.0}
+# Pins at twice the density of the others. The merge memories' channel also
+# holds the tracker's merge datapath: with 12 um that logic sat west of the
+# pair and its nets crossed a merge memory twice on M6, 3 to 5 times their
+# length in the global routes.
+set macro_channel_wide {fakeregfile_128x64 10.0 fakeram7_64x256 36.0}
 set macro_back_gap 0.54              ;# between the backs of neighbouring pairs
 set macro_halo_x 3.0                 ;# wider than half a channel, so no row is left inside it
 set macro_halo_y 1.89
