@@ -43,8 +43,8 @@ COMMON := flow/common.tcl $(TECH) $(SDC)
            $(DETAIL_ROUTE) $(ANTENNA) $(ECO) $(FINAL) $(SPEF)
 
 .PHONY: all tech synth floorplan global-place place cts repair hold global-route detail-route antenna eco \
-        final extract gds views lef liberty netlist spef sdc signoff own-checks ci-flow equivalence equivalence-final \
-        early check-floorplan picture check-cases rtl-paths clean FORCE
+        final extract final-timing gds views lef liberty netlist spef sdc signoff own-checks ci-flow equivalence equivalence-final \
+        early check-floorplan pictures check-cases rtl-paths clean FORCE
 all: gds
 
 # CONTENT STAMPS
@@ -189,6 +189,16 @@ extract: $(SPEF)
 $(SPEF): $(STAMPS)/extract
 	$(call layout_stage,flow/extract.tcl,7_extract)
 
+# FINAL TIMING
+# Each mode at each corner in a session of its own, on the flow's extraction.
+final-timing: $(SPEF)
+	@for mode in func shift; do for corner in slow fast; do \
+	    TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_SPEF=$(BUILD)/final/final.$$corner.spef \
+	        SDC=flow/constraints/$$mode.sdc $(LAYOUT) flow/final_timing.tcl > $(BUILD)/logs/7_timing_$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/logs/7_timing_$${mode}_$$corner.log; exit 1; }; \
+	    grep -h '^FINAL TIMING' $(BUILD)/logs/7_timing_$${mode}_$$corner.log; \
+	done; done
+
 gds: $(GDS)
 $(GDS): $(STAMPS)/gds
 	klayout -zz -rd layout_def=$(BUILD)/final/final.def -rd out=$@ -rd tech_setup=$(TECH) -r flow/gds.py \
@@ -297,9 +307,18 @@ check-cases: $(PLACE)
 	        $(EQUIVALENCE) $(BUILD)/cases/equivalence $(BUILD)/3_global_place/netlist.v $(RTL_LIST) \
 	        $(BUILD)/1_synth/stages $(TECH); done
 
-picture: $(PLACE)
+# PICTURES
+# The placed and the routed block, and the global route's demand with the
+# gcell edges that the router reported over capacity.
+pictures: $(PLACE) $(GLOBAL_ROUTE) $(FINAL)
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/4_place/4_place.def PICTURE_PNG=doc/images/chambal_iecc_placed.png \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/final/final.def PICTURE_PNG=doc/images/chambal_iecc_routed.png \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+	CONGESTION_DEF=$(BUILD)/6_1_global_route/6_1_global_route.def \
+	    CONGESTION_GUIDES=$(BUILD)/reports/global_route.guide CONGESTION_REPORT=$(BUILD)/reports/congestion.rpt \
+	    CONGESTION_PNG=doc/images/chambal_iecc_congestion.png python3 scripts/congestion_picture.py
 
 clean:
 	rm -rf $(BUILD)/1_synth $(BUILD)/2_floorplan $(BUILD)/3_global_place $(BUILD)/4_place $(BUILD)/5_* $(BUILD)/6_* \

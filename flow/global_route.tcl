@@ -39,6 +39,7 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 20 -format end > $report_folder/global_route_setup_ends.txt
 report_checks -path_delay max -group_path_count 5 > $report_folder/global_route_setup_paths.txt
+write_guides $report_folder/global_route.guide
 save_checkpoint 6_1_global_route
 finish_stage global_route
 if {$overflow} { stage_fault "ROUTE overflow on $overflow gcell edges" }
