@@ -263,7 +263,8 @@ changed only where the test failed.
        every grant and when its side has nothing to grant, and a waiting side
        keeps it until it is granted, so the first waiting request of each
        side is granted within two cycles of link ready (four cycles here).
-       Snapshot reads leave the bank port to check-word updates, which never
-       come in two cycles running. In the bench steps writes reach the
-       scheduler within 163 cycles of being queued (bound 500).
+       Snapshot reads keep off the bank port in cycles in which a write can
+       be granted, and each such cycle passes the turn to reads. In the bench
+       steps writes reach the scheduler within 163 cycles of being queued
+       (bound 500).
      - passes

@@ -187,10 +187,15 @@ Bank ports per cycle, in priority order:
 
 ``bank_ok`` tells the arbiter that items 1 and 2 are idle; snapshots and
 protected write grants wait for it. One address serves all banks, so a
-snapshot read is never issued in a cycle with an update. Updates come only
-with write grants, and a write grant always passes the turn to reads, so
-updates never fall in two cycles running and a snapshot waits at most one
-cycle for them.
+snapshot read never shares a cycle with an update. Updates come only with
+write grants, so snapshots keep off the port in any cycle in which a write
+can be granted (``write_slot_open``, the write turn with a free place in both
+the request skid and the write mover's queue). All three come from
+registers. The write grants themselves settle late in the cycle, because the
+MWQ head can become valid with its last beat from the encoders, and the
+snapshot's bank address and enables never wait for them. A cycle with
+``write_slot_open`` passes the turn to reads, whether a write is granted or
+not, so a snapshot waits at most one cycle for writes.
 
 Flush first turns idle slots into fill requests and waits until no slot is
 live, then walks the 256 lines. A dirty line's tag is read in a cycle with

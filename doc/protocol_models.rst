@@ -213,7 +213,8 @@ Left out
   run.
 - Bank port conflicts between fills, snapshots and bank writes. The pipeline
   model grants one request per cycle and does not count bank ports, so the
-  rule that keeps snapshot reads out of update cycles is not modelled.
+  rule that keeps snapshot reads out of cycles in which a write can be
+  granted is not modelled.
 - The lockstep copy and the APB registers.
 - Livelock. Rumur proves that quiescence can be reached, not that it is
   reached under fair scheduling, so an eviction ping-pong between two

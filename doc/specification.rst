@@ -88,10 +88,13 @@ also through cycles in which the skid is full, until it is granted.
 
 The check-word banks have one port for snapshot reads and check-word updates.
 An update is written in the grant cycle of a protected write. A snapshot read
-(of an AXI read before its grant, or the merge tracker's) takes the port only
-in a cycle without an update, after fills and victim reads. Because a write
-grant passes the turn to reads, updates never come in two cycles running, and
-a snapshot waits at most one cycle for them.
+(of an AXI read before its grant, or the merge tracker's) takes the port after
+fills and victim reads, and only in a cycle in which no write can be granted.
+Such a cycle is known from registers alone: reads hold the turn, the skid is
+full, or the queue of granted writes is full. In a cycle in which a write can
+be granted, the first write in priority order is granted if any can be, and
+the turn passes to reads either way. A snapshot so waits at most one cycle for
+writes.
 
 We bound the wait of the request that its side would grant first, and that
 can be granted from cycle t on:

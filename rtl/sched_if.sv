@@ -633,6 +633,8 @@ module sched_if #(
 
   logic                    read_slot_taken;  // a fill or tracker read wins this cycle
   logic                    tracker_snapshot;
+  logic                    write_turn;       // writes hold the arbiter's turn
+  logic                    write_slot_open;  // a write can be granted this cycle
 
   assign read_pop = !read_empty && (!pick_valid || pick_move);
 
@@ -696,12 +698,13 @@ module sched_if #(
     pick_present <= !snap_refetch && (presence_ok || !r_protected(pick) || r_local(pick));
   end
 
-  // A snapshot read takes the bank port in a cycle without a check-word update, after the tracker's
-  // snapshot. Updates come only with write grants, and never in two cycles running.
+  // Snapshot reads take the bank port, after the tracker's snapshot, in any cycle in which no write
+  // can be granted. Check-word updates come only with write grants, so the port never has two users.
+  // The decision reads registers only, because the write grants settle too late for the bank inputs.
   logic pick_ready;
   logic snapshot_port;
 
-  assign snapshot_port = bank_ok && !update_valid;
+  assign snapshot_port = bank_ok && !write_slot_open;
   assign pick_ready = pick_valid && pick_checked && !pick_blocked && pick_present && !snap_refetch;
   assign snap_again = snap_valid && snap_refetch && snap_requested && presence_ok && snapshot_port
                       && !tracker_snapshot;
@@ -783,7 +786,6 @@ module sched_if #(
   logic        read_grant_data;
   logic        read_grant_local;
   logic        write_slot_taken;
-  logic        write_turn;        // writes hold the turn
   logic        tracker_read_ready;
   logic        data_read_ready;
   logic        read_waiting;
@@ -852,7 +854,7 @@ module sched_if #(
   assign fill_grant = request_ready && !write_turn && fill_request_valid;
   assign tracker_read_grant = request_ready && !write_turn && !fill_request_valid && tracker_read_ready
                               && !data_first;
-  assign tracker_snapshot_grant = tracker_snapshot_request && bank_ok && !update_valid;
+  assign tracker_snapshot_grant = tracker_snapshot_request && snapshot_port;
   assign tracker_snapshot = tracker_read_grant || tracker_snapshot_grant;
   assign read_slot_taken = fill_grant || tracker_read_grant;
 
@@ -876,12 +878,11 @@ module sched_if #(
   assign local_last = r_last(snap);
 
   // Writes: write-backs first, then merged partial lines, then AXI lines. A protected write takes
-  // the bank port for its check-word update, which the snapshot reads then leave free.
-  assign writeback_grant = request_ready && write_turn && write_queue_space && writeback_valid;
-  assign mwq_grant = request_ready && write_turn && write_queue_space && !writeback_valid && mwq_valid
-                     && protected_write_ok && !elb_first;
-  assign elb_grant = request_ready && write_turn && write_queue_space && !writeback_valid
-                     && (!mwq_valid || elb_first) && elb_ready;
+  // the bank port for its check-word update, which snapshot reads leave free in such cycles.
+  assign write_slot_open = request_ready && write_turn && write_queue_space;
+  assign writeback_grant = write_slot_open && writeback_valid;
+  assign mwq_grant = write_slot_open && !writeback_valid && mwq_valid && protected_write_ok && !elb_first;
+  assign elb_grant = write_slot_open && !writeback_valid && (!mwq_valid || elb_first) && elb_ready;
   assign write_slot_taken = writeback_grant || mwq_grant || elb_grant;
 
   assign update_valid = mwq_grant || (elb_grant && elb_protected);
