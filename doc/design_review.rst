@@ -62,10 +62,13 @@ column says whether that run passes, and what fails.
        4 GB/s.
      - Full writes allocate without a fill and mark their words in the fill
        slot, reads issue their fill when the burst is accepted, 16 fill slots.
+       As built, a read's fill is asked for at its lookup, and a cold stream
+       prefetches the check line six ahead of its lookups.
      - bench run ``test=stream`` (cold 1 MB read and write streams), figures
        ``read_stream_gbytes_per_s`` and ``write_stream_gbytes_per_s``
-     - the run passes in the twelve-run bench, but the streams reach 10.8 GB/s
-       each way against the aim of 30.3
+     - the run passes in the twelve-run bench, but the streams reach 27.5 and
+       27.6 GB/s (10.8 before the prefetch) against the aim of 30.3, limited by
+       the lookup port
    * - DR-5
      - high
      - With the tracker at the west end an entry lives 129 to 133 cycles,

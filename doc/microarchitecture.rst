@@ -119,7 +119,8 @@ buffer is busy) or alloc squashes stages A and B. The issue pointer rewinds
 to the retried line, or to the line after an allocated one, so the tag write
 of an allocation takes exactly the lookup cycle of the squashed line (DR-16)
 and no lookup reads a tag that is about to change. Hits cost nothing; a miss
-costs three lookup cycles.
+costs three lookup cycles. Issue also pauses in the two cycles that the cache
+takes for a check-line prefetch (see Prefetch below).
 
 Read and write queues hold 16 read lines and 16 write records. Insertion
 checks credits against the lines already in stages A to C, and lines leave
@@ -211,6 +212,59 @@ read itself then sees a good word. On a dirty line the read leaves and its
 words are poisoned (DR-3). Cache parity
 injection flips bit BIT0 of the parity of the next check word written, by an
 update or by the first unmarked word of a fill beat.
+
+Prefetch
+~~~~~~~~
+
+Reads are looked up only as they leave the pending buffer, so a read's fill
+is asked for at most 8 pending lines and 16 queued reads ahead of its grant.
+That is about three check lines, while a fill takes the 120-cycle round trip.
+A cold read stream therefore waited for each of its check lines and ran at
+10.8 GB/s, and the write stream, which shares the pending buffer, ran no
+faster. The cache now fetches the check lines of a cold stream ahead of its
+lookups.
+
+The cache watches the results of lookups that need their word (reads and
+one-beat writes). A result that moves on to the next check line within 128
+cycles of the previous new check line, and finds it missing or with a live
+slot, is a step. From the fourth step in a row on, each step asks for the
+check line six further on (``PREFETCH_DISTANCE``), and warm lines then also
+count as steps, because they are the ones the prefetches brought in. Any
+other new check line ends the run. Warm streams, short runs and slow runs
+never prefetch, so the workload runs lose no lookup cycle. Note that a check
+line changed in DRAM behind the block must not be cached before the change.
+The testbench's directed cases preload cold lines in this way, one step every
+few hundred cycles, and the 128-cycle limit keeps them from prefetching.
+
+The prefetch line is compared with the region table two entries a cycle, so
+it waits four cycles. Only a line in the check area (the top eighth of the
+DRAM window) of a valid protected region is fetched, so a stream that runs off
+the end of its region sends no request outside it.
+
+A prefetch uses the lookup stages like a line of its own:
+
+=====  =================================================================
+Cycle  Work
+=====  =================================================================
+t      ``lookup_hold`` stops the issue in ``u_sched``; prefetch enters A
+t+1    stage A; its line is selected after the stage A register, which
+       keeps the mux off the issue select path
+t+2    stage B; ``lookup_hold`` stops the issue again
+t+3    stage C; on a miss a slot is taken in state want and the tag is
+       written, as for a read's miss
+=====  =================================================================
+
+A prefetch sends no result to ``u_sched``. One that hits or would retry is
+dropped, and one that allocates squashes nothing: stage A is empty because of
+the second hold, and the lookup in stage B goes on with the next free slot. It
+read its tags before the tag write, so it retries if it is of the same set,
+and it retries on a miss with a dirty victim when the prefetch has one too,
+since the write-back buffer does not show that victim yet. That retry does
+not turn idle slots into fill requests. One prefetch is in the stages at a
+time, a newer step replaces one that is still waiting, and none starts during
+a flush or while a refetch waits. The prefetched slot follows the fill slot
+rules above: it pins its way, its victim is held until the write-back is
+granted, and a prefetch of a held victim line retries and is dropped.
 
 Ordering rules
 --------------
@@ -513,6 +567,9 @@ Decisions left open by the architecture
   are victim match, no free slot, all ways pinned, and busy write-back buffer.
 * Queued reads and write records pin their ways, as do tracker, ELB and MWQ
   lines and fill slots.
+* A cold stream of lookups prefetches the check line six ahead once it has
+  stepped through four check lines in a row, and only within the check area
+  of a protected region.
 * A snapshot is read two cycles or more before the grant, so a clean line
   with bad parity can be refetched before the read leaves; the dirty bit is
   taken a cycle later, so a line that turned dirty is not refetched.
@@ -543,8 +600,8 @@ write_gbytes_per_s         35.2       35.2
 partial_cycles_per_line    3.875      4.0
 read_latency_cycles        6          6
 lockstep_report_cycles     4          6
-read_stream_gbytes_per_s   10.8       30.3 (aim)
-write_stream_gbytes_per_s  10.8       30.3 (aim)
+read_stream_gbytes_per_s   27.5       30.3 (aim)
+write_stream_gbytes_per_s  27.6       30.3 (aim)
 =========================  =========  =====
 
 The workload run moves 4,096 read and 4,096 write beats in its 4,096-cycle
@@ -567,11 +624,24 @@ Open points
   replay among the last partial writes of a run puts the merged write after
   the testbench's idle point. A deeper MWQ, cheap once it lives in the merge
   memories, removes these replays.
-* Cold streams run at a third of the aim: fills wait behind the in-order
-  read queue.
-* Partial writes to check lines that are not resident run at about 6 cycles
-  per line: the old-line beats often arrive before the late snapshot is
-  taken and are read again.
+* Cold streams reach 27.5 GB/s against the aim of 30.3, and the lookup port
+  now limits them. For 512 bytes each way a stream takes 16 lookups, two
+  cycles for the prefetch and three for the write's allocation, about 21
+  lookup cycles against 18 on each link. The aim needs an allocation to
+  cost about one lookup cycle. We tried letting the lookup in stage B go on
+  past a demand allocation as well, with a lookup of the allocated line
+  taking the new way. That saved one lookup cycle per write check line and
+  gave about 0.7 GB/s more, but the random run with seed 1 then failed: an
+  old-line read replayed among its last partial writes put the merged write
+  after the testbench's idle point (the case of seed 2 above). That change is
+  not in.
+* Partial writes to cold check lines have no figure of their own. The
+  partial run started without its warm-up reads (a local change to the
+  testbench) gives 5.67 cycles per line over the figure's lines, 6.67 without
+  the prefetch. Over lines 96 to 191, where the prefetch runs ahead and the
+  lines held up by the first misses drain, it gives 2.97 (5.90 without). The
+  first check lines of a run still miss, and their old-line beats often
+  arrive before the late snapshot is taken and are read again.
 * The old-line read pacing and the MWQ depth are tuned for the 32-byte
   consecutive case; a scheduler that holds ``sch_req_ready`` low for long
   makes merged lines replay, which is slow but correct.

@@ -19,6 +19,13 @@ the next lookup cycle. The arbiter, the lookup port and the context lookup
 never idle while they have work, while the AXI master and the scheduler can
 idle in any cycle.
 
+A third build, ``pipeline_prefetch``, is the pipeline model with ``PREFETCH``
+set. The cache may then take the lookup port in any cycle for a check line
+that is not held, and allocate a slot that wants its fill as a read's miss
+does. It never takes the way of a request that has looked up, because the
+design pins those ways. The build runs two AXI requests, since with three the
+liveness proof had not ended after five minutes.
+
 Sizes
 -----
 
@@ -38,7 +45,7 @@ full writes waiting      1
 fill slots               2
 scheduler queue          3
 read data link           2      one FIFO for data and fill returns
-AXI requests per run     3      joins included
+AXI requests per run     3      joins included, 2 in the prefetch build
 data versions            4      counted modulo 4
 =======================  =====  ==================================================
 
@@ -107,15 +114,23 @@ RULE_TRACKER_OLDEST     a tracker entry looks up only once oldest on its line   
 Results
 -------
 
-Both models pass with every rule in place. Run times are wall-clock with
-two threads, and include rumur's liveness proof.
-
-==========  =========  ==========  ========
 Model       States     Rules       Time (s)
 ==========  =========  ==========  ========
 messages    736,332    2,103,518   26
 pipeline    5,334,503  11,126,083  183
 ==========  =========  ==========  ========
+=======
+All three builds pass with every rule in place. Run times are wall-clock
+with three threads, and include rumur's liveness proof (with four threads the
+first two took 18 and 130 s).
+
+=================  =========  ==========  ========
+Model              States     Rules       Time (s)
+=================  =========  ==========  ========
+messages           736,332    2,103,518   23
+pipeline           5,421,218  11,303,754  171
+pipeline_prefetch  323,400    630,659     7
+=================  =========  ==========  ========
 
 With one rule removed, each model fails as follows. The whole
 ``make -C model check mutants`` run takes about eight minutes.
@@ -133,6 +148,11 @@ RULE_JOIN_CLOSE         read returns a data version out of order               s
 RULE_READ_ID_ORDER      reads of one ID return out of order                    not run
 RULE_TRACKER_OLDEST     liveness violated (deadlock)                           same
 ======================  =====================================================  =====================================================
+
+In the prefetch build, removing RULE_VICTIM_HOLD fails with a clean filled
+line that differs from DRAM, and so does removing the victim hold from the
+prefetch rule alone (a prefetch then fetches a line whose newer words still
+wait in the write-back buffer).
 
 Each removed rule gives the counterexample in
 ``build/model/MODEL.no_RULE.log``. The scenarios are written out as directed

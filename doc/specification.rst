@@ -161,6 +161,18 @@ Throughput is one 256-bit beat per cycle in each direction, 32 bytes every
 * A cold stream needs a fill per check line, that is one fill every eight data
   lines. Sixteen fill slots cover 16 x 8 = 128 lines of reads in flight, which
   is more than the 64 that the read contexts allow.
+* A read is looked up only when it leaves the pending buffer, at most 24 lines
+  or three check lines ahead of its grant. At one read line every two cycles
+  and one fill every 16, a fill must be asked for about 120 / 18 = 7 check
+  lines ahead. A cold stream therefore prefetches the check line six ahead of
+  the one it looks up, which with the lookup's own lead covers the round trip.
+  About six prefetch slots are then live, which leaves ten for the writes and
+  for demand misses.
+* The lookup port then limits cold streams. For 512 bytes in each direction
+  they need 16 lookups, two cycles for the prefetch and three for the full
+  write's allocation, 21 cycles against the 18 of each link (16 data and 2
+  for the fill or the write-back), so they reach about 35.2 x 16 / 21 =
+  27 GB/s each way and not the aim of 30.3 GB/s.
 
 Lockstep and safety
 -------------------
@@ -384,3 +396,10 @@ Two decisions of the models differ in the design, which pins more ways:
   does not pin. The design pins the way of every live slot, idle ones and
   those whose victim still waits included, and a lookup that has to retry
   turns every idle slot into a fill request.
+
+A build of the pipeline model with the cache's prefetch lets a prefetch take
+the lookup port in any cycle, for any check line that is not held, and
+allocate as a read's miss does, never on the way of a request that has looked
+up. The design starts a prefetch only for a cold sequential stream, which this
+freedom covers. The prefetch must keep the victim hold of DR-9: without it the
+build finds a clean filled line that differs from DRAM.

@@ -10,7 +10,7 @@ THREADS   ?= 4
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection off
 CFLAGS_MODEL := -O2 -mcx16 -pthread
 
-MODELS := messages pipeline
+MODELS := messages pipeline pipeline_prefetch
 
 # Each mutant is MODEL:RULE, built with that rule set to false.
 MUTANTS := \
@@ -27,7 +27,8 @@ MUTANTS := \
   pipeline:RULE_VICTIM_HOLD \
   pipeline:RULE_COMPARE_FULL \
   pipeline:RULE_JOIN_CLOSE \
-  pipeline:RULE_TRACKER_OLDEST
+  pipeline:RULE_TRACKER_OLDEST \
+  pipeline_prefetch:RULE_VICTIM_HOLD
 
 .PHONY: all check mutants clean $(MODELS)
 
@@ -45,13 +46,22 @@ $(BUILD)/%.verifier: $(MODEL_DIR)/%.m | $(BUILD)
 	$(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/$*.c $<
 	$(CC) $(CFLAGS_MODEL) -o $@ $(BUILD)/$*.c
 
+# The pipeline model with the cache's prefetch, run with two AXI requests.
+$(BUILD)/pipeline_prefetch.m: $(MODEL_DIR)/pipeline.m | $(BUILD)
+	sed -e 's/^\( *PREFETCH *: *\)false;/\1true;/' -e 's/^\( *BUDGET *: *\)3;/\12;/' $< > $@
+
+$(BUILD)/pipeline_prefetch.verifier: $(BUILD)/pipeline_prefetch.m
+	$(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/pipeline_prefetch.c $<
+	$(CC) $(CFLAGS_MODEL) -o $@ $(BUILD)/pipeline_prefetch.c
+
 # A mutant passes when its verifier reports the error that the rule prevents.
-mutants: | $(BUILD)
+mutants: $(BUILD)/pipeline_prefetch.m | $(BUILD)
 	@fail=0; \
 	for m in $(MUTANTS); do \
 	  model=$${m%%:*}; rule=$${m##*:}; name=$$model.no_$$rule; \
-	  sed "s/^\( *$$rule *: *\)true;/\1false;/" $(MODEL_DIR)/$$model.m > $(BUILD)/$$name.m; \
-	  if cmp -s $(MODEL_DIR)/$$model.m $(BUILD)/$$name.m; then \
+	  source=$(MODEL_DIR)/$$model.m; [ -f $$source ] || source=$(BUILD)/$$model.m; \
+	  sed "s/^\( *$$rule *: *\)true;/\1false;/" $$source > $(BUILD)/$$name.m; \
+	  if cmp -s $$source $(BUILD)/$$name.m; then \
 	    echo "$$name: rule not found"; fail=1; continue; fi; \
 	  $(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/$$name.c $(BUILD)/$$name.m || { fail=1; continue; }; \
 	  $(CC) $(CFLAGS_MODEL) -o $(BUILD)/$$name.verifier $(BUILD)/$$name.c || { fail=1; continue; }; \

@@ -32,6 +32,12 @@ const
   RULE_WRITE_AT_GRANT : true;   -- DR-2, check word written to its bank in the grant cycle
   BANK_DELAY          : 2;      -- cycles from grant to bank write when the rule is removed
 
+-- OPTIONS
+-- The prefetch build sets PREFETCH and runs two AXI requests, since with
+-- three the liveness proof runs for far more than five minutes.
+const
+  PREFETCH : false;   -- check-line prefetch by the cache
+
 type
   line_t : 0..NLINE-1;
   cl_t   : 0..NCL-1;
@@ -597,6 +603,43 @@ ruleset r : req_t; w : way_t do
       req[r].way := w;
       req[r].st := QUEUED;
     end;
+  end;
+endruleset;
+
+-- A prefetch takes the lookup port for a check line that is not held, and
+-- allocates as a read's miss does. The design starts one only for a
+-- sequential stream; the model starts one in any cycle. It never evicts the
+-- way of a request that has looked up, which the design pins.
+ruleset c : cl_t; w : way_t do
+  rule "prefetch"
+    PREFETCH & !did_lookup & !alloc_busy
+    & !(exists r : req_t do req[r].live & req[r].st != LOOKUP & req[r].way = w end)
+    & !(exists v : way_t do cache[v].valid & cache[v].tag = c end)
+    & !(RULE_VICTIM_HOLD & exists s : slot_t do slot[s].live & slot[s].vic & slot[s].vtag = c end)
+    & !pinned(w) & exists t : slot_t do !slot[t].live end
+  ==>
+  var s : slot_t;
+  begin
+    did_lookup := true;
+    s := 0;
+    while slot[s].live do s := s + 1; end;
+    undefine slot[s];
+    slot[s].live := true;
+    slot[s].way := w;
+    slot[s].cl := c;
+    slot[s].vic := false;
+    slot[s].fst := FNEED;
+    for y : word_t do slot[s].marked[y] := false; end;
+    if cache[w].valid & cache[w].dirty then
+      slot[s].vic := true;
+      slot[s].vtag := cache[w].tag;
+      slot[s].vwords := cache[w].cw;
+    end;
+    alloc_busy := true;
+    undefine cache[w];
+    cache[w].valid := true;
+    cache[w].tag := c;
+    cache[w].dirty := false;
   end;
 endruleset;
 

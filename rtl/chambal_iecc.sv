@@ -199,6 +199,7 @@ module chambal_iecc #(
   logic [5:0]   lookup_result_set;
   logic [1:0]   lookup_result_way;
   logic [5:0]   pin_query_set;
+  logic         lookup_hold;
   logic [3:0]   pin_sched;
   logic [3:0]   pin_write;
   logic [3:0]   pin_tracker;
@@ -687,6 +688,7 @@ module chambal_iecc #(
     .lookup_result_set            (lookup_result_set),
     .lookup_result_way            (lookup_result_way),
     .pin_query_set                (pin_query_set),
+    .lookup_hold                  (lookup_hold),
     .pin_mask                     (pin_sched),
     .record_valid                 (record_valid),
     .record_id                    (record_id),
@@ -1016,6 +1018,8 @@ module chambal_iecc #(
     .pin_sched           (pin_sched),
     .pin_write           (pin_write),
     .pin_tracker         (pin_tracker),
+    .lookup_hold         (lookup_hold),
+    .region_table        (region_table),
     .presence_a_valid    (presence_a_valid),
     .presence_a_set      (presence_a_set),
     .presence_a_way      (presence_a_way),

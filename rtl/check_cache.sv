@@ -1,6 +1,7 @@
 // Check-line cache: four-way tag lookup, fill slots, check-word banks with byte parity, write-backs and flush.
 module check_cache #(
-  parameter int SLOTS = 16
+  parameter int SLOTS = 16,
+  parameter int PREFETCH_DISTANCE = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -16,9 +17,11 @@ module check_cache #(
   output logic [5:0]   lookup_result_set,
   output logic [1:0]   lookup_result_way,
   output logic [5:0]   pin_query_set,
+  output logic         lookup_hold,
   input  logic [3:0]   pin_sched,
   input  logic [3:0]   pin_write,
   input  logic [3:0]   pin_tracker,
+  input  logic [7:0][143:0] region_table,
 
   // Presence of a check word
   input  logic         presence_a_valid,
@@ -136,18 +139,10 @@ module check_cache #(
   logic [SLOTS-1:0]       slot_victim_read;  // victim words not yet read from the banks
 
   logic [SLOTS-1:0]       slot_live;
-  logic                   slot_free_found;
-  logic [SLOT_INDEX-1:0]  slot_free_index;
 
   always_comb begin
-    slot_free_found = 1'b0;
-    slot_free_index = '0;
-    for (int i = SLOTS - 1; i >= 0; i--) begin
+    for (int i = 0; i < SLOTS; i++) begin
       slot_live[i] = (slot_state[i] != SLOT_FREE) || slot_victim[i];
-      if (!slot_live[i]) begin
-        slot_free_found = 1'b1;
-        slot_free_index = SLOT_INDEX'(i);
-      end
     end
   end
 
@@ -202,7 +197,11 @@ module check_cache #(
   logic [29:0] a_line;
   logic [2:0]  a_word;
   logic        a_need;
+  logic        a_prefetch;
+  logic [29:0] a_prefetch_line;
+  logic [29:0] a_probe_line;
   logic        b_valid;
+  logic        b_prefetch;
   logic [29:0] b_line;
   logic [2:0]  b_word;
   logic        b_need;
@@ -210,36 +209,48 @@ module check_cache #(
   logic [SLOTS-1:0] b_victim_match;
   logic [3:0]       b_slot_pins;      // ways of the set held by fill slots, found in stage A
   logic        c_alloc_tag;
+  logic        c_prefetch_alloc;
+  logic        c_conflict;
+  logic        c_victim_dirty;
   logic [5:0]  c_set;
   logic [1:0]  c_way;
   logic [23:0] c_tag;
   logic        squash;
   logic        b_commit;
+  logic        prefetch_go;
 
   assign squash = lookup_result_valid && (lookup_result_retry || lookup_result_alloc);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       a_valid <= 1'b0;
+      a_prefetch <= 1'b0;
       b_valid <= 1'b0;
+      b_prefetch <= 1'b0;
     end else begin
-      a_valid <= lookup_valid && !squash;
+      a_valid <= (lookup_valid || prefetch_go) && !squash;
+      a_prefetch <= prefetch_go && !squash;
       b_valid <= a_valid && !squash;
+      b_prefetch <= a_prefetch && !squash;
     end
   end
+
+  // A prefetch enters stage A in a cycle that the scheduler leaves without a lookup. Its line is
+  // selected after the stage A register, which keeps this mux off the issue select path.
+  assign a_probe_line = a_prefetch ? a_prefetch_line : a_line;
 
   always_ff @(posedge clk) begin
     a_line <= lookup_check_line;
     a_word <= lookup_word;
     a_need <= lookup_need_word;
-    b_line <= a_line;
+    b_line <= a_probe_line;
     b_word <= a_word;
-    b_need <= a_need;
+    b_need <= a_need || a_prefetch;
     b_slot_pins <= '0;
     for (int i = 0; i < SLOTS; i++) begin
-      b_slot_match[i] <= (slot_state[i] != SLOT_FREE) && (slot_line[i] == a_line);
-      b_victim_match[i] <= slot_victim[i] && (slot_victim_line[i] == a_line);
-      if (slot_live[i] && slot_set[i] == a_line[5:0]) begin
+      b_slot_match[i] <= (slot_state[i] != SLOT_FREE) && (slot_line[i] == a_probe_line);
+      b_victim_match[i] <= slot_victim[i] && (slot_victim_line[i] == a_probe_line);
+      if (slot_live[i] && slot_set[i] == a_probe_line[5:0]) begin
         b_slot_pins[slot_way[i]] <= 1'b1;
       end
     end
@@ -250,7 +261,8 @@ module check_cache #(
 
   logic refetch_tag_read;
 
-  assign tag_addr = c_alloc_tag ? c_set : (a_valid ? a_line[5:0] : (refetch_tag_read ? refetch_set : flush_set));
+  assign tag_addr = c_alloc_tag ? c_set
+                    : (a_valid ? a_probe_line[5:0] : (refetch_tag_read ? refetch_set : flush_set));
   assign tag_ce = c_alloc_tag ? 4'b0001 << c_way : {4{a_valid || refetch_tag_read || flush_tag_read}};
   assign tag_we = c_alloc_tag ? 4'b0001 << c_way : 4'b0000;
   assign tag_wdata = {1'b0, ~^c_tag[23:16], ~^c_tag[15:8], ~^c_tag[7:0], c_tag};
@@ -271,6 +283,9 @@ module check_cache #(
   logic [SLOT_INDEX-1:0] slot_hit_index;
   logic        victim_busy;
   logic        retry;
+  logic        conflict;
+  logic                  b_free_found;
+  logic [SLOT_INDEX-1:0] b_free_index;
   logic        writeback_busy;
 
   assign b_set = b_line[5:0];
@@ -282,7 +297,7 @@ module check_cache #(
   logic [5:0] c_previous_set;
   logic [1:0] c_previous_way;
 
-  assign pin_query_set = a_line[5:0];
+  assign pin_query_set = a_probe_line[5:0];
 
   always_ff @(posedge clk) begin
     c_previous_set <= lookup_result_set;
@@ -293,7 +308,7 @@ module check_cache #(
     if (!rst_n) begin
       c_previous_valid <= 1'b0;
     end else begin
-      c_previous_valid <= lookup_result_valid && !lookup_result_retry;
+      c_previous_valid <= (lookup_result_valid && !lookup_result_retry) || c_prefetch_alloc;
     end
   end
 
@@ -351,9 +366,15 @@ module check_cache #(
     end
   end
 
+  // A prefetch that allocates drops no lookup. The scheduler left the cycle behind it empty, so no
+  // lookup reads the tags while they are written. The lookup in stage B read its tags before the
+  // allocation, so it retries if it is of the same set, and it retries on a miss with a dirty victim
+  // if the allocation has one too, since the write-back buffer has not seen that yet. It takes the
+  // next free slot. Such a retry turns no idle slot into a fill request.
   assign victim_busy = |b_victim_match;
-  assign retry = victim_busy
-                 || (!hit && (!victim_found || !slot_free_found || (victim_dirty && writeback_busy)));
+  assign conflict = c_prefetch_alloc && ((b_set == c_set) || (!hit && victim_dirty && c_victim_dirty));
+  assign retry = victim_busy || conflict
+                 || (!hit && (!victim_found || !b_free_found || (victim_dirty && writeback_busy)));
   assign b_commit = b_valid && !squash;
 
   always_ff @(posedge clk) begin
@@ -361,11 +382,16 @@ module check_cache #(
       lookup_result_valid <= 1'b0;
       lookup_result_retry <= 1'b0;
       lookup_result_alloc <= 1'b0;
+      c_prefetch_alloc <= 1'b0;
+      c_conflict <= 1'b0;
       c_alloc_tag <= 1'b0;
     end else begin
-      lookup_result_valid <= b_commit;
-      lookup_result_retry <= b_commit && retry;
-      lookup_result_alloc <= b_commit && !retry && !hit;
+      // A prefetch reports nothing to the scheduler. One that hits or has to retry is dropped.
+      lookup_result_valid <= b_commit && !b_prefetch;
+      lookup_result_retry <= b_commit && retry && !b_prefetch;
+      lookup_result_alloc <= b_commit && !retry && !hit && !b_prefetch;
+      c_prefetch_alloc <= b_commit && !retry && !hit && b_prefetch;
+      c_conflict <= b_commit && conflict;
       c_alloc_tag <= b_commit && !retry && !hit;
     end
   end
@@ -377,7 +403,6 @@ module check_cache #(
   logic [29:0]           c_line;
   logic                  c_slot_hit;
   logic [SLOT_INDEX-1:0] c_slot_index;
-  logic                  c_victim_dirty;
   logic [29:0]           c_victim_line;
   logic [SLOT_INDEX-1:0] c_free_index;
   logic                  c_ok;
@@ -397,11 +422,129 @@ module check_cache #(
     c_slot_index <= slot_hit_index;
     c_victim_dirty <= victim_dirty;
     c_victim_line <= {tag_rdata[victim_way][23:0], b_set};
-    c_free_index <= slot_free_index;
+    c_free_index <= b_free_index;
+  end
+
+  always_comb begin
+    b_free_found = 1'b0;
+    b_free_index = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (!slot_live[i] && !(c_prefetch_alloc && c_free_index == SLOT_INDEX'(i))) begin
+        b_free_found = 1'b1;
+        b_free_index = SLOT_INDEX'(i);
+      end
+    end
   end
 
   assign c_ok = lookup_result_valid && !lookup_result_retry;
   assign c_alloc = lookup_result_alloc;
+
+  // ----------------------------------------------------------------------
+  // PREFETCH
+  // ----------------------------------------------------------------------
+
+  // A cold stream is a run of lookups that need their words, each moving on to the next check line
+  // within 128 cycles and finding it missing or still filling. From its fourth such step on, every step
+  // asks for the check line PREFETCH_DISTANCE further on, and the run then also goes on over lines that
+  // its prefetches brought in. The request runs through the lookup stages in a cycle that the scheduler
+  // leaves free, and allocates a slot that wants its fill as a read's miss would. Warm lines and slow
+  // or short runs take no prefetch, so they cost no lookup cycle.
+  logic        stream_valid;
+  logic [29:0] stream_line;
+  logic [6:0]  stream_age;
+  logic [1:0]  stream_run;
+  logic        stream_new;
+  logic        stream_step;
+  logic        prefetch_start;
+  logic        prefetch_pending;
+  logic [29:0] prefetch_line;
+  logic [1:0]  region_index;
+  logic [2:0]  region_count;     // pairs of table entries compared with the prefetch line
+  logic [1:0]  region_hit;
+  logic        prefetch_mapped;
+
+  assign stream_new = c_ok && c_need && (!stream_valid || c_line != stream_line);
+  assign stream_step = stream_new && stream_valid && (c_line == stream_line + 30'd1) && (stream_age != 7'h7F)
+                       && (c_alloc || c_slot_hit || stream_run == 2'd3);
+  assign prefetch_start = stream_step && stream_run == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (stream_new) begin
+      stream_line <= c_line;
+    end
+    if (prefetch_start) begin
+      prefetch_line <= c_line + 30'(PREFETCH_DISTANCE);
+    end
+    if (prefetch_go) begin
+      a_prefetch_line <= prefetch_line;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_valid <= 1'b0;
+      stream_age <= '0;
+      stream_run <= '0;
+      prefetch_pending <= 1'b0;
+      region_index <= '0;
+      region_count <= 3'd4;
+      prefetch_mapped <= 1'b0;
+    end else begin
+      if (stream_new) begin
+        stream_valid <= 1'b1;
+        stream_age <= '0;
+        stream_run <= !stream_step ? 2'd0 : (stream_run == 2'd3 ? 2'd3 : stream_run + 2'd1);
+      end else if (stream_age != 7'h7F) begin
+        stream_age <= stream_age + 7'd1;
+      end
+      prefetch_pending <= prefetch_start
+                          || (prefetch_pending && !prefetch_go && !flush_busy
+                              && (region_count != 3'd4 || prefetch_mapped));
+      region_index <= region_index + 2'd1;
+      if (prefetch_start) begin
+        region_count <= '0;
+        prefetch_mapped <= 1'b0;
+      end else if (region_count != 3'd4) begin
+        region_count <= region_count + 3'd1;
+        if (|region_hit) begin
+          prefetch_mapped <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Only the check area of a protected region is read, so a stream that reaches the end of its
+  // region sends no request outside it. The table is compared two entries a cycle, which keeps the
+  // compare small, and the prefetch waits the four cycles.
+  for (genvar h = 0; h < 2; h++) begin : g_region
+    logic [143:0] entry;
+    logic [5:0]   size;
+    logic [29:0]  mask;
+    logic [29:0]  check_base;
+
+    assign entry = region_table[{region_index, 1'(h)}];
+    assign size = entry[109:104];
+
+    always_comb begin
+      for (int k = 0; k < 30; k++) begin
+        mask[k] = (6'(k + 6) < size);
+      end
+    end
+
+    assign check_base = {entry[99:96], entry[95:76], 6'd0} | (mask & ~(mask >> 3));
+    assign region_hit[h] = entry[127] && entry[112] && (size >= 6'd12) && (size <= 6'd36)
+                           && ((prefetch_line & ~(mask >> 3)) == check_base);
+  end
+
+  // The scheduler holds its lookup in the cycle the prefetch enters, so a run of lookups cannot starve
+  // it, and again two cycles later, which leaves the tag memories free for its tag write. One prefetch
+  // is in the stages at a time.
+  logic prefetch_ready;
+
+  assign prefetch_ready = prefetch_pending && region_count == 3'd4 && prefetch_mapped && !refetch_valid
+                          && !flush_busy && !a_prefetch && !b_prefetch;
+  assign lookup_hold = prefetch_ready || b_prefetch;
+  assign prefetch_go = prefetch_ready && !squash;
 
   // ----------------------------------------------------------------------
   // CHECK-WORD BANKS AND PARITY FILES
@@ -737,7 +880,7 @@ module check_cache #(
   logic [SLOT_INDEX-1:0] refetch_slot;
   logic                  refetch_busy;
 
-  assign alloc = c_alloc;
+  assign alloc = c_alloc || c_prefetch_alloc;
 
   always_comb begin
     refetch_busy = 1'b0;
@@ -770,8 +913,8 @@ module check_cache #(
   assign refetch_tag_read = refetch_valid && !refetch_tag_wait && !refetch_busy && refetch_free_found
                             && !a_valid && !c_alloc_tag;
   assign refetch_accept = refetch_tag_wait && refetch_valid && !refetch_busy && refetch_free_found
-                          && !(c_alloc && refetch_slot == c_free_index)
-                          && !(b_valid && refetch_slot == slot_free_index);
+                          && !(alloc && refetch_slot == c_free_index)
+                          && !(b_valid && refetch_slot == b_free_index);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -819,7 +962,7 @@ module check_cache #(
       victim_from_slot <= 1'b0;
     end else begin
       // Lookup result
-      if (c_ok) begin
+      if (c_ok || c_prefetch_alloc) begin
         plru[c_set] <= plru_touch(plru[c_set], c_way);
       end
       if (c_ok && c_hit && c_need && c_slot_hit
@@ -894,7 +1037,7 @@ module check_cache #(
 
       // Flush, and a lookup that had to retry, ask every slot that waits for marks to fetch its
       // line: such slots pin their ways and hold slots until their line is complete.
-      if (flush_phase == 2'd1 || (lookup_result_valid && lookup_result_retry)) begin
+      if (flush_phase == 2'd1 || (lookup_result_valid && lookup_result_retry && !c_conflict)) begin
         for (int i = 0; i < SLOTS; i++) begin
           if (slot_state[i] == SLOT_IDLE) begin
             slot_state[i] <= SLOT_WANT;

@@ -66,6 +66,7 @@ module sched_if #(
   input  logic [5:0]   lookup_result_set,
   input  logic [1:0]   lookup_result_way,
   input  logic [5:0]   pin_query_set,
+  input  logic         lookup_hold,
   output logic [3:0]   pin_mask,
 
   // Write records for the write path
@@ -428,13 +429,14 @@ module sched_if #(
     end
   end
 
-  // Lookups pause while a refetch waits, so it finds a cycle to read its tag.
+  // Lookups pause while a refetch waits, so it finds a cycle to read its tag, and in the two cycles
+  // that the cache takes for a prefetch.
   logic take_read;
   logic take_write;
 
   assign take_read = read_found && read_credit && !(write_found && write_age < read_age);
   assign take_write = write_found && write_credit && !(read_found && read_age < write_age);
-  assign issue = (take_read || take_write) && !squash && !refetch_valid;
+  assign issue = (take_read || take_write) && !squash && !refetch_valid && !lookup_hold;
   assign issue_index = take_read ? read_index : write_index;
   assign issue_entry = pending[issue_index];
 
