@@ -114,22 +114,15 @@ RULE_TRACKER_OLDEST     a tracker entry looks up only once oldest on its line   
 Results
 -------
 
-Model       States     Rules       Time (s)
-==========  =========  ==========  ========
-messages    736,332    2,103,518   26
-pipeline    5,334,503  11,126,083  183
-==========  =========  ==========  ========
-=======
 All three builds pass with every rule in place. Run times are wall-clock
-with three threads, and include rumur's liveness proof (with four threads the
-first two took 18 and 130 s).
+with three threads on a loaded machine, and include rumur's liveness proof.
 
 =================  =========  ==========  ========
 Model              States     Rules       Time (s)
 =================  =========  ==========  ========
-messages           736,332    2,103,518   23
-pipeline           5,421,218  11,303,754  171
-pipeline_prefetch  323,400    630,659     7
+messages           736,332    2,103,518   47
+pipeline           5,334,503  11,126,083  204
+pipeline_prefetch  322,056    627,931     8
 =================  =========  ==========  ========
 
 With one rule removed, each model fails as follows. The whole
