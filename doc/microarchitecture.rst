@@ -154,6 +154,7 @@ check-word banks       8 x 256 x 64               bank k holds word k, address {
 parity files           2 x 128 x 64               one row per check line, way[1] picks
                                                   the file, written under mask
 write-back buffer      1 line                     victim or flush line
+flush hold             1                          line and way of the last flush read
 =====================  =========================  =================================
 
 Slot states are free, idle (allocated, only marks from full writes), want,
@@ -175,6 +176,15 @@ A dirty victim's words are read in the first cycle with no fill write and
 captured in the write-back buffer. Its line address stays in the slot until
 its write-back is granted, and a lookup that matches it retries (DR-9). The
 slot's own fill is requested only after the victim read.
+
+A line read by a flush is held in the same way. It stays in the cache as a
+clean line, so a lookup of its set can evict it without a write-back, and a
+later miss on it would then fill the old copy from DRAM ahead of the waiting
+write-back. The flush read therefore keeps the line and way in the flush hold
+until the write-back is granted. A lookup or prefetch that matches the line
+retries in stage B, and a refetch of that set and way waits. The compare is
+made in stage A and registered, as for the slots, so stage B sees one more
+flop in its retry.
 
 Bank ports per cycle, in priority order:
 

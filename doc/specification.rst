@@ -382,7 +382,8 @@ The models also needed these decisions, which the design follows:
 
 * a read and a write accepted in the same cycle are ordered write first,
 * a lookup that matches a held victim waits and retries, and neither hits on
-  it nor allocates,
+  it nor allocates. A line is held from its eviction, or from its read by a
+  flush, until its write-back is granted,
 * a joined partial write adds one pending W transfer, and the merged write
   waits for all of them.
 

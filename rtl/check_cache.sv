@@ -137,6 +137,9 @@ module check_cache #(
   logic [SLOTS-1:0]       slot_victim;       // victim write-back not yet granted
   logic [SLOTS-1:0][29:0] slot_victim_line;
   logic [SLOTS-1:0]       slot_victim_read;  // victim words not yet read from the banks
+  logic                   flush_victim;      // flush write-back not yet granted
+  logic [29:0]            flush_victim_line;
+  logic [1:0]             flush_victim_way;
 
   logic [SLOTS-1:0]       slot_live;
 
@@ -207,6 +210,7 @@ module check_cache #(
   logic        b_need;
   logic [SLOTS-1:0] b_slot_match;
   logic [SLOTS-1:0] b_victim_match;
+  logic             b_flush_match;
   logic [3:0]       b_slot_pins;      // ways of the set held by fill slots, found in stage A
   logic        c_alloc_tag;
   logic        c_prefetch_alloc;
@@ -247,6 +251,7 @@ module check_cache #(
     b_word <= a_word;
     b_need <= a_need || a_prefetch;
     b_slot_pins <= '0;
+    b_flush_match <= flush_victim && (flush_victim_line == a_probe_line);
     for (int i = 0; i < SLOTS; i++) begin
       b_slot_match[i] <= (slot_state[i] != SLOT_FREE) && (slot_line[i] == a_probe_line);
       b_victim_match[i] <= slot_victim[i] && (slot_victim_line[i] == a_probe_line);
@@ -371,7 +376,7 @@ module check_cache #(
   // allocation, so it retries if it is of the same set, and it retries on a miss with a dirty victim
   // if the allocation has one too, since the write-back buffer has not seen that yet. It takes the
   // next free slot. Such a retry turns no idle slot into a fill request.
-  assign victim_busy = |b_victim_match;
+  assign victim_busy = (|b_victim_match) || b_flush_match;
   assign conflict = c_prefetch_alloc && ((b_set == c_set) || (!hit && victim_dirty && c_victim_dirty));
   assign retry = victim_busy || conflict
                  || (!hit && (!victim_found || !b_free_found || (victim_dirty && writeback_busy)));
@@ -889,6 +894,9 @@ module check_cache #(
         refetch_busy = 1'b1;
       end
     end
+    if (flush_victim && flush_victim_line[5:0] == refetch_set && flush_victim_way == refetch_way) begin
+      refetch_busy = 1'b1;
+    end
   end
 
   // Allocation takes the free slot first, so a refetch in the same cycle waits.
@@ -960,6 +968,7 @@ module check_cache #(
       slot_beat1 <= '0;
       victim_pending <= 1'b0;
       victim_from_slot <= 1'b0;
+      flush_victim <= 1'b0;
     end else begin
       // Lookup result
       if (c_ok || c_prefetch_alloc) begin
@@ -1006,6 +1015,8 @@ module check_cache #(
       end
 
       // Flush read of a dirty line
+      // The line is clean once read but its write-back may wait behind a held write stream. Its address
+      // is held like a slot victim's, so that an eviction and a new fill of the line can't overtake it.
       if (flush_read) begin
         victim_pending <= 1'b1;
         victim_from_slot <= 1'b0;
@@ -1013,6 +1024,9 @@ module check_cache #(
         victim_way_q <= flush_way;
         victim_line <= {tag_rdata[flush_way][23:0], flush_set};
         line_dirty[flush_set][flush_way] <= 1'b0;
+        flush_victim <= 1'b1;
+        flush_victim_line <= {tag_rdata[flush_way][23:0], flush_set};
+        flush_victim_way <= flush_way;
       end
 
       // Victim read done
@@ -1024,7 +1038,9 @@ module check_cache #(
       end
 
       // Write-back granted: the victim address is released
+      // A flush read starts only with the write-back buffer empty, so the next grant is its own.
       if (writeback_grant) begin
+        flush_victim <= 1'b0;
         for (int i = 0; i < SLOTS; i++) begin
           if (slot_victim[i] && slot_victim_line[i] == wb_line) begin
             slot_victim[i] <= 1'b0;
