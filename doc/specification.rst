@@ -215,6 +215,14 @@ which mixes the two domains or ends on the first stage of a synchronizer.
 Clock gates wrap the kit's ``ICGx1`` cell with its test enable on
 ``scan_en``.
 
+Capture also runs at 100 MHz, so the test has no at-speed capture and
+``scan_en`` never switches while ``clk`` runs at speed. The ``func``
+constraints hold ``scan_en`` and ``scan_mode`` low by case analysis and time
+no path from them, and ``shift`` holds both high. The layout flow repairs with
+the ``func`` constraints. The hold checks of the scan inputs of the kit's scan
+flip-flops do not depend on ``scan_en``, so the chains still get their hold
+repair there.
+
 Floorplan
 ---------
 
@@ -292,11 +300,16 @@ west AXI     410 ps     472 ps        input and output flops near the edge
 east links   345 ps     537 ps        the scheduler abuts the block
 APB          5 ns       4.97 ns       on ``apb_pclk``
 fault        360 ps     522 ps        outputs only, from ``clk`` flops
-scan         30%        609 ps        of the ``clk`` period, in ``func``
+scan         30%        609 ps        of the ``clk`` period, in ``func``;
+                                          ``scan_in`` and ``scan_out`` only
 ===========  =========  ============  =====================================
 
 The inside figures are the period less the outside budget and the setup
 uncertainty, before clock skew. Every port so has a flip-flop next to its pin.
+The budgets count from the register nearest the mean clock arrival at the
+first corner that a timing session loads, the slow one in the layout flow, so
+that the flow's two-corner sessions and a sign-off session at SS count from
+the same register.
 
 Three timings are fixed by the architecture:
 

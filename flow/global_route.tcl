@@ -15,13 +15,7 @@ global_route -congestion_report_file $report_folder/congestion.rpt -congestion_i
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-# The scan enable's tree is fixed, and its global routes run longer and lower
-# than the drawn trunk, so its paths would be the worst that setup repair sees
-# and can't mend; the whole repair was then taken back. Its paths are left to
-# sign-off for this repair.
-set_false_path -setup -from [get_ports scan_en] -to [get_clocks clk]
 repair_timing -setup -setup_margin $route_setup_margin
-unset_path_exceptions -setup -from [get_ports scan_en] -to [get_clocks clk]
 repair_timing -hold -hold_margin $route_hold_margin
 adopt_region_buffers
 detailed_placement

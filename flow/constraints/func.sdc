@@ -6,6 +6,13 @@ create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# MODE
+# Capture runs at the shift clock's 100 MHz, never at speed, so the scan enable
+# never switches in this mode and is held low.
+set_case_analysis 0 [get_ports scan_en]
+# The test mode is held low outside test.
+set_case_analysis 0 [get_ports scan_mode]
+
 # OCV
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -23,63 +30,20 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # PORT BUDGET REFERENCE
-# The port budgets count from the register nearest the clock's mean arrival.
-# That register must not sit behind a clock gate: the gates' test enable is
-# the scan_en input, and a timing report from an input that gates the clock
-# ahead of the reference pin doesn't end. A gated choice is replaced by the
-# ungated register nearest the mean.
-proc behind_clock_gate {pin} {
-    set net [get_nets -of_objects $pin]
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {[llength $driver] != 1} { return 0 }
-        set cell [get_property [get_cells -of_objects $driver] ref_name]
-        if {[string match ICG* $cell]} { return 1 }
-        if {![string match {BUF*} $cell] && ![string match {INV*} $cell]} { return 0 }
-        set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
-    }
-    return 0
+# The budgets count from the register nearest the mean clock arrival at the
+# first corner loaded. With both corners loaded the helper ranks registers by
+# the worse corner, and takes another register than a slow-corner session.
+proc port_reference {clock} {
+    if {[info commands ::clock_arrival::sinks] eq ""} { return [at_mean_arrival $clock] }
+    set pins [lindex [::clock_arrival::sinks $clock] 1]
+    if {![dict size $pins]} { return [list -clock $clock] }
+    set mean [::clock_arrival::mean $pins]
+    set ranked [lmap {pin time} $pins { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin }]
+    list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
 }
 
-proc ungated_reference {clock} {
-    set words [at_mean_arrival $clock]
-    if {[llength $words] < 4 || ![behind_clock_gate [lindex $words 3]]} { return $words }
-    # Register latencies at each corner, from the same measure that picked the pin.
-    set latencies {}
-    set objects {}
-    if {[info commands ::clock_arrival::measure] ne ""} {
-        lassign [::clock_arrival::measure $clock] name pins means
-        dict for {pin corners} $pins {
-            dict set latencies [get_full_name $pin] $corners
-            dict set objects [get_full_name $pin] $pin
-        }
-    } else {
-        dict for {corner pins} [::clock_arrival::sinks $clock] {
-            dict for {pin time} $pins {
-                dict set latencies [get_full_name $pin] $corner $time
-                dict set objects [get_full_name $pin] $pin
-            }
-        }
-    }
-    set means {}
-    dict for {pin corners} $latencies { dict for {corner time} $corners { dict lappend means $corner $time } }
-    set means [dict map {corner times} $means { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
-    set best ""
-    set best_off 0
-    foreach name [lsort [dict keys $latencies]] {
-        set off 0
-        dict for {corner time} [dict get $latencies $name] { set off [expr {max($off, abs($time - [dict get $means $corner]))}] }
-        if {$best ne "" && $off >= $best_off} continue
-        if {[behind_clock_gate [dict get $objects $name]]} continue
-        set best $name
-        set best_off $off
-    }
-    if {$best eq ""} { return $words }
-    list -clock $clock -reference_pin [dict get $objects $best]
-}
-
-set core_edge [ungated_reference clk]
-set apb_edge [ungated_reference apb_pclk]
+set core_edge [port_reference clk]
+set apb_edge [port_reference apb_pclk]
 
 # WEST: AXI SLAVE
 set axi_in [get_ports axi_* -filter "direction == input"]
@@ -110,27 +74,17 @@ set_output_delay {*}$apb_edge -max 5000 $apb_out
 set_output_delay {*}$apb_edge -min 0 $apb_out
 
 # SOUTH: TEST
-# The test inputs stay timed in this mode, at 30% of the period of the clock
-# that they reach. The last chain holds the APB domain's flops.
-set test_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
-                        scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+# The last chain holds the APB domain's flops.
+set test_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+                        scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set test_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
                          scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$core_edge -max 273 $test_in
 set_input_delay {*}$core_edge -min 0 $test_in
 set_output_delay {*}$core_edge -max 273 $test_out
 set_output_delay {*}$core_edge -min 0 $test_out
-# No cell reads the test mode in this mode, and a delay from the tree's
-# reference pin would leave the port as an endpoint of its own.
-set_input_delay -clock clk -max 273 [get_ports scan_mode]
-set_input_delay -clock clk -min 0 [get_ports scan_mode]
 set_input_delay {*}$apb_edge -max 3000 [get_ports scan_in[15]]
 set_input_delay {*}$apb_edge -min 0 [get_ports scan_in[15]]
-# The scan enable is held low in this mode and also reaches the APB domain's
-# flops. Those paths get the 30% of the APB period that scan_in[15] gets, in
-# place of the one-period bound of the crossings below, which the enable's
-# tree across the block can't meet.
-set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_pclk] 3000
 set_output_delay {*}$apb_edge -max 3000 [get_ports scan_out[15]]
 set_output_delay {*}$apb_edge -min 0 [get_ports scan_out[15]]
 
