@@ -98,7 +98,11 @@ In the ordered mode, reads return oldest first. In the adversarial mode
 reads of different ordering IDs return in random order with random extra
 latency up to 60 cycles, beats of different reads interleave, and one cycle
 in ten has no beat. ``sch_req_ready`` and ``sch_wd_ready`` can be held low or
-dropped at random.
+dropped at random, and ``sch_req_ready`` can be high in every second cycle
+only. Check-line reads can be returned a set number of cycles late, apart
+from those of one chosen line, and the second beat of a check-line read can
+be held a set number of cycles after the first, while other reads' beats
+pass. The old-line read of the chosen line can be returned in a set cycle.
 
 DRAM is a sparse memory of 64-byte lines that reads as zero where never
 written. The model checks request parity, that every request lies in a
@@ -115,11 +119,18 @@ output is low from the third cycle of a core reset.
 DRAM checks
 ~~~~~~~~~~~
 
-At the end of every run, once traffic is idle, every known line in DRAM is
-compared with the AXI image. After a flush (CTRL.FLUSH until it reads 0)
-every check byte of a protected line must encode its data, a poisoned word
-must decode as uncorrectable, and a line whose bits the bench flipped must
-correct to the written data. STATUS.DIRTY must be clear after the flush.
+Every run ends on a drained design: the bench stops issuing and waits until
+nothing is queued or open at AXI (every B response and every R beat taken),
+the scheduler model holds no request, no east request has come for 48 cycles,
+and DRAM equals the AXI image. The design has no idle status, and a merged
+write whose old-line read was replayed can leave long after its B response,
+so DRAM itself is compared until it holds every answered write. A run that is
+not drained within 20,000 cycles fails (the random runs allow 100,000 cycles,
+their traffic included). Then every known line in DRAM is compared with the
+AXI image and reported. After a flush (CTRL.FLUSH until it reads 0) every
+check byte of a protected line must encode its data, a poisoned word must
+decode as uncorrectable, and a line whose bits the bench flipped must correct
+to the written data. STATUS.DIRTY must be clear after the flush.
 
 Fault outputs and error log
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -142,11 +153,15 @@ Plusargs                   What it covers
                            random full-line bursts (INCR 2 to 16, WRAP 2) at once, no
                            back-pressure; throughput figures and power activity
 +test=partial              416 partial lines with check lines resident: 32-byte writes to
-                           consecutive addresses with the upper or the lower half first,
-                           lines with strobe holes, INCR 8 bursts;
-                           then 96 lines whose second half follows the first by 20 to 43
-                           lines, around the return of the old data; then 48 lower halves
-                           alone, back to back, on lines whose upper half stays as it was
+                           consecutive addresses with the upper or the lower half first, lines
+                           with strobe holes, INCR 8 bursts; then 96 lines whose second half
+                           follows the first by 20 to 43 lines, around the return of the old
+                           data; for every tracker entry, a lower half that reaches the entry of
+                           its upper half in the cycle after its first old beat, the second
+                           following four cycles later; then 48 lower halves alone, back to
+                           back, on lines whose upper half stays as it was; then a cold stream
+                           of 352 lines of 32-byte writes, two to a line, on check lines that
+                           are not resident
 +test=latency              isolated reads of every shape, then 64 back-to-back reads with
                            WRAP at both offsets, check lines resident; then 32 one-line
                            reads and 32 one-line writes presented together, with the
@@ -180,6 +195,14 @@ Plusargs                   What it covers
                            after a flush and a planned core reset:
                            16 full writes to 16 cold check lines, then a read or a full write
                            to a 17th, and four full writes to one set, then a fifth miss there;
+                           after a flush, 16 passes of 16 read misses to 16 check lines at
+                           once, their fills returned 400 cycles late and their beats 6
+                           cycles apart, done within 940 cycles, except the fill of miss k
+                           in pass k, which returns at once, after which a full write that
+                           misses must take slot k and leave within 150 cycles, and a read
+                           of a resident line beside its idle slot must complete; a read
+                           of a resident line beside an idle slot of a full write in
+                           another way of its set;
                            a full write or a read that hit, held back by withheld write data
                            while five other lines of its set miss, then a read-back;
                            a partial, a full and a partial write to one line with one ID, back
@@ -190,13 +213,14 @@ Plusargs                   What it covers
                            check line resident and cold, then a read after B;
                            a read stream with eight writes while ``sch_req_ready`` is high in
                            every second cycle, in both phases, with 120- and 40-cycle round
-                           trips, every write leaving east and answered within 500 cycles
+                           trips, every write leaving east and answered within 500 cycles;
+                           request link starvation (below)
 +test=random +seed=1       500 random bursts over a hot protected area, an unprotected area,
 +test=random +seed=2       the edge of a 4 KB region and unmapped space, with back-pressure on
                            every link and adversarial returns
 =========================  =====================================================================
 
-Every run ends with idle traffic, the DRAM comparison before and after a
+Every run ends drained, with the DRAM comparison before and after a
 flush, and a check that no unexpected status bit or log entry remains. A
 watchdog fails a run that passes its cycle limit or sees no AXI handshake
 for 5,000 cycles with transfers open.
@@ -226,6 +250,23 @@ DR-16    stream
 
 DR-12 concerns the floorplan and has no bench case.
 
+Request link starvation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The last step of the models run (SR-6) holds ``sch_req_ready`` high in every
+second cycle for 4,000 cycles, first in the phase in which the model takes
+reads from a free link (the read phase) and then in the other (the write
+phase). The master keeps four one-line reads and four writes queued at every
+moment, to resident lines of two areas of 16 KB, so that reads and writes
+always wait at the block's inputs. The writes are full lines in one pass and lower
+halves in another, each half adding an old-line read and a merged write. A
+line must reach the request link within 500 cycles (``REQUEST_BOUND``) of its
+acceptance (its AR handshake, or the later of its AW handshake and its last W
+beat), and a half line within one more 120-cycle round trip. After the first
+line that waits longer, the step stops issuing and frees the link, so the
+rest drains and the run goes on. The step prints the longest wait of each
+kind.
+
 Figures
 -------
 
@@ -249,10 +290,13 @@ lockstep_report_cycles          lockstep  largest gap from the first affected tr
                                           path) to ``fault_lockstep``
 read_stream_gbytes_per_s        stream    all read bytes over first AR to last R
 write_stream_gbytes_per_s       stream    all write bytes over first AW to last B
+cold_partial_cycles_per_line    partial   as partial_cycles_per_line, on the cold stream of
+                                          32-byte writes
 ==============================  ========  ====================================================
 
-The stream figures are printed and not judged. An address-path fault is
-often reported before its request leaves, which gives a negative gap.
+The stream figures and the cold partial figure are printed and not judged. An
+address-path fault is often reported before its request leaves, which gives a
+negative gap.
 
 Running
 -------
@@ -261,8 +305,9 @@ Verilator builds the bench from the project root with the RTL, the SRAM
 models and ``tb/files.f`` (``--binary --timing``), and the binary runs once
 per plusargs entry with ``+period_ns=0.909`` added. The same files run in
 the team's simulator (see ``tools/``) with the run's plusargs and a seed.
-All twelve runs together take about 18 seconds in Verilator, of which the
-stream run takes about 7 and the lockstep run about 3.5.
+All twelve runs together take about 29 seconds in Verilator, of which the
+stream run takes about 8.5, the models run about 7, the lockstep run about
+3.5 and the partial run about 3.
 
 Four-state check
 ----------------
@@ -353,7 +398,10 @@ Chain  Clock         Length      Inverts   Shift result
 Results
 -------
 
-All twelve runs pass in Verilator and in the simulator. The figures are:
+Eleven of the twelve runs pass in Verilator and in the simulator. The models
+run fails in its starvation step, which the arbiter of the current RTL
+(reads in even cycles, writes in odd cycles) does not meet. The figures are
+the same in both:
 
 =============================  ===========  ======
 Figure                         Measured     Limit
@@ -365,25 +413,55 @@ read_latency_cycles            6            6
 lockstep_report_cycles         4            6
 read_stream_gbytes_per_s       10.8         30.3
 write_stream_gbytes_per_s      10.8         30.3
+cold_partial_cycles_per_line   5.80         none
 =============================  ===========  ======
 
 The cold streams stay far below their aim. The four-state check and the scan
 shift check pass.
+
+In the fill-slot step the 16 read misses of a pass end at most 737 cycles
+after the first AR (bound 940), and the full write that misses on the one
+free slot reaches the link within 21 cycles (bound 150). The random runs
+drain at their first DRAM comparison with seeds 1 to 8, so no late merged
+write was seen there.
+
+The starvation step gave these longest waits from acceptance to the request
+link, in cycles:
+
+=========================  ===========  ====  =====
+Writes                     Link ready   Read  Write
+=========================  ===========  ====  =====
+full lines                 read phase   38    65
+full lines                 write phase  117   31
+32-byte                    read phase   140   1,771
+32-byte                    write phase  229   284
+=========================  ===========  ====  =====
+
+With full lines neither kind starves, because translation order is shared:
+once the write queue is full, the next write holds up the reads behind it,
+and the read queue empties. Lower halves add old-line reads, which take the
+even cycles along with the AXI reads, and in the read phase the writes wait
+until the master stops issuing. The 1,771 cycles were measured with the bound
+lifted. With the bound in place the step fails after 862 cycles, when a write
+has waited 620 cycles, and the run drains and passes everything else.
 
 Checking the checks
 -------------------
 
 Each output check was seen to fail on a bad input. A wrapper around the
 design, built outside the repository, corrupted one output at a time by
-plusarg: the parity of ``axi_b``, ``axi_r``, ``sch_req``, ``sch_wd`` and
-APB read data, and, with parity kept consistent, ``rdata``, ``rpoison``,
+plusarg: the parity of ``axi_b``, ``axi_r``, ``sch_req``, ``sch_wd`` and APB
+read data, and, with parity kept consistent, ``rdata``, ``rpoison``,
 ``rresp``, ``rlast``, ``rid``, ``bresp``, ``sch_wd_data``, ``sch_wd_mask``,
 ``sch_req_addr``, ``scan_out`` and ``fault_correctable``. Every corruption
 failed the latency or lockstep run with the matching message. The DRAM
 comparison, the read scoreboard, the error log check and the watchdog failed
 on earlier versions of the design, on a WRAP write stored in swapped halves,
 on miscorrected data after a fill with a parity error and on a deadlock of
-two partial writes.
+two partial writes. The drain failed on the mutants that lose merged bytes
+(not drained after 20,000 cycles, DRAM differing from the image), the 16
+fill-slot passes on the fill-slot mutants, and the starvation step fails on
+the current arbiter.
 
 Two steps were added for mutants that the runs missed, and each failed on
 its mutant: the single-bit error at every position on a checker-copy
@@ -409,11 +487,15 @@ Mutant check
 ------------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
-control logic, and starts every run from all-ones register contents. With no
-mutant on, all twelve runs pass. On the current RTL it catches 26 of 30 (26
-needed) and 14 of 20 in control logic (14 needed), so both bars are met.
+control logic, and starts every run from all-ones register contents. The
+starvation step fails on the current arbiter, so the check was run with its
+bound lifted and the step otherwise unchanged. With no mutant on, all twelve
+runs then pass. On the current RTL it catches 28 of 30 (26 needed) and
+16 of 20 in control logic (14 needed), so both bars are met. Before the
+fill-slot and join-window steps it caught 26 and 14.
 
-Two steps were added for control mutants that the runs missed:
+These steps were added for mutants that the runs missed, and each was seen
+to fail on its mutant:
 
 * Tracker entry 13's beat 1 never set at allocation keeps its old mark for
   ever, and from any start an earlier line with both halves leaves it set.
@@ -426,31 +508,63 @@ Two steps were added for control mutants that the runs missed:
   lines). The latency run now ends with one-line reads and writes presented
   together, with the balance watch of the master on; with the mutant, after
   every read seven or more writes are taken in a row while AR waits.
+* Fill slot 13 left out of the search that tells whether any slot is free
+  (the index search still takes it) makes a miss retry while slot 13 is the
+  only free slot. Each pass of the fill-slot step frees one slot early and
+  sends a full write that misses; with the mutant, the write of pass 13 waits
+  for the first slow fill and passes its 150-cycle bound.
+* A fill slot's beat 0 mark cleared in every cycle clears the mark of slot 0
+  whenever all 16 slots are live, so a fill whose beats arrive apart never
+  ends. The fill-slot step holds the two beats of every fill 6 cycles apart
+  with all 16 slots live; with the mutant, slot 0's fill never ends and the
+  step fails its bounds in pass 0.
+* The presence compare of the read path that ignores the way of one slot
+  makes a read wait for an idle slot in another way of its set, which no
+  query then asks to fetch. Each pass of the fill-slot step reads a resident
+  line beside the idle slot of its full write; with the mutant, the read of
+  pass 2 hangs.
+* Tracker entry 17 taken as joinable in every state lets a lower half join in
+  the first cycle after the entry's first old beat, when the registered
+  compares of the write queue head still show the entry joinable and no
+  merged-write place yet, so beat 0 has been merged without the new bytes.
+  The join-window step holds the upper half's first old beat to a set cycle
+  and the second four cycles later, finds that cycle by bisection on entry 0
+  (a lower half queued 13 cycles before the first old beat) and meets it on
+  every entry; with the mutant, the read-back of entry 17's line fits no
+  allowed value and the run does not drain.
 
 =============================================  =======  =============================================
-Survivor                                       Draw     Why the runs miss it
+Survivor                                       Draw     Why the ports cannot show it
 =============================================  =======  =============================================
-fill slot 13 never free                        all      one slot fewer only costs throughput
-a write record at depth 8 not compared         all      a write that deep still has data arriving
-against a new read                                      at the read's AR, so either order is allowed
+a write record at depth 8 not compared         all      the W buffer holds at most eight beats from
+against a new read                                      their handshake to their record's admission,
+                                                        and every record has at least one beat, so a
+                                                        record with eight ahead of it has not had its
+                                                        last beat taken at the read's pick, nor at
+                                                        its earlier AR, and either order is allowed
 first APB reset synchronizer flop without      all      the APB port leaves reset one cycle early,
 reset                                                   which the interface allows
-tracker entry 17 joinable in every state       all      no second partial write reaches entry 17 in
-                                                        the cycles of its old data's return
-``axi_bid`` reloaded while ``axi_bvalid`` is   control  the B fields are read only with valid
-low
-read-data select taken without a handshake     control  not visible at the ports: the select
-                                                        is read only in the cycle after a
-                                                        handshake, which loads it in both
-                                                        designs, and every register loaded from
-                                                        it is read only with its valid
-a fill slot's beat 0 cleared on every cycle    control  only the slot that the lookup stage
-                                                        names as free is cleared, which is a
-                                                        filling slot only while all 16 slots are
-                                                        live, and then only between beats of a
-                                                        fill that arrive apart
-refetch ignored at issue, presence and         control  not yet analysed
-slot-hit compares
+``axi_bid`` reloaded while ``axi_bvalid`` is   control  the B fields are read only with valid, and
+low                                                     ``axi_bpar`` is reloaded with them
+read-data select taken without a handshake     control  the select is read only in the cycle after
+                                                        a handshake, which loads it in both designs,
+                                                        and every register loaded from it is read
+                                                        only with its valid
+lookups not paused for a waiting refetch       control  the refetch's tag read still waits for a
+                                                        cycle with no lookup, and such cycles come:
+                                                        the read in the snapshot stage stops the
+                                                        read queue, and writes cannot take a lookup
+                                                        in every cycle for longer than their queues
+                                                        last (two W beats per full line, tracker
+                                                        entries for half lines). The snapshot stage
+                                                        pins its way meanwhile, so the refetch is
+                                                        only later
+slot 4's line match left out of the slot hit   control  a line with a live slot had its tag written
+                                                        when the slot was taken, and its way stays
+                                                        pinned, so the tag compare finds it; the
+                                                        slot match decides only when that tag fails
+                                                        its parity, and no input reaches the stored
+                                                        tags
 =============================================  =======  =============================================
 
 Not checked

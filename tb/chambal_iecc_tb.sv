@@ -1337,30 +1337,85 @@ module chambal_iecc_tb;
   // DRAM against the AXI image: data lines always, check words after a flush.
   string dram_check_what = "";
   bit    dram_check_words = 0;
+  bit    dram_check_report = 1;
+  int    dram_check_result = 0;
   event  dram_check_start;
   int    dram_checks_done = 0;
 
-  task automatic check_dram(string what, bit check_words);
+  task automatic check_dram(string what, bit check_words, bit report = 1);
     int ticket;
     ticket = dram_checks_done;
     dram_check_what = what;
     dram_check_words = check_words;
+    dram_check_report = report;
     -> dram_check_start;
     wait (dram_checks_done > ticket);
   endtask
 
   always @(dram_check_start) begin
-    compare_dram(dram_check_what, dram_check_words);
+    dram_check_result = compare_dram(dram_check_what, dram_check_words, dram_check_report);
     dram_checks_done++;
   end
 
-  function automatic void compare_dram(string what, bit check_words);
+  // DRAIN
+
+  // A run ends on the drained design: nothing queued or open at AXI, every B
+  // and R beat taken, no east request open or new for DRAIN_QUIET cycles, and
+  // DRAM equal to the AXI image. The design has no idle status, and a merged
+  // write whose old-line read was replayed can leave long after its B
+  // response, so the bench waits for DRAM itself to hold every answered write.
+  localparam int DRAIN_QUIET = 48;
+  localparam int DRAIN_LIMIT = 20000;
+
+  task automatic drain(string what, int limit = DRAIN_LIMIT);
+    longint start;
+    longint requests;
+    int     quiet;
+    int     polls;
+    start = now_cycle;
+    requests = sched.request_count;
+    quiet = 0;
+    polls = 0;
+    dram_check_result = -1;
+    forever begin
+      @(negedge clk);
+      if (master_idle() && sched.idle() && sched.request_count == requests
+          && now_cycle - last_axi_activity > 4)
+        quiet++;
+      else
+        quiet = 0;
+      requests = sched.request_count;
+      if (quiet >= DRAIN_QUIET) begin
+        check_dram(what, 0, 0);
+        polls++;
+        if (dram_check_result == 0)
+          break;
+        quiet = 0;
+      end
+      if (now_cycle - start > limit) begin
+        string state;
+        if (dram_check_result < 0)
+          state = "not yet compared with";
+        else
+          state = "differs from";
+        fail($sformatf("%s: not drained after %0d cycles: %0d reads, %0d writes (%0d AW, %0d W, %0d AR queued), %0d east reads, %0d east writes, DRAM %s the image after %0d comparisons",
+                       what, limit, open_reads.size(), open_writes, aw_queue.size(), w_queue.size(),
+                       ar_queue.size(), sched.reads.size(), sched.write_queue.size(), state, polls));
+        break;
+      end
+    end
+    if (dram_check_result == 0)
+      $display("%s: drained in %0d cycles, DRAM equal to the image at comparison %0d", what, now_cycle - start, polls);
+  endtask
+
+  // With report clear, nothing is failed and the result is only whether some line differs.
+  function automatic int compare_dram(string what, bit check_words, bit report = 1);
     bit [29:0] line;
     int errors;
     commit_writes(NEVER);
     errors = 0;
     if (!image.first(line))
-      return;
+      return 0;
     do begin
       image_t value;
       bit [511:0] data;
@@ -1369,18 +1424,23 @@ module chambal_iecc_tb;
         continue;
       data = dram_read(line);
       if (!value.protect) begin
-        if (data != value.data && errors < 8) begin
-          fail($sformatf("%s: DRAM line 0x%0h differs from the written data", what, line));
+        if (data != value.data) begin
+          if (!report)
+            return 1;
+          if (errors < 8)
+            fail($sformatf("%s: DRAM line 0x%0h differs from the written data", what, line));
           errors++;
         end
         continue;
       end
       if (!check_words) begin
         for (int w = 0; w < 8; w++)
-          if (!value.poison[w] && !tampered.exists(line) && data[64*w +: 64] != value.data[64*w +: 64]
-              && errors < 8) begin
-            fail($sformatf("%s: DRAM line 0x%0h word %0d is %016h, expected %016h", what, line, w,
-                           data[64*w +: 64], value.data[64*w +: 64]));
+          if (!value.poison[w] && !tampered.exists(line) && data[64*w +: 64] != value.data[64*w +: 64]) begin
+            if (!report)
+              return 1;
+            if (errors < 8)
+              fail($sformatf("%s: DRAM line 0x%0h word %0d is %016h, expected %016h", what, line, w,
+                             data[64*w +: 64], value.data[64*w +: 64]));
             errors++;
           end
         continue;
@@ -1398,25 +1458,35 @@ module chambal_iecc_tb;
           bit [7:0] unused_syndrome;
           result = decode(data[64*w +: 64], check[8*w +: 8], corrected, unused_syndrome);
           if (value.poison[w]) begin
-            if (result != ECC_UNCORRECTABLE && errors < 8) begin
-              fail($sformatf("%s: poisoned word %0d of DRAM line 0x%0h decodes as %s", what, w, line,
-                             result.name()));
+            if (result != ECC_UNCORRECTABLE) begin
+              if (!report)
+                return 1;
+              if (errors < 8)
+                fail($sformatf("%s: poisoned word %0d of DRAM line 0x%0h decodes as %s", what, w, line,
+                               result.name()));
               errors++;
             end
           end else if (tampered.exists(line)) begin
-            if ((result == ECC_UNCORRECTABLE || corrected != value.data[64*w +: 64]) && errors < 8) begin
-              fail($sformatf("%s: word %0d of DRAM line 0x%0h does not correct to the written data", what, w, line));
+            if (result == ECC_UNCORRECTABLE || corrected != value.data[64*w +: 64]) begin
+              if (!report)
+                return 1;
+              if (errors < 8)
+                fail($sformatf("%s: word %0d of DRAM line 0x%0h does not correct to the written data", what, w, line));
               errors++;
             end
-          end else if ((result != ECC_CLEAN || data[64*w +: 64] != value.data[64*w +: 64]) && errors < 8) begin
-            fail($sformatf("%s: word %0d of DRAM line 0x%0h: data %016h check %02h (%s), expected data %016h check %02h",
-                           what, w, line, data[64*w +: 64], check[8*w +: 8], result.name(),
-                           value.data[64*w +: 64], encode(value.data[64*w +: 64])));
+          end else if (result != ECC_CLEAN || data[64*w +: 64] != value.data[64*w +: 64]) begin
+            if (!report)
+              return 1;
+            if (errors < 8)
+              fail($sformatf("%s: word %0d of DRAM line 0x%0h: data %016h check %02h (%s), expected data %016h check %02h",
+                             what, w, line, data[64*w +: 64], check[8*w +: 8], result.name(),
+                             value.data[64*w +: 64], encode(value.data[64*w +: 64])));
             errors++;
           end
         end
       end
     end while (image.next(line));
+    return errors;
   endfunction
 
   task automatic initial_reset();
@@ -1441,7 +1511,7 @@ module chambal_iecc_tb;
   endtask
 
   task automatic end_run(bit flush_first = 1);
-    wait_idle();
+    drain("end of run");
     check_dram("before flush", 0);
     if (flush_first) begin
       flush();
@@ -1517,15 +1587,14 @@ module chambal_iecc_tb;
 
   task automatic test_partial();
     bit [35:0] base;
+    bit [35:0] cold;
     bit [29:0] lines [$];
     int first_index;
     int last_index;
-    longint first_cycle;
-    longint last_cycle;
     real rate;
     base = R0_AXI + 36'h6_0000;
-    preload_area(base, 32768);
-    warm(base, 32768);
+    preload_area(base, 40960);
+    warm(base, 40960);
     wait_idle();
     sched.check_slots = 1;
 
@@ -1564,20 +1633,11 @@ module chambal_iecc_tb;
 
     first_index = 32;
     last_index = 320;
-    first_cycle = -1;
-    last_cycle = -1;
-    foreach (sched.data_write_lines[i]) begin
-      if (sched.data_write_lines[i] == lines[first_index] && first_cycle < 0)
-        first_cycle = sched.data_write_cycles[i];
-      if (sched.data_write_lines[i] == lines[last_index])
-        last_cycle = sched.data_write_cycles[i];
-    end
-    if (first_cycle < 0 || last_cycle < 0)
+    rate = east_line_rate(lines, first_index, last_index);
+    if (rate < 0)
       fail("partial lines never reached the write link");
-    else begin
-      rate = real'(last_cycle - first_cycle) / (last_index - first_index);
+    else
       $display("FIGURE partial_cycles_per_line %0.3f", rate);
-    end
 
     // the second half of a line while the first half's old data returns, the
     // second half of line j following its first half by 20 + j / 4 lines
@@ -1595,13 +1655,122 @@ module chambal_iecc_tb;
       wait_idle();
     end
 
+    // joins at the first return of old data, for every tracker entry
+    join_window_cases(base);
+
     // lower halves alone, on lines whose upper half is not written again, so
     // that every tracker entry, last used by lines with both halves, takes a
     // line with new bytes in its first beat only
     for (int i = 0; i < 48; i++)
       void'(queue_write(make_cmd(base + 36'h7000 + 36'(64 * i), 1)));
     wait_idle();
+
+    // cold stream: 32-byte writes to consecutive addresses, two to a line, on
+    // check lines that are not resident
+    cold = R0_AXI + 36'h10_0000;
+    preload_area(cold, 64 * 352);
+    lines.delete();
+    sched.check_slots = 1;
+    for (int i = 0; i < 352; i++) begin
+      bit [35:0] addr;
+      addr = cold + 36'(64 * i);
+      void'(queue_write(make_cmd(addr, 1)));
+      void'(queue_write(make_cmd(addr + 32, 1)));
+      lines.push_back(data_line_of(addr));
+    end
+    wait_idle();
+    sched.check_slots = 0;
+    rate = east_line_rate(lines, first_index, last_index);
+    if (rate < 0)
+      fail("cold partial lines never reached the write link");
+    else
+      $display("FIGURE cold_partial_cycles_per_line %0.3f", rate);
   endtask
+
+  // A lower half joins the tracker entry of its line's upper half only
+  // until the entry's old data starts to arrive. Its first old beat is held
+  // to a set cycle and its second follows four cycles later, and the lower
+  // half is queued a set number of cycles before the first. A bisection on entry 0 finds the earliest arrival that no
+  // longer joins (the line is then read twice), which is the cycle in which
+  // the entry has just stopped taking joins while the compares of the write
+  // queue head still show it as joinable. Every entry then takes a lower
+  // half at that offset, and e lower halves of other lines queued first put
+  // the upper half in entry e.
+  localparam int JOIN_OFFSET_MAX = 40;
+
+  task automatic join_trial(bit [35:0] filler, bit [35:0] target, int entry, int offset, output bit joined);
+    longint reads_before;
+    longint due;
+    for (int i = 0; i < entry; i++)
+      void'(queue_write(make_cmd(filler + 36'(64 * i), 1)));
+    reads_before = reads_of(target);
+    due = now_cycle + 400;
+    sched.prompt_line = data_line_of(target);
+    sched.prompt_due = due;
+    sched.prompt_beat_gap = 4;
+    sched.prompt_valid = 1;
+    void'(queue_write(make_cmd(target + 32, 1)));
+    while (now_cycle < due - offset)
+      tick(1);
+    void'(queue_write(make_cmd(target, 1)));
+    wait_idle();
+    joined = reads_of(target) - reads_before == 1;
+    sched.prompt_valid = 0;
+    void'(read_line(target));
+    wait_idle();
+  endtask
+
+  task automatic join_window_cases(bit [35:0] base);
+    bit [35:0] target;
+    bit        joined;
+    int        late;
+    int        early;
+    target = base + 36'h8000;
+    late = 0;
+    early = JOIN_OFFSET_MAX;
+    join_trial(base, target, 0, late, joined);
+    target += 64;
+    if (joined)
+      fail("join window: a lower half queued as its old line returns still joins");
+    join_trial(base, target, 0, early, joined);
+    target += 64;
+    if (!joined)
+      fail($sformatf("join window: a lower half queued %0d cycles before its old line returns does not join",
+                     JOIN_OFFSET_MAX));
+    while (early - late > 1) begin
+      int middle;
+      middle = (early + late) / 2;
+      join_trial(base, target, 0, middle, joined);
+      target += 64;
+      if (joined)
+        early = middle;
+      else
+        late = middle;
+    end
+    $display("join window: a lower half queued %0d cycles before the first old beat is the earliest that does not join",
+             late);
+    for (int entry = 0; entry < 32; entry++) begin
+      join_trial(base, target, entry, late, joined);
+      target += 64;
+    end
+  endtask
+
+  // Cycles per line from the first east write of one line to the last of another
+  function automatic real east_line_rate(bit [29:0] lines [$], int first_index, int last_index);
+    longint first_cycle;
+    longint last_cycle;
+    first_cycle = -1;
+    last_cycle = -1;
+    foreach (sched.data_write_lines[i]) begin
+      if (sched.data_write_lines[i] == lines[first_index] && first_cycle < 0)
+        first_cycle = sched.data_write_cycles[i];
+      if (sched.data_write_lines[i] == lines[last_index])
+        last_cycle = sched.data_write_cycles[i];
+    end
+    if (first_cycle < 0 || last_cycle < 0)
+      return -1.0;
+    return real'(last_cycle - first_cycle) / (last_index - first_index);
+  endfunction
 
   // READ LATENCY
 
@@ -2662,7 +2831,7 @@ module chambal_iecc_tb;
         void'(queue_write(cmd, '1, chance(40)));
     end
     fork
-      wait_idle(48, 100000);
+      drain("random", 100000);
       repeat (6) begin
         tick(400);
         apb_read(REG_STATUS, status);
@@ -2817,6 +2986,169 @@ module chambal_iecc_tb;
     sched.latency = 120;
   endtask
 
+  // REQUEST LINK STARVATION
+
+  // sch_req_ready is high in every second cycle for STARVE_CYCLES cycles,
+  // in the phase in which reads are taken from a free link and then in the
+  // other. The master keeps four one-line reads and four writes queued at
+  // all times, to resident lines of two separate areas, so that reads and
+  // writes always wait at the inputs. The writes are full lines, and then
+  // lower halves, each of which adds an old-line read and a merged write.
+  // Every line must leave on the request link within REQUEST_BOUND cycles
+  // of its acceptance (the AR handshake, or the later of AW and the last W
+  // beat), and a half line within one more round trip. After the first line
+  // that does not, the step stops issuing and frees the link so that the
+  // rest can drain.
+  localparam int REQUEST_BOUND = 500;
+  localparam int STARVE_CYCLES = 4000;
+  localparam int STARVE_QUEUED = 4;
+
+  typedef struct packed {
+    int        number;
+    bit [29:0] line;
+    longint    aw_cycle;
+    longint    accepted;
+    longint    east;
+  } starve_line_t;
+
+  task automatic starvation_cases();
+    bit [35:0] read_base;
+    bit [35:0] write_base;
+    read_base = R0_AXI + 36'h3_0000;
+    write_base = R0_AXI + 36'h3_4000;
+    preload_area(read_base, 16384);
+    preload_area(write_base, 16384);
+    warm(read_base, 16384);
+    warm(write_base, 16384);
+    wait_idle();
+    free_parity = sched.read_taken_parity;
+    for (int partial = 0; partial < 2; partial++)
+      for (int phase = 0; phase < 2; phase++)
+        starvation_phase(phase, partial, read_base, write_base);
+  endtask
+
+  task automatic starvation_phase(int phase, bit partial, bit [35:0] read_base, bit [35:0] write_base);
+    starve_line_t reads [$];
+    starve_line_t writes [$];
+    int           read_count;
+    int           write_count;
+    int           east_seen;
+    longint       start;
+    longint       longest_read;
+    longint       longest_write;
+    int           reads_done;
+    int           writes_done;
+    bit           stopped;
+    int           write_bound;
+    string        what;
+    if (partial)
+      what = "starvation, 32-byte writes";
+    else
+      what = "starvation, full writes";
+    if (phase == free_parity)
+      what = {what, ", link ready in the read phase"};
+    else
+      what = {what, ", link ready in the write phase"};
+    write_bound = REQUEST_BOUND + (partial ? sched.latency : 0);
+    sched.req_ready_alternate = 1;
+    sched.req_ready_phase = phase;
+    start = now_cycle;
+    read_count = 0;
+    write_count = 0;
+    reads_done = 0;
+    writes_done = 0;
+    longest_read = 0;
+    longest_write = 0;
+    stopped = 0;
+    east_seen = sched.data_write_lines.size();
+    forever begin
+      bit issuing;
+      issuing = !stopped && now_cycle - start < STARVE_CYCLES;
+
+      // keep both address channels busy
+      while (issuing && ar_queue.size() < STARVE_QUEUED) begin
+        starve_line_t entry;
+        bit [35:0] addr;
+        addr = read_base + 36'(64 * (read_count % 256));
+        entry = '{number: read_line(addr, read_count % 16), line: data_line_of(addr),
+                  aw_cycle: -1, accepted: -1, east: -1};
+        reads.push_back(entry);
+        read_count++;
+      end
+      while (issuing && aw_queue.size() < STARVE_QUEUED) begin
+        starve_line_t entry;
+        bit [35:0] addr;
+        addr = write_base + 36'(64 * (write_count % 256));
+        entry = '{number: partial ? queue_write(make_cmd(addr, 1, 0, write_count % 16))
+                                  : write_line(addr, write_count % 16),
+                  line: data_line_of(addr), aw_cycle: -1, accepted: -1, east: -1};
+        writes.push_back(entry);
+        write_count++;
+      end
+
+      // acceptance and east requests
+      foreach (reads[i]) begin
+        if (reads[i].accepted < 0 && open_reads.exists(reads[i].number))
+          reads[i].accepted = open_reads[reads[i].number];
+        if (reads[i].accepted >= 0 && sched.line_read_cycle.exists(reads[i].line)
+            && sched.line_read_cycle[reads[i].line] >= reads[i].accepted)
+          reads[i].east = sched.line_read_cycle[reads[i].line];
+      end
+      foreach (writes[i])
+        if (writes[i].accepted < 0) begin
+          if (writes[i].aw_cycle < 0 && burst_aw_taken.exists(writes[i].number))
+            writes[i].aw_cycle = now_cycle;
+          if (writes[i].aw_cycle >= 0 && burst_done.exists(writes[i].number))
+            writes[i].accepted = burst_done[writes[i].number] > writes[i].aw_cycle
+                                 ? burst_done[writes[i].number] : writes[i].aw_cycle;
+        end
+      for (int k = east_seen; k < sched.data_write_lines.size(); k++)
+        foreach (writes[i])
+          if (writes[i].east < 0 && writes[i].line == sched.data_write_lines[k]) begin
+            writes[i].east = sched.data_write_cycles[k];
+            break;
+          end
+      east_seen = sched.data_write_lines.size();
+
+      // the bound, oldest lines first
+      while (reads.size() > 0 && reads[0].east >= 0) begin
+        if (reads[0].east - reads[0].accepted > longest_read)
+          longest_read = reads[0].east - reads[0].accepted;
+        void'(reads.pop_front());
+        reads_done++;
+      end
+      while (writes.size() > 0 && writes[0].east >= 0 && writes[0].accepted >= 0) begin
+        if (writes[0].east - writes[0].accepted > longest_write)
+          longest_write = writes[0].east - writes[0].accepted;
+        void'(writes.pop_front());
+        writes_done++;
+      end
+      if (!stopped && reads.size() > 0 && reads[0].accepted >= 0 && now_cycle - reads[0].accepted > REQUEST_BOUND) begin
+        fail($sformatf("%s: read of line 0x%0h waits %0d cycles for the request link after %0d reads and %0d writes left",
+                       what, reads[0].line, REQUEST_BOUND, reads_done, writes_done));
+        stopped = 1;
+      end
+      if (!stopped && writes.size() > 0 && writes[0].accepted >= 0 && now_cycle - writes[0].accepted > write_bound) begin
+        fail($sformatf("%s: write of line 0x%0h waits %0d cycles for the request link after %0d reads and %0d writes left",
+                       what, writes[0].line, write_bound, reads_done, writes_done));
+        stopped = 1;
+      end
+      if (stopped)
+        sched.req_ready_alternate = 0;
+      if (!issuing && reads.size() == 0 && writes.size() == 0)
+        break;
+      if (now_cycle - start > STARVE_CYCLES + 20000) begin
+        fail($sformatf("%s: %0d reads and %0d writes never left", what, reads.size(), writes.size()));
+        break;
+      end
+      tick(1);
+    end
+    $display("%s: %0d reads and %0d writes in %0d cycles, longest wait from acceptance to the request link %0d cycles for a read, %0d for a write",
+             what, reads_done, writes_done, now_cycle - start, longest_read, longest_write);
+    sched.req_ready_alternate = 0;
+    settle(what, 20000);
+  endtask
+
   // DIRECTED CACHE AND ORDERING CASES
 
   // Every step must go idle within its bound, or the run stops with what is open.
@@ -2924,6 +3256,117 @@ module chambal_iecc_tb;
       for (int k = 0; k < 5; k++)
         void'(read_line(same_set(group, k)));
       settle("idle slots, read back of the set", SLOT_BOUND);
+    end
+  endtask
+
+  // Every fill slot in flight: 16 read misses to 16 check lines of 16 sets,
+  // back to back, with the check-line reads returned FILL_DELAY cycles late
+  // and the two beats of each fill FILL_BEAT_GAP cycles apart. Slots are taken
+  // lowest first, so miss k takes slot k. The 16 fills go out within about 50
+  // cycles, and the reads end within one fill and one read round trip plus
+  // FILL_MARGIN; with one slot fewer the 16th fill waits for a second fill
+  // round trip, and a slot that loses the mark of its first beat never ends.
+  //
+  // In pass k the fill of miss k comes back without the delay, so slot k is
+  // the only free slot for a while. A full write that misses then must take
+  // it and reach the request link within MISS_BOUND cycles, well before the
+  // first slow fill ends. Its idle slot, with one word marked, must not hold
+  // back a read of another word of the line in the other way of its set.
+  localparam int FILL_DELAY = 400;
+  localparam int FILL_BEAT_GAP = 6;
+  localparam int FILL_MARGIN = 300;
+  localparam int FILL_BOUND = (120 + FILL_DELAY) + 120 + FILL_MARGIN;
+  localparam int MISS_BOUND = 150;
+
+  task automatic fill_slot_cases();
+    bit [35:0] base;
+    longint    longest;
+    longint    longest_miss;
+    base = R1_AXI + 36'h12_0000;
+    preload_area(base, 16 * 17 * 512);
+    for (int k = 0; k < 16; k++)
+      preload_area(same_set(base + 36'(512 * (17 * k)), 5), 512);
+    flush();
+    longest = 0;
+    longest_miss = 0;
+    sched.check_latency = FILL_DELAY;
+    sched.fill_beat_gap = FILL_BEAT_GAP;
+    for (int k = 0; k < 16; k++) begin
+      bit [35:0] group;
+      bit [35:0] miss;
+      bit [35:0] neighbour;
+      longint    start;
+      longint    queued;
+      longint    took;
+      longint    fills;
+      group = base + 36'(512 * (17 * k));
+      miss = same_set(group, 5);
+      sched.prompt_line = check_line_of(group + 36'(512 * k));
+      sched.prompt_valid = 1;
+      fills = sched.check_read_count;
+      start = now_cycle;
+      for (int i = 0; i < 16; i++)
+        void'(read_line(group + 36'(512 * i) + 36'(64 * (i % 8)), i));
+
+      // the full write that misses while slot k alone is free
+      while (now_cycle - start < 300)
+        tick(1);
+      void'(write_line(miss, 1));
+      queued = now_cycle;
+      while (!east_write_seen(miss) && now_cycle - queued <= MISS_BOUND)
+        tick(1);
+      if (!east_write_seen(miss))
+        fail($sformatf("16 fill slots, pass %0d: a full write that misses while slot %0d is free waits more than %0d cycles",
+                       k, k, MISS_BOUND));
+      else if (now_cycle - queued > longest_miss)
+        longest_miss = now_cycle - queued;
+
+      while ((ar_queue.size() > 0 || open_reads.size() > 0) && now_cycle - start <= FILL_BOUND)
+        tick(1);
+      took = now_cycle - start;
+      if (took > FILL_BOUND)
+        fail($sformatf("16 fill slots, pass %0d: %0d of 16 read misses still open after %0d cycles (%0d fills issued)",
+                       k, ar_queue.size() + open_reads.size(), FILL_BOUND, sched.check_read_count - fills));
+      else if (took > longest)
+        longest = took;
+      settle($sformatf("16 fill slots, pass %0d", k), SLOT_BOUND);
+
+      // a read beside the idle slot, then the idle slot's own line
+      neighbour = group + 36'(64 * 1);
+      void'(read_line(neighbour));
+      settle($sformatf("16 fill slots, pass %0d, read beside the idle slot", k), SLOT_BOUND);
+      void'(read_line(miss + 36'(64 * 1)));
+      settle($sformatf("16 fill slots, pass %0d, read of the idle slot's line", k), SLOT_BOUND);
+    end
+    sched.prompt_valid = 0;
+    sched.check_latency = 0;
+    sched.fill_beat_gap = 0;
+    $display("16 fill slots: 16 read misses done in at most %0d cycles (bound %0d), a full write miss on the one free slot reached the link in at most %0d cycles (bound %0d)",
+             longest, FILL_BOUND, longest_miss, MISS_BOUND);
+  endtask
+
+  // A read of a resident check line while another way of its set holds an
+  // idle slot (a full write that missed) without the read's word. The idle
+  // slot must not hold the read back: nothing else is queued that would make
+  // it fetch its line.
+  task automatic idle_neighbour_cases();
+    bit [35:0] base;
+    base = R1_AXI + 36'h18_0000;
+    for (int k = 0; k < 2; k++)
+      preload_area(same_set(base, k), 4096);
+    for (int word = 1; word < 8; word += 3) begin
+      bit [35:0] resident;
+      bit [35:0] written;
+      resident = base + 36'(512 * word);
+      written = same_set(resident, 1);
+      void'(read_line(resident));
+      settle("idle neighbour, resident line", SLOT_BOUND);
+      void'(write_line(written));
+      settle("idle neighbour, full write to the other way", SLOT_BOUND);
+      void'(read_line(resident + 36'(64 * word)));
+      settle($sformatf("idle neighbour, read of word %0d beside an idle slot", word), SLOT_BOUND);
+      void'(read_line(written + 36'(64 * word)));
+      settle("idle neighbour, read back", SLOT_BOUND);
     end
   endtask
 
@@ -3191,11 +3634,14 @@ module chambal_iecc_tb;
     tick(10);
     program_regions();
     idle_slot_cases();
+    fill_slot_cases();
+    idle_neighbour_cases();
     queued_hit_cases();
     join_order_cases();
     clean_parity_cases();
     write_then_read_cases();
     test_backpressure();
+    starvation_cases();
   endtask
 
   // RUN SELECTION
@@ -3219,7 +3665,7 @@ module chambal_iecc_tb;
   initial begin wait (selected == 9); test_random();   test_done = 1; end
   initial begin wait (selected == 10); test_models(); test_directed(); test_done = 1; end
 
-  longint run_limits [11] = '{40000, 30000, 30000, 60000, 300000, 150000, 100000, 100000, 60000, 100000, 150000};
+  longint run_limits [11] = '{40000, 60000, 30000, 60000, 300000, 150000, 100000, 100000, 60000, 100000, 200000};
 
   initial begin
     prng_seed(1);

@@ -35,6 +35,11 @@ module iecc_sched_model
   int  latency = 120;
   int  extra_latency = 0;         // random extra cycles, up to this
   int  check_latency = 0;         // extra cycles for check-line reads
+  bit  prompt_valid = 0;          // a line whose check-line read has no extra cycles
+  bit [29:0] prompt_line = 0;
+  longint prompt_due = 0;         // and whose old-line read returns in this cycle
+  int  prompt_beat_gap = 0;       // with its beats this many cycles apart
+  int  fill_beat_gap = 0;         // cycles between the two beats of a check-line read
   bit  adversarial = 0;           // random return order and bubbles
   int  req_ready_percent = 100;
   bit  req_ready_alternate = 0;   // ready in every second cycle only
@@ -98,6 +103,7 @@ module iecc_sched_model
     bit [511:0] data;
     int         wait_seq;
     bit         sent_first;
+    longint     second_due;
   } read_entry_t;
 
   typedef struct packed {
@@ -204,9 +210,12 @@ module iecc_sched_model
       entry.due = now_cycle + latency;
       if (extra_latency > 0)
         entry.due += rand_below(extra_latency + 1);
-      if (dram_line_is_check(line))
+      if (dram_line_is_check(line) && !(prompt_valid && line == prompt_line))
         entry.due += check_latency;
+      if (prompt_valid && line == prompt_line && s_req_tag[7:6] == 2'b01 && prompt_due > entry.due)
+        entry.due = prompt_due;
       entry.sent_first = 0;
+      entry.second_due = 0;
       entry.data = 0;
       entry.ready = 0;
       entry.wait_seq = -1;
@@ -281,6 +290,12 @@ module iecc_sched_model
     presenting = 0;
     if (!reads[number].sent_first) begin
       reads[number].sent_first = 1;
+      if (dram_line_is_check(reads[number].line))
+        reads[number].second_due = now_cycle + fill_beat_gap;
+      else if (prompt_valid && reads[number].line == prompt_line && reads[number].tag[7:6] == 2'b01)
+        reads[number].second_due = now_cycle + prompt_beat_gap;
+      else
+        reads[number].second_due = now_cycle;
       return;
     end
     void'(order_queue[reads[number].order].pop_front());
@@ -340,9 +355,10 @@ module iecc_sched_model
       if (order_queue[o].size() == 0)
         continue;
       number = order_queue[o][0];
-      if (reads[number].sent_first)
-        choices.push_back(number);
-      else if (reads[number].ready && reads[number].due <= now_cycle + 1)
+      if (reads[number].sent_first) begin
+        if (reads[number].second_due <= now_cycle + 1)
+          choices.push_back(number);
+      end else if (reads[number].ready && reads[number].due <= now_cycle + 1)
         choices.push_back(number);
     end
     if (choices.size() == 0)
