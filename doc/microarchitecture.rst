@@ -629,11 +629,16 @@ Open points
   writes and the write data mover, which then reads a cycle ahead.
 * The synthesis margin at 909 ps is 25 ps, which small changes have moved by
   up to 80 ps (see Sizes).
-* The random run with testbench seed 2 passes only by timing. When a burst of
-  old-line returns finds the four-entry MWQ full, the read is replayed, and a
-  replay among the last partial writes of a run puts the merged write after
-  the testbench's idle point. A deeper MWQ, cheap once it lives in the merge
-  memories, removes these replays.
+* The random run with testbench seed 2 passed only by timing while runs
+  ended a fixed quiet time after the last request. When a burst of old-line
+  returns finds the four-entry MWQ full, the read is replayed, and a replay
+  among the last partial writes of a run puts the merged write well after
+  the last request. The testbench now ends every run only when DRAM holds
+  every answered write, and the random run passes with seeds 1 to 14
+  whatever the timing: with its quiet time cut from 48 cycles to one, 8 of
+  these seeds (seed 2 among them) find DRAM short of a merged write at the
+  first comparison and still pass. A deeper MWQ, cheap once it lives in the
+  merge memories, removes these replays.
 * Cold streams reach 27.5 GB/s against the aim of 30.3, and the lookup port
   now limits them. For 512 bytes each way a stream takes 16 lookups, two
   cycles for the prefetch and three for the write's allocation, about 21

@@ -117,6 +117,23 @@ write-backs waiting meanwhile. At most 16 fills can be asked at a time, one
 for each fill slot, and a slot asks again only after its fill has returned.
 There is one write-back buffer.
 
+At the ports we bound the wait from a line's acceptance (its AR handshake, or
+the later of its AW handshake and its last W beat) to its request, for
+one-line bursts, read contexts free and ``sch_wd_ready`` high, by counting the
+requests of its side that can go first at four cycles each. Ahead of the line
+there are at most 19 lines in the front end (the other address input
+register, 6 in the address order queue, the splitter, 8 pending lines with the
+line register and translator, 3 lookup stages) and 16 in the read queue or
+write queue. A read so waits for at most 35 AXI reads, each with one old-line
+read before it, 16 fills and one old-line read before itself, which is 88
+requests with its own, or 352 cycles. A full write waits for at most 35 lines
+and the 5 ELB lines, each with one MWQ line before it, and one write-back,
+which is 82 requests with its own, or 328 cycles. Partial lines add round
+trips of 120 cycles to the larger of these: a line behind a partial line can
+wait for a tracker entry to turn over, and a partial line also for its own
+old line, so their bounds are 472 and 592 cycles. The bound assumes full
+queues and alternation at every step, so it is loose.
+
 Memories
 --------
 

@@ -107,10 +107,10 @@ pass. The old-line read of the chosen line can be returned in a set cycle.
 DRAM is a sparse memory of 64-byte lines that reads as zero where never
 written. The model checks request parity, that every request lies in a
 valid region's window, write data parity, ``sch_wd_last`` on the second beat
-only, all masks clear on protected data lines and check lines, no write beat
-before its request, and, where ``sch_req_ready`` is held high, that reads and
-writes use opposite slot parities. It can flip stored bits and flip parity
-bits of a returned beat.
+only, all masks clear on protected data lines and check lines, and no write
+beat before its request. It does not check which cycles reads and writes
+leave in, since the arbiter can grant either kind in any cycle. It can flip
+stored bits and flip parity bits of a returned beat.
 
 The top also checks that ``sch_rd_ready`` stays high once ``axi_rready`` has
 been high for 64 cycles outside reset, and that every ready and valid
@@ -121,10 +121,13 @@ DRAM checks
 
 Every run ends on a drained design: the bench stops issuing and waits until
 nothing is queued or open at AXI (every B response and every R beat taken),
-the scheduler model holds no request, no east request has come for 48 cycles,
-and DRAM equals the AXI image. The design has no idle status, and a merged
-write whose old-line read was replayed can leave long after its B response,
-so DRAM itself is compared until it holds every answered write. A run that is
+the scheduler model holds no request, no east request has come and no read
+beat has returned for 48 cycles, and DRAM equals the AXI image. The design has
+no idle status, and a merged write can follow the return of its old line with
+no request in between, or leave long after its B response when its old-line
+read was replayed, so DRAM itself is compared until it holds every answered
+write. A run therefore passes whatever the time between the last request and
+the last merged write. A run that is
 not drained within 20,000 cycles fails (the random runs allow 100,000 cycles,
 their traffic included). Then every known line in DRAM is compared with the
 AXI image and reported. After a flush (CTRL.FLUSH until it reads 0) every
@@ -159,7 +162,9 @@ Plusargs                   What it covers
                            data; for every tracker entry, a lower half that reaches the entry of
                            its upper half in the cycle after its first old beat, the second
                            following four cycles later; then 48 lower halves alone, back to
-                           back, on lines whose upper half stays as it was; then a cold stream
+                           back, on lines whose upper half stays as it was; the lines of the
+                           figure again with ``sch_req_ready`` high in every second cycle, in
+                           each phase, each pass drained; then a cold stream
                            of 352 lines of 32-byte writes, two to a line, on check lines that
                            are not resident
 +test=latency              isolated reads of every shape, then 64 back-to-back reads with
@@ -214,10 +219,12 @@ Plusargs                   What it covers
                            a read stream with eight writes while ``sch_req_ready`` is high in
                            every second cycle, in both phases, with 120- and 40-cycle round
                            trips, every write leaving east and answered within 500 cycles;
+                           flush hold (below);
                            request link starvation (below)
 +test=random +seed=1       500 random bursts over a hot protected area, an unprotected area,
 +test=random +seed=2       the edge of a 4 KB region and unmapped space, with back-pressure on
-                           every link and adversarial returns
+                           every link and adversarial returns; seeds 3 to 14 are run by hand
+                           (the bench has at most twelve runs)
 =========================  =====================================================================
 
 Every run ends drained, with the DRAM comparison before and after a
@@ -246,9 +253,34 @@ DR-13    latency
 DR-14    ordering (AW ahead of W), models (scenario 5)
 DR-15    workload
 DR-16    stream
+CR-1     models (flush hold)
+CR-2     partial (lines of the figure with ``sch_req_ready`` in every second
+         cycle)
+CR-3     random, seeds 1 to 14 (drain)
 =======  ==================================================================
 
 DR-12 concerns the floorplan and has no bench case.
+
+Flush hold
+~~~~~~~~~~
+
+A flush that reads a dirty check line leaves it clean in the cache, and its
+write-back can wait behind granted writes whose data is held. The step makes
+line V dirty and the least recently used of its set, with three more lines
+of the set read after it and four other check lines resident. It then holds
+``sch_wd_ready`` low, queues full writes to the four other check lines, which
+fill the queue of granted writes, and sets CTRL.FLUSH. After 300 cycles, more
+than a walk of all 256 lines takes, a miss to a fifth line of the set evicts
+V (a read in one pass, a full write in the other) and two data lines of V
+are read. The write data is released 200 cycles later. The step fails when:
+
+* any read returns other data than written, or a fault output rises,
+* V's check line is written back while the write data is held (the case was
+  not reached),
+* V's check line is not read from DRAM again (V was not evicted),
+* V's check line is read from DRAM before its write-back request,
+* CTRL.FLUSH does not clear, or DRAM after a second flush differs from the
+  image.
 
 Request link starvation
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -260,9 +292,12 @@ phase). The master keeps four one-line reads and four writes queued at every
 moment, to resident lines of two areas of 16 KB, so that reads and writes
 always wait at the block's inputs. The writes are full lines in one pass and lower
 halves in another, each half adding an old-line read and a merged write. A
-line must reach the request link within 500 cycles (``REQUEST_BOUND``) of its
+line must reach the request link within 352 cycles (``REQUEST_BOUND``) of its
 acceptance (its AR handshake, or the later of its AW handshake and its last W
-beat), and a half line within one more 120-cycle round trip. After the first
+beat). In the pass with half lines a read has one 120-cycle round trip more
+(472 cycles) and a half line two (592 cycles). These are the port bounds of
+the specification, section Request arbiter, derived from the arbiter's bound
+and the queue depths, not from measurements. After the first
 line that waits longer, the step stops issuing and frees the link, so the
 rest drains and the run goes on. The step prints the longest wait of each
 kind.
@@ -305,9 +340,11 @@ Verilator builds the bench from the project root with the RTL, the SRAM
 models and ``tb/files.f`` (``--binary --timing``), and the binary runs once
 per plusargs entry with ``+period_ns=0.909`` added. The same files run in
 the team's simulator (see ``tools/``) with the run's plusargs and a seed.
-All twelve runs together take about 29 seconds in Verilator, of which the
-stream run takes about 8.5, the models run about 7, the lockstep run about
-3.5 and the partial run about 3.
+All twelve runs together take about 27 seconds in Verilator against the
+bench's budget of 40, of which the models run takes about 8.5, the stream
+run about 4.5, the lockstep run about 4.5 and the partial run about 3. The
+random run takes about a second for each further seed (``+test=random
++seed=N``).
 
 Four-state check
 ----------------
@@ -398,10 +435,8 @@ Chain  Clock         Length      Inverts   Shift result
 Results
 -------
 
-Eleven of the twelve runs pass in Verilator and in the simulator. The models
-run fails in its starvation step, which the arbiter of the current RTL
-(reads in even cycles, writes in odd cycles) does not meet. The figures are
-the same in both:
+All twelve runs pass in Verilator (sign-off's bench run) and in the
+simulator (``make bench-sim``), with the same figures:
 
 =============================  ===========  ======
 Figure                         Measured     Limit
@@ -411,39 +446,71 @@ write_gbytes_per_s             35.2         35.2
 partial_cycles_per_line        3.875        4.0
 read_latency_cycles            6            6
 lockstep_report_cycles         4            6
-read_stream_gbytes_per_s       10.8         30.3
-write_stream_gbytes_per_s      10.8         30.3
-cold_partial_cycles_per_line   5.80         none
+read_stream_gbytes_per_s       27.5         30.3
+write_stream_gbytes_per_s      27.6         30.3
+cold_partial_cycles_per_line   4.36         none
 =============================  ===========  ======
 
-The cold streams stay far below their aim. The four-state check and the scan
-shift check pass.
+The cold streams stay below their aim. The four-state check and the scan
+shift check were not run again with this bench, which they do not use.
 
 In the fill-slot step the 16 read misses of a pass end at most 737 cycles
 after the first AR (bound 940), and the full write that misses on the one
-free slot reaches the link within 21 cycles (bound 150). The random runs
-drain at their first DRAM comparison with seeds 1 to 8, so no late merged
-write was seen there.
+free slot reaches the link within 21 cycles (bound 150).
+
+With ``sch_req_ready`` high in every second cycle, the lines of the partial
+figure drain with DRAM equal to the image in both phases, at 4.66 cycles per
+line over all 416 lines (not judged).
+
+In the flush hold step the write-back of V's check line is requested 6 and
+7 cycles after the write data is released, and its fill 5 and 9 cycles after
+that. The step was also run on the check-line cache as it was before the
+flush hold was added (the RTL before the fix of CR-1), where it fails in both
+passes:
+
+=====================================  ===============================  ========
+Check                                  Before the fix                   With it
+=====================================  ===============================  ========
+reads of V's data lines                poisoned words and single-bit    as
+                                       miscorrections, 6 beats in each  written
+                                       pass
+fault outputs                          ``fault_uncorrectable`` and      quiet
+                                       ``fault_correctable`` rise
+fill of V's check line                 191 cycles before its            after
+                                       write-back, in both passes       it
+=====================================  ===============================  ========
+
+Lines from the run before the fix::
+
+  BENCH FAIL: cycle 93000: read ID 8 at 0x100100000 beat 0 (line 0x104000 half 0) fits none of 1 allowed values
+    word 0: got 68204aeb05b38c53 poison 1, newest expected 68204aeb05b38c53 poison 0
+    word 1: got 45f8c534c6a2620e poison 0, newest expected 45f8c534c6a26a0e poison 0
+  BENCH FAIL: cycle 93275: flush hold, read miss in the set: check line 0x107800 filled from DRAM in cycle 92746, before its write-back in cycle 92937
+
+The random run passes with seeds 1 to 14, each drained at its first DRAM
+comparison, in Verilator, and seeds 1 to 14 pass in the simulator as well.
+With the drain's quiet time cut from 48 cycles to one (a local change), all
+14 seeds still pass, but seeds 2, 3, 4, 6, 7, 11, 12 and 13 find DRAM short
+of a merged write at the first comparison and need 2 to 8, so the comparison
+of DRAM itself, not the quiet time, decides the end of the run.
 
 The starvation step gave these longest waits from acceptance to the request
-link, in cycles:
+link, in cycles, against the specification's port bounds:
 
-=========================  ===========  ====  =====
-Writes                     Link ready   Read  Write
-=========================  ===========  ====  =====
-full lines                 read phase   38    65
-full lines                 write phase  117   31
-32-byte                    read phase   140   1,771
-32-byte                    write phase  229   284
-=========================  ===========  ====  =====
+=========================  ===========  =========  ==========
+Writes                     Link ready   Read       Write
+=========================  ===========  =========  ==========
+full lines                 read phase   100 (352)  33 (352)
+full lines                 write phase  82 (352)   33 (352)
+32-byte                    read phase   175 (472)  333 (592)
+32-byte                    write phase  178 (472)  321 (592)
+=========================  ===========  =========  ==========
 
-With full lines neither kind starves, because translation order is shared:
-once the write queue is full, the next write holds up the reads behind it,
-and the read queue empties. Lower halves add old-line reads, which take the
-even cycles along with the AXI reads, and in the read phase the writes wait
-until the master stops issuing. The 1,771 cycles were measured with the bound
-lifted. With the bound in place the step fails after 862 cycles, when a write
-has waited 620 cycles, and the run drains and passes everything else.
+The bounds count full queues with alternation at every step, and the
+longest waits are about half of them. With full lines neither kind comes
+near its bound, because translation order is shared: once the write queue
+is full, the next write holds up the reads behind it. The 32-byte writes
+wait for tracker entries, which turn over in one round trip.
 
 Checking the checks
 -------------------
@@ -460,8 +527,10 @@ on earlier versions of the design, on a WRAP write stored in swapped halves,
 on miscorrected data after a fill with a parity error and on a deadlock of
 two partial writes. The drain failed on the mutants that lose merged bytes
 (not drained after 20,000 cycles, DRAM differing from the image), the 16
-fill-slot passes on the fill-slot mutants, and the starvation step fails on
-the current arbiter.
+fill-slot passes on the fill-slot mutants, the starvation step on the earlier
+arbiter that gave reads the even and writes the odd cycles (a write waited
+620 cycles against the bound of that time, 500 plus one round trip), and the
+flush hold step on the check-line cache without the flush hold.
 
 Two steps were added for mutants that the runs missed, and each failed on
 its mutant: the single-bit error at every position on a checker-copy
@@ -487,12 +556,13 @@ Mutant check
 ------------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
-control logic, and starts every run from all-ones register contents. The
-starvation step fails on the current arbiter, so the check was run with its
-bound lifted and the step otherwise unchanged. With no mutant on, all twelve
-runs then pass. On the current RTL it catches 28 of 30 (26 needed) and
-16 of 20 in control logic (14 needed), so both bars are met. Before the
-fill-slot and join-window steps it caught 26 and 14.
+control logic, and starts every run from all-ones register contents. It was
+last run with the starvation step's bound lifted, before the flush hold step
+and the partial lines under back-pressure were added, and has not been run
+again on this bench. With no mutant on, all
+twelve runs then passed. It caught 28 of 30 (26 needed) and 16 of 20 in
+control logic (14 needed), so both bars were met. Before the fill-slot and
+join-window steps it caught 26 and 14.
 
 These steps were added for mutants that the runs missed, and each was seen
 to fail on its mutant:
@@ -576,7 +646,8 @@ Not checked
   only reached by rare traffic could still start unknown unseen. Sign-off's
   gate-level runs from random start states cover part of this.
 * The internal ordering point is seen only through data, with no direct
-  check of request order on the east link beyond slot parity.
+  check of request order on the east link, apart from the fill after the
+  write-back in the flush hold step.
 * TABLE_PENDING is checked only to be clear after the table writes, and
   the hold of AXI addresses while a table write waits is not observed.
 * Region-table parity errors, because no input reaches the stored table.

@@ -1360,31 +1360,35 @@ module chambal_iecc_tb;
   // DRAIN
 
   // A run ends on the drained design: nothing queued or open at AXI, every B
-  // and R beat taken, no east request open or new for DRAIN_QUIET cycles, and
-  // DRAM equal to the AXI image. The design has no idle status, and a merged
-  // write whose old-line read was replayed can leave long after its B
-  // response, so the bench waits for DRAM itself to hold every answered write.
+  // and R beat taken, no east request open, new or returning for DRAIN_QUIET
+  // cycles, and DRAM equal to the AXI image. The design has no idle status,
+  // and a merged write can follow the return of its old line with no request
+  // in between, or leave long after its B response when its old-line read was
+  // replayed, so the bench waits for DRAM itself to hold every answered write.
   localparam int DRAIN_QUIET = 48;
   localparam int DRAIN_LIMIT = 20000;
 
   task automatic drain(string what, int limit = DRAIN_LIMIT);
     longint start;
     longint requests;
+    longint beats;
     int     quiet;
     int     polls;
     start = now_cycle;
     requests = sched.request_count;
+    beats = sched.rd_beat_count;
     quiet = 0;
     polls = 0;
     dram_check_result = -1;
     forever begin
       @(negedge clk);
       if (master_idle() && sched.idle() && sched.request_count == requests
-          && now_cycle - last_axi_activity > 4)
+          && sched.rd_beat_count == beats && now_cycle - last_axi_activity > 4)
         quiet++;
       else
         quiet = 0;
       requests = sched.request_count;
+      beats = sched.rd_beat_count;
       if (quiet >= DRAIN_QUIET) begin
         check_dram(what, 0, 0);
         polls++;
@@ -1566,14 +1570,12 @@ module chambal_iecc_tb;
     warm(read_base, 16384);
     warm(write_base, 16384);
     wait_idle();
-    sched.check_slots = 1;
     length = 4096;
     void'(queue_full_traffic(0, read_base, 16384, 6400));
     void'(queue_full_traffic(1, write_base, 16384, 6400));
     window_start = now_cycle + 600;
     window_end = window_start + length;
     wait_idle();
-    sched.check_slots = 0;
     read_rate = 32.0 * window_r_beats / (length * period_ns);
     write_rate = 32.0 * window_w_beats / (length * period_ns);
     $display("FIGURE read_gbytes_per_s %0.3f", read_rate);
@@ -1585,19 +1587,9 @@ module chambal_iecc_tb;
 
   // PARTIAL WRITES
 
-  task automatic test_partial();
-    bit [35:0] base;
-    bit [35:0] cold;
-    bit [29:0] lines [$];
-    int first_index;
-    int last_index;
-    real rate;
-    base = R0_AXI + 36'h6_0000;
-    preload_area(base, 40960);
-    warm(base, 40960);
-    wait_idle();
-    sched.check_slots = 1;
-
+  // The lines of the partial-write figure, which are listed from the 32-byte
+  // writes of consecutive addresses on.
+  task automatic partial_lines(bit [35:0] base, ref bit [29:0] lines [$]);
     // 32-byte writes to consecutive addresses, the upper half of each line first
     for (int i = 0; i < 64; i++) begin
       void'(queue_write(make_cmd(base + 36'h7000 + 36'(64 * i + 32), 1)));
@@ -1629,7 +1621,20 @@ module chambal_iecc_tb;
         lines.push_back(data_line_of(addr + 36'(64 * k)));
     end
     wait_idle();
-    sched.check_slots = 0;
+  endtask
+
+  task automatic test_partial();
+    bit [35:0] base;
+    bit [35:0] cold;
+    bit [29:0] lines [$];
+    int first_index;
+    int last_index;
+    real rate;
+    base = R0_AXI + 36'h6_0000;
+    preload_area(base, 40960);
+    warm(base, 40960);
+    wait_idle();
+    partial_lines(base, lines);
 
     first_index = 32;
     last_index = 320;
@@ -1638,6 +1643,25 @@ module chambal_iecc_tb;
       fail("partial lines never reached the write link");
     else
       $display("FIGURE partial_cycles_per_line %0.3f", rate);
+
+    // the same lines with sch_req_ready high in every second cycle, in both
+    // phases, judged by the drain and DRAM comparison only
+    for (int phase = 0; phase < 2; phase++) begin
+      bit [29:0] unused [$];
+      int        first_write;
+      int        last_write;
+      sched.req_ready_alternate = 1;
+      sched.req_ready_phase = phase;
+      first_write = sched.data_write_cycles.size();
+      partial_lines(base, unused);
+      last_write = sched.data_write_cycles.size() - 1;
+      sched.req_ready_alternate = 0;
+      drain($sformatf("partial lines, sch_req_ready high in every second cycle, phase %0d", phase));
+      if (last_write > first_write)
+        $display("partial lines, sch_req_ready high in every second cycle, phase %0d: %0d east data writes, %0.3f cycles per line",
+                 phase, last_write - first_write + 1,
+                 real'(sched.data_write_cycles[last_write] - sched.data_write_cycles[first_write]) / (last_write - first_write));
+    end
 
     // the second half of a line while the first half's old data returns, the
     // second half of line j following its first half by 20 + j / 4 lines
@@ -1670,7 +1694,6 @@ module chambal_iecc_tb;
     cold = R0_AXI + 36'h10_0000;
     preload_area(cold, 64 * 352);
     lines.delete();
-    sched.check_slots = 1;
     for (int i = 0; i < 352; i++) begin
       bit [35:0] addr;
       addr = cold + 36'(64 * i);
@@ -1679,7 +1702,6 @@ module chambal_iecc_tb;
       lines.push_back(data_line_of(addr));
     end
     wait_idle();
-    sched.check_slots = 0;
     rate = east_line_rate(lines, first_index, last_index);
     if (rate < 0)
       fail("cold partial lines never reached the write link");
@@ -2996,10 +3018,13 @@ module chambal_iecc_tb;
   // lower halves, each of which adds an old-line read and a merged write.
   // Every line must leave on the request link within REQUEST_BOUND cycles
   // of its acceptance (the AR handshake, or the later of AW and the last W
-  // beat), and a half line within one more round trip. After the first line
-  // that does not, the step stops issuing and frees the link so that the
-  // rest can drain.
-  localparam int REQUEST_BOUND = 500;
+  // beat). With half lines a read can also wait for a tracker entry to turn
+  // over, one more round trip, and a half line for its own old line as well.
+  // After the first line that does not, the step stops issuing and frees the
+  // link so that the rest can drain. REQUEST_BOUND is the port bound of a
+  // read, 88 requests of its side ahead at four cycles each, and covers a
+  // full write (82 requests).
+  localparam int REQUEST_BOUND = 352;
   localparam int STARVE_CYCLES = 4000;
   localparam int STARVE_QUEUED = 4;
 
@@ -3039,6 +3064,7 @@ module chambal_iecc_tb;
     int           reads_done;
     int           writes_done;
     bit           stopped;
+    int           read_bound;
     int           write_bound;
     string        what;
     if (partial)
@@ -3049,7 +3075,8 @@ module chambal_iecc_tb;
       what = {what, ", link ready in the read phase"};
     else
       what = {what, ", link ready in the write phase"};
-    write_bound = REQUEST_BOUND + (partial ? sched.latency : 0);
+    read_bound = REQUEST_BOUND + (partial ? sched.latency : 0);
+    write_bound = REQUEST_BOUND + (partial ? 2 * sched.latency : 0);
     sched.req_ready_alternate = 1;
     sched.req_ready_phase = phase;
     start = now_cycle;
@@ -3123,9 +3150,9 @@ module chambal_iecc_tb;
         void'(writes.pop_front());
         writes_done++;
       end
-      if (!stopped && reads.size() > 0 && reads[0].accepted >= 0 && now_cycle - reads[0].accepted > REQUEST_BOUND) begin
+      if (!stopped && reads.size() > 0 && reads[0].accepted >= 0 && now_cycle - reads[0].accepted > read_bound) begin
         fail($sformatf("%s: read of line 0x%0h waits %0d cycles for the request link after %0d reads and %0d writes left",
-                       what, reads[0].line, REQUEST_BOUND, reads_done, writes_done));
+                       what, reads[0].line, read_bound, reads_done, writes_done));
         stopped = 1;
       end
       if (!stopped && writes.size() > 0 && writes[0].accepted >= 0 && now_cycle - writes[0].accepted > write_bound) begin
@@ -3143,8 +3170,8 @@ module chambal_iecc_tb;
       end
       tick(1);
     end
-    $display("%s: %0d reads and %0d writes in %0d cycles, longest wait from acceptance to the request link %0d cycles for a read, %0d for a write",
-             what, reads_done, writes_done, now_cycle - start, longest_read, longest_write);
+    $display("%s: %0d reads and %0d writes in %0d cycles, longest wait from acceptance to the request link %0d cycles for a read (bound %0d), %0d for a write (bound %0d)",
+             what, reads_done, writes_done, now_cycle - start, longest_read, read_bound, longest_write, write_bound);
     sched.req_ready_alternate = 0;
     settle(what, 20000);
   endtask
@@ -3619,6 +3646,125 @@ module chambal_iecc_tb;
              pairs, saw_write[0], saw_write[1], saw_write[2], saw_write[3]);
   endtask
 
+  // A flush reads a dirty check line and leaves it clean in the cache, and
+  // its write-back can wait behind granted writes whose data is held. Line V
+  // of one set is dirty and the least recently used, with three lines of its
+  // set read after it. With the write data link held, four full writes to
+  // other check lines fill the write data mover's queue, and the flush is
+  // started. After FLUSH_WALK cycles, more than a walk of all 256 lines takes
+  // with no lookup, a miss to a fifth line of the set (a read or a full write)
+  // evicts V, and V's data lines are read. Their check line must not be
+  // filled from DRAM before its write-back has been requested, and every read
+  // must return the written data.
+  localparam int FLUSH_WALK = 300;
+  localparam int FLUSH_HOLD_READS = 200;
+
+  task automatic flush_hold_cases();
+    bit [35:0] base;
+    base = R0_AXI + 36'h10_0000;
+    for (int variant = 0; variant < 2; variant++) begin
+      bit [35:0] line_v;
+      bit [35:0] others;
+      bit [29:0] check_v;
+      bit [31:0] value;
+      longint    start;
+      longint    release_cycle;
+      longint    fills;
+      longint    first_fill;
+      longint    write_back;
+      string     what;
+      line_v = base + 36'(512 * variant);
+      others = base + 36'(512 * (8 + 4 * variant));
+      check_v = check_line_of(line_v);
+      what = variant == 0 ? "flush hold, read miss in the set" : "flush hold, full-write miss in the set";
+      for (int k = 0; k < 5; k++)
+        preload_area(same_set(line_v, k), 512);
+      preload_area(others, 2048);
+      flush();
+
+      // V, A, B and C resident in one set, four other check lines resident
+      for (int k = 0; k < 4; k++) begin
+        void'(read_line(same_set(line_v, k)));
+        settle($sformatf("%s, line %0d of the set", what, k), STEP_BOUND);
+      end
+      for (int k = 0; k < 4; k++) begin
+        void'(read_line(others + 36'(512 * k)));
+        settle($sformatf("%s, other check line %0d", what, k), STEP_BOUND);
+      end
+
+      // V dirty, then A, B and C used after it
+      void'(write_line(line_v));
+      void'(write_line(line_v + 36'h40));
+      settle($sformatf("%s, writes of V", what), STEP_BOUND);
+      for (int k = 1; k < 4; k++) begin
+        void'(read_line(same_set(line_v, k)));
+        settle($sformatf("%s, line %0d used again", what, k), STEP_BOUND);
+      end
+
+      // write data held behind the mover's queue, then the flush
+      start = now_cycle;
+      sched.wd_hold = 1;
+      for (int k = 0; k < 4; k++)
+        void'(write_line(others + 36'(512 * k)));
+      tick(60);
+      apb_write(REG_CTRL, 1);
+      tick(FLUSH_WALK);
+
+      // the miss that evicts V, then V's data lines
+      fills = fills_of(line_v);
+      first_fill = -1;
+      if (variant == 0)
+        void'(read_line(same_set(line_v, 4)));
+      else
+        void'(write_line(same_set(line_v, 4)));
+      tick(30);
+      void'(read_line(line_v));
+      void'(read_line(line_v + 36'h40));
+      release_cycle = now_cycle + FLUSH_HOLD_READS;
+      while (now_cycle < release_cycle) begin
+        tick(1);
+        if (first_fill < 0 && fills_of(line_v) > fills)
+          first_fill = sched.line_read_cycle[check_v];
+      end
+      if (sched.line_write_cycle.exists(check_v) && sched.line_write_cycle[check_v] >= start)
+        fail($sformatf("%s: check line 0x%0h was written back while the write data was held, so the write-back never waited",
+                       what, check_v));
+      sched.wd_hold = 0;
+      while ((ar_queue.size() > 0 || open_reads.size() > 0) && now_cycle - release_cycle < STEP_BOUND) begin
+        tick(1);
+        if (first_fill < 0 && fills_of(line_v) > fills)
+          first_fill = sched.line_read_cycle[check_v];
+      end
+      do
+        apb_read(REG_CTRL, value);
+      while (value[0] && now_cycle - release_cycle < STEP_BOUND);
+      if (value[0])
+        fail($sformatf("%s: CTRL.FLUSH still set %0d cycles after the write data was released", what, STEP_BOUND));
+      settle(what, STEP_BOUND);
+
+      // V evicted, and its check line filled again only after its write-back
+      write_back = sched.line_write_cycle.exists(check_v) ? sched.line_write_cycle[check_v] : -1;
+      if (write_back < start)
+        fail($sformatf("%s: check line 0x%0h was never written back after the flush", what, check_v));
+      else if (first_fill < 0)
+        fail($sformatf("%s: check line 0x%0h was not read again, so V was not evicted", what, check_v));
+      else if (first_fill <= write_back)
+        fail($sformatf("%s: check line 0x%0h filled from DRAM in cycle %0d, before its write-back in cycle %0d",
+                       what, check_v, first_fill, write_back));
+      else
+        $display("%s: write-back of check line 0x%0h %0d cycles after the release, its fill %0d cycles after the write-back",
+                 what, check_v, write_back - release_cycle, first_fill - write_back);
+
+      // read back, then DRAM after a flush
+      for (int k = 0; k < 5; k++)
+        void'(read_line(same_set(line_v, k)));
+      void'(read_line(line_v + 36'h40));
+      settle($sformatf("%s, read back", what), STEP_BOUND);
+      flush();
+      check_dram(what, 1);
+    end
+  endtask
+
   // The directed cases follow the model scenarios in their run, after a flush
   // and a planned core reset, so that they start from an empty cache.
   task automatic test_directed();
@@ -3640,6 +3786,7 @@ module chambal_iecc_tb;
     join_order_cases();
     clean_parity_cases();
     write_then_read_cases();
+    flush_hold_cases();
     test_backpressure();
     starvation_cases();
   endtask

@@ -46,7 +46,6 @@ module iecc_sched_model
   int  req_ready_phase = 0;       // cycle parity of those cycles, counted from reset release
   int  wd_ready_percent = 100;
   bit  wd_hold = 0;
-  bit  check_slots = 0;           // reads even, writes odd
   bit  allow_any_address = 0;
 
   // Parity flips on the next returned beat of one line.
@@ -141,10 +140,10 @@ module iecc_sched_model
   longint       check_write_count = 0;
   longint       last_request_cycle = 0;
   longint       rd_beat_count = 0;
-  int           slot_parity = -1;
   longint       run_cycle = 0;           // cycles since the model left reset
   longint       line_read_count [bit [29:0]];
   longint       line_read_cycle [bit [29:0]];   // last read request of each line
+  longint       line_write_cycle [bit [29:0]];  // last write request of each line
   int           read_taken_parity = -1;         // run_cycle parity of the last read taken
 
   function automatic bit idle();
@@ -163,7 +162,6 @@ module iecc_sched_model
     line_last_seq.delete();
     done_write_seq = next_write_seq - 1;
     presenting = 0;
-    slot_parity = -1;
   endfunction
 
   // REQUESTS
@@ -175,15 +173,6 @@ module iecc_sched_model
       fail($sformatf("sch_req_par wrong for line 0x%0h", line));
     if (!allow_any_address && !dram_line_mapped(line))
       fail($sformatf("request to line 0x%0h outside every region", line));
-    if (check_slots) begin
-      int parity;
-      parity = int'(now_cycle % 2) ^ int'(s_req_write);
-      if (slot_parity < 0)
-        slot_parity = parity;
-      else if (parity != slot_parity)
-        fail($sformatf("%s request to line 0x%0h in the other slot parity",
-                       s_req_write ? "write" : "read", line));
-    end
     request_count++;
     last_request_cycle = now_cycle;
     if (watch_first && first_req_cycle < 0)
@@ -195,6 +184,7 @@ module iecc_sched_model
       next_write_seq++;
       write_queue.push_back(entry);
       line_last_seq[line] = entry.seq;
+      line_write_cycle[line] = now_cycle;
       if (dram_line_is_check(line))
         check_write_count++;
       else begin
