@@ -271,3 +271,72 @@ changed only where the test failed.
        steps writes reach the scheduler within 163 cycles of being queued
        (bound 500).
      - passes
+
+Review of the arbiter and prefetch changes
+------------------------------------------
+
+The request arbiter by turns (SR-6), the registered bank-port decision and
+the check-line prefetch (DR-4) changed the architecture, so they were
+reviewed again against the requirements and the specification, with
+directed simulations of the reviewer's own. The review found one fault in
+the design, older than these changes, and two in the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 28 18 8
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test
+     - Result
+   * - CR-1
+     - high
+     - A flush reads a dirty line and leaves it cached clean while its
+       write-back waits behind granted writes whose data is held. A miss in
+       the same set evicts the line, and a later miss on it fills the old
+       check line from DRAM ahead of the write-back. The next reads of that
+       data come back poisoned or wrongly corrected.
+     - A flush read sets a flush hold on the line and way, cleared at the
+       write-back's grant. Lookups and prefetches that match it retry, and a
+       refetch of that set and way waits (387214d).
+     - bench run ``test=models``, step "flush hold", with a read and with a
+       full write as the evicting miss; on the cache without the hold both
+       passes fail (18 checks, the fill 191 cycles ahead of the write-back)
+     - passes after the fix
+   * - CR-2
+     - low
+     - The scheduler model still checked that reads leave in even cycles and
+       writes in odd cycles, so the partial run failed with
+       ``sch_req_ready`` high in every second cycle.
+     - The slot-parity check is removed from the scheduler model.
+     - bench run ``test=partial``, the figure's lines written again with
+       ``sch_req_ready`` high in every second cycle, both phases
+     - passes
+   * - CR-3
+     - low
+     - The random run's idle point counted quiet time from the last east
+       request only, so a merged write still in the block after its old-line
+       read returned was checked too early (seeds 6, 7 and 11).
+     - Every run ends with a drain: no new requests, every write answered,
+       the scheduler model empty, quiet time counted from the last request
+       and the last returned beat, and DRAM equal to the expected image.
+     - bench run ``test=random``, seeds 1 to 14; with the quiet time cut to
+       one cycle all 14 still pass, after 2 to 8 comparisons for eight of
+       them
+     - passes
+
+The cases that showed no fault were the wait bound under phase-locked
+back-pressure (fills and write-backs saw at most two link-ready cycles
+before their grant), a snapshot and an update wanted in one cycle, a read
+and an older write of one line across the new grant timing, a refetch
+racing a write grant, back-to-back data-read grants, the alternation inside
+each side, prefetches of lines that a queued write or tracker entry will
+touch, prefetches with all fill slots busy or all ways pinned, a victim
+write-back in the same set, the pipeline alignment of the prefetch, region
+boundaries, a core reset alone in mid-stream with a prefetch in flight,
+read latency and lockstep timing with the issue hold, and parity injection
+during a prefetch fill. Prefetches that run past a region's data area into
+its check area are allowed as written and fetch lines that no translation
+uses.
