@@ -11,3 +11,8 @@ run,record,stage reached,WNS ps,TNS ps,hold ps,overflow edges,DRC markers,cell a
 10,run10_whole_signoff.rst,GDS and whole sign-off run,-2.1,-14.9,7.0,221,0,,127845,40402,"clean checkout of 3d72623; ECO-stage figures by the flow's timer; sign-off: 16 checks pass, slack -11.9 ps (scan_en into the APB domain), IR 10.97%, 374 unbuffered inputs, audit session timed out"
 11,run12_grid_and_ports.rst,GDS and views,6.8,0.0,6.9,362,0,,127598,40405,"RTL with the log clear request (9016a4b), fitted layer RC, scan enable bound into the APB domain; global route -83.0 ps against -2.0 ps routed"
 12,run12_grid_and_ports.rst,GDS and whole sign-off run,8.1,0.0,7.1,453,0,,127598,40405,"clean checkout of 3ad2469: input port buffers, power grid for the SRAMs, global-route repair without the scan enable, ungated port reference"
+13,run13_closure_trials.rst,GDS and views,8.1,0.0,7.1,453,0,,127598,40405,"rebuild of 2b9da5a (run 12's design); global route -77.6 ps"
+14,run13_closure_trials.rst,global route,-36.2,-673.5,8.3,124,,,127598,40405,"run 13 with a 36 um channel between the merge memories"
+15,run13_closure_trials.rst,ECO and extraction,-7.3,-15.2,6.5,515,0,,127538,40407,"arbiter by turns (6e097bb); global route -91.1 ps against -12.7 ps routed; with M2 to M4 held back less: global route -74.0 ps, detailed route -117.0 ps"
+16,run13_closure_trials.rst,global route,-35.1,-583.2,8.5,62,,,126845,40407,"bank-port decision from registers (c674777); SE pins worst"
+17,run13_closure_trials.rst,ECO and extraction,6.3,0.0,5.9,298,0,,128345,40518,"check-line prefetch (9dfd800); global route -48.8 ps on SE pins, -13.6 ps on other endpoints; detailed route -21.7 ps"
