@@ -33,7 +33,7 @@ ECO := $(BUILD)/6_4_eco/6_4_eco.odb
 FINAL := $(BUILD)/final/final.odb
 SPEF := $(BUILD)/final/final.slow.spef
 GDS := $(BUILD)/final/final.gds
-VIEWS := $(BUILD)/views
+VIEWS ?= $(BUILD)/views
 COMMON := flow/common.tcl $(TECH) $(SDC)
 
 .DELETE_ON_ERROR:
@@ -103,7 +103,7 @@ $(STAMPS)/gds: $(FINAL) FORCE
 	$(call stamp,$(BUILD)/final/final.def flow/gds.py $(KIT)/KLayout/asap7.lyt,klayout)
 
 $(STAMPS)/views: $(SPEF) FORCE
-	$(call stamp,$(FINAL) $(SPEF) flow/views.tcl $(COMMON),$(LAYOUT))
+	$(call stamp,$(FINAL) $(SPEF) flow/views.tcl flow/constraints/func.sdc flow/constraints/shift.sdc $(COMMON),$(LAYOUT))
 
 # TECHNOLOGY
 tech: $(TECH)
@@ -207,24 +207,54 @@ $(GDS): $(STAMPS)/gds
 	@grep -h '^GDS ' $(BUILD)/logs/8_gds.log
 
 # HAND-OFF VIEWS
-# Each corner's timing model is written in a session of its own, with only
-# that corner loaded.
-$(VIEWS)/chambal_iecc.lef $(VIEWS)/chambal_iecc.v $(VIEWS)/chambal_iecc.sdc $(VIEWS)/chambal_iecc.slow.spef \
-        $(VIEWS)/chambal_iecc.fast.spef &: $(STAMPS)/views
+# Every view goes to one folder with a manifest of the files. Each corner's
+# timing model and each mode's constraints are written in a session of its
+# own, with only that corner loaded. With VIEWS_OF_RUN=1 the views of a
+# finished run kept elsewhere (BUILD=...) are written to VIEWS, and nothing is
+# built or written in that run.
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+VIEW_LOGS ?= $(BUILD)/logs
+VIEW_FILES := $(addprefix $(VIEWS)/chambal_iecc.,lef gds v $(VIEW_CORNERS:=.lib) $(VIEW_CORNERS:=.spef) $(VIEW_MODES:=.sdc))
+export VIEWS VIEW_LOGS
+ifeq ($(VIEWS_OF_RUN),1)
+VIEW_SOURCE := FORCE
+GDS_SOURCE := FORCE
+else
+VIEW_SOURCE := $(STAMPS)/views
+GDS_SOURCE := $(GDS)
+endif
+
+define view_session
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	VIEW=$(1) $(LAYOUT) flow/views.tcl > $(VIEW_LOGS)/9_views_$(1).log 2>&1 \
+	    || { tail -20 $(VIEW_LOGS)/9_views_$(1).log; exit 1; }
+endef
+
+$(VIEWS)/chambal_iecc.lef $(VIEWS)/chambal_iecc.v &: $(VIEW_SOURCE)
+	$(call view_session,layout)
+$(VIEWS)/chambal_iecc.%.lib: $(VIEW_SOURCE)
+	$(call view_session,$*)
+$(VIEWS)/chambal_iecc.%.sdc: $(VIEW_SOURCE)
+	$(call view_session,$*)
+# The kit has one set of extraction rules, so the typical corner takes the
+# slow corner's parasitics.
+$(VIEWS)/chambal_iecc.%.spef: $(VIEW_SOURCE)
 	@mkdir -p $(VIEWS)
-	VIEW=layout $(LAYOUT) flow/views.tcl > $(BUILD)/logs/9_views_layout.log 2>&1 \
-	    || { tail -20 $(BUILD)/logs/9_views_layout.log; exit 1; }
-$(VIEWS)/chambal_iecc.%.lib: $(STAMPS)/views
+	cp $(BUILD)/final/final.$(if $(filter typical,$*),slow,$*).spef $@
+$(VIEWS)/chambal_iecc.gds: $(GDS_SOURCE)
 	@mkdir -p $(VIEWS)
-	VIEW=$* $(LAYOUT) flow/views.tcl > $(BUILD)/logs/9_views_$*.log 2>&1 \
-	    || { tail -20 $(BUILD)/logs/9_views_$*.log; exit 1; }
+	cp $(BUILD)/final/final.gds $@
+$(VIEWS)/manifest.txt: $(VIEW_FILES)
+	python3 scripts/views_manifest.py $(VIEWS) $(BUILD) $(VIEW_FILES) > $@.new && mv $@.new $@
+	@cat $@
 
 lef: $(VIEWS)/chambal_iecc.lef
-liberty: $(VIEWS)/chambal_iecc.slow.lib $(VIEWS)/chambal_iecc.fast.lib
+liberty: $(addprefix $(VIEWS)/chambal_iecc.,$(VIEW_CORNERS:=.lib))
 netlist: $(VIEWS)/chambal_iecc.v
-spef: $(VIEWS)/chambal_iecc.slow.spef $(VIEWS)/chambal_iecc.fast.spef
-sdc: $(VIEWS)/chambal_iecc.sdc
-views: gds lef liberty netlist spef sdc
+spef: $(addprefix $(VIEWS)/chambal_iecc.,$(VIEW_CORNERS:=.spef))
+sdc: $(addprefix $(VIEWS)/chambal_iecc.,$(VIEW_MODES:=.sdc))
+views: $(VIEWS)/manifest.txt
 
 # SIGN-OFF
 # Everything from a clean checkout to the hand-off views, then the sign-off
@@ -241,7 +271,8 @@ signoff: views
 # The correlations compare with the sign-off command's own extraction at the
 # slow corner, which the flow's extraction exceeds by about 8% of capacitance.
 SIGNOFF_SPEF := build/signoff/chambal_iecc/parasitics/SS.spef
-OWN_CHECKS := scan-sim xcheck correlation-rc correlation-wns check-port-clocks check-utilization
+OWN_CHECKS := scan-sim xcheck correlation-rc correlation-wns check-port-clocks check-utilization check-liberty check-lef \
+              lockstep-separation
 
 own-checks:
 	@status=0; \

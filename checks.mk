@@ -74,3 +74,49 @@ layout-check-cases: fit-layer-rc-case correlation-rc-case correlation-wns-case c
 IR_DATABASE ?= $(BUILD)/final/final.odb
 ir-estimate:
 	IR_DATABASE=$(IR_DATABASE) $(LAYOUT) scripts/estimate_ir.tcl
+
+# HAND-OFF VIEW CHECKS
+# The timing model of each corner against the flat timing of the layout, the
+# LEF against the floorplan, and the separation of the lockstep pair. They
+# read BUILD and VIEWS and write to CHECK_OUT only.
+LIBERTY_CORNERS ?= slow typical fast
+SEPARATION_DEF ?= $(BUILD)/final/final.def
+
+.PHONY: check-liberty check-lef lockstep-separation check-liberty-case check-lef-case lockstep-separation-case \
+        view-check-cases
+
+check-liberty:
+	@mkdir -p $(CHECK_OUT); status=0; \
+	for corner in $(LIBERTY_CORNERS); do \
+	    LIBERTY_CORNER=$$corner LIBERTY_PART=flat $(LAYOUT) scripts/check_liberty.tcl \
+	        > $(CHECK_OUT)/liberty_$${corner}_flat.log 2>&1 \
+	    && LIBERTY_CORNER=$$corner LIBERTY_PART=model $(LAYOUT) scripts/check_liberty.tcl \
+	        > $(CHECK_OUT)/liberty_$${corner}_model.log 2>&1 || status=1; \
+	    grep -h '^LIBERTY' $(CHECK_OUT)/liberty_$${corner}_flat.log $(CHECK_OUT)/liberty_$${corner}_model.log; \
+	done; exit $$status
+
+check-lef:
+	$(OPENROAD) scripts/check_lef.tcl
+
+lockstep-separation:
+	CHECK_DEF=$(SEPARATION_DEF) $(OPENROAD) scripts/lockstep_separation.tcl
+
+# The fast corner's check is handed the slow corner's model.
+check-liberty-case:
+	@$(CHECK_EXPECT_FAILURE); expect_failure liberty_other_corner.tcl '^LIBERTY FAIL: [0-9]* port figures differ' \
+	    LIBERTY_CORNER=fast CHECK_EDIT=tests/cases/liberty_other_corner.tcl CHECK_OUT=$(CHECK_OUT)/cases/liberty \
+	    sh -c 'LIBERTY_PART=flat $(LAYOUT) scripts/check_liberty.tcl && LIBERTY_PART=model $(LAYOUT) scripts/check_liberty.tcl'
+
+check-lef-case:
+	@$(CHECK_EXPECT_FAILURE); \
+	expect_failure lef_obstruction_dropped.sed '^LEF M5 is blocked over only' \
+	    CHECK_EDIT=tests/cases/lef_obstruction_dropped.sed CHECK_OUT=$(CHECK_OUT)/cases/lef $(OPENROAD) scripts/check_lef.tcl \
+	&& expect_failure lef_pin_layer.sed '^LEF axi_awvalid is on M6, not M4' \
+	    CHECK_EDIT=tests/cases/lef_pin_layer.sed CHECK_OUT=$(CHECK_OUT)/cases/lef $(OPENROAD) scripts/check_lef.tcl
+
+lockstep-separation-case:
+	@$(CHECK_EXPECT_FAILURE); expect_failure regions_close.tcl '^SEPARATION the gap is [0-9.]* um, under' \
+	    CHECK_DEF=$(SEPARATION_DEF) CHECK_EDIT=tests/cases/regions_close.tcl CHECK_OUT=$(CHECK_OUT)/cases/separation \
+	    $(OPENROAD) scripts/lockstep_separation.tcl
+
+view-check-cases: check-liberty-case check-lef-case lockstep-separation-case

@@ -4,7 +4,7 @@
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: tool-check ci bench bench-sim model model-mutants signoff-ci signoff-early signoff
+.PHONY: tool-check ci ci-checks bench bench-sim model model-mutants signoff-ci signoff-early signoff
 
 # bench runs of design.json, in the simulator as well as in sign-off's own run
 bench:
@@ -19,13 +19,26 @@ model:
 model-mutants:
 	$(MAKE) -C model mutants
 
+# CI
+# The sign-off command's checks of the sources run beside the flow, and each
+# check of a checkpoint starts once that checkpoint is saved. Every job's
+# threads are pinned (the flow's sessions and the equivalence job six each),
+# so that the whole run stays near the machine's 15 cores and under 30 GB.
+# The output of each check is shown whole when it ends.
+CI_JOBS ?= 5
+SIGNOFF_CI_JOBS ?= 5
+SIGNOFF_EARLY_JOBS ?= 6
+
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CI_JOBS) --out $(SIGNOFF_OUT)/ci
 
 signoff-early: $(PLACE)
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place/4_place.def --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place/4_place.def -j $(SIGNOFF_EARLY_JOBS) --out $(SIGNOFF_OUT)/early
 
-ci: tool-check signoff-ci ci-flow equivalence signoff-early check-floorplan
+ci: tool-check
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) --keep-going --output-sync=target ci-checks
+
+ci-checks: signoff-ci ci-flow equivalence signoff-early check-floorplan
 
 tool-check:
 	@$(TOOL_CHECK)

@@ -1,7 +1,8 @@
 source $::env(TECH_SETUP)
 
 set build $::env(BUILD)
-set_thread_count 6
+# FLOW_THREADS pins the count where several sessions run side by side.
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
 set design chambal_iecc
 
 proc read_physical {} {
@@ -9,9 +10,9 @@ proc read_physical {} {
     foreach lef [concat $::tech_cell_lefs $::tech_macro_lefs] { read_lef $lef }
 }
 
-# The SRAMs have a typical view only. It serves at both corners, under the
+# The SRAMs have a typical view only. It serves at every corner, under the
 # wider derate that the constraints give it.
-array set corner_libs {slow tech_libs_SS fast tech_libs_FF}
+array set corner_libs {slow tech_libs_SS typical tech_libs_TT fast tech_libs_FF}
 proc read_timing {{corners slow}} {
     if {[llength $corners] > 1} { define_corners {*}$corners }
     foreach corner $corners {

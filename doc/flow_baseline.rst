@@ -1,0 +1,203 @@
+Flow baseline for the next block
+================================
+
+The Chambal-IECC flow takes a flat ASAP7 block with SRAM macros from RTL to
+GDS, timing views and sign-off in one ``make`` call. It was brought up on
+this block (about 127,000 cells, 20 SRAMs, 1.1 GHz at SS) and is meant as the
+starting point of the next one. These notes say what the flow holds, which
+parts belong to the kit and which to this block, and where each number came
+from, so that a new team knows what to keep and what to derive again.
+
+Stages and checkpoints
+----------------------
+
+Each stage is one Tcl script in ``flow/`` with its own settings file in
+``flow/settings``. It loads the checkpoint of the stage before it, saves its
+own database and DEF under ``build/flow/STAGE``, prints its tagged lines and
+checks its worst setup and hold slack against its margin. A stage runs again
+only when the content of its inputs or its command changes (the stamps in
+``build/flow/stamps``).
+
+==================  ======================  =========================  ==============================================
+Target              Script                  Checkpoint                 Work
+==================  ======================  =========================  ==============================================
+``tech``            ``tech_setup.tcl``      ``tech/tech.tcl``          technology set-up from the kit (below)
+``synth``           ``tools/synth.tcl``     ``1_synth/synth.v``        synthesis at SS, then the estimate check
+``floorplan``       ``floorplan.tcl``       ``2_floorplan``            outline, macros, scan flops, taps, pins, grid
+                                                                       (``pdn.tcl``), lockstep regions, first buffer
+                                                                       trees
+``global-place``    ``global_place.tcl``    ``3_global_place``         placement, scan stitching, timing-driven
+                                                                       placement, scan enable tree, and the netlist
+                                                                       that CI proves equal to the RTL
+``place``           ``detail_place.tcl``    ``4_place``                legal placement, scan output repeaters, input
+                                                                       port buffers
+``cts``             ``cts.tcl``             ``5_1_cts``                clock tree, SRAM clock pins joined to the
+                                                                       register tree afterwards
+``repair``          ``repair.tcl``          ``5_2_repair``             design rules and setup at SS
+``hold``            ``hold.tcl``            ``5_3_hold``               hold at SS and FF
+``global-route``    ``global_route.tcl``    ``6_1_global_route``       global routing and repair on its estimate
+``detail-route``    ``detail_route.tcl``    ``6_2_detail_route``       detailed routing, judged on extracted wires
+``antenna``         ``antenna.tcl``         ``6_3_antenna``            antenna check and repair
+``eco``             ``eco.tcl``             ``6_4_eco``                repair rounds on extracted wires
+``final``           ``fill.tcl``            ``final/final.odb``        fillers, supply connections, final DEF and
+                                                                       netlist
+``extract``         ``extract.tcl``         ``final/final.slow.spef``  parasitics and the final timing reports
+``gds``             ``gds.py``              ``final/final.gds``        GDS merge in KLayout
+``views``           ``views.tcl``           ``views/``                 LEF, netlist, Liberty and SPEF of each corner,
+                                                                       SDC of each mode, GDS and manifest
+==================  ======================  =========================  ==============================================
+
+``make signoff`` runs everything to the views, then the sign-off command and
+the project's own checks. ``make ci`` stops at placement (see the README).
+A bring-up run may carry on past a missed margin with ``STAGE_MARGINS=report``.
+
+Technology set-up
+-----------------
+
+``flow/tech_setup.tcl`` reads the installed kit and writes
+``build/flow/tech/tech.tcl``, which every stage sources. Nothing of the kit
+is copied into the project. It holds:
+
+==========================  ======================================================================
+Item                        Contents
+==========================  ======================================================================
+Liberty                     SS, FF and TT, each with the five groups (AO, INVBUF, OA, SEQ, SIMPLE)
+                            of LVT, RVT and SLVT. The kit carries a second release of one fast
+                            library, and the first release of every group is taken, as the
+                            platform does.
+Macros                      Liberty (typical only) and LEF of the five SRAM masters
+Don't-use                   the platform's own list, every flip-flop without a scan twin, the
+                            latches and negative-edge flops (``DFFL*``, ``DHL*``, ``DLL*``); the
+                            asynchronous-reset flop stays for the two reset synchronizers and the
+                            clock gates (``ICG*``) stay usable
+Layout don't-use            the same without the scan flops, which layout may resize
+Scan pairs                  each ``DFFHQNx*`` with its ``SDFHx*`` twin
+Clock-tree buffers          ``BUFx4``, ``BUFx8`` and ``BUFx12`` in LVT
+Hold-fix cells              ``BUFx2`` and ``HB1xp67`` to ``HB4xp67`` in RVT
+Fillers                     ``FILLER``, ``FILLERxp5`` and ``DECAPx*`` of every flavour; after
+                            routing the plain fillers alone, because decap cells placed then can
+                            break the spacing to wires
+Tap and tie cells           ``TAPCELL_ASAP7_75t_R``, ``TIEHIx1`` and ``TIELOx1`` in RVT
+Layers                      signals M2 to M7, clock M4 to M7, power M1, M2 and M5 to M9, pins M4
+                            (east and west) and M5 (north and south)
+Wire values                 the platform's table, M8 and M9 at the extraction rules' resistance,
+                            and the fitted table of this block over both (below)
+==========================  ======================================================================
+
+Everything in this file follows from the kit and holds for any ASAP7 block,
+except the macro list and the fitted layer table.
+
+Layer RC table
+--------------
+
+The platform's table was fitted on other designs, and its M2 and M3
+resistance is far above that of the kit's extraction rules. We fitted unit R
+and C of M2 to M7 and the via resistances to the sign-off extraction of this
+block by least squares (``scripts/fit_layer_rc.py``, ``make fit-layer-rc``).
+The fit used the 24,456 nets over 20 um of run 9's final layout against the
+sign-off command's extraction at SS, and wrote ``flow/layer_rc.tcl``
+(generated, with the fit's figures in its header). M1 carries no estimated
+signal wire, and M8 and M9 keep the extraction rules' resistance.
+
+=====  ==================  ==================  ==================  ==================
+Layer  R fitted (ohm/um)   R platform          C fitted (fF/um)    C platform
+=====  ==================  ==================  ==================  ==================
+M2     29.7                46.2                0.184               0.185
+M3     31.3                36.3                0.124               0.154
+M4     18.0                20.3                0.179               0.189
+M5     19.0                19.3                0.156               0.172
+M6     11.9                11.9                0.189               0.176
+M7     12.5                12.5                0.141               0.147
+=====  ==================  ==================  ==================  ==================
+
+Via resistances came out within 5% of the platform's (17.6 to 17.8 ohm for
+V1 to V3, 12.2 for V4 and V5, 8.6 for V6).
+
+With the fitted values every net's resistance is within 10% of extraction,
+against 77% of nets with the platform's. Capacitance does not follow one
+value a layer. On run 12, 58.0% of the nets over 20 um had a global-route
+capacitance within 10% of extraction (26,431 nets), against 48.1% with the
+platform's table on run 9, and the correlation check asks for 90%. Nets
+scatter about 20% around any per-layer value, mostly through coupling. The
+global-route WNS was -77.6 ps against -5.6 ps extracted on run 12, 72 ps
+apart where 27 ps are allowed, because tracker nets detour around a merge
+memory in the global routes (``runs/run12_grid_and_ports.rst``). Both
+correlations are open items in ``signoff/pending``.
+
+A new block should refit the table on its own first routed layout: the
+resistances carry over, the capacitances depend on the block's density.
+
+Stage margins
+-------------
+
+Each stage fails when its worst slack falls below its margin
+(``stage_margin`` in its settings file). A margin is the worst slack from
+which later stages were seen to reach sign-off timing. ``runs/margins.rst``
+derives the first set from runs 4 to 8 of this block: the gain of placement
+repair over global placement (203 to 244 ps), the cost of the clock tree (16
+to 49 ps), the gain of repair at global route (39 to 104 ps) and the step
+from global route to extracted routes (10 ps). The values in force are those
+of ``flow/settings``; several were moved by later runs.
+
+===============  ==================  ==============  ======================================
+Stage            Setup (ps)          Hold (ps)       Derivation in ``runs/margins.rst``
+===============  ==================  ==============  ======================================
+synthesis        -40                 -60             -100, judged on the layout estimate
+floorplan        -150                -60             -120
+global place     -450                -60             -450
+place            -45                 -60             -45
+clock tree       -150                -100            -100
+repair           0                   -100            -40
+hold             0                   0               -40
+global route     -20                 0               -10
+detailed route   -20                 0               0
+antenna          -20                 0               0
+ECO              0                   0               0
+extraction       0                   0               0
+===============  ==================  ==============  ======================================
+
+Hold is judged at FF from the hold stage on, with 8 ps of uncertainty and
+the hold repair's own 10 ps margin on top. Before the tree the clocks are
+ideal, so hold there only guards against gross faults. The margins rest on
+one RTL that closed and a handful of runs, and a new block sets them again
+from its own first runs.
+
+Kit-wide and block settings
+---------------------------
+
+What carries over to another ASAP7 block unchanged:
+
+* the technology set-up and its lists,
+* the grid's via rules (``add_pdn_connect -cut_pitch`` on V6 and V8, which
+  the cut spacing rules need) and the M8 and M9 wire values,
+* the stage scripts, the content stamps and the margin check,
+* the scan insertion by database edits (swap after the floorplan, stitch by
+  location after the first global placement), which needs the scan twins of
+  the don't-use list,
+* the hand-off views, one session for each corner and mode.
+
+What belongs to this block and is derived again:
+
+==============================  ======================================================================
+Setting (``flow/settings``)     Why it has this value here
+==============================  ======================================================================
+utilization 0.53, aspect 2.0    the plan's outline for the cells after scan and 9,890 um2 of macros
+macro channels and halos        mirrored SRAM pairs with their pins facing a 5 um channel (10 and
+                                12 um for the two denser masters)
+pin windows                     APB and fault pins between the north macros (24 um), clock, reset
+                                and test pins in the middle of the south row (10 um)
+lockstep regions                u_check and u_main in exclusive regions 12 um apart at a density
+                                of 0.55, 14% of the core width kept west of them for the AXI
+                                interface
+power grid pitches              sized for the SRAMs' current at the north and south edges
+                                (runs 11 and 12); M6 is the only horizontal layer over the macros,
+                                so its straps are wide rather than many
+scan chains and enable tree     16 chains, and a buffered enable tree with its trunk on M5 to M7
+placement density 0.56          near the average density, so that no area packs its pins tighter
+route adjustments               a quarter of M2 and M3 and a fifth of M4 held back, less on M5 to
+                                M7, where the north macros' pins escape; 150 congestion rounds
+clock tree                      30 ps skew bound, clusters of 24 within 40 um, SRAM clock pins fed
+                                from the register tree
+repair margins                  10 ps of setup kept for the routes, 10 ps of hold at FF
+stage margins                   as above
+==============================  ======================================================================
