@@ -84,8 +84,8 @@ Wire values                 the platform's table, M8 and M9 at the extraction ru
                             and the fitted table of this block over both (below)
 ==========================  ======================================================================
 
-Everything in this file follows from the kit and holds for any ASAP7 block,
-except the macro list and the fitted layer table.
+Everything in the set-up follows from the kit and holds for any ASAP7
+block, except the macro list and the fitted layer table.
 
 Layer RC table
 --------------
@@ -124,8 +124,9 @@ apart where 27 ps are allowed, because tracker nets detour around a merge
 memory in the global routes (``runs/run12_grid_and_ports.rst``). Both
 correlations are open items in ``signoff/pending``.
 
-A new block should refit the table on its own first routed layout: the
-resistances carry over, the capacitances depend on the block's density.
+A new block refits the table on its own first routed layout. The
+resistances carry over, while the capacitances depend on the block's density
+and coupling.
 
 Stage margins
 -------------
@@ -137,7 +138,7 @@ derives the first set from runs 4 to 8 of this block: the gain of placement
 repair over global placement (203 to 244 ps), the cost of the clock tree (16
 to 49 ps), the gain of repair at global route (39 to 104 ps) and the step
 from global route to extracted routes (10 ps). The values in force are those
-of ``flow/settings``; several were moved by later runs.
+of ``flow/settings``, and later runs moved several of them.
 
 ===============  ==================  ==============  ======================================
 Stage            Setup (ps)          Hold (ps)       Derivation in ``runs/margins.rst``
@@ -156,7 +157,7 @@ ECO              0                   0               0
 extraction       0                   0               0
 ===============  ==================  ==============  ======================================
 
-Hold is judged at FF from the hold stage on, with 8 ps of uncertainty and
+Hold is judged at SS and FF from the hold stage on, with 8 ps of uncertainty and
 the hold repair's own 10 ps margin on top. Before the tree the clocks are
 ideal, so hold there only guards against gross faults. The margins rest on
 one RTL that closed and a handful of runs, and a new block sets them again
@@ -190,12 +191,12 @@ lockstep regions                u_check and u_main in exclusive regions 12 um ap
                                 of 0.55, 14% of the core width kept west of them for the AXI
                                 interface
 power grid pitches              sized for the SRAMs' current at the north and south edges
-                                (runs 11 and 12); M6 is the only horizontal layer over the macros,
+                                (runs 11 and 12). M6 is the only horizontal layer over the macros,
                                 so its straps are wide rather than many
 scan chains and enable tree     16 chains, and a buffered enable tree with its trunk on M5 to M7
 placement density 0.56          near the average density, so that no area packs its pins tighter
 route adjustments               a quarter of M2 and M3 and a fifth of M4 held back, less on M5 to
-                                M7, where the north macros' pins escape; 150 congestion rounds
+                                M7, where the north macros' pins escape, and 150 congestion rounds
 clock tree                      30 ps skew bound, clusters of 24 within 40 um, SRAM clock pins fed
                                 from the register tree
 repair margins                  10 ps of setup kept for the routes, 10 ps of hold at FF

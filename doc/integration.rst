@@ -10,9 +10,9 @@ Port behaviour and registers are in *Chambal-IECC interface*, the plan in
 *Chambal-IECC specification*.
 
 Figures marked (baseline) come from the baseline layout of 2b9da5a, the last
-layout before the final closure run. Each is written again from that run by
-the ``make`` target named with it. Figures that rest on the SRAMs'
-typical-only views are estimates (see the last section).
+layout before the final closure run, and the ``make`` target named with each
+writes it again for the final run. Figures that rest on the SRAMs'
+typical-only views are estimates (see Estimates).
 
 Views
 -----
@@ -51,14 +51,13 @@ register there, so they need no helper of the sign-off command.
 The model's delay arcs (clock to output and the clock tree path) carry no
 derate, while its setup and hold arcs carry the block's own 5% derates. The
 level above must therefore derate the block's delay arcs as it does its own
-cells (5% early and late on cell and net delay) and put no check derate on
-it. ``make check-liberty`` times the model so and compares it with the flat
+cells (5% early and late on cell delay) and put no check derate on it. ``make check-liberty`` times the model so and compares it with the flat
 timing of the layout at the same corner (see Timing).
 
 Outline and pins
 ----------------
 
-The block is (baseline) 363.096 x 183.87 um. Every signal pin is on the edge
+The block is 363.096 x 183.87 um (baseline). Every signal pin is on the edge
 and layer that the floorplan gives it, on M4 at the west and east edges and
 on M5 at the north and south edges. ``make check-lef`` loads the LEF with the
 kit's technology LEF in a fresh session, checks this, and prints where each
@@ -73,15 +72,15 @@ Group           Pins   Edge    Layer  Span along the edge (um)      Note
 ``fault_*``     5      north   M5     300.68 to 301.07 (baseline)   beside the APB pins
 ``clk``         1      south   M5     175.79 (baseline)             in the middle of the south row
 ``rst_n``       1      south   M5     175.88 (baseline)             as ``clk``
-``scan_en``     1      south   M5     (baseline)                    as ``clk``
-``scan_mode``   1      south   M5     (baseline)                    as ``clk``
-``scan_in``     16     south   M5     (baseline)                    as ``clk``
-``scan_out``    16     south   M5     (baseline)                    east of the south SRAM row
+``scan_en``     1      south   M5     167.92 (baseline)             as ``clk``
+``scan_mode``   1      south   M5     175.60 (baseline)             as ``clk``
+``scan_in``     16     south   M5     168.01 to 175.50 (baseline)   as ``clk``
+``scan_out``    16     south   M5     313.74 to 315.37 (baseline)   east of the south SRAM row
 ==============  =====  ======  =====  ============================  ==============================
 
-The block blocks M1 to M9 over its whole outline, so nothing of the level
-above runs over it. Its supply pins are the M9 straps (see Power), which the
-level above reaches from above M9.
+The LEF blocks M1 to M9 over the whole outline, so no wire of the level
+above runs over the block. The supply pins are the M9 straps (see Power),
+which the level above reaches from above M9.
 
 Timing
 ------
@@ -107,20 +106,63 @@ south test        ``scan_*``   ``clk``       30% (273 ps)  30% (273 ps)  609 ps;
 
 In shift both clocks run at 10 ns and every port has 3 ns outside.
 
-The timing model was compared with the flat timing of the layout by
-``make check-liberty``, at every corner, with each port timed from its own
-clock edge at the clock port, no outside delay and no path between the two
-clocks. Each row gives the worst port of the interface from the model and
-from the flat layout, and the largest difference of any one port; the check
-fails beyond 5 ps.
+``make check-liberty`` compares each corner's model with the flat timing of
+the layout at that corner, with its own SPEF. Both sides time every port
+from its own clock edge at the clock pin, with no outside delay, no driving
+cell, the 5 fF load and no path between the two clocks, and the check fails
+where any one port differs by more than 5 ps. The table gives the worst port
+of each interface in the models (baseline), in ps from the clock edge at the
+block's clock pin, with the largest difference of any port from the flat
+layout in parentheses.
 
-LIBERTY_TABLE
+================  ========================  ==============  ==============  ==============
+Interface         Figure                    SS              TT              FF
+================  ========================  ==============  ==============  ==============
+west AXI          setup                     67.5 (+6.1)     26.9 (+2.4)     17.8 (+1.8)
+                  hold                      248.5 (+0.1)    188.0 (+0.0)    157.8 (+0.0)
+                  clock to output, max      690.6 (-1.0)    496.8 (+0.8)    383.2 (-0.8)
+                  clock to output, min      425.0 (-2.1)    308.5 (-1.5)    241.1 (-1.2)
+east scheduler    setup                     150.0 (+0.3)    104.9 (+0.2)    84.4 (+0.2)
+                  hold                      251.6 (-0.0)    191.4 (+0.0)    157.6 (+0.0)
+                  clock to output, max      805.8 (-3.1)    598.4 (-1.4)    497.1 (-0.9)
+                  clock to output, min      460.2 (-3.0)    332.4 (-1.3)    257.6 (-0.8)
+north APB         setup                     670.1 (+0.1)    443.8 (+0.1)    321.3 (+0.1)
+                  hold                      -76.6 (+0.0)    -42.0 (-0.0)    -21.6 (-0.0)
+                  clock to output, max      654.8 (-0.5)    466.8 (+0.6)    357.4 (-0.3)
+                  clock to output, min      466.6 (-0.7)    341.0 (-0.4)    266.8 (-0.3)
+north fault       clock to output, max      683.8 (-0.9)    497.2 (+0.5)    388.5 (-0.5)
+                  clock to output, min      568.9 (-1.2)    413.6 (-0.7)    323.6 (-0.5)
+south test        setup                     230.7 (+0.0)    199.7 (-0.0)    184.2 (-0.0)
+                  hold                      247.8 (-0.0)    193.4 (+0.0)    163.1 (-0.0)
+                  clock to output, max      796.6 (+0.6)    629.0 (+1.0)    528.2 (+0.4)
+                  clock to output, min      374.0 (-0.7)    287.3 (-0.4)    236.4 (-0.3)
+================  ========================  ==============  ==============  ==============
 
-The model leaves out the exceptions that name an end point: the scan
-enable's bound into the APB domain and the bounds of the crossings. It
-times those paths as ordinary ones between the two clocks, so the level
-above must carry the block's crossing exceptions for the ports of
-``apb_pclk`` and for ``scan_en`` (``chambal_iecc.func.sdc``).
+One port misses the 5 ps at SS: the setup of ``axi_wvalid`` is 67.5 ps in
+the model against 61.4 ps on the layout, so the model is 6.1 ps pessimistic
+there. Every other port of every corner is within 3.1 ps.
+
+The figures count from the clock edge at the block's pin, so they hold the
+block's insertion delay. The models give it as the clock tree path of each
+clock pin (baseline, without derate):
+
+============  ==================  ==================  ==================
+Clock         SS (ps)             TT (ps)             FF (ps)
+============  ==================  ==================  ==================
+``clk``       294 to 390          218 to 303          174 to 254
+``apb_pclk``  182 to 194          141 to 151          116 to 127
+============  ==================  ==================  ==================
+
+The port budgets count from the mean arrival at the block's registers, so
+the level above balances its registers at the block's ports to this delay.
+The AXI inputs, for example, must hold 248 ps after the edge at the block's
+pin at SS, which a tree balanced so gives them.
+
+The models leave out the exceptions that name an end point, that is the
+scan enable's 3 ns bound into the APB domain and the bounds between the two
+clocks. ``scan_en`` therefore has plain setup and hold arcs to
+``apb_pclk``, and the level above bounds that path at 3 ns, as
+``chambal_iecc.func.sdc`` does.
 
 Clocks and resets
 -----------------
@@ -151,9 +193,9 @@ direction; response data and error                   after the synchronized requ
                                                      acknowledge
 ==================================  ===============  ==========================================
 
-Each is bounded by one core period (0.909 ns) from the register that
-launches it, as a datapath-only maximum delay. The sign-off run of run 12
-passed all five.
+The paths between the two clocks are bounded by one core period (0.909 ns)
+as a datapath-only maximum delay, and each reset input by one period of its
+own domain. Every crossing passed the sign-off crossing check of run 12.
 
 What each reset alone does:
 
@@ -171,15 +213,23 @@ FAULT_STATUS, log   kept                                    cleared
 fault outputs       held at their values                    low
 APB port            an access ends with PSLVERR after at    no access (APB is idle in reset)
                     most two wait states
-first access        the first ``clk`` edge after the reset  an APB access from the first
-allowed             synchronizer releases (two ``clk``      ``apb_pclk`` edge after the APB reset
-                    edges after ``rst_n`` rises); APB       synchronizer releases; the clear of
-                    accesses end with PSLVERR until the     the log takes effect on the third
-                    APB side has seen the release through   ``clk`` edge after ``clk`` runs
-                    its synchronizer, and the region table
-                    must be written before the first AXI
-                    access
 ==================  ======================================  ======================================
+
+The first access allowed after each reset:
+
+=================  ==============================================================================
+Reset              First access
+=================  ==============================================================================
+``rst_n``          AXI and scheduler transfers from the first ``clk`` edge after the core reset
+                   synchronizer releases, two ``clk`` edges after ``rst_n`` rises, and the AXI
+                   ones only after the region table is written. APB accesses end with PSLVERR
+                   until the APB side has seen the release through its own two-flop
+                   synchronizer.
+``apb_presetn``    APB accesses from the first ``apb_pclk`` edge after the APB reset synchronizer
+                   releases. The clear of the log, FAULT_STATUS and the fault outputs takes
+                   effect in the core domain from the third ``clk`` edge after ``clk`` runs, even
+                   where ``clk`` starts only after the release.
+=================  ==============================================================================
 
 ``rst_n`` must stay low for at least three ``clk`` cycles after the clock
 starts, and may be asserted only together with the scheduler's reset and the
@@ -192,8 +242,11 @@ region before it is read again.
 Power
 -----
 
-The block has one supply, VDD and VSS at 0.63 V at SS. Its supply pins are
-the M9 straps of its grid, 1.6 um wide on a 10.8 um pitch.
+The block has one supply, VDD and VSS (0.63 V at SS). Its supply pins are
+the M9 straps of its own grid, 1.6 um wide and 10.8 um apart on each net:
+32 VDD straps from x = 14.76 um and 33 VSS straps from x = 9.36 um, their
+left edges on a 10.8 um step, from y = 2.15 um to the top of the core
+(baseline, ``make check-lef``). The grid, from ``flow/settings/floorplan.tcl``:
 
 =======  ===========  ===========  ===========  ======================================
 Layer    Width (um)   Pitch (um)   Offset (um)  Role
@@ -206,43 +259,52 @@ M8       1.6          5.4          4.0          power only
 M9       1.6          10.8         8.0          power only, the supply pins
 =======  ===========  ===========  ===========  ======================================
 
-The level above lays its own straps onto the M9 pins, at their pitch and
-offset, and feeds them from its bumps. The sign-off drop is measured with
-the block fed over every M9 pin, so the SoC's own drop above M9 comes on top.
+The level above reaches the M9 pins from above, through V9 from its own
+straps or bumps, since M9 is blocked over the rest of the outline. The
+sign-off drop is measured with the block fed over every M9 pin, so the SoC's
+own drop above M9 comes on top and must keep the sum within the SoC's
+budget.
 
-================================  ======================  ======================================
-Figure                            Value                   Run
-================================  ======================  ======================================
-power on the workload             POWER_PLACEHOLDER       sign-off ``power``
-static drop, VDD                  1.40% (est.)            run 12 sign-off ``ir``
-static drop, VSS                  1.42% (est.)            run 12 sign-off ``ir``
-share of the 3% limit             47% (est.)              run 12
-static drop of the final layout   IR_PLACEHOLDER          sign-off ``ir``
-================================  ======================  ======================================
+=================================  ================================  ===============================
+Figure                             Value                             Run
+=================================  ================================  ===============================
+power on the workload              see ``runs/signoff.csv``          final run's sign-off ``power``
+                                   (``power_mw``)
+static drop, VDD                   1.40% (est.)                      run 12 sign-off ``ir``
+static drop, VSS                   1.42% (est.)                      run 12 sign-off ``ir``
+share of the 3% limit              47% (est.)                        run 12
+static drop of the final layout    see ``runs/signoff.csv``          final run's sign-off ``ir``
+                                   (``ir_drop_pct``)
+=================================  ================================  ===============================
 
 Test
 ----
 
 Scan is a mux-scan of 16 chains, stitched by location after the first
-placement, with every flip-flop on a chain except the first stages of the
-two crossings that capture another clock. No chain mixes the two clocks or
-ends on a synchronizer's first stage. The clock gates take their test enable
-from ``scan_en``.
+placement. Every flip-flop is on a chain except six (baseline): the four of
+the two reset synchronizers, which have an asynchronous reset and no scan
+twin, and the two first stages of crossings that capture the other clock. No
+chain mixes the two clocks or ends on a synchronizer's first stage. The clock
+gates take their test enable from ``scan_en``.
 
-=====  ============  ==============  =================  ============================
-Chain  Clock         Flip-flops      Ports              Shift budget
-=====  ============  ==============  =================  ============================
-0-13   ``clk``       2,688 each      ``scan_in[k]``,    3 ns outside at 10 ns
-                                     ``scan_out[k]``
-14     ``clk``       2,676           as above           as above
-15     ``apb_pclk``  91              as above           as above
-=====  ============  ==============  =================  ============================
+=====  ============  ==========  ===========  =================================
+Chain  Clock         Flip-flops  Output       Ports
+=====  ============  ==========  ===========  =================================
+0-13   ``clk``       2,688 each  as shifted   ``scan_in[k]`` to ``scan_out[k]``
+14     ``clk``       2,676       as shifted   as above
+15     ``apb_pclk``  91          inverted     as above
+=====  ============  ==========  ===========  =================================
 
-In shift, ``scan_en`` and ``scan_mode`` are held high and both clocks run at
-100 MHz. In the functional mode both are held low. ``scan_mode`` is read by
-no cell, so it only marks the mode. The chains shift through the scan flops'
-inverting outputs, and ``make scan-sim`` shifts every chain of a netlist in
-simulation and reports its length and polarity.
+Each scan flop passes its inverted output on, so a chain of odd length hands
+out its input inverted. The lengths and polarities are those of the
+baseline's netlist in ``make scan-sim``, which shifts every chain of a
+netlist with the kit's cell models.
+
+In shift, ``scan_en`` and ``scan_mode`` are held high, both clocks run at
+100 MHz and every port has 3 ns outside (``chambal_iecc.shift.sdc``). In the
+functional mode both are held low, and the scan ports are timed at 30% of the
+period of the clock that they reach. ``scan_mode`` is read by no cell and
+only marks the mode.
 
 Safety
 ------
@@ -279,15 +341,38 @@ The translator, encoders and decoders run as ``u_main`` and a checker copy
 ``make lockstep-separation`` measures the regions, the gap and the nets that
 join or cross them on a final DEF.
 
-SEPARATION_TABLE
+=========================  ========================================================
+Item                       Baseline
+=========================  ========================================================
+``u_check`` region         (52.43, 46.17) to (86.78, 181.44) um, 15,742 cells with
+                           ``u_compare``, density 0.59
+``u_main`` region          (98.82, 46.17) to (118.85, 181.44) um, 7,617 cells,
+                           density 0.40
+gap                        12.04 um (x = 86.78 to 98.82 um), free of logic cells;
+                           the specification asks for 10 um
+=========================  ========================================================
 
-The copies share one clock tree, one reset synchronizer, the scan enable
-tree and the supply grid, whose rails and straps run across the gap. A fault
-of one of these reaches both copies at once and is not seen by the
-comparator. The safety analysis must cover them by other means: the clock
-and the reset by the SoC's clock and reset monitors, the scan enable by
-``scan_en`` being held low in the functional mode, and the supply by the
-SoC's voltage monitors.
+==========  ===============  ============  ==================================================
+Kind        Nets joining     Nets across   Note
+            both regions     the gap
+==========  ===============  ============  ==================================================
+clock       4                21            one branch of the ``clk`` tree and three leaf
+                                           nets drive registers of both copies
+reset       8                38            the core reset synchronizer's output tree
+scan        20               143           the scan enable tree and chain links
+data        2,335            3,498         the checker's delayed inputs and the compare
+supply      VDD, VSS                       252 M1 and M2 rail pairs, 17 M6 and 33 M8 straps
+                                           of each net cross the gap; M5, M7 and M9 straps
+                                           run inside it
+==========  ===============  ============  ==================================================
+
+
+The copies share one clock tree, down to three leaf buffers, one reset
+synchronizer, the scan enable tree and the supply grid. A fault in one of
+these reaches both copies at once and may not be seen by the comparator, so
+the dependent-failure analysis covers them at the level above: the clock and
+the supplies by the SoC's monitors, the reset by its reset controller, and
+the scan enable by holding ``scan_en`` low in the functional mode.
 
 Estimates
 ---------
@@ -299,7 +384,8 @@ them is an estimate:
   under a 10% derate (the ports themselves never reach an SRAM without a
   flip-flop),
 * the block's power and static drop, with the SRAMs at their typical figures
-  (3.1 mW each in the sign-off power run, 6.1 mW for a register file),
+  (about 3.1 mW each in run 10's sign-off power run, 6.1 mW for a register
+  file),
 * the timing models' figures inside the block that include SRAM paths, such
   as the minimum period.
 

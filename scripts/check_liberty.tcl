@@ -230,21 +230,21 @@ foreach {interface patterns} $interfaces {
         set worst_model [expr {[llength $model_values] ? [format %.1f [$pick {*}$model_values]] : "none"}]
         set worst_flat [expr {[llength $flat_values] ? [format %.1f [$pick {*}$flat_values]] : "none"}]
         set result [expr {abs($largest) > $tolerance ? "FAIL" : "pass"}]
-        lappend rows [list $interface $count $label $worst_model $worst_flat [format %+.1f $largest] $result]
+        lappend rows [list $interface $label $count $worst_model $worst_flat [format %+.1f $largest] $result]
     }
 }
 
 # TABLE
 # The same table goes into the run record, in reStructuredText.
-set widths {16 5 21 9 9 10 6}
-set heads {Interface Ports Figure {Model ps} {Flat ps} {Largest difference ps} Result}
+set widths {16 21 5 9 9 10 6}
+set heads {Interface Figure Ports {Model ps} {Flat ps} {Largest difference ps} Result}
 set widths [lmap width $widths head $heads { expr {max($width, [string length $head])} }]
 set rule [join [lmap width $widths { string repeat = $width }] "  "]
 proc table_line {widths words} { join [lmap width $widths word $words { format "%-${width}s" $word }] "  " }
 set table [list $rule [table_line $widths $heads] $rule]
 set last ""
 foreach row $rows {
-    if {[lindex $row 0] eq $last} { set row [lreplace $row 0 1 "" ""] } else { set last [lindex $row 0] }
+    if {[lindex $row 0] eq $last} { set row [lreplace $row 0 0 ""] } else { set last [lindex $row 0] }
     lappend table [string trimright [table_line $widths $row]]
 }
 lappend table $rule
