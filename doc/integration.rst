@@ -361,8 +361,9 @@ clock       4                21            one branch of the ``clk`` tree and th
 reset       8                38            the core reset synchronizer's output tree
 scan        20               143           the scan enable tree and chain links
 data        2,335            3,498         the checker's delayed inputs and the compare
-supply      VDD, VSS                       252 M1 and M2 rail pairs, 17 M6 and 33 M8 straps
-                                           of each net cross the gap; M5, M7 and M9 straps
+supply      VDD, VSS                       every row's M1 and M2 rails (252 of VDD and 251
+                                           of VSS on each layer), 17 M6 and 33 M8 straps of
+                                           each net cross the gap, and M5, M7 and M9 straps
                                            run inside it
 ==========  ===============  ============  ==================================================
 
