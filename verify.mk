@@ -22,11 +22,12 @@ model-mutants:
 # CI
 # The sign-off command's checks of the sources run beside the flow, and each
 # check of a checkpoint starts once that checkpoint is saved. Every job's
-# threads are pinned (the flow's sessions and the equivalence job six each),
-# so that the whole run stays near the machine's 15 cores and under 30 GB.
+# threads are pinned: the mutants take eight, the flow's sessions and the
+# equivalence job six each, and the early run's six sessions one each once
+# placement is done. That is about 15 threads and 25 GB for most of the run.
 # The output of each check is shown whole when it ends.
 CI_JOBS ?= 5
-SIGNOFF_CI_JOBS ?= 5
+SIGNOFF_CI_JOBS ?= 8
 SIGNOFF_EARLY_JOBS ?= 6
 
 signoff-ci:
