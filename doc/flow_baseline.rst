@@ -42,6 +42,8 @@ Target              Script                  Checkpoint                 Work
 ``final``           ``fill.tcl``            ``final/final.odb``        fillers, supply connections, final DEF and
                                                                        netlist
 ``extract``         ``extract.tcl``         ``final/final.slow.spef``  parasitics and the final timing reports
+``final-timing``    ``final_timing.tcl``    ``reports/``               each mode at each corner in a session of
+                                                                       its own
 ``gds``             ``gds.py``              ``final/final.gds``        GDS merge in KLayout
 ``views``           ``views.tcl``           ``views/``                 LEF, netlist, Liberty and SPEF of each corner,
                                                                        SDC of each mode, GDS and manifest
@@ -182,9 +184,11 @@ What belongs to this block and is derived again:
 ==============================  ======================================================================
 Setting (``flow/settings``)     Why it has this value here
 ==============================  ======================================================================
-utilization 0.53, aspect 2.0    the plan's outline for the cells after scan and 9,890 um2 of macros
-macro channels and halos        mirrored SRAM pairs with their pins facing a 5 um channel (10 and
-                                12 um for the two denser masters)
+core 358.776 x 179.55 um        fixed from the frozen netlist's area (cells after scan and 9,890 um2
+                                of macros) at 53% utilization and two to one
+macro channels and halos        mirrored SRAM pairs with their pins facing a 5 um channel, 10 um
+                                for the parity files and 36 um for the merge memories, whose
+                                channel also holds the tracker's merge datapath
 pin windows                     APB and fault pins between the north macros (24 um), clock, reset
                                 and test pins in the middle of the south row (10 um)
 lockstep regions                u_check and u_main in exclusive regions 12 um apart at a density

@@ -104,7 +104,9 @@ south test        ``scan_*``   ``clk``       30% (273 ps)  30% (273 ps)  609 ps;
                                                                          with 3 ns
 ================  ===========  ============  ============  ============  ================================
 
-In shift both clocks run at 10 ns and every port has 3 ns outside.
+In the functional mode ``scan_en`` and ``scan_mode`` are held low and have
+no timing. In shift both clocks run at 10 ns and every port has 3 ns
+outside.
 
 ``make check-liberty`` compares each corner's model with the flat timing of
 the layout at that corner, with its own SPEF. Both sides time every port
@@ -158,11 +160,9 @@ the level above balances its registers at the block's ports to this delay.
 The AXI inputs, for example, must hold 248 ps after the edge at the block's
 pin at SS, which a tree balanced so gives them.
 
-The models leave out the exceptions that name an end point, that is the
-scan enable's 3 ns bound into the APB domain and the bounds between the two
-clocks. ``scan_en`` therefore has plain setup and hold arcs to
-``apb_pclk``, and the level above bounds that path at 3 ns, as
-``chambal_iecc.func.sdc`` does.
+The models leave out the exceptions that name an end point. In the
+functional mode these are only the bounds between the two clocks inside the
+block, so no port's arc depends on them.
 
 Clocks and resets
 -----------------
@@ -301,10 +301,12 @@ baseline's netlist in ``make scan-sim``, which shifts every chain of a
 netlist with the kit's cell models.
 
 In shift, ``scan_en`` and ``scan_mode`` are held high, both clocks run at
-100 MHz and every port has 3 ns outside (``chambal_iecc.shift.sdc``). In the
-functional mode both are held low, and the scan ports are timed at 30% of the
-period of the clock that they reach. ``scan_mode`` is read by no cell and
-only marks the mode.
+100 MHz and every port has 3 ns outside (``chambal_iecc.shift.sdc``).
+Capture also runs at 100 MHz, so there is no at-speed capture and
+``scan_en`` never switches while ``clk`` runs at speed. In the functional
+mode both are held low, and the scan inputs and outputs are timed at 30% of
+the period of the clock that they reach. ``scan_mode`` is read by no cell
+and only marks the mode.
 
 Safety
 ------
