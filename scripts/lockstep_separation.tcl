@@ -55,7 +55,6 @@ proc region_of {inst} {
 
 # Cells of each region, and any logic cell in the gap. The macro rows run
 # under the gap.
-set core [$block getCoreArea]
 set cells [dict create u_check 0 u_main 0]
 set region_area [dict create u_check 0.0 u_main 0.0]
 set side [dict create]
