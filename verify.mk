@@ -24,7 +24,8 @@ model-mutants:
 # check of a checkpoint starts once that checkpoint is saved. Every job's
 # threads are pinned: the mutants take eight, the flow's sessions and the
 # equivalence job six each, and the early run's six sessions one each once
-# placement is done. That is about 15 threads and 25 GB for most of the run.
+# placement is done. That is about 15 threads and under 12 GB for most of the
+# run.
 # The output of each check is shown whole when it ends.
 CI_JOBS ?= 5
 SIGNOFF_CI_JOBS ?= 8
