@@ -113,7 +113,8 @@ the layout at that corner, with its own SPEF. Both sides time every port
 from its own clock edge at the clock pin, with no outside delay, no driving
 cell, the 5 fF load and no path between the two clocks, and the check fails
 where any one port differs by more than 5 ps. The table gives the worst port
-of each interface in the models (baseline), in ps from the clock edge at the
+of each interface in the models (baseline, written with the functional
+constraints that hold ``scan_en`` low), in ps from the clock edge at the
 block's clock pin, with the largest difference of any port from the flat
 layout in parentheses.
 
@@ -134,7 +135,7 @@ north APB         setup                     670.1 (+0.1)    443.8 (+0.1)    321.
                   clock to output, min      466.6 (-0.7)    341.0 (-0.4)    266.8 (-0.3)
 north fault       clock to output, max      683.8 (-0.9)    497.2 (+0.5)    388.5 (-0.5)
                   clock to output, min      568.9 (-1.2)    413.6 (-0.7)    323.6 (-0.5)
-south test        setup                     230.7 (+0.0)    199.7 (-0.0)    184.2 (-0.0)
+south test        setup                     -87.3 (+0.0)    -75.2 (-0.0)    -69.9 (-0.0)
                   hold                      247.8 (-0.0)    193.4 (+0.0)    163.1 (-0.0)
                   clock to output, max      796.6 (+0.6)    629.0 (+1.0)    528.2 (+0.4)
                   clock to output, min      374.0 (-0.7)    287.3 (-0.4)    236.4 (-0.3)

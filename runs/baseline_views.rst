@@ -58,6 +58,13 @@ south test        setup                  16     230.7      230.7      +0.0      
                   clock to output, min   16     374.0      374.3      -0.7                   pass
 ================  =====================  =====  =========  =========  =====================  ======
 
+The baseline was laid out with the functional constraints of 2b9da5a, which
+still timed ``scan_en``. Written again from the same layout with the
+constraints of 9e1a6b4, which hold ``scan_en`` and ``scan_mode`` low, the
+models differ only in the setup of the test interface, now that of the scan
+inputs alone (-87.3 ps at SS, -75.2 at TT, -69.9 at FF, each within 0.1 ps
+of the layout), and the check gives the same result.
+
 The model's delay arcs carry no derate, and its setup and hold arcs carry
 the block's. Without derates on the model, every clock-to-output differed by
 the 5% (about 20 ps) on a trial model of the clock-tree checkpoint, while
