@@ -214,16 +214,17 @@ $(GDS): $(STAMPS)/gds
 # built or written in that run.
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
-VIEW_LOGS ?= $(BUILD)/logs
 VIEW_FILES := $(addprefix $(VIEWS)/chambal_iecc.,lef gds v $(VIEW_CORNERS:=.lib) $(VIEW_CORNERS:=.spef) $(VIEW_MODES:=.sdc))
-export VIEWS VIEW_LOGS
 ifeq ($(VIEWS_OF_RUN),1)
+VIEW_LOGS ?= $(VIEWS)_logs
 VIEW_SOURCE := FORCE
 GDS_SOURCE := FORCE
 else
+VIEW_LOGS ?= $(BUILD)/logs
 VIEW_SOURCE := $(STAMPS)/views
 GDS_SOURCE := $(GDS)
 endif
+export VIEWS VIEW_LOGS
 
 define view_session
 	@mkdir -p $(VIEWS) $(VIEW_LOGS)
