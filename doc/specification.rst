@@ -189,7 +189,9 @@ Throughput is one 256-bit beat per cycle in each direction, 32 bytes every
   they need 16 lookups, two cycles for the prefetch and three for the full
   write's allocation, 21 cycles against the 18 of each link (16 data and 2
   for the fill or the write-back), so they reach about 35.2 x 16 / 21 =
-  27 GB/s each way and not the aim of 30.3 GB/s.
+  27 GB/s each way and not the aim of 30.3 GB/s. Each cold stream must reach
+  at least 25 GB/s, which leaves some room below that bound, whereas a stream
+  whose check lines are not prefetched waits for every fill at about 11 GB/s.
 
 Lockstep and safety
 -------------------

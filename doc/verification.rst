@@ -329,8 +329,9 @@ cold_partial_cycles_per_line    partial   as partial_cycles_per_line, on the col
                                           32-byte writes
 ==============================  ========  ====================================================
 
-The stream figures and the cold partial figure are printed and not judged. An
-address-path fault is often reported before its request leaves, which gives a
+The stream run fails when either stream figure is below the specification's
+minimum for cold streams (section Sizing). The cold partial figure is printed
+and not judged. An address-path fault is often reported before its request leaves, which gives a
 negative gap.
 
 Running
@@ -446,12 +447,12 @@ write_gbytes_per_s             35.2         35.2
 partial_cycles_per_line        3.875        4.0
 read_latency_cycles            6            6
 lockstep_report_cycles         4            6
-read_stream_gbytes_per_s       27.5         30.3
-write_stream_gbytes_per_s      27.6         30.3
+read_stream_gbytes_per_s       27.5         25.0
+write_stream_gbytes_per_s      27.6         25.0
 cold_partial_cycles_per_line   4.36         none
 =============================  ===========  ======
 
-The cold streams stay below their aim. The four-state check and the scan
+The cold streams stay below their aim of 30.3 GB/s. The four-state check and the scan
 shift check were not run again with this bench, which they do not use.
 
 In the fill-slot step the 16 read misses of a pass end at most 737 cycles
@@ -556,13 +557,10 @@ Mutant check
 ------------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
-control logic, and starts every run from all-ones register contents. It was
-last run with the starvation step's bound lifted, before the flush hold step
-and the partial lines under back-pressure were added, and has not been run
-again on this bench. With no mutant on, all
-twelve runs then passed. It caught 28 of 30 (26 needed) and 16 of 20 in
-control logic (14 needed), so both bars were met. Before the fill-slot and
-join-window steps it caught 26 and 14.
+control logic, and starts every run from all-ones register contents. On this
+bench it caught 28 of 30 (26 needed) and 16 of 20 in control logic (14
+needed), so both bars are met. Before the stream run judged its rates it
+caught 27 and 16, and before the fill-slot and join-window steps 26 and 14.
 
 These steps were added for mutants that the runs missed, and each was seen
 to fail on its mutant:
@@ -602,40 +600,45 @@ to fail on its mutant:
   (a lower half queued 13 cycles before the first old beat) and meets it on
   every entry; with the mutant, the read-back of entry 17's line fits no
   allowed value and the run does not drain.
+* The prefetch line with bit 25 of its sum stuck at 1 lies outside every
+  protected region, so the region check drops every prefetch and no data goes
+  wrong, but each cold check line is fetched only on demand. The stream run
+  now fails when either stream is below the specification's minimum for cold
+  streams; with the mutant, they run at 10.80 and 10.83 GB/s.
 
-=============================================  =======  =============================================
-Survivor                                       Draw     Why the ports cannot show it
-=============================================  =======  =============================================
-a write record at depth 8 not compared         all      the W buffer holds at most eight beats from
-against a new read                                      their handshake to their record's admission,
-                                                        and every record has at least one beat, so a
-                                                        record with eight ahead of it has not had its
-                                                        last beat taken at the read's pick, nor at
-                                                        its earlier AR, and either order is allowed
-first APB reset synchronizer flop without      all      the APB port leaves reset one cycle early,
-reset                                                   which the interface allows
-``axi_bid`` reloaded while ``axi_bvalid`` is   control  the B fields are read only with valid, and
-low                                                     ``axi_bpar`` is reloaded with them
-read-data select taken without a handshake     control  the select is read only in the cycle after
-                                                        a handshake, which loads it in both designs,
-                                                        and every register loaded from it is read
-                                                        only with its valid
-lookups not paused for a waiting refetch       control  the refetch's tag read still waits for a
-                                                        cycle with no lookup, and such cycles come:
-                                                        the read in the snapshot stage stops the
-                                                        read queue, and writes cannot take a lookup
-                                                        in every cycle for longer than their queues
-                                                        last (two W beats per full line, tracker
-                                                        entries for half lines). The snapshot stage
-                                                        pins its way meanwhile, so the refetch is
-                                                        only later
-slot 4's line match left out of the slot hit   control  a line with a live slot had its tag written
-                                                        when the slot was taken, and its way stays
-                                                        pinned, so the tag compare finds it; the
-                                                        slot match decides only when that tag fails
-                                                        its parity, and no input reaches the stored
-                                                        tags
-=============================================  =======  =============================================
+======  =============================================  =======  =============================================
+Number  Survivor                                       Draw     Why the ports cannot show it
+======  =============================================  =======  =============================================
+4       a write record at depth 8 not compared         all      the W buffer holds at most eight beats from
+        against a new read                                      their handshake to their record's admission,
+                                                                and every record has at least one beat, so a
+                                                                record with eight ahead of it has not had its
+                                                                last beat taken at the read's pick, nor at
+                                                                its earlier AR, and either order is allowed
+20      first APB reset synchronizer flop without      all      the APB port leaves reset one cycle early,
+        reset                                                   which the interface allows
+98      ``axi_bid`` reloaded while ``axi_bvalid`` is   control  the B fields are read only with valid, and
+        low                                                     ``axi_bpar`` is reloaded with them
+97      read-data select taken without a handshake     control  the select is read only in the cycle after
+                                                                a handshake, which loads it in both designs,
+                                                                and every register loaded from it is read
+                                                                only with its valid
+102     lookups not paused for a waiting refetch       control  the refetch's tag read still waits for a
+                                                                cycle with no lookup, and such cycles come:
+                                                                the read in the snapshot stage stops the
+                                                                read queue, and writes cannot take a lookup
+                                                                in every cycle for longer than their queues
+                                                                last (two W beats per full line, tracker
+                                                                entries for half lines). The snapshot stage
+                                                                pins its way meanwhile, so the refetch is
+                                                                only later
+105     slot 4's line match left out of the slot hit   control  a line with a live slot had its tag written
+                                                                when the slot was taken, and its way stays
+                                                                pinned, so the tag compare finds it; the
+                                                                slot match decides only when that tag fails
+                                                                its parity, and no input reaches the stored
+                                                                tags
+======  =============================================  =======  =============================================
 
 Not checked
 -----------

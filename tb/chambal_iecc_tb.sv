@@ -1862,6 +1862,8 @@ module chambal_iecc_tb;
 
   // STREAMS
 
+  localparam real STREAM_MIN_GBYTES_PER_S = 25.0;
+
   task automatic test_stream();
     bit [35:0] read_base;
     bit [35:0] write_base;
@@ -1882,6 +1884,12 @@ module chambal_iecc_tb;
     $display("FIGURE read_stream_gbytes_per_s %0.3f", read_rate);
     $display("FIGURE write_stream_gbytes_per_s %0.3f", write_rate);
     $display("stream: %0d fills, %0d check-line write-backs", sched.check_read_count, sched.check_write_count);
+
+    // cold stream rates
+    if (read_rate < STREAM_MIN_GBYTES_PER_S)
+      fail($sformatf("cold read stream at %0.3f GB/s, below the %0.1f GB/s minimum", read_rate, STREAM_MIN_GBYTES_PER_S));
+    if (write_rate < STREAM_MIN_GBYTES_PER_S)
+      fail($sformatf("cold write stream at %0.3f GB/s, below the %0.1f GB/s minimum", write_rate, STREAM_MIN_GBYTES_PER_S));
   endtask
 
   // LOCKSTEP
