@@ -1,9 +1,23 @@
 source flow/common.tcl
 source flow/settings/eco.tcl
 source $::env(LAYOUT_HOOKS)
+source flow/regions.tcl
 
 load_checkpoint 6_3_antenna -tree -corners {slow fast}
 set report_folder $build/reports
+
+# SCAN ENABLE DESIGN RULES
+# The functional constraints hold the scan enable low, and the repairs leave
+# held nets alone, while sign-off checks their slew like any other. The
+# enable's tree is repaired once with the hold lifted.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+adopt_region_buffers
+detailed_placement
+global_route -end_incremental
+set_case_analysis 0 [get_ports scan_en]
 
 # REPAIR ON THE ROUTED DATABASE
 repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $tech_rcx_rules
