@@ -16,3 +16,5 @@ run,record,stage reached,WNS ps,TNS ps,hold ps,overflow edges,DRC markers,cell a
 15,run13_closure_trials.rst,ECO and extraction,-7.3,-15.2,6.5,515,0,,127538,40407,"arbiter by turns (6e097bb); global route -91.1 ps against -12.7 ps routed; with M2 to M4 held back less: global route -74.0 ps, detailed route -117.0 ps"
 16,run13_closure_trials.rst,global route,-35.1,-583.2,8.5,62,,,126845,40407,"bank-port decision from registers (c674777); SE pins worst"
 17,run13_closure_trials.rst,ECO and extraction,6.3,0.0,5.9,298,0,,128345,40518,"check-line prefetch (9dfd800); global route -48.8 ps on SE pins, -13.6 ps on other endpoints; detailed route -21.7 ps"
+18,run18_final.rst,GDS and whole sign-off run (ended at 2 h 11 min),6.8,0.0,10.2,379,0,,128325,40552,"clean checkout of 9e1a6b4 (sign-off at 9d1d0ef): final RTL, scan enable held low in func; global route -1.1 ps, detailed route +1.7 ps; sign-off: slack met in every mode and corner, electrical fails on the enable tree's slew, audit, routing and IR not reported"
+19,run18_final.rst,ECO and views,6.4,0.0,10.2,379,0,,128325,40552,"run 18 with the enable tree repaired in the ECO stage (86d5198); sign-off electrical passes, setup +9.2 ps, hold +9.6 ps"
