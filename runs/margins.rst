@@ -88,3 +88,29 @@ A stage that misses its margin fails and keeps its database and reports, so
 that it can be read, and the next call runs it again. ``STAGE_MARGINS=report``
 lets a bring-up run carry on past a miss and only report it. Every figure above
 came from such runs.
+
+Margins in force and the closure run
+------------------------------------
+
+Later runs moved several margins in ``flow/settings`` away from the values
+derived above. Those in force, against the figures of run 18 (the closure run
+on the final RTL), which met every one of them:
+
+=================  ==============  =============  ===========  ===========
+Stage              Setup margin    Hold margin    Run 18 WNS   Run 18 hold
+=================  ==============  =============  ===========  ===========
+synthesis          -40             -60            -40.0        +1.1
+floorplan          -150            -60            -109.0       +10.2
+global placement   -450            -60            -180.3       -5.2
+placement          -45             -60            +28.4        +25.4
+clock tree         -150            -100           -83.5        -41.3
+repair             0               -100           +32.5        -40.4
+hold               0               0              +17.7        +10.0
+global route       -20             0              -1.1         +5.7
+detailed route     -20             0              +1.7         +6.1
+antenna            -20             0              +1.7         +6.1
+ECO                0               0              +6.8         +10.2
+extraction         0               0              +6.8         +10.2
+=================  ==============  =============  ===========  ===========
+
+The synthesis margin met exactly, so a new netlist should derive it again.
