@@ -9,9 +9,11 @@ chip team needs to place, connect, time, power, test and analyse the block.
 Port behaviour and registers are in *Chambal-IECC interface*, the plan in
 *Chambal-IECC specification*.
 
-Figures marked (baseline) come from the baseline layout of 2b9da5a, the last
-layout before the final closure run, and the ``make`` target named with each
-writes it again for the final run. Figures that rest on the SRAMs'
+The figures of the layout come from run 19, the hand-off layout. Run 19 is
+the database of run 18, the closure run on the final RTL, after one more ECO
+step that repairs the scan enable's tree. The power on the workload and the
+scan chains were measured on run 18 and are marked so. The ``make`` target
+named with each figure writes it again. Figures that rest on the SRAMs'
 typical-only views are estimates (see Estimates).
 
 Views
@@ -57,7 +59,7 @@ timing of the layout at the same corner (see Timing).
 Outline and pins
 ----------------
 
-The block is 363.096 x 183.87 um (baseline). Every signal pin is on the edge
+The block is 363.096 x 183.87 um. Every signal pin is on the edge
 and layer that the floorplan gives it, on M4 at the west and east edges and
 on M5 at the north and south edges. ``make check-lef`` loads the LEF with the
 kit's technology LEF in a fresh session, checks this, and prints where each
@@ -66,16 +68,16 @@ group lies along its edge.
 ==============  =====  ======  =====  ============================  ==============================
 Group           Pins   Edge    Layer  Span along the edge (um)      Note
 ==============  =====  ======  =====  ============================  ==============================
-``axi_*``       763    west    M4     30.35 to 172.81 (baseline)    NoC AXI4 slave
-``sch_*``       671    east    M4     37.07 to 180.97 (baseline)    scheduler links
-``apb_*``       92     north   M5     291.85 to 300.59 (baseline)   between the north SRAMs
-``fault_*``     5      north   M5     300.68 to 301.07 (baseline)   beside the APB pins
-``clk``         1      south   M5     175.79 (baseline)             in the middle of the south row
-``rst_n``       1      south   M5     175.88 (baseline)             as ``clk``
-``scan_en``     1      south   M5     167.92 (baseline)             as ``clk``
-``scan_mode``   1      south   M5     175.60 (baseline)             as ``clk``
-``scan_in``     16     south   M5     168.01 to 175.50 (baseline)   as ``clk``
-``scan_out``    16     south   M5     313.74 to 315.37 (baseline)   east of the south SRAM row
+``axi_*``       763    west    M4     26.51 to 169.36               NoC AXI4 slave
+``sch_*``       671    east    M4     39.08 to 181.55               scheduler links
+``apb_*``       92     north   M5     293.96 to 306.83              between the north SRAMs
+``fault_*``     5      north   M5     292.24 to 295.60              at the west end of the APB pins
+``clk``         1      south   M5     175.79                        in the middle of the south row
+``rst_n``       1      south   M5     175.88                        as ``clk``
+``scan_en``     1      south   M5     167.92                        as ``clk``
+``scan_mode``   1      south   M5     175.60                        as ``clk``
+``scan_in``     16     south   M5     168.01 to 175.50              as ``clk``
+``scan_out``    16     south   M5     313.74 to 315.28              east of the south SRAM row
 ==============  =====  ======  =====  ============================  ==============================
 
 The LEF blocks M1 to M9 over the whole outline, so no wire of the level
@@ -113,52 +115,53 @@ the layout at that corner, with its own SPEF. Both sides time every port
 from its own clock edge at the clock pin, with no outside delay, no driving
 cell, the 5 fF load and no path between the two clocks, and the check fails
 where any one port differs by more than 5 ps. The table gives the worst port
-of each interface in the models (baseline, written with the functional
-constraints that hold ``scan_en`` low), in ps from the clock edge at the
+of each interface in the models (written with the functional constraints
+that hold ``scan_en`` low), in ps from the clock edge at the
 block's clock pin, with the largest difference of any port from the flat
 layout in parentheses.
 
 ================  ========================  ==============  ==============  ==============
 Interface         Figure                    SS              TT              FF
 ================  ========================  ==============  ==============  ==============
-west AXI          setup                     67.5 (+6.1)     26.9 (+2.4)     17.8 (+1.8)
-                  hold                      248.5 (+0.1)    188.0 (+0.0)    157.8 (+0.0)
-                  clock to output, max      690.6 (-1.0)    496.8 (+0.8)    383.2 (-0.8)
-                  clock to output, min      425.0 (-2.1)    308.5 (-1.5)    241.1 (-1.2)
-east scheduler    setup                     150.0 (+0.3)    104.9 (+0.2)    84.4 (+0.2)
-                  hold                      251.6 (-0.0)    191.4 (+0.0)    157.6 (+0.0)
-                  clock to output, max      805.8 (-3.1)    598.4 (-1.4)    497.1 (-0.9)
-                  clock to output, min      460.2 (-3.0)    332.4 (-1.3)    257.6 (-0.8)
-north APB         setup                     670.1 (+0.1)    443.8 (+0.1)    321.3 (+0.1)
-                  hold                      -76.6 (+0.0)    -42.0 (-0.0)    -21.6 (-0.0)
-                  clock to output, max      654.8 (-0.5)    466.8 (+0.6)    357.4 (-0.3)
-                  clock to output, min      466.6 (-0.7)    341.0 (-0.4)    266.8 (-0.3)
-north fault       clock to output, max      683.8 (-0.9)    497.2 (+0.5)    388.5 (-0.5)
-                  clock to output, min      568.9 (-1.2)    413.6 (-0.7)    323.6 (-0.5)
-south test        setup                     -87.3 (+0.0)    -75.2 (-0.0)    -69.9 (-0.0)
-                  hold                      247.8 (-0.0)    193.4 (+0.0)    163.1 (-0.0)
-                  clock to output, max      796.6 (+0.6)    629.0 (+1.0)    528.2 (+0.4)
-                  clock to output, min      374.0 (-0.7)    287.3 (-0.4)    236.4 (-0.3)
+west AXI          setup                     57.3 (+4.1)     14.5 (+2.0)     4.3 (+1.4)
+                  hold                      296.1 (+0.0)    221.1 (-0.0)    182.8 (-0.0)
+                  clock to output, max      724.4 (-1.1)    534.7 (+0.8)    426.2 (-0.4)
+                  clock to output, min      469.3 (-2.3)    341.3 (-1.5)    267.3 (-1.3)
+east scheduler    setup                     57.2 (+0.6)     27.1 (+0.4)     16.5 (+0.2)
+                  hold                      301.2 (-0.0)    225.9 (+0.0)    182.2 (+0.0)
+                  clock to output, max      783.5 (-2.1)    556.0 (+0.9)    425.4 (-0.8)
+                  clock to output, min      514.6 (-1.3)    367.9 (-1.0)    282.0 (-0.8)
+north APB         setup                     828.1 (+0.0)    537.9 (+0.0)    374.2 (+0.0)
+                  hold                      -93.9 (-7.6)    -46.9 (-4.8)    -22.1 (-2.0)
+                  clock to output, max      841.1 (+0.7)    581.9 (+0.9)    434.5 (+0.4)
+                  clock to output, min      479.4 (-0.8)    369.4 (-0.5)    307.0 (-0.4)
+north fault       clock to output, max      778.9 (+0.6)    592.7 (+1.0)    489.5 (+0.4)
+                  clock to output, min      628.9 (-0.5)    465.1 (-0.2)    368.8 (-0.3)
+south test        setup                     42.6 (+0.0)     -14.0 (+0.0)    -41.8 (-0.0)
+                  hold                      275.0 (+0.0)    212.9 (+0.0)    177.6 (-0.0)
+                  clock to output, max      804.7 (+0.6)    627.9 (+0.9)    522.7 (+0.4)
+                  clock to output, min      496.4 (-0.7)    379.5 (-0.5)    310.0 (-0.3)
 ================  ========================  ==============  ==============  ==============
 
-One port misses the 5 ps at SS: the setup of ``axi_wvalid`` is 67.5 ps in
-the model against 61.4 ps on the layout, so the model is 6.1 ps pessimistic
-there. Every other port of every corner is within 3.1 ps.
+One port misses the 5 ps at SS: the hold of ``apb_pwdata[25]`` is
+-240.4 ps in the model against -232.9 ps on the layout, so the model asks
+for 7.6 ps less hold there than the layout needs. Every other port of every
+corner is within the 5 ps.
 
 The figures count from the clock edge at the block's pin, so they hold the
 block's insertion delay. The models give it as the clock tree path of each
-clock pin (baseline, without derate):
+clock pin (without derate):
 
 ============  ==================  ==================  ==================
 Clock         SS (ps)             TT (ps)             FF (ps)
 ============  ==================  ==================  ==================
-``clk``       294 to 390          218 to 303          174 to 254
-``apb_pclk``  182 to 194          141 to 151          116 to 127
+``clk``       279 to 402          211 to 308          171 to 255
+``apb_pclk``  192 to 198          149 to 154          124 to 129
 ============  ==================  ==================  ==================
 
 The port budgets count from the mean arrival at the block's registers, so
 the level above balances its registers at the block's ports to this delay.
-The AXI inputs, for example, must hold 248 ps after the edge at the block's
+The AXI inputs, for example, must hold 296 ps after the edge at the block's
 pin at SS, which a tree balanced so gives them.
 
 The models leave out the exceptions that name an end point. In the
@@ -196,7 +199,7 @@ direction; response data and error                   after the synchronized requ
 
 The paths between the two clocks are bounded by one core period (0.909 ns)
 as a datapath-only maximum delay, and each reset input by one period of its
-own domain. Every crossing passed the sign-off crossing check of run 12.
+own domain. Every crossing passed the sign-off crossing check of run 18.
 
 What each reset alone does:
 
@@ -247,7 +250,7 @@ The block has one supply, VDD and VSS (0.63 V at SS). Its supply pins are
 the M9 straps of its own grid, 1.6 um wide and 10.8 um apart on each net:
 32 VDD straps from x = 14.76 um and 33 VSS straps from x = 9.36 um, their
 left edges on a 10.8 um step, from y = 2.15 um to the top of the core
-(baseline, ``make check-lef``). The grid, from ``flow/settings/floorplan.tcl``:
+(``make check-lef``). The grid, from ``flow/settings/floorplan.tcl``:
 
 =======  ===========  ===========  ===========  ======================================
 Layer    Width (um)   Pitch (um)   Offset (um)  Role
@@ -269,20 +272,25 @@ budget.
 =================================  ================================  ===============================
 Figure                             Value                             Run
 =================================  ================================  ===============================
-power on the workload              see ``runs/signoff.csv``          final run's sign-off ``power``
-                                   (``power_mw``)
+power on the workload              129.3 mW (est.)                   run 18 sign-off ``power``
+of which the 20 SRAMs              67.8 mW (est.)                    run 18 sign-off ``power``
 static drop, VDD                   1.40% (est.)                      run 12 sign-off ``ir``
 static drop, VSS                   1.42% (est.)                      run 12 sign-off ``ir``
 share of the 3% limit              47% (est.)                        run 12
-static drop of the final layout    see ``runs/signoff.csv``          final run's sign-off ``ir``
-                                   (``ir_drop_pct``)
+static drop of the final layout    not measured                      run 18 sign-off, ended before
+                                                                     ``ir``
 =================================  ================================  ===============================
+
+The static drop of the final layout was not measured, because run 18's
+sign-off run was ended before its IR check. The latest measured drop on the
+same grid is run 12's, 1.40% of 0.63 V on VDD and 1.42% on VSS, an estimate
+from the SRAMs' typical power.
 
 Test
 ----
 
 Scan is a mux-scan of 16 chains, stitched by location after the first
-placement. Every flip-flop is on a chain except six (baseline): the four of
+placement. Every flip-flop is on a chain except six: the four of
 the two reset synchronizers, which have an asynchronous reset and no scan
 twin, and the two first stages of crossings that capture the other clock. No
 chain mixes the two clocks or ends on a synchronizer's first stage. The clock
@@ -291,15 +299,14 @@ gates take their test enable from ``scan_en``.
 =====  ============  ==========  ===========  =================================
 Chain  Clock         Flip-flops  Output       Ports
 =====  ============  ==========  ===========  =================================
-0-13   ``clk``       2,688 each  as shifted   ``scan_in[k]`` to ``scan_out[k]``
-14     ``clk``       2,676       as shifted   as above
+0-14   ``clk``       2,697 each  inverted     ``scan_in[k]`` to ``scan_out[k]``
 15     ``apb_pclk``  91          inverted     as above
 =====  ============  ==========  ===========  =================================
 
 Each scan flop passes its inverted output on, so a chain of odd length hands
-out its input inverted. The lengths and polarities are those of the
-baseline's netlist in ``make scan-sim``, which shifts every chain of a
-netlist with the kit's cell models.
+out its input inverted. The lengths and polarities are those of run 18's
+netlist in ``make scan-sim``, which shifts every chain of a netlist with the
+kit's cell models.
 
 In shift, ``scan_en`` and ``scan_mode`` are held high, both clocks run at
 100 MHz and every port has 3 ns outside (``chambal_iecc.shift.sdc``).
@@ -345,11 +352,11 @@ The translator, encoders and decoders run as ``u_main`` and a checker copy
 join or cross them on a final DEF.
 
 =========================  ========================================================
-Item                       Baseline
+Item                       Value
 =========================  ========================================================
-``u_check`` region         (52.43, 46.17) to (86.78, 181.44) um, 15,742 cells with
+``u_check`` region         (52.43, 46.17) to (86.78, 181.44) um, 15,883 cells with
                            ``u_compare``, density 0.59
-``u_main`` region          (98.82, 46.17) to (118.85, 181.44) um, 7,617 cells,
+``u_main`` region          (98.82, 46.17) to (118.85, 181.44) um, 7,707 cells,
                            density 0.40
 gap                        12.04 um (x = 86.78 to 98.82 um), free of logic cells;
                            the specification asks for 10 um
@@ -359,11 +366,11 @@ gap                        12.04 um (x = 86.78 to 98.82 um), free of logic cells
 Kind        Nets joining     Nets across   Note
             both regions     the gap
 ==========  ===============  ============  ==================================================
-clock       4                21            one branch of the ``clk`` tree and three leaf
-                                           nets drive registers of both copies
-reset       8                38            the core reset synchronizer's output tree
-scan        20               143           the scan enable tree and chain links
-data        2,335            3,498         the checker's delayed inputs and the compare
+clock       6                22            one branch of the ``clk`` tree and five leaf
+                                           nets reach both copies
+reset       7                26            the core reset synchronizer's output tree
+scan        13               200           the scan enable tree and chain links
+data        2,256            3,438         the checker's delayed inputs and the compare
 supply      VDD, VSS                       every row's M1 and M2 rails (252 of VDD and 251
                                            of VSS on each layer), 17 M6 and 33 M8 straps of
                                            each net cross the gap, and M5, M7 and M9 straps
@@ -371,7 +378,7 @@ supply      VDD, VSS                       every row's M1 and M2 rails (252 of V
 ==========  ===============  ============  ==================================================
 
 
-The copies share one clock tree, down to three leaf buffers, one reset
+The copies share one clock tree, down to five leaf buffers, one reset
 synchronizer, the scan enable tree and the supply grid. A fault in one of
 these reaches both copies at once and may not be seen by the comparator, so
 the dependent-failure analysis covers them at the level above: the clock and
@@ -388,7 +395,7 @@ them is an estimate:
   under a 10% derate (the ports themselves never reach an SRAM without a
   flip-flop),
 * the block's power and static drop, with the SRAMs at their typical figures
-  (about 3.1 mW each in run 10's sign-off power run, 6.1 mW for a register
+  (about 3.1 mW each in run 18's sign-off power run, 6.1 mW for a register
   file),
 * the timing models' figures inside the block that include SRAM paths, such
   as the minimum period.
