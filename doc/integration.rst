@@ -272,19 +272,18 @@ budget.
 =================================  ================================  ===============================
 Figure                             Value                             Run
 =================================  ================================  ===============================
-power on the workload              129.3 mW (est.)                   run 18 sign-off ``power``
+power on the workload              129.3 mW (est.)                   run 18 sign-off ``power``, sum
+                                                                     of its per-instance figures
 of which the 20 SRAMs              67.8 mW (est.)                    run 18 sign-off ``power``
-static drop, VDD                   1.40% (est.)                      run 12 sign-off ``ir``
-static drop, VSS                   1.42% (est.)                      run 12 sign-off ``ir``
-share of the 3% limit              47% (est.)                        run 12
-static drop of the final layout    not measured                      run 18 sign-off, ended before
-                                                                     ``ir``
+power fed to the drop analysis     167 mW (est.)                     run 19 sign-off ``ir``
+static drop, VDD                   1.28% (est.)                      run 19 sign-off ``ir``
+static drop, VSS                   1.42% (est.)                      run 19 sign-off ``ir``
+share of the 3% limit              47% (est.)                        run 19
 =================================  ================================  ===============================
 
-The static drop of the final layout was not measured, because run 18's
-sign-off run was ended before its IR check. The latest measured drop on the
-same grid is run 12's, 1.40% of 0.63 V on VDD and 1.42% on VSS, an estimate
-from the SRAMs' typical power.
+The drop analysis feeds each rail over all of its M9 pin shapes, so the
+SoC's own drop above M9 comes on top. The SRAMs' power rests on their
+typical views, so every figure here is an estimate.
 
 Test
 ----

@@ -127,9 +127,20 @@ repair on extracted wires and the router's checker:
    figures: period_ns=0.909 setup_slack_ns=0.009179 hold_slack_ns=0.009587
 
 Every path of run 19 meets timing (setup +9.2 ps at SS, hold +9.6 ps at FF),
-and the enable tree's worst slew is 280 ps against the 320 ps limit. Run 19's
-routing and IR checks were started with ``--only`` on their own; see the
-README for what had reported when this was written.
+and the enable tree's worst slew is 280 ps against the 320 ps limit.
+
+``signoff run --only routing,ir,macros`` on run 19 (its own output folder),
+with ideal supplies on the M9 pin shapes and 167 mW in the power run:
+
+.. code-block:: text
+
+   PASS  macros       23 of 23 items passed
+   PASS  ir           2 of 2 items passed
+   VDD  Worstcase IR drop: 8.96e-03 V  Percentage drop: 1.28 %
+   VSS  Worstcase IR drop: 9.96e-03 V  Percentage drop: 1.42 %
+
+Its routing check had not ended when this was written: it re-checks a tile
+with boundary markers piece by piece, four to five minutes a piece.
 
 Own checks
 ----------
