@@ -138,9 +138,11 @@ with ideal supplies on the M9 pin shapes and 167 mW in the power run:
    PASS  ir           2 of 2 items passed
    VDD  Worstcase IR drop: 8.96e-03 V  Percentage drop: 1.28 %
    VSS  Worstcase IR drop: 9.96e-03 V  Percentage drop: 1.42 %
+   PASS  routing      6 of 6 items passed, 4636 s
+   figures: wire_length_um=1.8984e+06
 
-Its routing check had not ended when this was written: it re-checks a tile
-with boundary markers piece by piece, four to five minutes a piece.
+The routing check took 77 minutes: it re-checks each tile with markers at
+its boundary piece by piece, four to five minutes a piece.
 
 Own checks
 ----------
