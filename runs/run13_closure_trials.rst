@@ -1,5 +1,5 @@
 Runs 13 to 17: the merge channel, the new arbiter and the route estimate
-=======================================================================
+========================================================================
 
 These runs took the layout from the frozen RTL to the RTL with the new
 request arbiter, judged at global route as far as possible. Each ran the

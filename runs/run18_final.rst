@@ -1,5 +1,5 @@
 Run 18: the closure run on the final RTL, and run 19's enable-tree ECO
-=====================================================================
+======================================================================
 
 A clean checkout of 9e1a6b4 (the arbiter by turns, the registered bank-port
 decision, the check-line prefetch, the flush hold, and the constraints that
