@@ -105,7 +105,7 @@ the functional mode: the repairs leave a held net alone, while sign-off
 checks its slew. Run 12, which still timed the enable, had none.
 
 Run 19: the enable tree repaired by ECO
---------------------------------------
+---------------------------------------
 
 The ECO stage now repairs design rules once with the enable's case analysis
 lifted (86d5198), on run 18's antenna-stage database, then runs its usual
