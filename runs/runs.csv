@@ -18,3 +18,4 @@ run,record,stage reached,WNS ps,TNS ps,hold ps,overflow edges,DRC markers,cell a
 17,run13_closure_trials.rst,ECO and extraction,6.3,0.0,5.9,298,0,,128345,40518,"check-line prefetch (9dfd800); global route -48.8 ps on SE pins, -13.6 ps on other endpoints; detailed route -21.7 ps"
 18,run18_final.rst,GDS and whole sign-off run (ended at 2 h 11 min),6.8,0.0,10.2,379,0,,128325,40552,"clean checkout of 9e1a6b4 (sign-off at 9d1d0ef): final RTL, scan enable held low in func; global route -1.1 ps, detailed route +1.7 ps; sign-off: slack met in every mode and corner, electrical fails on the enable tree's slew, audit, routing and IR not reported"
 19,run18_final.rst,ECO and views,6.4,0.0,10.2,379,0,,128325,40552,"run 18 with the enable tree repaired in the ECO stage (86d5198); sign-off electrical passes, setup +9.2 ps, hold +9.6 ps"
+20,run20_release.rst,GDS and whole sign-off run (release),6.4,0.0,10.2,379,0,28174,128325,40552,"clean checkout of aa5126a, make signoff: SIGNOFF PASS (28 passed) in 3 h 29 min; own checks miss correlation-rc (54.6%) and check-liberty (SS, 7.6 ps on one port)"

@@ -1,0 +1,22 @@
+name,figure,value
+chambal_iecc,bench_cold_partial_cycles_per_line,4.361
+chambal_iecc,bench_lockstep_report_cycles,4
+chambal_iecc,bench_partial_cycles_per_line,3.875
+chambal_iecc,bench_read_gbytes_per_s,35.204
+chambal_iecc,bench_read_latency_cycles,6
+chambal_iecc,bench_read_stream_gbytes_per_s,27.478
+chambal_iecc,bench_write_gbytes_per_s,35.204
+chambal_iecc,bench_write_stream_gbytes_per_s,27.577
+chambal_iecc,cell_area_um2,28174
+chambal_iecc,core_area_um2,64418.2
+chambal_iecc,die_area_um2,66762.5
+chambal_iecc,excepted_endpoints,5300
+chambal_iecc,exceptions,20
+chambal_iecc,hold_slack_ns,0.009587
+chambal_iecc,max_delays_ns,13.909
+chambal_iecc,period_ns,0.909
+chambal_iecc,power_mw,167.269
+chambal_iecc,setup_slack_ns,0.009179
+chambal_iecc,synth_cells,128305
+chambal_iecc,timed_endpoints,167160
+chambal_iecc,wire_length_um,1.89839e+06
