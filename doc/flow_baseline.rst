@@ -6,7 +6,9 @@ GDS, timing views and sign-off in one ``make`` call. It was brought up on
 this block (about 127,000 cells, 20 SRAMs, 1.1 GHz at SS) and is meant as the
 starting point of the next one. These notes say what the flow holds, which
 parts belong to the kit and which to this block, and where each number came
-from, so that a new team knows what to keep and what to derive again.
+from, so that a new team knows what to keep and what to derive again. The
+annotated tag ``flow-baseline-1.0`` marks this baseline on the commit of
+release 1.0, whose figures it quotes from run 20, the release run.
 
 Stages and checkpoints
 ----------------------
@@ -35,8 +37,11 @@ Target              Script                  Checkpoint                 Work
                                                                        register tree afterwards
 ``repair``          ``repair.tcl``          ``5_2_repair``             design rules and setup at SS
 ``hold``            ``hold.tcl``            ``5_3_hold``               hold at SS and FF
-``global-route``    ``global_route.tcl``    ``6_1_global_route``       global routing and repair on its estimate
-``detail-route``    ``detail_route.tcl``    ``6_2_detail_route``       detailed routing, judged on extracted wires
+``global-route``    ``global_route.tcl``    ``6_1_global_route``       global routing and repair on its estimate;
+                                                                       gcell edges over the held-back share are
+                                                                       counted and left to the detailed route
+``detail-route``    ``detail_route.tcl``    ``6_2_detail_route``       detailed routing, judged on extracted wires;
+                                                                       fails on any marker of the router's checker
 ``antenna``         ``antenna.tcl``         ``6_3_antenna``            antenna check and repair
 ``eco``             ``eco.tcl``             ``6_4_eco``                repair rounds on extracted wires
 ``final``           ``fill.tcl``            ``final/final.odb``        fillers, supply connections, final DEF and
@@ -117,14 +122,18 @@ V1 to V3, 12.2 for V4 and V5, 8.6 for V6).
 
 With the fitted values every net's resistance is within 10% of extraction,
 against 77% of nets with the platform's. Capacitance does not follow one
-value a layer. On run 12, 58.0% of the nets over 20 um had a global-route
-capacitance within 10% of extraction (26,431 nets), against 48.1% with the
-platform's table on run 9, and the correlation check asks for 90%. Nets
-scatter about 20% around any per-layer value, mostly through coupling. The
-global-route WNS was -77.6 ps against -5.6 ps extracted on run 12, 72 ps
-apart where 27 ps are allowed, because tracker nets detour around a merge
-memory in the global routes (``runs/run12_grid_and_ports.rst``). Both
-correlations are open items in ``signoff/pending``.
+value a layer. On run 20, the release run, 54.6% of the 26,797 nets over
+20 um have a global-route capacitance within 10% of extraction (median ratio
+1.045, 10% of nets below 0.890 and 10% above 1.237), against 48.1% with the
+platform's table on run 9, and the correlation check asks for 90%. Coupling
+is more than half of a net's capacitance and follows its neighbours, so no
+per-layer table reaches 90% on this block, even on the drawn routes; four
+fits stayed under 64% (``runs/rc_correlation.rst``). This correlation is an
+open item in ``signoff/pending``. The global-route WNS of run 20 (-1.1 ps)
+lies 2.8 ps from the extracted WNS of the detailed routes (+1.7 ps), where
+27 ps are allowed; on run 12 they were 72 ps apart, until the merge
+memories' channel was widened to 36 um and held the tracker's merge
+datapath (``runs/run12_grid_and_ports.rst``, ``runs/run13_closure_trials.rst``).
 
 A new block refits the table on its own first routed layout. The
 resistances carry over, while the capacitances depend on the block's density

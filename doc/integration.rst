@@ -9,12 +9,14 @@ chip team needs to place, connect, time, power, test and analyse the block.
 Port behaviour and registers are in *Chambal-IECC interface*, the plan in
 *Chambal-IECC specification*.
 
-The figures of the layout come from run 19, the hand-off layout. Run 19 is
-the database of run 18, the closure run on the final RTL, after one more ECO
-step that repairs the scan enable's tree. The power on the workload and the
-scan chains were measured on run 18 and are marked so. The ``make`` target
-named with each figure writes it again. Figures that rest on the SRAMs'
-typical-only views are estimates (see Estimates).
+The figures come from run 20, the release run: ``make signoff`` on a clean
+checkout, which built the layout, the views and the whole sign-off run. Its
+layout equals that of run 19 (run 18, the closure run on the final RTL, with
+one more ECO step that repairs the scan enable's tree), so figures measured
+on runs 18 and 19 hold for it, and are marked with their run where they were
+not measured again. The ``make`` target named with each figure writes it
+again. Figures that rest on the SRAMs' typical-only views are estimates (see
+Estimates).
 
 Views
 -----
@@ -199,7 +201,7 @@ direction; response data and error                   after the synchronized requ
 
 The paths between the two clocks are bounded by one core period (0.909 ns)
 as a datapath-only maximum delay, and each reset input by one period of its
-own domain. Every crossing passed the sign-off crossing check of run 18.
+own domain. Every crossing passed the sign-off crossing check of run 20.
 
 What each reset alone does:
 
@@ -272,13 +274,14 @@ budget.
 =================================  ================================  ===============================
 Figure                             Value                             Run
 =================================  ================================  ===============================
-power on the workload              129.3 mW (est.)                   run 18 sign-off ``power``, sum
+power on the workload              129.3 mW (est.)                   run 20 sign-off ``power``, sum
                                                                      of its per-instance figures
-of which the 20 SRAMs              67.8 mW (est.)                    run 18 sign-off ``power``
-power fed to the drop analysis     167 mW (est.)                     run 19 sign-off ``ir``
-static drop, VDD                   1.28% (est.)                      run 19 sign-off ``ir``
-static drop, VSS                   1.42% (est.)                      run 19 sign-off ``ir``
-share of the 3% limit              47% (est.)                        run 19
+of which the 20 SRAMs              67.8 mW (est.)                    run 20 sign-off ``power``
+power fed to the drop analysis     167 mW (est.)                     run 20 sign-off ``ir``, equal to
+                                                                     the ``power_mw`` figure (167.27)
+static drop, VDD                   1.28% (est.)                      run 20 sign-off ``ir``
+static drop, VSS                   1.42% (est.)                      run 20 sign-off ``ir``
+share of the 3% limit              47% (est.)                        run 20
 =================================  ================================  ===============================
 
 The drop analysis feeds each rail over all of its M9 pin shapes, so the
@@ -303,7 +306,7 @@ Chain  Clock         Flip-flops  Output       Ports
 =====  ============  ==========  ===========  =================================
 
 Each scan flop passes its inverted output on, so a chain of odd length hands
-out its input inverted. The lengths and polarities are those of run 18's
+out its input inverted. The lengths and polarities are those of run 20's
 netlist in ``make scan-sim``, which shifts every chain of a netlist with the
 kit's cell models.
 
@@ -394,7 +397,7 @@ them is an estimate:
   under a 10% derate (the ports themselves never reach an SRAM without a
   flip-flop),
 * the block's power and static drop, with the SRAMs at their typical figures
-  (about 3.1 mW each in run 18's sign-off power run, 6.1 mW for a register
+  (about 3.1 mW each in run 20's sign-off power run, 6.1 mW for a register
   file),
 * the timing models' figures inside the block that include SRAM paths, such
   as the minimum period.
