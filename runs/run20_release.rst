@@ -111,6 +111,49 @@ alone; six mutants survive, each argued in the verification plan.
 The audit sessions (func and shift at SS) ran from 1 hour 16 minutes to
 2 hours 56 minutes into the run, at one thread each, under ``patience = 3``.
 
+Timing models against the layout
+--------------------------------
+
+``check-liberty`` times each corner's model alone and the flat layout at the
+same corner under the same boundary (each port from its own clock edge, no
+outside delay, no driving cell, the load of the constraints), and compares
+the setup and hold of every input and the clock-to-output of every output.
+Excerpt of its output in this run; the model and flat columns give the
+worst figure of each interface, the next column the largest difference of
+any one port:
+
+.. code-block:: text
+
+   Liberty model against flat timing at SS, tolerance 5.0 ps
+   ================  =====================  =====  =========  =========  =====================  ======
+   Interface         Figure                 Ports  Model ps   Flat ps    Largest difference ps  Result
+   ================  =====================  =====  =========  =========  =====================  ======
+   west AXI          setup                  443    57.3       53.2       +4.1                   pass
+                     hold                   443    296.1      296.1      +0.0                   pass
+                     clock to output        320    724.4      724.4      -1.1                   pass
+                     clock to output, min   320    469.3      470.4      -2.3                   pass
+   east scheduler    setup                  301    57.2       57.2       +0.6                   pass
+                     hold                   301    301.2      301.2      -0.0                   pass
+                     clock to output        370    783.5      783.6      -2.1                   pass
+                     clock to output, min   370    514.6      515.4      -1.3                   pass
+   north APB         setup                  52     828.1      828.1      +0.0                   pass
+                     hold                   52     -93.9      -93.9      -7.6                   FAIL
+                     clock to output        38     841.1      840.5      +0.7                   pass
+                     clock to output, min   38     479.4      479.5      -0.8                   pass
+   north fault       clock to output        5      778.9      778.9      +0.6                   pass
+                     clock to output, min   5      628.9      629.0      -0.5                   pass
+   south test        setup                  15     42.6       42.6       +0.0                   pass
+                     hold                   15     275.0      274.9      +0.0                   pass
+                     clock to output        16     804.7      804.6      +0.6                   pass
+                     clock to output, min   16     496.4      496.5      -0.7                   pass
+   ================  =====================  =====  =========  =========  =====================  ======
+   apb_pwdata[25] hold: model -240.4 ps, flat -232.9 ps
+   FAIL: 1 port figures differ by more than 5.0 ps or lack a side
+
+At TT and FF every figure lies within 5 ps: the largest differences are
+4.8 ps at TT and 2.0 ps at FF, both on the hold of an APB input. The SS miss
+is the open row ``check_liberty``.
+
 Own checks
 ----------
 
