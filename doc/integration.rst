@@ -148,7 +148,14 @@ south test        setup                     42.6 (+0.0)     -14.0 (+0.0)    -41.
 One port misses the 5 ps at SS: the hold of ``apb_pwdata[25]`` is
 -240.4 ps in the model against -232.9 ps on the layout, so the model asks
 for 7.6 ps less hold there than the layout needs. Every other port of every
-corner is within the 5 ps.
+corner is within the 5 ps. On the layout the two shortest paths from that
+port (232.9 and 233.0 ps of hold slack, run 20 at SS) pass through the
+output-to-output arc of a full adder (``FAx1``, ``CON`` to ``SN``) in the
+parity tree of the APB write request; the next paths (240.45 ps rising,
+241.71 ps falling) equal the model's table at zero slew, so the model
+writer leaves paths through that arc out. The same port gives the largest
+hold differences at TT (4.8 ps) and FF (2.0 ps). Time the hold of
+``apb_pwdata[25]`` at the level above with 8 ps more margin at SS.
 
 The figures count from the clock edge at the block's pin, so they hold the
 block's insertion delay. The models give it as the clock tree path of each

@@ -152,7 +152,25 @@ any one port:
 
 At TT and FF every figure lies within 5 ps: the largest differences are
 4.8 ps at TT and 2.0 ps at FF, both on the hold of an APB input. The SS miss
-is the open row ``check_liberty``.
+is the open row ``check_liberty``. Its cause, from the flat layout at SS
+(``report_checks -path_delay min`` from the port, six paths to its worst
+endpoint):
+
+.. code-block:: text
+
+   apb_pwdata[25] (input)   u_safety.request_parity_error$_DFFE_PP_/D   232.88
+   apb_pwdata[25] (input)   u_safety.request_parity_error$_DFFE_PP_/D   232.95
+   apb_pwdata[25] (input)   u_safety.request_parity_error$_DFFE_PP_/D   240.45
+   apb_pwdata[25] (input)   u_safety.request_parity_error$_DFFE_PP_/D   241.71
+   apb_pwdata[25] (input)   u_safety.request_parity_error$_DFFE_PP_/D   246.14
+   apb_pwdata[25] (input)   u_safety.request_parity_error$_DFFE_PP_/D   255.52
+
+The first two pass through the output-to-output arc (``CON`` to ``SN``) of
+a full adder (``FAx1``) in the parity tree of the APB write request, the
+first through ``_113450_`` and the second through ``_113451_``; the third
+and fourth pass through the same two cells from input to ``SN`` only. The model's hold table at zero slew holds -240.45 ps rising
+and -241.71 ps falling, the third and fourth paths, so the model writer
+leaves the paths through that arc out.
 
 Own checks
 ----------
