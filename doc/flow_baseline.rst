@@ -186,7 +186,12 @@ What carries over to another ASAP7 block unchanged:
 * the scan insertion by database edits (swap after the floorplan, stitch by
   location after the first global placement), which needs the scan twins of
   the don't-use list,
-* the hand-off views, one session for each corner and mode.
+* the hand-off views, one session for each corner and mode. The timing
+  model writer leaves out paths through a cell's output-to-output arc, such
+  as a full adder's ``CON`` to ``SN``; on this block that made one SS hold
+  figure of the model 7.6 ps optimistic (run 20). ``make check-liberty``
+  finds such ports. Keeping the adder cells out of synthesis (don't-use)
+  would remove the cause; this was not tried on this block.
 
 What belongs to this block and is derived again:
 
