@@ -7,8 +7,10 @@ this block (about 127,000 cells, 20 SRAMs, 1.1 GHz at SS) and is meant as the
 starting point of the next one. These notes say what the flow holds, which
 parts belong to the kit and which to this block, and where each number came
 from, so that a new team knows what to keep and what to derive again. The
-annotated tag ``flow-baseline-1.0`` marks this baseline on the commit of
-release 1.0, whose figures it quotes from run 20, the release run.
+baseline is commit 84a10c3, the commit of release 1.0 (tagged
+``flow-baseline-1.0`` where tags are kept), whose flow inputs equal those of
+aa5126a, which run 20, the release run, built. Its figures come from that
+run. Later commits change the flow for release 1.1.
 
 Stages and checkpoints
 ----------------------
