@@ -117,6 +117,9 @@ check-lef-case:
 lockstep-separation-case:
 	@$(CHECK_EXPECT_FAILURE); expect_failure regions_close.tcl '^SEPARATION the gap is [0-9.]* um, under' \
 	    CHECK_DEF=$(SEPARATION_DEF) CHECK_EDIT=tests/cases/regions_close.tcl CHECK_OUT=$(CHECK_OUT)/cases/separation \
+	    $(OPENROAD) scripts/lockstep_separation.tcl \
+	&& expect_failure copy_driven.tcl '^SEPARATION u_check.* drives u_main.* of the other copy through logic' \
+	    CHECK_DEF=$(SEPARATION_DEF) CHECK_EDIT=tests/cases/copy_driven.tcl CHECK_OUT=$(CHECK_OUT)/cases/separation \
 	    $(OPENROAD) scripts/lockstep_separation.tcl
 
 view-check-cases: check-liberty-case check-lef-case lockstep-separation-case

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/settings/cts.tcl
 source flow/regions.tcl
+source flow/scan.tcl
 source $::env(LAYOUT_HOOKS)
 
 load_checkpoint 4_place
@@ -87,6 +88,16 @@ dict for {pin root} $sram_clocks {
 
 # PLACEMENT
 adopt_tree_buffers
+detailed_placement
+check_placement -verbose
+
+# CHAINS
+# The new shift nets lose the buffers that placement gave the old ones, so
+# the long ones are buffered again here.
+scan_restitch_by_leaf
+estimate_parasitics -placement
+repair_design
+adopt_region_buffers
 detailed_placement
 check_placement -verbose
 

@@ -156,6 +156,118 @@ foreach inst [concat $south $merge $enables] { $inst setPlacementStatus FIRM }
 # SCAN FLOPS
 scan_swap
 
+# ADDERS ON PORT PATHS
+# The timing model writer leaves out a cell's output-to-output arc (FAx1 and
+# HAxp5, CON to SN), so a port path through one is missing from the block's
+# timing views. Adders in the logic between a port and its first or last
+# register are split into plain gates.
+proc port_cone_cells {} {
+    set cells {}
+    set seen {}
+    set forward {}
+    set backward {}
+    foreach port [$::block getBTerms] {
+        if {[$port getName] in {clk apb_pclk} || [$port getNet] eq "NULL"} continue
+        if {[$port getIoType] eq "INPUT"} { lappend forward [$port getNet] } else { lappend backward [$port getNet] }
+    }
+    while {[llength $forward]} {
+        set forward [lassign $forward net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[dict exists $seen f[$inst getName]] || [sequential $inst]} continue
+            dict set seen f[$inst getName] 1
+            lappend cells $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend forward [$output getNet] }
+            }
+        }
+    }
+    while {[llength $backward]} {
+        set backward [lassign $backward net]
+        set driver [net_driver $net]
+        if {[lindex $driver 0] ne "pin"} continue
+        set inst [[lindex $driver 1] getInst]
+        if {[dict exists $seen b[$inst getName]] || [sequential $inst]} continue
+        dict set seen b[$inst getName] 1
+        lappend cells $inst
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend backward [$input getNet] }
+        }
+    }
+    lsort -unique $cells
+}
+proc sequential {inst} {
+    set master [$inst getMaster]
+    expr {[$master isBlock] || [$inst findITerm CLK] ne "NULL" || [$inst findITerm clk] ne "NULL"}
+}
+proc add_gate {name master pins} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    dict for {pin net} $pins { [$inst findITerm $pin] connect $net }
+}
+set split_adders 0
+foreach inst [port_cone_cells] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(FAx1|HAxp5)_ASAP7_75t_(\w+)$} $master -> kind vt]} continue
+    set name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} { dict set nets [[$iterm getMTerm] getName] [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    foreach pin {A B} {
+        if {![dict exists $nets $pin]} { error "$name has no net on $pin" }
+    }
+    if {$kind eq "FAx1"} {
+        if {[dict exists $nets CON]} {
+            set majority [odb::dbNet_create $block ${name}_majority]
+            add_gate ${name}_majority MAJx2_ASAP7_75t_$vt [dict create A [dict get $nets A] B [dict get $nets B] C [dict get $nets CI] Y $majority]
+            add_gate ${name}_carry INVx1_ASAP7_75t_$vt [dict create A $majority Y [dict get $nets CON]]
+        }
+        if {[dict exists $nets SN]} {
+            set half [odb::dbNet_create $block ${name}_half]
+            add_gate ${name}_half XOR2x2_ASAP7_75t_$vt [dict create A [dict get $nets A] B [dict get $nets B] Y $half]
+            add_gate ${name}_sum XNOR2x2_ASAP7_75t_$vt [dict create A $half B [dict get $nets CI] Y [dict get $nets SN]]
+        }
+    } else {
+        if {[dict exists $nets CON]} {
+            add_gate ${name}_carry NAND2x1_ASAP7_75t_$vt [dict create A [dict get $nets A] B [dict get $nets B] Y [dict get $nets CON]]
+        }
+        if {[dict exists $nets SN]} {
+            add_gate ${name}_sum XNOR2x2_ASAP7_75t_$vt [dict create A [dict get $nets A] B [dict get $nets B] Y [dict get $nets SN]]
+        }
+    }
+    incr split_adders
+}
+puts "FLOORPLAN split $split_adders adders on port paths into plain gates"
+
+# INPUTS OF THE LOCKSTEP COPIES
+# A net that feeds both copies reaches each through a buffer of its own, kept
+# from repair. Otherwise timed placement rebuilds the net's inverter tree from
+# both copies' inverters, and one gate ends up serving both copies.
+set copy_inputs 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getName] eq "scan_en"} continue
+    set loads [dict create u_main {} u_check {}]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set name [[$iterm getInst] getName]
+        foreach copy {u_main u_check} {
+            if {[string match $copy.* $name]} {
+                dict lappend loads $copy [get_pins $name/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    if {![llength [dict get $loads u_main]] || ![llength [dict get $loads u_check]]} continue
+    foreach copy {u_main u_check} {
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [dict get $loads $copy] \
+                        -buffer_name $copy.copy_input -net_name $copy.copy_input_net]
+        [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+    }
+    incr copy_inputs
+}
+puts "FLOORPLAN $copy_inputs nets feed both lockstep copies, each through a buffer of its own"
+
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tech_tap_cell -endcap_master $tech_tap_cell \
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y

@@ -212,8 +212,8 @@ proc enable_points_box {points} {
     list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
 }
 
-# A leaf takes a few sinks that lie close together, because its slew sets
-# the setup time of the scan enable pins.
+# Both modes hold the scan enable constant, so a leaf only has to keep its
+# slew and load within the cells' limits.
 proc enable_compact {points} {
     if {[llength $points] <= 1} { return 1 }
     lassign [enable_points_box $points] x0 y0 x1 y1
@@ -443,4 +443,104 @@ proc scan_out_repeaters {} {
     keep_on_layers $::scan_enable_trunk_layers [get_nets $long]
     global_connect
     puts "SCAN outputs: $::enable_buffer_count repeaters to the ports, $removed earlier buffers removed"
+}
+
+# CHAINS BY CLOCK LEAF
+# A shift path between flops on different leaves of the clock tree loses the
+# pessimism removal below their branch point, and about one in six of them
+# needed hold buffers. Once the tree stands, each chain is stitched again as a
+# run of leaf groups, in the order of the first stitch, so that most shift
+# paths stay on one leaf. The ends of each chain keep their places.
+proc scan_source {inst} {
+    set net [[$inst findITerm SI] getNet]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [net_driver $net]
+        if {[lindex $driver 0] ne "pin"} { return [list port $net] }
+        set source [[lindex $driver 1] getInst]
+        if {[$source findITerm SI] ne "NULL"} { return [list flop $source] }
+        set net [[$source findITerm A] getNet]
+    }
+    error "no scan source for [$inst getName]"
+}
+
+proc clock_leaf {inst} {
+    [[$inst findITerm CLK] getNet] getName
+}
+
+proc remove_unloaded_buffers {names} {
+    set block [ord::get_db_block]
+    set removed 0
+    while {[llength $names]} {
+        set names [lassign $names name]
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        set loads 0
+        foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { incr loads } }
+        if {$loads} continue
+        set driver [net_driver $net]
+        if {[lindex $driver 0] ne "pin"} continue
+        set inst [[lindex $driver 1] getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        set upstream [[[$inst findITerm A] getNet] getName]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        lappend names $upstream
+    }
+    return $removed
+}
+
+proc scan_restitch_by_leaf {} {
+    set block [ord::get_db_block]
+    set next {}
+    set heads {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SI] eq "NULL"} continue
+        lassign [scan_source $inst] kind source
+        if {$kind eq "port"} { lappend heads $inst } else { dict set next [$source getName] $inst }
+    }
+
+    set before 0
+    set after 0
+    set old_nets {}
+    foreach head $heads {
+        set chain [list $head]
+        while {[dict exists $next [[lindex $chain end] getName]]} {
+            lappend chain [dict get $next [[lindex $chain end] getName]]
+        }
+        if {[llength $chain] < 4} continue
+
+        # Leaf groups in the order of their mean place in the chain
+        set middle [lrange $chain 1 end-1]
+        set groups {}
+        set index 0
+        foreach inst $middle {
+            dict lappend groups [clock_leaf $inst] [list $index $inst]
+            incr index
+        }
+        set keyed {}
+        dict for {leaf members} $groups {
+            set sum 0.0
+            foreach member $members { set sum [expr {$sum + [lindex $member 0]}] }
+            lappend keyed [list [expr {$sum / [llength $members]}] $leaf]
+        }
+        set order [list $head]
+        foreach item [lsort -real -index 0 $keyed] {
+            foreach member [dict get $groups [lindex $item 1]] { lappend order [lindex $member 1] }
+        }
+        lappend order [lindex $chain end]
+
+        for {set i 1} {$i < [llength $chain]} {incr i} {
+            if {[clock_leaf [lindex $chain $i-1]] ne [clock_leaf [lindex $chain $i]]} { incr before }
+            if {[clock_leaf [lindex $order $i-1]] ne [clock_leaf [lindex $order $i]]} { incr after }
+        }
+        for {set i 1} {$i < [llength $order]} {incr i} {
+            set input [[lindex $order $i] findITerm SI]
+            lappend old_nets [[$input getNet] getName]
+            $input disconnect
+            $input connect [output_net [lindex $order $i-1] QN]
+        }
+    }
+    set removed [remove_unloaded_buffers [lsort -unique $old_nets]]
+    puts "SCAN restitched [llength $heads] chains by clock leaf: $before leaf changes before, $after after, $removed buffers removed"
 }

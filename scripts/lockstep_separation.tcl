@@ -155,6 +155,51 @@ foreach net [$block getNets] {
     }
 }
 
+# CELLS OF ONE COPY DRIVING THE OTHER
+# Each copy computes from its own cells. A net of one copy may reach the other
+# only through registers, never through logic alone, or one cell fault would
+# reach both copies alike.
+proc copy_of {inst} {
+    set name [plain [$inst getName]]
+    foreach copy {u_main u_check} { if {[string match $copy.* $name]} { return $copy } }
+    return ""
+}
+proc is_register {inst} {
+    set master [$inst getMaster]
+    expr {[$master isBlock] || [$inst findITerm CLK] ne "NULL" || [$inst findITerm clk] ne "NULL"}
+}
+set driven_across 0
+foreach inst [$block getInsts] {
+    set copy [copy_of $inst]
+    if {$copy eq "" || [is_register $inst]} continue
+    set other [expr {$copy eq "u_main" ? "u_check" : "u_main"}]
+    set queue {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
+    }
+    set seen [dict create]
+    set hit ""
+    while {[llength $queue] && $hit eq ""} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set load_copy [copy_of $load]
+            if {$load_copy eq $other} { set hit [plain [$load getName]]; break }
+            if {$load_copy ne "" || [is_register $load]} continue
+            foreach output [$load getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    if {$hit ne ""} {
+        incr driven_across
+        if {$driven_across <= 10} { lappend faults "[plain [$inst getName]] drives $hit of the other copy through logic" }
+    }
+}
+
 # Supply straps over the gap, by layer.
 set straps [dict create]
 foreach net [$block getNets] {
@@ -184,6 +229,7 @@ foreach kind $kinds {
     lappend lines [format "SEPARATION %-6s nets joining both copies %6d, crossing the gap %6d  %s" $kind \
                        [dict get $shared $kind] [dict get $crossing $kind] [join [dict get $examples $kind] " "]]
 }
+lappend lines [format "SEPARATION cells of one copy driving the other through logic: %d" $driven_across]
 foreach key [lsort [dict keys $straps]] {
     lassign $key net layer where
     lappend lines [format "SEPARATION supply %s %s straps %s the gap: %d" $net $layer $where [dict get $straps $key]]

@@ -2,11 +2,11 @@
 set scan_chains 16
 
 # SCAN ENABLE TREE
-set scan_enable_leaf 16              ;# sinks on a leaf buffer
-set scan_enable_leaf_span 20.0       ;# um, half perimeter of a leaf's sinks
+set scan_enable_leaf 48              ;# sinks on a leaf buffer
+set scan_enable_leaf_span 40.0       ;# um, half perimeter of a leaf's sinks
 set scan_enable_trunk_span 100.0     ;# um, half perimeter from which a branch takes the trunk buffer
 set scan_enable_repeater_distance 150.0   ;# um, longest unbuffered edge of the tree
-set scan_enable_buffers {leaf BUFx8_ASAP7_75t_L branch BUFx12_ASAP7_75t_L trunk BUFx16f_ASAP7_75t_L}
+set scan_enable_buffers {leaf BUFx4_ASAP7_75t_L branch BUFx8_ASAP7_75t_L trunk BUFx16f_ASAP7_75t_L}
 set scan_enable_trunk_layers M5-M7
 
 # PLACEMENT
