@@ -71,3 +71,9 @@ reason = "the APB request and acknowledge of the four-phase handshake, the APB r
 scheme = "qualified"
 from = ["u_safety.request_addr", "u_safety.request_write", "u_safety.request_wdata", "u_safety.request_parity_error", "u_safety.core_rdata", "u_safety.core_error"]
 reason = "held for the whole handshake and read only after the synchronized request or acknowledge"
+
+# EXTRA BENCH
+[[extra_bench]]
+top = "chambal_iecc_extra_tb"
+files = ["tb/iecc_ref_pkg.sv", "tb/iecc_sched_model.sv", "tests/bench/chambal_iecc_extra_tb.sv"]
+plusargs = ["+test=context_pressure", "+test=late_snapshot", "+test=mwq_full", "+test=reset_mid", "+test=flush"]
