@@ -1416,8 +1416,7 @@ module chambal_iecc_extra_tb;
       write_line(base + 36'(offset));
     wait_idle();
     mixed_traffic(base, 300);
-    wait_idle();
-    check_dram("after the first core reset", 0);
+    drain("after the first core reset");
 
     // again with the round trip at 300 cycles, so that tracker entries wait for old data
     sched.latency = 300;
