@@ -77,3 +77,42 @@ reason = "held for the whole handshake and read only after the synchronized requ
 top = "chambal_iecc_extra_tb"
 files = ["tb/iecc_ref_pkg.sv", "tb/iecc_sched_model.sv", "tests/bench/chambal_iecc_extra_tb.sv"]
 plusargs = ["+test=context_pressure", "+test=late_snapshot", "+test=mwq_full", "+test=reset_mid", "+test=flush"]
+
+# RELEASE 1.1 TARGETS
+# Less cell area than release 1.0 (28,174 um2 on run 20) by 8%, with no bench
+# figure worse than that run's.
+[[goal]]
+figure = "cell_area_um2"
+max = 25900
+
+[[goal]]
+figure = "bench_read_gbytes_per_s"
+min = 35.204
+
+[[goal]]
+figure = "bench_write_gbytes_per_s"
+min = 35.204
+
+[[goal]]
+figure = "bench_partial_cycles_per_line"
+max = 3.875
+
+[[goal]]
+figure = "bench_read_latency_cycles"
+max = 6
+
+[[goal]]
+figure = "bench_lockstep_report_cycles"
+max = 4
+
+[[goal]]
+figure = "bench_read_stream_gbytes_per_s"
+min = 27.478
+
+[[goal]]
+figure = "bench_write_stream_gbytes_per_s"
+min = 27.577
+
+[[goal]]
+figure = "bench_cold_partial_cycles_per_line"
+max = 4.361
