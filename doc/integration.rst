@@ -394,6 +394,18 @@ the dependent-failure analysis covers them at the level above: the clock and
 the supplies by the SoC's monitors, the reset by its reset controller, and
 the scan enable by holding ``scan_en`` low in the functional mode.
 
+The release 1.0 layout (run 20) also has 141 cells of one copy that drive
+logic of the other copy, for example ``u_check._07553_`` driving
+``u_main._07553_``. Timed placement rebuilt the inverter trees of nets that
+feed both copies and kept one copy's inverter as the root for both. A fault
+in such a cell reaches both copies alike. The separation check of release
+1.0 did not judge drivers, so this was not seen at that release. From release
+1.1 on, each net that feeds both copies reaches each through a buffer of its
+own, kept from repair, and the separation check fails on any cell of one
+copy that drives the other through logic (``runs/run21_area_flow.rst``). A
+chip team that takes release 1.0 should count these cells as shared in its
+dependent-failure analysis.
+
 Estimates
 ---------
 
