@@ -99,6 +99,11 @@ module chambal_iecc #(
   // Scan chains are stitched after synthesis.
   assign scan_out = '0;
 
+  // Tracker entry e owns read context 63 - e, so the top half of the contexts must cover the entries.
+  if (TRACKER_ENTRIES < 16 || TRACKER_ENTRIES > 32) begin : g_tracker_entries_range
+    $fatal(1, "TRACKER_ENTRIES must be 16 to 32");
+  end
+
   // ----------------------------------------------------------------------
   // RESETS
   // ----------------------------------------------------------------------
@@ -285,6 +290,13 @@ module chambal_iecc #(
   logic         context_free_valid;
   logic [5:0]   context_free_index;
   logic         context_alloc;
+  logic         context_tracker;
+  logic [5:0]   context_index;
+  logic [63:0]  context_live;
+  logic [63:0]  context_reserved;
+  logic         tracker_snapshot_capture;
+  logic         tracker_snapshot_present;
+  logic [5:0]   tracker_snapshot_entry;
   logic [7:0]   context_id;
   logic [1:0]   context_beats;
   logic         context_first;
@@ -339,10 +351,8 @@ module chambal_iecc #(
   logic [31:0]  rd_datapar;
   logic [31:0]  rd_byte_error;
   logic [63:0]  rd_select;
-  logic [31:0]  tracker_check;
-  logic [3:0]   tracker_parity;
-  logic [29:0]  tracker_line;
   logic         tracker_keep;
+  logic [29:0]  beat_line;
   logic         merge_beat_valid;
   logic [5:0]   merge_beat_entry;
   logic         merge_beat_index;
@@ -751,9 +761,12 @@ module chambal_iecc #(
     .tracker_read_grant           (tracker_read_grant),
     .tracker_snapshot_request     (tracker_snapshot_request),
     .tracker_snapshot_grant       (tracker_snapshot_grant),
+    .tracker_snapshot_capture     (tracker_snapshot_capture),
     .context_free_valid           (context_free_valid),
     .context_free_index           (context_free_index),
     .context_alloc                (context_alloc),
+    .context_tracker              (context_tracker),
+    .context_index                (context_index),
     .context_id                   (context_id),
     .context_beats                (context_beats),
     .context_first                (context_first),
@@ -934,13 +947,27 @@ module chambal_iecc #(
   // READ PATH
   // ----------------------------------------------------------------------
 
-  read_path u_read (
+  // Tracker entry e owns read context 63 - e while it is allocated.
+  always_comb begin
+    context_reserved = '0;
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      context_reserved[63 - i] = tracker_item_valid[i];
+    end
+  end
+
+  read_path #(
+    .TRACKER_ENTRIES (TRACKER_ENTRIES)
+  ) u_read (
     .clk                      (clk),
     .rst_n                    (core_rst_n),
     .scan_en                  (scan_en),
     .context_free_valid       (context_free_valid),
     .context_free_index       (context_free_index),
+    .context_live             (context_live),
+    .context_reserved         (context_reserved),
     .context_alloc            (context_alloc),
+    .context_tracker          (context_tracker),
+    .context_index            (context_index),
     .context_id               (context_id),
     .context_beats            (context_beats),
     .context_first            (context_first),
@@ -949,6 +976,11 @@ module chambal_iecc #(
     .context_line             (context_line),
     .context_check            (context_check),
     .context_parity           (context_parity),
+    .snapshot_capture         (tracker_snapshot_capture),
+    .snapshot_present         (tracker_snapshot_present),
+    .snapshot_entry           (tracker_snapshot_entry),
+    .snapshot_data            (snapshot_data),
+    .snapshot_parity          (snapshot_parity),
     .local_idle               (local_idle),
     .local_busy               (local_busy),
     .local_start              (local_start),
@@ -961,9 +993,7 @@ module chambal_iecc #(
     .rd_beat                  (rd_beat),
     .rd_byte_error            (rd_byte_error),
     .rd_select                (rd_select),
-    .tracker_check            (tracker_check),
-    .tracker_parity           (tracker_parity),
-    .tracker_line             (tracker_line),
+    .beat_line                (beat_line),
     .tracker_keep             (tracker_keep),
     .decode_valid             (decode_valid),
     .decode_protected         (decode_protected),
@@ -1127,16 +1157,16 @@ module chambal_iecc #(
     .presence_way             (presence_b_way),
     .presence_word            (presence_b_word),
     .presence_ok              (presence_b_ok),
-    .snapshot_data            (snapshot_data),
-    .snapshot_parity          (snapshot_parity),
+    .context_live             (context_live),
+    .snapshot_capture         (tracker_snapshot_capture),
+    .snapshot_present         (tracker_snapshot_present),
+    .snapshot_entry           (tracker_snapshot_entry),
     .rd_valid                 (rd_valid),
     .rd_tag                   (rd_tag),
     .rd_beat                  (rd_beat),
     .rd_select                (rd_select),
+    .beat_line                (beat_line),
     .beat_keep                (tracker_keep),
-    .snapshot_check           (tracker_check),
-    .snapshot_check_parity    (tracker_parity),
-    .snapshot_line            (tracker_line),
     .merge_beat_poison        (merge_beat_poison),
     .decode_out_data          (decode_out_data),
     .decode_out_uncorrectable (decode_out_uncorrectable),

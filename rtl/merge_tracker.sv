@@ -51,18 +51,18 @@ module merge_tracker #(
   output logic [1:0]   presence_way,
   output logic [2:0]   presence_word,
   input  logic         presence_ok,
-  input  logic [63:0]  snapshot_data,
-  input  logic [7:0]   snapshot_parity,
+  input  logic [63:0]  context_live,
+  output logic         snapshot_capture,
+  output logic         snapshot_present,
+  output logic [5:0]   snapshot_entry,
 
   // Old-line beats: stage 1 at the east input flop, merge in stage 3
   input  logic         rd_valid,
   input  logic [7:0]   rd_tag,
   input  logic         rd_beat,
   input  logic [63:0]  rd_select,
+  input  logic [29:0]  beat_line,
   output logic         beat_keep,
-  output logic [31:0]  snapshot_check,
-  output logic [3:0]   snapshot_check_parity,
-  output logic [29:0]  snapshot_line,
   input  logic [3:0]   merge_beat_poison,
   input  logic [255:0] decode_out_data,
   input  logic [3:0]   decode_out_uncorrectable,
@@ -117,9 +117,8 @@ module merge_tracker #(
   logic [TRACKER_ENTRIES-1:0][1:0]   entry_beats;     // beats holding new bytes
   logic [TRACKER_ENTRIES-1:0]        entry_seen;      // one old beat has arrived
   logic [TRACKER_ENTRIES-1:0][MWQ_INDEX-1:0] entry_mwq;
-  logic [TRACKER_ENTRIES-1:0][63:0]  entry_check;
-  logic [TRACKER_ENTRIES-1:0][7:0]   entry_parity;
-  logic [TRACKER_ENTRIES-1:0]        entry_snapped;   // the check word snapshot is held
+  logic [TRACKER_ENTRIES-1:0]        entry_snapped;   // the check word is held in the entry's context
+  logic [TRACKER_ENTRIES-1:0]        context_busy;    // an AXI read still holds the entry's context
 
   logic [TRACKER_ENTRIES-1:0] returning;   // an old beat of the entry is at the input flop
   logic                       free_found;
@@ -128,6 +127,13 @@ module merge_tracker #(
   logic                       allocate;
   logic                       join_ok;
   logic [ENTRY_INDEX-1:0]     target;
+
+  // Entry e owns read context 63 - e.
+  always_comb begin
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      context_busy[i] = context_live[63 - i];
+    end
+  end
 
   assign returning = rd_select[TRACKER_ENTRIES-1:0] & {TRACKER_ENTRIES{rd_valid && rd_tag[7:6] == 2'b01}};
 
@@ -311,7 +317,7 @@ module merge_tracker #(
 
   always_comb begin
     for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-      eligible[i] = (state[i] == WAIT) || (state[i] == READ && !entry_snapped[i]);
+      eligible[i] = (state[i] == WAIT && !context_busy[i]) || (state[i] == READ && !entry_snapped[i]);
     end
   end
 
@@ -358,14 +364,15 @@ module merge_tracker #(
   assign presence_set = candidate_set;
   assign presence_way = candidate_way;
   assign presence_word = candidate_word;
-  assign read_valid = candidate_valid && candidate_reads;
+  assign read_valid = candidate_valid && candidate_reads && !context_busy[candidate];
   assign snapshot_request = candidate_valid && !candidate_reads && eligible[candidate] && presence_ok;
   assign read_entry = 6'(candidate);
   assign read_line = candidate_line;
   assign read_set = candidate_set;
   assign read_way = candidate_way;
   assign read_word = candidate_word;
-  assign candidate_drop = candidate_valid && !candidate_reads && !(eligible[candidate] && presence_ok);
+  assign candidate_drop = candidate_valid && (candidate_reads ? context_busy[candidate]
+                                                              : !(eligible[candidate] && presence_ok));
 
   // The search result is registered before its fields are copied, and checked again when it is taken.
   // A newly allocated entry becomes the candidate straight away.
@@ -421,11 +428,7 @@ module merge_tracker #(
     end
   end
 
-  // Snapshot of the check word, taken in the grant cycle
-  logic                   snapshot_capture;
-  logic                   snapshot_present;
-  logic [ENTRY_INDEX-1:0] snapshot_entry;
-
+  // Snapshot of the check word, read in the grant cycle and written into the entry's context a cycle later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snapshot_capture <= 1'b0;
@@ -438,42 +441,7 @@ module merge_tracker #(
 
   always_ff @(posedge clk) begin
     if (read_grant || snapshot_grant) begin
-      snapshot_entry <= candidate;
-    end
-  end
-
-  // One clock gate per entry's check word
-  for (genvar i = 0; i < TRACKER_ENTRIES; i++) begin : g_check
-    logic        check_clock;
-    logic [63:0] check_q;
-    logic [7:0]  parity_q;
-
-    clock_gate u_check_gate (
-      .clk         (clk),
-      .enable      (snapshot_capture && snapshot_entry == ENTRY_INDEX'(i)),
-      .test_enable (scan_en),
-      .gated_clk   (check_clock)
-    );
-
-    always_ff @(posedge check_clock) begin
-      check_q <= snapshot_data;
-      parity_q <= snapshot_parity;
-    end
-
-    assign entry_check[i] = check_q;
-    assign entry_parity[i] = parity_q;
-  end
-
-  // Snapshot for the decoder input of an old beat
-  always_comb begin
-    snapshot_check = '0;
-    snapshot_check_parity = '0;
-    snapshot_line = '0;
-    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-      snapshot_check = snapshot_check | ((rd_beat ? entry_check[i][63:32] : entry_check[i][31:0]) & {32{rd_select[i]}});
-      snapshot_check_parity = snapshot_check_parity
-                              | ((rd_beat ? entry_parity[i][7:4] : entry_parity[i][3:0]) & {4{rd_select[i]}});
-      snapshot_line = snapshot_line | (entry_line[i] & {30{rd_select[i]}});
+      snapshot_entry <= 6'(candidate);
     end
   end
 
@@ -603,7 +571,7 @@ module merge_tracker #(
       entry_snapped <= '0;
     end else begin
       if (snapshot_capture && snapshot_present) begin
-        entry_snapped[snapshot_entry] <= 1'b1;
+        entry_snapped[snapshot_entry[ENTRY_INDEX-1:0]] <= 1'b1;
       end
       if (read_grant) begin
         state[candidate] <= READ;
@@ -824,6 +792,22 @@ module merge_tracker #(
     err_type <= 4'd9;
     err_addr <= t3_line;
     err_detail <= {2'd0, t3_beat, first_word, 8'd0};
+  end
+
+  // ----------------------------------------------------------------------
+  // ASSERTIONS
+  // ----------------------------------------------------------------------
+
+  // A1: an old-line read leaves only while no AXI read holds its context
+  assert property (@(posedge clk) disable iff (!rst_n) read_grant |-> !context_busy[candidate]);
+
+  // A3: a kept old beat reads the line of its own entry from the context
+  assert property (@(posedge clk) disable iff (!rst_n) beat_arrives && beat_keep |-> beat_line == entry_line[beat_entry]);
+
+  // A4: the snapshot flag rises only at an edge that writes the context's check group
+  for (genvar i = 0; i < TRACKER_ENTRIES; i++) begin : g_snapped_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     $rose(entry_snapped[i]) |-> $past(snapshot_capture && snapshot_present && snapshot_entry == 6'(i)));
   end
 
 endmodule

@@ -1,15 +1,20 @@
 // Read path: read contexts, return pipeline from the east input flop to the AXI R queue, poison and ECC events.
 module read_path #(
-  parameter int CONTEXTS = 64
+  parameter int CONTEXTS        = 64,
+  parameter int TRACKER_ENTRIES = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
 
-  // Context allocation at a data read grant
+  // Context allocation at a data read grant, and the tracker's contexts
   output logic         context_free_valid,
   output logic [5:0]   context_free_index,
+  output logic [CONTEXTS-1:0] context_live,
+  input  logic [CONTEXTS-1:0] context_reserved,
   input  logic         context_alloc,
+  input  logic         context_tracker,
+  input  logic [5:0]   context_index,
   input  logic [7:0]   context_id,
   input  logic [1:0]   context_beats,
   input  logic         context_first,
@@ -18,6 +23,11 @@ module read_path #(
   input  logic [29:0]  context_line,
   input  logic [63:0]  context_check,
   input  logic [7:0]   context_parity,
+  input  logic         snapshot_capture,
+  input  logic         snapshot_present,
+  input  logic [5:0]   snapshot_entry,
+  input  logic [63:0]  snapshot_data,
+  input  logic [7:0]   snapshot_parity,
 
   // Failed reads answered here
   output logic         local_idle,
@@ -34,11 +44,9 @@ module read_path #(
   input  logic         rd_beat,
   input  logic [31:0]  rd_byte_error,
   input  logic [63:0]  rd_select,
+  output logic [29:0]  beat_line,
 
-  // Snapshot of a tracker entry for its old-line beats
-  input  logic [31:0]  tracker_check,
-  input  logic [3:0]   tracker_parity,
-  input  logic [29:0]  tracker_line,
+  // Old-line beats that the tracker keeps
   input  logic         tracker_keep,
 
   // Decoder input register and the main copy's decoder output
@@ -85,7 +93,6 @@ module read_path #(
   // READ CONTEXTS
   // ----------------------------------------------------------------------
 
-  logic [CONTEXTS-1:0]        context_live;
   logic [CONTEXTS-1:0]        context_seen;     // one beat of the line has been looked up
   logic [CONTEXTS-1:0][7:0]   ctx_id;
   logic [CONTEXTS-1:0][1:0]   ctx_beats;
@@ -99,7 +106,9 @@ module read_path #(
   logic                       context_beat;     // a context beat is in stage 1
   logic [CONTEXTS-1:0]        context_hit;
   logic [CONTEXTS-1:0]        context_release;
-  logic [CONTEXTS-1:0]        alloc_mask;
+  logic [CONTEXTS-1:0]        alloc_mask;       // fields written, by an AXI read or an old-line read
+  logic [CONTEXTS-1:0]        alloc_live;       // taken by an AXI read
+  logic [CONTEXTS-1:0]        check_write;      // check word and parity written
 
   assign context_beat = rd_valid && (rd_tag[7:6] == 2'b00);
   assign context_hit = rd_select[CONTEXTS-1:0] & {CONTEXTS{context_beat}};
@@ -107,7 +116,12 @@ module read_path #(
 
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
-      alloc_mask[i] = context_alloc && (context_free_index == 6'(i));
+      alloc_mask[i] = context_alloc && (context_index == 6'(i));
+      alloc_live[i] = alloc_mask[i] && !context_tracker;
+      check_write[i] = alloc_live[i];
+      if (i >= CONTEXTS - TRACKER_ENTRIES) begin
+        check_write[i] = check_write[i] || (snapshot_capture && snapshot_present && snapshot_entry == 6'(CONTEXTS - 1 - i));
+      end
     end
   end
 
@@ -116,14 +130,25 @@ module read_path #(
       context_live <= '0;
       context_seen <= '0;
     end else begin
-      context_live <= (context_live & ~context_release) | alloc_mask;
-      context_seen <= (context_seen & ~context_release & ~alloc_mask) | (context_hit & ~context_seen);
+      context_live <= (context_live & ~context_release) | alloc_live;
+      context_seen <= (context_seen & ~context_release & ~alloc_live) | (context_hit & ~context_seen);
     end
   end
 
-  // Each context row has its own clock gate, opened in the cycle it is allocated.
+  // The tracker's check word comes straight from the bank in its capture cycle, in which no AXI
+  // read is granted.
+  logic [63:0] check_in;
+  logic [7:0]  parity_in;
+
+  assign check_in = snapshot_capture ? snapshot_data : context_check;
+  assign parity_in = snapshot_capture ? snapshot_parity : context_parity;
+
+  // Each context row has its own clock gate, opened in the cycle it is allocated. A row that a tracker
+  // entry owns has a second one for its check group, which the late snapshot opens alone.
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_context
-    logic row_clock;
+    logic         row_clock;
+    logic [42:0]  fields;
+    logic [71:0]  check_group;
 
     clock_gate u_row_gate (
       .clk         (clk),
@@ -132,15 +157,31 @@ module read_path #(
       .gated_clk   (row_clock)
     );
 
-    logic [114:0] row;
-
     always_ff @(posedge row_clock) begin
-      row <= {context_id, context_beats, context_first, context_last, context_protected, context_line,
-              context_check, context_parity};
+      fields <= {context_id, context_beats, context_first, context_last, context_protected, context_line};
     end
 
-    assign {ctx_id[i], ctx_beats[i], ctx_first[i], ctx_last[i], ctx_protected[i], ctx_line[i],
-            ctx_check[i], ctx_parity[i]} = row;
+    if (i >= CONTEXTS - TRACKER_ENTRIES) begin : g_tracker_row
+      logic check_clock;
+
+      clock_gate u_check_gate (
+        .clk         (clk),
+        .enable      (check_write[i]),
+        .test_enable (scan_en),
+        .gated_clk   (check_clock)
+      );
+
+      always_ff @(posedge check_clock) begin
+        check_group <= {check_in, parity_in};
+      end
+    end else begin : g_axi_row
+      always_ff @(posedge row_clock) begin
+        check_group <= {context_check, context_parity};
+      end
+    end
+
+    assign {ctx_id[i], ctx_beats[i], ctx_first[i], ctx_last[i], ctx_protected[i], ctx_line[i]} = fields;
+    assign {ctx_check[i], ctx_parity[i]} = check_group;
   end
 
   // The next free context is found a cycle ahead. The arbiter never grants data reads in two cycles
@@ -148,14 +189,14 @@ module read_path #(
   // one just taken.
   logic [CONTEXTS-1:0] free_after;
 
-  assign free_after = ~context_live;
+  assign free_after = ~context_live & ~context_reserved;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       context_free_valid <= 1'b0;
       context_free_index <= '0;
     end else begin
-      context_free_valid <= (|free_after) && !context_alloc;
+      context_free_valid <= (|free_after) && !(context_alloc && !context_tracker);
       context_free_index <= '0;
       for (int i = CONTEXTS - 1; i >= 0; i--) begin
         if (free_after[i]) begin
@@ -178,7 +219,23 @@ module read_path #(
   logic [31:0] lookup_check;
   logic [3:0]  lookup_parity;
 
-  // AND-OR selection with the one-hot tag registered at the input flop
+  // AND-OR selection with the one-hot tag registered at the input flop. An old beat's tag names its
+  // entry, whose context is the mirror image in the top half.
+  logic                old_beat;
+  logic [CONTEXTS-1:0] ctx_select;
+
+  assign old_beat = rd_tag[7:6] == 2'b01;
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (i >= CONTEXTS - TRACKER_ENTRIES) begin
+        ctx_select[i] = rd_select[i] || (old_beat && rd_select[CONTEXTS - 1 - i]);
+      end else begin
+        ctx_select[i] = rd_select[i] && !old_beat;
+      end
+    end
+  end
+
   always_comb begin
     lookup_id = '0;
     lookup_beats = '0;
@@ -189,16 +246,18 @@ module read_path #(
     lookup_check = '0;
     lookup_parity = '0;
     for (int i = 0; i < CONTEXTS; i++) begin
-      lookup_id = lookup_id | (ctx_id[i] & {8{rd_select[i]}});
-      lookup_beats = lookup_beats | (ctx_beats[i] & {2{rd_select[i]}});
-      lookup_first = lookup_first | (ctx_first[i] & rd_select[i]);
-      lookup_last = lookup_last | (ctx_last[i] & rd_select[i]);
-      lookup_protected = lookup_protected | (ctx_protected[i] & rd_select[i]);
-      lookup_line = lookup_line | (ctx_line[i] & {30{rd_select[i]}});
-      lookup_check = lookup_check | ((rd_beat ? ctx_check[i][63:32] : ctx_check[i][31:0]) & {32{rd_select[i]}});
-      lookup_parity = lookup_parity | ((rd_beat ? ctx_parity[i][7:4] : ctx_parity[i][3:0]) & {4{rd_select[i]}});
+      lookup_id = lookup_id | (ctx_id[i] & {8{ctx_select[i]}});
+      lookup_beats = lookup_beats | (ctx_beats[i] & {2{ctx_select[i]}});
+      lookup_first = lookup_first | (ctx_first[i] & ctx_select[i]);
+      lookup_last = lookup_last | (ctx_last[i] & ctx_select[i]);
+      lookup_protected = lookup_protected | (ctx_protected[i] & ctx_select[i]);
+      lookup_line = lookup_line | (ctx_line[i] & {30{ctx_select[i]}});
+      lookup_check = lookup_check | ((rd_beat ? ctx_check[i][63:32] : ctx_check[i][31:0]) & {32{ctx_select[i]}});
+      lookup_parity = lookup_parity | ((rd_beat ? ctx_parity[i][7:4] : ctx_parity[i][3:0]) & {4{ctx_select[i]}});
     end
   end
+
+  assign beat_line = lookup_line;
 
   logic        tracker_beat;
   logic        s2_valid;
@@ -239,7 +298,7 @@ module read_path #(
       s2_tracker <= tracker_beat;
       decode_valid <= context_beat || tracker_beat;
       decode_protected <= tracker_beat || (context_beat && lookup_protected);
-      decode_check <= tracker_beat ? tracker_check : lookup_check;
+      decode_check <= lookup_check;
       decode_inject_main <= (tracker_beat || (context_beat && lookup_protected)) && check_inject && !inject_copy;
       decode_inject_check <= (tracker_beat || (context_beat && lookup_protected)) && check_inject && inject_copy;
       inject_fired <= 1'b0;
@@ -257,10 +316,10 @@ module read_path #(
     s2_keep <= keep_beat;
     s2_last <= last_beat;
     s2_id <= lookup_id;
-    s2_line <= tracker_beat ? tracker_line : lookup_line;
+    s2_line <= lookup_line;
     s2_entry <= rd_tag[5:0];
     s2_beat <= rd_beat;
-    s2_parity <= tracker_beat ? tracker_parity : lookup_parity;
+    s2_parity <= lookup_parity;
     s2_byte_error <= rd_byte_error;
   end
 
@@ -474,7 +533,9 @@ module read_path #(
   end
 
   assign local_busy = local_active;
-  assign local_idle = !local_active && !(|context_live) && !rd_valid && !s2_valid && !s3_valid && !s4_valid && !s5_valid;
+  // Old beats never reach stage 4, so a failed read need not wait for them.
+  assign local_idle = !local_active && !(|context_live) && !context_beat && !(s2_valid && !s2_tracker)
+                      && !(s3_valid && !s3_tracker) && !s4_valid && !s5_valid;
 
   assign r_push = s5_valid || local_push;
   assign r_id = s5_valid ? s5_id : local_id_q;
@@ -482,5 +543,27 @@ module read_path #(
   assign r_resp = s5_valid ? 2'b00 : 2'b10;
   assign r_last = s5_valid ? s5_last : (local_last_q && local_left == 9'd1);
   assign r_poison = s5_valid ? s5_poison : 4'd0;
+
+  // ----------------------------------------------------------------------
+  // ASSERTIONS
+  // ----------------------------------------------------------------------
+
+  // The check inputs have one source a cycle: the tracker's capture holds AXI reads off.
+  assert property (@(posedge clk) disable iff (!rst_n) snapshot_capture |-> !(context_alloc && !context_tracker));
+
+  // An old-line read writes a free context of the top half.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   context_alloc && context_tracker |-> context_index >= 6'(CONTEXTS - TRACKER_ENTRIES)
+                                                         && !context_live[context_index]);
+
+  // A2: an AXI read takes a tracker entry's context only if the entry was free a cycle earlier.
+  // Contexts whose entry does not exist are not checked.
+  for (genvar c = CONTEXTS - TRACKER_ENTRIES; c < CONTEXTS; c++) begin : g_reserve_check
+    assert property (@(posedge clk) disable iff (!rst_n) alloc_live[c] |-> $past(!context_reserved[c]));
+  end
+
+  // A3: a kept old beat selects the context of its entry
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   tracker_beat |-> lookup_id == rd_tag && lookup_protected && lookup_beats == 2'b11);
 
 endmodule

@@ -137,11 +137,14 @@ module sched_if #(
   output logic         tracker_read_grant,
   input  logic         tracker_snapshot_request,
   output logic         tracker_snapshot_grant,
+  input  logic         tracker_snapshot_capture,
 
   // Read contexts
   input  logic         context_free_valid,
   input  logic [5:0]   context_free_index,
   output logic         context_alloc,
+  output logic         context_tracker,
+  output logic [5:0]   context_index,
   output logic [7:0]   context_id,
   output logic [1:0]   context_beats,
   output logic         context_first,
@@ -860,17 +863,33 @@ module sched_if #(
   assign tracker_snapshot = tracker_read_grant || tracker_snapshot_grant;
   assign read_slot_taken = fill_grant || tracker_read_grant;
 
-  assign read_grant_data = request_ready && !write_turn && !read_slot_taken && data_read_ready;
+  // The tracker's capture cycle gives the context rows' check inputs to the bank output, so an
+  // AXI read waits a cycle. Its request still counts as waiting for the turn.
+  assign read_grant_data = request_ready && !write_turn && !read_slot_taken && data_read_ready
+                           && !tracker_snapshot_capture;
   assign read_grant_local = snap_ready && r_local(snap) && local_idle;
   assign snap_grant = read_grant_data || read_grant_local;
 
-  assign context_alloc = read_grant_data;
-  assign context_id = r_id(snap);
-  assign context_beats = r_beats(snap);
-  assign context_first = r_first(snap);
-  assign context_last = r_last(snap);
-  assign context_protected = r_protected(snap);
-  assign context_line = r_line(snap);
+  // An old-line read writes the fields of its entry's own context. The source is chosen from the
+  // request side, ahead of the grant, because an AXI read is never granted when the tracker would be.
+  logic tracker_read_first;
+
+  assign tracker_read_first = !fill_request_valid && tracker_read_ready && !data_first;
+
+  assign context_alloc = read_grant_data || tracker_read_grant;
+  assign context_tracker = tracker_read_first;
+  assign context_index = tracker_read_first ? 6'(63 - tracker_read_entry) : context_free_index;
+  assign context_id = tracker_read_first ? {2'b01, tracker_read_entry} : r_id(snap);
+  assign context_beats = tracker_read_first ? 2'b11 : r_beats(snap);
+  assign context_first = !tracker_read_first && r_first(snap);
+  assign context_last = !tracker_read_first && r_last(snap);
+  assign context_protected = tracker_read_first || r_protected(snap);
+  assign context_line = tracker_read_first ? tracker_read_line : r_line(snap);
+
+  // A5: no data read in the tracker's capture cycle, and the context source chosen ahead of the grant
+  assert property (@(posedge clk) disable iff (!rst_n) tracker_snapshot_capture |-> !read_grant_data);
+  assert property (@(posedge clk) disable iff (!rst_n) tracker_read_grant |-> tracker_read_first);
+  assert property (@(posedge clk) disable iff (!rst_n) read_grant_data |-> !tracker_read_first);
   assign context_check = snap_check;
   assign context_parity = snap_parity;
 
