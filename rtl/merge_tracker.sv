@@ -128,14 +128,18 @@ module merge_tracker #(
   logic                       join_ok;
   logic [ENTRY_INDEX-1:0]     target;
 
-  // Entry e owns read context 63 - e.
+  // Entry e owns read context 63 - e, and the one-hot tag of its old beats selects that context.
   always_comb begin
     for (int i = 0; i < TRACKER_ENTRIES; i++) begin
       context_busy[i] = context_live[63 - i];
     end
   end
 
-  assign returning = rd_select[TRACKER_ENTRIES-1:0] & {TRACKER_ENTRIES{rd_valid && rd_tag[7:6] == 2'b01}};
+  always_comb begin
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      returning[i] = rd_select[63 - i] && rd_valid && rd_tag[7:6] == 2'b01;
+    end
+  end
 
   // An entry whose last old beat is at the input flop is free for a new line in the same cycle:
   // that beat reads the entry now, and the new line is written at the clock edge.

@@ -219,23 +219,8 @@ module read_path #(
   logic [31:0] lookup_check;
   logic [3:0]  lookup_parity;
 
-  // AND-OR selection with the one-hot tag registered at the input flop. An old beat's tag names its
-  // entry, whose context is the mirror image in the top half.
-  logic                old_beat;
-  logic [CONTEXTS-1:0] ctx_select;
-
-  assign old_beat = rd_tag[7:6] == 2'b01;
-
-  always_comb begin
-    for (int i = 0; i < CONTEXTS; i++) begin
-      if (i >= CONTEXTS - TRACKER_ENTRIES) begin
-        ctx_select[i] = rd_select[i] || (old_beat && rd_select[CONTEXTS - 1 - i]);
-      end else begin
-        ctx_select[i] = rd_select[i] && !old_beat;
-      end
-    end
-  end
-
+  // AND-OR selection with the one-hot tag registered at the input flop. The one-hot tag of an old
+  // beat already names its entry's context.
   always_comb begin
     lookup_id = '0;
     lookup_beats = '0;
@@ -246,14 +231,14 @@ module read_path #(
     lookup_check = '0;
     lookup_parity = '0;
     for (int i = 0; i < CONTEXTS; i++) begin
-      lookup_id = lookup_id | (ctx_id[i] & {8{ctx_select[i]}});
-      lookup_beats = lookup_beats | (ctx_beats[i] & {2{ctx_select[i]}});
-      lookup_first = lookup_first | (ctx_first[i] & ctx_select[i]);
-      lookup_last = lookup_last | (ctx_last[i] & ctx_select[i]);
-      lookup_protected = lookup_protected | (ctx_protected[i] & ctx_select[i]);
-      lookup_line = lookup_line | (ctx_line[i] & {30{ctx_select[i]}});
-      lookup_check = lookup_check | ((rd_beat ? ctx_check[i][63:32] : ctx_check[i][31:0]) & {32{ctx_select[i]}});
-      lookup_parity = lookup_parity | ((rd_beat ? ctx_parity[i][7:4] : ctx_parity[i][3:0]) & {4{ctx_select[i]}});
+      lookup_id = lookup_id | (ctx_id[i] & {8{rd_select[i]}});
+      lookup_beats = lookup_beats | (ctx_beats[i] & {2{rd_select[i]}});
+      lookup_first = lookup_first | (ctx_first[i] & rd_select[i]);
+      lookup_last = lookup_last | (ctx_last[i] & rd_select[i]);
+      lookup_protected = lookup_protected | (ctx_protected[i] & rd_select[i]);
+      lookup_line = lookup_line | (ctx_line[i] & {30{rd_select[i]}});
+      lookup_check = lookup_check | ((rd_beat ? ctx_check[i][63:32] : ctx_check[i][31:0]) & {32{rd_select[i]}});
+      lookup_parity = lookup_parity | ((rd_beat ? ctx_parity[i][7:4] : ctx_parity[i][3:0]) & {4{rd_select[i]}});
     end
   end
 

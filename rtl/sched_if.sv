@@ -1087,11 +1087,16 @@ module sched_if #(
     end
   end
 
-  // The tag is also kept one-hot, so the context and tracker lookups need no wide decode.
+  // The tag is also kept one-hot, so the context and tracker lookups need no wide decode. An old-line
+  // tag {01, 0, e} sets bit 63 - e, the read context that tracker entry e owns.
+  logic [5:0] select_index;
+
+  assign select_index = sch_rd_tag[5:0] ^ {6{sch_rd_tag[7:6] == 2'b01}};
+
   always_ff @(posedge clk) begin
     if (sch_rd_valid && sch_rd_ready) begin
       for (int i = 0; i < 64; i++) begin
-        rd_select[i] <= (sch_rd_tag[5:0] == 6'(i));
+        rd_select[i] <= (select_index == 6'(i));
       end
     end
   end
