@@ -70,3 +70,16 @@ scan-sim: $(GLOBAL_PLACE)
 scan-sim-case: $(GLOBAL_PLACE)
 	@$(EXPECT_FAILURE); expect_failure scan_enable_cut.sed '^SCAN SIM FAIL: 1 of 16 chains' \
 	    bash tools/scan_sim.sh $(BUILD)/scan_sim_case $(SCAN_NETLIST) tests/cases/scan_enable_cut.sed
+
+# RELEASE 1.1 CONTEXT CHECKS
+# The twelve runs with the RTL's assertions and the context event counts,
+# and the directed cases of the read contexts on the read path alone.
+.PHONY: bench-assert read-context
+bench-assert:
+	bash tests/bench_assert.sh build/bench_assert
+
+read-context:
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module read_context_tb \
+	    --Mdir build/read_context -o read_context models/ICGx1_ASAP7_75t_R.v rtl/clock_gate.sv \
+	    rtl/read_path.sv tests/read_context_tb.sv > build/read_context.log 2>&1 || { tail -20 build/read_context.log; exit 1; }
+	build/read_context/read_context | grep -v '^- ' | tee -a build/read_context.log | tail -1 | grep -q 'READ CONTEXT PASS'
