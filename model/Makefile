@@ -28,6 +28,7 @@ MUTANTS := \
   pipeline:RULE_COMPARE_FULL \
   pipeline:RULE_JOIN_CLOSE \
   pipeline:RULE_TRACKER_OLDEST \
+  pipeline:RULE_CONTEXT_RESERVE \
   pipeline_prefetch:RULE_VICTIM_HOLD
 
 .PHONY: all check mutants clean $(MODELS)

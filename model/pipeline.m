@@ -7,9 +7,10 @@ const
   NWORD : 2;    -- check words per check line in the model
   NWAY  : 1;    -- C0 and C1 map to the one modelled set
   NREQ  : 4;    -- accepted requests not yet completed
-  NRD   : 2;    -- read contexts
+  NRD   : 2;    -- read contexts that only AXI reads use
   NFULL : 1;    -- full writes waiting for data or grant
-  NTRK  : 2;    -- tracker entries
+  NTRK  : 2;    -- tracker entries, entry t owns context NRD + t
+  NCTX  : NRD + NTRK;
   NSLOT : 2;    -- fill slots
   NVER  : 4;    -- data versions, counted modulo
   NID   : 2;    -- AXI read IDs
@@ -30,6 +31,7 @@ const
   RULE_READ_ID_ORDER  : true;   -- reads of one AXI ID are granted in acceptance order
   RULE_TRACKER_OLDEST : true;   -- a tracker entry looks up its check line once it is oldest on its line
   RULE_WRITE_AT_GRANT : true;   -- DR-2, check word written to its bank in the grant cycle
+  RULE_CONTEXT_RESERVE : true;  -- an entry's context is kept from AXI reads, its old-line read waits for it
   BANK_DELAY          : 2;      -- cycles from grant to bank write when the rule is removed
 
 -- OPTIONS
@@ -48,6 +50,8 @@ type
   ver_t  : 0..NVER-1;
   id_t   : 0..NID-1;
   seq_t  : 0..NSEQ-1;
+  ctx_t  : 0..NCTX-1;
+  trk_t  : 0..NTRK-1;
   addr_t : 0..NLINE+NCL-1;    -- scheduler line address, data lines then check lines
   ord_t  : 0..NID+1;          -- AXI IDs, then fills, then tracker reads
   count_t : 0..3;
@@ -59,6 +63,7 @@ type
   rstate_t : enum { LOOKUP, QUEUED, SENT, MERGED };
   fstate_t : enum { FDONE, FMARK, FNEED, FSENT };
   skind_t : enum { SRD, SFILL, SWR, SWB };
+  owner_t : enum { CFREE, CAXI, CTRK };
 
   request_t : record
     live     : boolean;
@@ -71,11 +76,17 @@ type
     idseq    : seq_t;
     ver      : ver_t;      -- read: version expected, write: version written
     base     : ver_t;      -- partial write: old version expected
-    snap     : ver_t;      -- check word version taken at grant
+    ctx      : ctx_t;      -- read: context taken at grant, partial write: its entry's context
     ndata    : count_t;    -- W beats still to come
     joinable : boolean;
     dep      : array [req_t] of boolean;
     iddep    : array [req_t] of boolean;
+  end;
+
+  ctx_rec_t : record
+    owner : owner_t;
+    req   : req_t;
+    snap  : ver_t;         -- check word version taken at grant
   end;
 
   way_rec_t : record
@@ -118,6 +129,7 @@ var
   req   : array [req_t] of request_t;
   cache : array [way_t] of way_rec_t;
   slot  : array [slot_t] of slot_rec_t;
+  ctx   : array [ctx_t] of ctx_rec_t;
   sq    : array [sq_t] of sched_rec_t;
   rl    : array [rl_t] of link_rec_t;
   wq    : array [0..NREQ-1] of req_t;    -- writes waiting for W data, AW order
@@ -196,6 +208,26 @@ begin
           exists r : req_t do
             req[r].live & req[r].kind = PW & req[r].st != LOOKUP & req[r].way = w
           end);
+end;
+
+function entry_taken(t : trk_t) : boolean;
+begin
+  return exists r : req_t do req[r].live & req[r].kind = PW & req[r].ctx = NRD + t end;
+end;
+
+-- A context that an AXI read may take at its grant
+function context_open(c : ctx_t) : boolean;
+begin
+  return ctx[c].owner != CAXI
+       & !(RULE_CONTEXT_RESERVE & c >= NRD & entry_taken(c - NRD));
+end;
+
+procedure release_context(c : ctx_t; r : req_t);
+begin
+  if ctx[c].owner != CFREE & ctx[c].req = r then
+    undefine ctx[c];
+    ctx[c].owner := CFREE;
+  end;
 end;
 
 function deps_clear(r : req_t) : boolean;
@@ -350,7 +382,8 @@ end;
 function old_waits(r : req_t) : boolean;
 begin
   return req[r].live & req[r].kind = PW & req[r].st = QUEUED
-    & deps_clear(r) & word_held(r);
+    & deps_clear(r) & word_held(r)
+    & !(RULE_CONTEXT_RESERVE & ctx[req[r].ctx].owner = CAXI);
 end;
 
 function merged_waits(r : req_t) : boolean;
@@ -422,7 +455,7 @@ begin
   return rl[0].live
     & (rl[0].isfill
        | !req[rl[0].tag].live | req[rl[0].tag].kind = PW
-       | !isundefined(req[rl[0].tag].snap)
+       | !isundefined(ctx[req[rl[0].tag].ctx].snap)
        | word_held(rl[0].tag));
 end;
 
@@ -487,6 +520,7 @@ ruleset l : line_t do
     !did_aw & !did_ar & issued < BUDGET & wqn < NREQ
   ==>
   var n : req_t;
+      t : trk_t;
       joined : boolean;
   begin
     did_aw := true;
@@ -507,9 +541,12 @@ ruleset l : line_t do
       if count_kind(PW) < NTRK & exists r : req_t do !req[r].live end then
         n := 0;
         while req[n].live do n := n + 1; end;
+        t := 0;
+        while entry_taken(t) do t := t + 1; end;
         issued := issued + 1;
         close_joins(l);
         new_request(n, PW, l);
+        req[n].ctx := NRD + t;
         for j : req_t do
           if req[j].live & j != n then
             if !RULE_COMPARE_READS & req[j].kind = RD then req[n].dep[j] := false; end;
@@ -655,14 +692,23 @@ ruleset s : slot_t do
 endruleset;
 
 -- EAST REQUEST GRANTS
+-- An AXI read takes the highest open context, so it meets the tracker's
+-- contexts first (the RTL takes the lowest, so that they meet last).
 ruleset r : req_t do
   rule "grant read"
     !did_grant & can_read(r)
   ==>
+  var c : ctx_t;
   begin
     did_grant := true;
+    c := NCTX - 1;
+    while !context_open(c) do c := c - 1; end;
+    req[r].ctx := c;
+    undefine ctx[c];
+    ctx[c].owner := CAXI;
+    ctx[c].req := r;
     if word_held(r) then
-      req[r].snap := cache[req[r].way].cw[word_of(req[r].line)];
+      ctx[c].snap := cache[req[r].way].cw[word_of(req[r].line)];
     end;
     assert req[r].seq = left[req[r].line] "request left ahead of an older one to its line";
     left[req[r].line] := (left[req[r].line] + 1) % NSEQ;
@@ -675,13 +721,17 @@ ruleset r : req_t do
       end;
     end;
   end;
+endruleset;
 
+ruleset r : req_t do
   rule "grant old-line read"
     !did_grant & can_old(r)
   ==>
   begin
     did_grant := true;
-    req[r].snap := cache[req[r].way].cw[word_of(req[r].line)];
+    ctx[req[r].ctx].owner := CTRK;
+    ctx[req[r].ctx].req := r;
+    ctx[req[r].ctx].snap := cache[req[r].way].cw[word_of(req[r].line)];
     assert req[r].seq = left[req[r].line] "old-line read left ahead of an older request";
     send(SRD, req[r].line, NID + 1, r);
     req[r].st := SENT;
@@ -697,6 +747,7 @@ ruleset r : req_t do
     left[req[r].line] := (left[req[r].line] + 1) % NSEQ;
     send(SWR, req[r].line, 0, r);
     sq[sq_count() - 1].ver := req[r].ver;
+    release_context(req[r].ctx, r);
     free_request(r);
   end;
 
@@ -785,6 +836,7 @@ rule "read link head"
 ==>
 var r : req_t;
     s : slot_t;
+    c : ctx_t;
 begin
   did_link := true;
   if rl[0].isfill then
@@ -800,15 +852,19 @@ begin
   else
     r := rl[0].tag;
     assert req[r].live & req[r].st = SENT "read return not expected by its context";
-    if isundefined(req[r].snap) then
+    c := req[r].ctx;
+    assert ctx[c].owner != CFREE & ctx[c].req = r "read return found its context taken by another read";
+    if isundefined(ctx[c].snap) then
       -- only without RULE_HOLD_CHECK: the beat waits for its check word
-      req[r].snap := cache[req[r].way].cw[word_of(req[r].line)];
+      ctx[c].snap := cache[req[r].way].cw[word_of(req[r].line)];
     end;
-    assert req[r].snap = rl[0].ver "check word belongs to another data version";
+    -- for an old beat: it decodes with the check word of its own line's version
+    assert ctx[c].snap = rl[0].ver "check word belongs to another data version";
     if req[r].kind = RD then
       assert rl[0].ver = req[r].ver "read returned a data version out of order";
       assert req[r].idseq = idret[req[r].id] "reads of one ID returned out of order";
       idret[req[r].id] := (idret[req[r].id] + 1) % NSEQ;
+      release_context(c, r);
       free_request(r);
     else
       assert rl[0].ver = req[r].base "merge used another version of the old line";
@@ -873,6 +929,10 @@ begin
     undefine slot[s];
     slot[s].live := false;
   end;
+  for c : ctx_t do
+    undefine ctx[c];
+    ctx[c].owner := CFREE;
+  end;
   for i : sq_t do clear_sched(sq[i]); end;
   for i : rl_t do
     undefine rl[i];
@@ -924,6 +984,12 @@ invariant "a clean filled line matches DRAM"
     !cache[w].valid | cache[w].dirty
     | (exists x : word_t do fill_pending(w, x) end)
     | forall x : word_t do cache[w].cw[x] = memcw[cache[w].tag][x] end
+  end;
+
+invariant "an old-line read in flight owns its entry's context"
+  forall r : req_t do
+    !req[r].live | req[r].kind != PW | req[r].st != SENT
+    | (ctx[req[r].ctx].owner = CTRK & ctx[req[r].ctx].req = r)
   end;
 
 liveness "every accepted request completes"
