@@ -340,3 +340,100 @@ read latency and lockstep timing with the issue hold, and parity injection
 during a prefetch fill. Prefetches that run past a region's data area into
 its check area are allowed as written and fetch lines that no translation
 uses.
+
+Review of the release 1.1 snapshot design
+-----------------------------------------
+
+The release 1.1 design (snapshots in the read contexts and short compares,
+Chambal-IECC microarchitecture, section Release 1.1) was reviewed before it
+was built. The review found one fault in the design and one in its range of
+parameters, and three points that the design left open. The fixes are in the
+RTL and the design section, and the short compares were deferred. On the
+RTL at commit adb6011 the sign-off coverage and mutant checks pass (28 of 30
+drawn mutants and 16 of 20 control mutants caught). One control survivor is
+in a line that this release changed: the load enable of the one-hot tag
+register stuck at 1. Every use of that register is qualified by ``rd_valid``,
+so a load in an idle cycle changes nothing that is read, and no bench can
+catch it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 28 18 8
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test
+     - Result
+   * - F1
+     - high
+     - A late snapshot of entry B is granted in cycle s, so its capture
+       falls in s + 1, and an old-line read of entry A is granted in s + 1.
+       The capture needs row 63 - B and the grant row 63 - A on the single
+       allocation bus, so one of the writes is lost and the entry decodes
+       its old beats with a stale check word.
+     - The check group of contexts 32 to 63 has its own write enable per
+       row, opened by ``snapshot_capture``, ``snapshot_present`` and
+       ``snapshot_entry`` naming the row (the condition that sets
+       ``entry_snapped``), with the bank output as data whenever
+       ``snapshot_capture`` is set. The fields keep the grant's row index.
+       Grants are not blocked, so the cold partial figure does not move.
+     - ``make read-context``, case "old-line read grant beside the late
+       snapshot of another entry", which fails with the capture lost
+       beside a grant; bench runs ``test=partial`` (cold partial figure),
+       ``test=ordering`` and ``test=random`` with assertions A3 and A4
+       (``make bench-assert``), although no bench run reaches the case
+     - passes, figures as in release 1.0
+   * - F2
+     - high
+     - With ``TRACKER_ENTRIES`` above 32, which the specification allowed
+       up to 64, entry e and entry 63 - e map to each other's contexts, and
+       entries from 32 up take contexts below 32 that AXI reads use.
+     - The specification allows 16 to 32 entries. The top level has a
+       generate branch with ``$fatal`` outside that range.
+     - elaboration at 8, 16, 32 and 40 entries: Yosys with slang (with
+       ``--ignore-assertions``, as sign-off reads the RTL) and synthesis
+       stop at 8 and 40, Verilator stops at 8 and 40 without ``-Wno-fatal``
+       and only warns (USERFATAL) with it, as in the sign-off bench build;
+       all three accept 16 and 32
+     - passes
+   * - F3
+     - low
+     - The design did not say how fast AXI reads can go beside a steady
+       partial stream, now that allocated entries hold contexts.
+     - The design section states it: AXI reads get at most
+       (64 - k) / (R + 3) lines per cycle with k entries allocated and
+       round trip R. At R = 120 the arbiter's share (0.25 lines per cycle)
+       stays the limit, and beyond about 122 cycles the contexts are.
+     - derived, not measured; the locked bench has no run that mixes reads
+       with a steady partial stream
+     - open
+   * - F4
+     - low
+     - An AXI read that is ready in the tracker's capture cycle was not
+       specified: blocking it in ``read_waiting`` would pass the turn to
+       writes and change the arbiter's behaviour.
+     - Only the data-read grant is blocked, ``read_waiting`` is unchanged,
+       so reads keep the turn. The wait bound of the specification (section
+       Request arbiter) and the interface count one cycle for each capture:
+       36 cycles for the first AXI read, 420 cycles at the ports.
+     - assertion A5 in all twelve runs and random seeds 3 to 14; bench
+       figures unchanged. No run holds an AXI read for a capture, so the
+       hold itself is not exercised
+     - passes, hold not reached
+   * - F5
+     - low
+     - The design left open: the protect flag of old beats, the event line,
+       a read candidate whose context is live, which beats a failed read
+       must wait for, and A2 for contexts that have no entry.
+     - Old beats are protected by their tag kind, as in release 1.0. The
+       event line comes from the context. A read candidate whose context is
+       live is dropped with the same ``search_start`` update as a snapshot
+       candidate. ``local_idle`` looks only at AXI beats at the input flop
+       and in stages 2 and 3. A2 skips contexts whose entry does not exist.
+     - bench runs ``test=errors`` (failed reads and event lines),
+       ``test=partial`` and ``test=random`` (8 read candidates dropped for a
+       live context with seed 5); A1, A2 and A3 in all twelve runs;
+       ``make read-context`` for ``local_idle`` and the reserved free index
+     - passes

@@ -308,7 +308,9 @@ The block keeps these rules:
 * reads and writes take turns while both wait, so one read line and one
   write line can be sent every two cycles, and with ``sch_req_ready`` high at
   least every second cycle the first waiting request of each kind is granted
-  within four cycles.
+  within four cycles, or for an AXI read within four cycles plus one for each
+  check word that the merge tracker writes into a read context meanwhile
+  (at most 36 cycles).
 
 Write data
 ~~~~~~~~~~

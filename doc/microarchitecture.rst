@@ -387,10 +387,10 @@ Cycle 0 is the handshake on ``sch_rd``.
 =====  ===================  =========================================================
 Cycle  Register             Work
 =====  ===================  =========================================================
-0      east input flop      data, tag, beat, parity; one-hot tag select; tag and
-                            beat parity check
-1      decoder input        context or tracker snapshot selected by the one-hot tag,
-                            byte parity check; fill beats go to the cache instead
+0      east input flop      data, tag, beat, parity; one-hot tag select (bit 63 - *e*
+                            for an old-line tag); tag and beat parity check
+1      decoder input        context selected by the one-hot tag, byte parity check;
+                            fill beats go to the cache instead
 2      syndrome             in ``u_main``; snapshot parity and data parity per word
 3      correction, poison   corrected data from ``u_main``; poison and ECC events;
                             merged beats go to the encoder input instead
@@ -404,7 +404,9 @@ address and the 64-bit check word with its 8 parity bits (115 bits, 64
 entries). The free index is found a cycle ahead and is not offered in the
 cycle after an allocation. The context fields share a clock gate opened in
 allocation cycles. Each row has its own clock gate, since the kit has no
-flop with a load enable.
+flop with a load enable. Contexts 32 to 63 also hold the check words of the
+tracker entries (section Release 1.1) and have a second gate for the check
+group.
 
 The R queue holds 9 beats including the output register. ``sch_rd_ready`` is
 a flop that is high while at least 8 entries are free, which covers the
@@ -420,7 +422,8 @@ Merge tracker
 -------------
 
 ``TRACKER_ENTRIES`` entries (32) hold line, set, way, word, beats with new
-data, state, MWQ index and the check-word snapshot with its parity. Merge
+data, state and MWQ index. The check-word snapshot with its parity is held
+in read context 63 - *e* of entry *e* (section Release 1.1). Merge
 data and byte-enable rows are addressed by entry; a quarter row holds 16
 byte enables, their parity and one parity bit per 32 data bits, and a word
 that arrived with a byte-parity error is stored with wrong data parity so
@@ -584,7 +587,7 @@ Decisions left open by the architecture
   with bad parity can be refetched before the read leaves; the dirty bit is
   taken a cycle later, so a line that turned dirty is not refetched.
 * Tracker old-line reads take their snapshot at grant, or later if the word
-  is missing, and do not take a read context.
+  is missing, into the read context that their entry owns.
 * Joins are allowed for disjoint beats only, because the merge rows have no
   write mask.
 * Failed reads are answered locally once every earlier read has returned.
@@ -623,8 +626,8 @@ Open points
 
 * Size is above the plan's and must come down before layout. The largest
   savings are to hold the ELB and MWQ lines in the unused upper half of the
-  merge memories, to keep the tracker's check-word snapshots in read
-  contexts, and to shrink the compares over the 32 tracker entries. The
+  merge memories and to shrink the compares over the 32 tracker entries
+  (the snapshots moved into the read contexts in release 1.1). The
   memory move needs a port schedule for the old-beat reads, the merged-beat
   writes and the write data mover, which then reads a cycle ahead.
 * The synthesis margin at 909 ps is 25 ps, which small changes have moved by
@@ -663,169 +666,185 @@ Open points
 * A flush can be delayed by a continuous read stream, since it reads tags
   only in cycles without a lookup.
 
-Release 1.1: snapshots in the read contexts and short compares
---------------------------------------------------------------
+Release 1.1: snapshots in the read contexts
+-------------------------------------------
 
-Release 1.1 takes two changes from the Chambal-IECC area recovery for release
-1.1 (section Recommendation). The tracker's check-word snapshots move into
-the read contexts, and the tracker's same-line compares shrink to set, way,
-word and protect bit. This section is the design of both changes. Until they
-are in, the sections above describe the RTL. Ports, tags, ordering IDs and
-everything else visible at the ports stay as the Chambal-IECC interface
-specifies, and every bench figure must come out exactly as in release 1.0.
+Release 1.1 takes the tracker's check-word snapshots into the read contexts,
+one of the changes that the Chambal-IECC area recovery for release 1.1
+recommends (section Recommendation). Ports, tags, ordering IDs and everything
+else visible at the ports stay as the Chambal-IECC interface specifies, and
+every bench figure comes out exactly as in release 1.0.
+
+The study's other change, tracker compares on set, way, word and protect bit
+in place of the 30-bit line, was designed and measured (a saving of about
+214 um2 in the study's synthesized variant, about 170 um2 once the alias
+scan that it needs is paid for) and is deferred. Its exactness rests on way pinning and on
+three extra rules: a retry for bad tag parity on a pinned way, a drain of the
+block before a region-table write takes effect, and a serialized mode for
+regions that share DRAM. A fault in any of them reorders a line silently,
+and the drain makes a region write under partial traffic wait for every
+accepted partial line. We judged that risk too high for the saving.
 
 Snapshots in the read contexts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We give each tracker entry a context of its own: entry *e* uses context
-63 - *e*. The tag of an old-line read stays ``{01, 0, e}`` and its ordering ID
-stays ``e[3:0]``, so the merge memories are still addressed straight from
-``rd_tag[5:0]`` at the input flop, and no select sits in front of a memory
-address pin. The context is found from the same one-hot tag.
+Each tracker entry has a context of its own: entry *e* uses context 63 - *e*.
+The tag of an old-line read stays ``{01, 0, e}`` and its ordering ID stays
+``e[3:0]``, so the merge memories are still addressed straight from
+``rd_tag[5:0]`` at the input flop.
 
-At the decoder input the read path forms the context select from the
-registered one-hot tag and the registered tag kind (``old`` is
-``rd_tag[7:6] == 01``):
-
-* for c from 32 to 63, ``ctx_select[c] = rd_select[c] | (old & rd_select[63 - c])``;
-* for c from 0 to 31, ``ctx_select[c] = rd_select[c] & !old``.
-
-This is one AND-OR level from flops in front of the existing 64-way AND-OR.
-The two-way choice between the tracker's check word and the context's check
-word at ``decode_check`` goes away, so the path from the input flop to the
-decoder input register is no deeper than the AXI read's path today. The
-tracker's 32-way AND-OR selects of check word, parity and line go away with
-the snapshots.
-
-We rejected the other placements for timing:
-
-* A tag that carries the context would make the tracker find its entry
-  through a 64-way select of the context ID fields before the merge memory
-  address in the input-flop cycle.
-* A 6-bit context pointer per tracker entry would put a 32-way select and a
-  6-to-64 decode in front of the 64-way AND-OR in the same cycle, and it
-  costs 192 flops.
-
-A fixed context needs neither, and the repeated read of a DISCARD entry
-finds its context free, so it never waits for one.
+The input flop decodes the tag into the one-hot ``rd_select`` as before, but
+for an old-line tag it decodes ``~rd_tag[5:0]``, so bit 63 - *e* is set. The
+context lookup at the decoder input is then the same 64-way AND-OR for AXI
+and old beats, and the two-way choice between the tracker's check word and
+the context's goes away. The tracker reads bit 63 - *e* for entry *e*, which
+is wiring only. The inversion sits on the input side of the flop, in front
+of the decode. We first built the select at the decoder input (bit *c* of
+the top half also taken when the beat is old and bit 63 - *c* is set). The
+synthesis estimate then missed the clock by 65 ps, against 35 ps with the
+inversion at the input flop and 40 ps for release 1.0.
 
 The order 63 - *e* is chosen because AXI reads take the lowest free context
-and the tracker takes its lowest free entry. At full read rate the AXI reads
-use the low contexts first, so the top contexts, which the first tracker
-entries use, are the last ones they take.
+and the tracker takes its lowest free entry, so the two meet last. The
+mapping needs ``TRACKER_ENTRIES`` of 32 or fewer, and the specification now
+allows 16 to 32. The top level stops elaboration with a fatal error outside
+that range.
 
 Context use
 ^^^^^^^^^^^
 
 ``context_live`` keeps counting AXI reads only. A tracker read never sets it
 and never releases it, and the tracker's own ``entry_seen`` marks its second
-beat, as today. A context row is written through two clock gates for
-contexts 32 to 63, one for the fields and one for the check group. Contexts
-0 to 31 keep the single gate.
+beat, as before. A context row of the top half (contexts 32 to 63) has two
+clock gates, one for the fields and one for the check group (check word and
+parity, 72 bits). Contexts 0 to 31 keep the single gate.
 
-=================  ====================================  ===================================================
-Event              Cycle                                 Written into context 63 - *e*
-=================  ====================================  ===================================================
-old-line read      grant cycle *g*                       fields: ID ``{01, 0, e}`` (the request tag), beats
-grant                                                    11, first 0, last 0, protected 1, line = old line
-check word at      *g* + 1, the tracker's capture cycle  check group: 64-bit check word and 8 parity bits
-grant                                                    from the bank output, only when the word was present
-                                                         at *g*; ``entry_snapped[e]`` is set at the same edge
-late snapshot      *s* + 1 for a snapshot grant at *s*   check group as above, ``entry_snapped[e]`` set at
-                                                         the same edge
-=================  ====================================  ===================================================
+=================  ==================  ====================================================
+Event              Cycle               Written into context 63 - *e*
+=================  ==================  ====================================================
+old-line read      grant cycle *g*     fields: ID ``{01, 0, e}``, beats 11, first 0, last
+grant                                  0, protected 1, line = old line
+check word at      *g* + 1, the        check group, from the bank output, only when the
+grant              capture cycle       word was present at *g*; ``entry_snapped[e]`` is set
+                                       at the same edge
+late snapshot      *s* + 1 for a       check group as above, ``entry_snapped[e]`` set at
+                   snapshot grant *s*  the same edge
+AXI read grant     grant cycle         fields and check group from the snapshot stage
+=================  ==================  ====================================================
 
 The fields use the allocation bus that AXI reads already use. A tracker read
-grant and an AXI read grant never fall in one cycle, so ``u_sched`` only
-chooses the source and the row index (``context_free_index`` for an AXI
-read, 63 - *e* for an old-line read). The check group has a second source,
-the bank output, and the bus takes it in the tracker's capture cycle. No data
-read is granted in a cycle in which the tracker captures a snapshot (the
-tracker's ``snapshot_capture`` flop, exported to ``u_sched``), so the two
-sources never collide. After an old-line read grant the next cycle is a write
-turn anyway, so the rule only costs a read grant in the cycle after a late
-snapshot, which happens for cold check lines only.
+grant and an AXI read grant never fall in one cycle, so ``u_sched`` chooses
+the source and the row index (``context_free_index`` for an AXI read,
+63 - *e* for an old-line read). It chooses from the request side, before the
+grant: when no fill waits and the old-line read is ready and goes first, an
+AXI read cannot be granted in that cycle.
+
+The check group has its own write enable per row. It opens for an AXI grant
+of the row, or when the tracker's ``snapshot_capture`` and
+``snapshot_present`` flops are set and ``snapshot_entry`` is 63 - row, the
+same condition that sets ``entry_snapped``. Its data is the bank output
+whenever ``snapshot_capture`` is set, else the snapshot stage's word. The
+fields keep the grant's row index. A late snapshot of entry *b* and an
+old-line read grant of entry *a* in the next cycle therefore write two
+different rows through separate enables, and neither write is lost.
+
+No data read is granted in a cycle with ``snapshot_capture`` set, so the
+check inputs have one source in every cycle. Only the grant is held:
+``read_waiting`` is unchanged, so reads keep the turn and the AXI read is
+granted in the next cycle in which the arbiter can. After an old-line read
+grant the next cycle is a write turn anyway, so the rule only costs a read
+grant in the cycle after a late snapshot, which happens for cold check
+lines only. The arbiter's wait bound in the specification (section Request
+arbiter) counts these cycles.
 
 The check word and ``entry_snapped`` become valid at exactly the edge at
-which release 1.0 writes ``entry_check``. A beat at the input flop in that
+which release 1.0 wrote ``entry_check``. A beat at the input flop in that
 cycle still reads the old context contents and sees ``entry_snapped`` low,
-so it is dropped and read again, as today. We keep this timing on purpose:
-a later snapshot edge would turn some kept old beats of the cold partial run
-into replays and move its figure. A 72-bit holding register between the bank
-and the contexts would relieve the bank output path, but it makes the
-snapshot a cycle later, so we use it only if layout shows that the path from
-the bank output to 64 rows fails (see Risks).
+so it is dropped and read again, as before. A later snapshot edge would turn
+some kept old beats of the cold partial run into replays and move its
+figure.
+
+Old beats at the decoder input
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* An old beat is decoded as protected from its tag kind, as in release 1.0,
+  and not from the context's protect bit.
+* The check word, its parity and the line of an event come from the
+  context.
+* Beats that the tracker drops (no snapshot yet, or the MWQ full) are not
+  decoded, as before.
 
 Context pressure
 ^^^^^^^^^^^^^^^^
 
 An allocated entry reserves its context for its whole life:
 
-* The free vector of the AXI allocation is ``~context_live`` with bit 63 - *e*
-  also cleared for every entry with ``tracker_item_valid[e]`` (state not
-  FREE). It stays computed a cycle ahead from registers.
+* The free vector of the AXI allocation is ``~context_live`` with bit
+  63 - *e* also cleared for every entry with ``tracker_item_valid[e]``. It
+  stays computed a cycle ahead from registers.
 * An entry in WAIT is eligible for an old-line read only while
-  ``context_live[63 - e]`` is low, and a candidate whose context is live is
-  dropped, so the round-robin search moves on to the next entry.
-* The old-line read request additionally needs ``!context_live[63 - e]``,
-  a 32-to-1 select of flops by the candidate register, the same depth as the
-  ``eligible[candidate]`` term of the snapshot request today.
+  ``context_live[63 - e]`` is low.
+* The old-line read request needs ``!context_live[63 - e]`` of its
+  candidate, a 32-to-1 select of flops by the candidate register. A read
+  candidate whose context is live is dropped, with the same update of
+  ``search_start`` as a dropped snapshot candidate, so the round-robin
+  search moves on to the next entry.
 
-An AXI read can therefore hold context 63 - *e* only if it was granted before
-entry *e* was allocated, or in the cycle of the allocation or the cycle after
-it, because the offered index is computed a cycle ahead from registered
-state. We accept that window: closing it would put the tracker's allocation
-on the data-read grant. An old-line read thus waits for its context at most
-one AXI read life (grant to second returning beat, about 123 cycles with the
-120-cycle round trip), and it never waits behind a newer AXI read.
+An AXI read can hold context 63 - *e* only if it was granted before entry *e*
+was allocated, or in the cycle of the allocation or the cycle after it,
+because the offered index is computed a cycle ahead. We accept that window:
+closing it would put the tracker's allocation on the data-read grant. An
+old-line read thus waits for its context at most one AXI read life (grant to
+second returning beat, about 123 cycles with the 120-cycle round trip), and
+it never waits behind a newer AXI read.
 
-Cost on the read figures: AXI reads can use 64 - *k* contexts while *k*
-entries are allocated. Every old-line read takes a read slot that an AXI read
-would otherwise take, and both live for one round trip, so under full-rate
-reads mixed with partial writes the sum of AXI contexts and tracker entries
-past their grant stays near 62, as measured in the area recovery study
-(peak 62 in the workload run, 64 in the resets run). The loss is the entries
-that wait in WAIT for a token or a read slot, at most 32 for about 96 cycles
-after a burst of 32 partial lines. The workload, stream and latency runs
+AXI reads can use 64 - *k* contexts while *k* entries are allocated, and a
+context lives from the grant to the lookup of the second beat, the round
+trip *R* plus 3 cycles. Under a steady partial stream at its full rate (one
+line every four cycles) the tracker holds (*R* + 8) / 4 entries, 32 at the
+120-cycle round trip. Old-line reads take a quarter of the grants and the
+read side gets at most half of them, so AXI reads get at most one grant
+every four cycles (0.25 lines per cycle). The contexts allow (64 - *k*) /
+(*R* + 3) lines per cycle, 32 / 123 = 0.26 at *R* = 120, so the arbiter and
+not the contexts sets the read rate there, as in release 1.0. Beyond a
+round trip of about 122 cycles the tracker stays full and the contexts
+become the limit, with 32 / (*R* + 3) lines per cycle (0.24 at *R* = 130)
+against 64 / (*R* + 3) in release 1.0. The workload, stream and latency runs
 have no partial writes, so their allocation is bit for bit as in release 1.0.
-The partial runs never have more than 32 contexts in use, and AXI reads take
-contexts from 0 upwards, so they stay below the contexts of allocated
-entries.
 
 Failed reads, repeats and flush
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-* A failed read waits for AXI contexts and AXI beats only: ``local_idle``
-  becomes ``!local_active``, no bit of ``context_live``, and no AXI beat at
-  the input flop or in stages 2 to 5. Old beats never reach stage 4, so they
-  cannot overtake the SLVERR beats. Today old beats in stages 1 to 3 also hold
-  a failed read off, and a partial stream at the figure's rate keeps those
-  stages busy in every cycle, so a failed read could wait until the stream
-  stops. The change only moves timing.
+* A failed read waits for AXI contexts and AXI beats only: ``local_idle`` is
+  ``!local_active``, no bit of ``context_live``, no AXI beat at the input
+  flop (tag kind 00), and no AXI beat in stages 2 and 3 (``s2_tracker`` and
+  ``s3_tracker`` low) or in stages 4 and 5. Old beats never reach stage 4,
+  so they cannot overtake the SLVERR beats. In release 1.0 old beats in
+  stages 1 to 3 also held a failed read off, and a partial stream at the
+  figure's rate keeps those stages busy, so a failed read could wait until
+  the stream stopped.
 * DISCARD (MWQ full or no snapshot at the first old beat): the entry stays
-  allocated, so its context stays reserved. The second beat is dropped as
-  today, the entry goes back to WAIT and the repeated read writes the same
-  context again at its grant. ``entry_snapped`` is not cleared. The check
-  word it writes again is the same word, because the line is pinned and no
-  write of the line can be granted while the entry is live.
+  allocated, so its context stays reserved. The repeated read writes the same
+  fields again at its grant. ``entry_snapped`` is not cleared. The check
+  group is written again only when the word is present at the grant, and it
+  is the same word, because the line is pinned and no write of the line can
+  be granted while the entry is live.
 * Flush and victim reads keep priority on the bank port (``bank_ok``), which
-  delays old-line grants and late snapshots as today. A flush never writes a
-  context and never changes a check word, so it needs no new rule.
+  delays old-line grants and late snapshots as before. A flush never writes
+  a context.
 
 Parity and poison
 ^^^^^^^^^^^^^^^^^
 
 The context holds the 8 parity bits as read from the bank with the word, and
-stage 2 checks them for old beats exactly as it checks the tracker's copy
-today. A flip in the bank, on the bus or in the context row shows as a
-snapshot parity error: the old words are poisoned unless wholly overwritten
-(DR-7), unit 5 logs type 5 and unit 8 logs type 9. Old-line reads are not
-refetched, as today. AXI reads keep their early snapshot, read at least two
-cycles before their grant and checked before it, so SR-4 holds unchanged. The
-old-line snapshot is read at or after the grant, and no write of its line can
-be granted while the entry is live, so it cannot miss an older write's
-update. Check-path injection applies to old beats at the decoder input as
-today.
+stage 2 checks them for old beats as it checked the tracker's copy. A flip
+in the bank, on the bus or in the context row shows as a snapshot parity
+error: the old words are poisoned unless wholly overwritten (DR-7), unit 5
+logs type 5 and unit 8 logs type 9. Old-line reads are not refetched. AXI
+reads keep their early snapshot, read at least two cycles before their grant
+and checked before it, so SR-4 holds unchanged. The old-line snapshot is read
+at or after the grant, and no write of its line can be granted while the
+entry is live, so it cannot miss an older write's update.
 
 Resets
 ^^^^^^
@@ -834,176 +853,81 @@ Resets
   ``context_live`` and ``snapshot_capture``. Context rows keep their old
   contents, which are never used: a tracker beat is decoded only with
   ``entry_snapped`` set, and that bit is set at the edge that writes the
-  check group. The scheduler is reset with the core, so no stale beat comes
-  back.
-* ``apb_presetn`` does not reach the contexts or the tracker, so traffic
-  goes on.
-
-Short tracker compares
-~~~~~~~~~~~~~~~~~~~~~~
-
-The head write record, the next record and the read at the pick stage are
-compared with every tracker entry as follows:
-
-``match = tracker_item_valid[i] & protected(x) & {set, way, word}(x) == {set, way, word}(entry i)``
-
-where *x* is the record or pick, and ``tracker_item_set``, ``_way`` and
-``_word`` are the entry's registered fields. The tracker keeps its 30-bit
-line for old-line reads, the MWQ and events, and the ELB and MWQ compares keep
-the full line. ``found_index``, the join check and the registered match bits
-are built from ``match`` as today.
-
-The compare is exact when both sides are pending:
-
-* Every tracker entry, every write record, the pick and the queued reads pin
-  their ways (DR-1). While a way is pinned it holds one check line, so equal
-  set and way mean the same check line.
-* Within one region a check line and a word name one data line.
-* A local line is never protected, and an unprotected record carries set,
-  way and word zero, so the protect bit keeps both out.
-
-Three cases break one of these premises, and each gets a rule.
-
-Bad tag parity on a pinned way
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-A tag with bad parity is not a hit, so a lookup of a check line held in a
-pinned way could allocate the line again in another way, and two pending
-items of one data line would then differ in way. Rule: stage B retries a
-lookup that misses (no way hit, no slot hit) while a valid way of its set is
-pinned and has bad tag parity. Prefetches follow the same rule and are
-dropped. The lookup retries until the pin goes away. The items that pin a way
-are past their lookups and never wait for a later one, so the retry ends.
-After that the way is an ordinary victim, as in release 1.0. Each retry logs
-the tag error again (unit 7, type 5), as every lookup of that set does today.
-Cost: four AND terms in the retry decision, no flop, and no figure changes,
-since no bench run has a bad tag outside the error run.
-
-A protected region reprogrammed while a line is pending
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-A line translated with the old table and one translated with the new table
-can be the same data line with a different check line and word, or with the
-protect bit changed. Rule: a region-table write takes effect only when no
-translation is in flight (as today), the pending buffer and the write-record
-queue are empty, and no tracker entry is allocated. While the write waits,
-TABLE_PENDING is set and no AXI address is accepted, as the interface
-specifies, so the block drains on its own. Queued reads may remain: a later
-write record of their line waits behind them on the full compare, and a
-tracker entry is always older than every pending read of its line. Cost:
-three terms on the apply condition. A region write under partial-write
-traffic completes later, by the drain of the lines already accepted.
-
-Regions that share DRAM
-^^^^^^^^^^^^^^^^^^^^^^^
-
-Neither the area recovery study nor the interface covers this case. Two
-valid regions whose DRAM ranges overlap, with at least one of them protected,
-reach one DRAM line through two mappings: a protected partial write through
-one region and an unprotected write through the other are the same line, but
-the short compare cannot see it. The full compare orders them today, and the
-interface does not forbid the configuration, so we keep the order.
-
-Rule: after every region-table write, ``u_safety`` scans the table for such
-an overlap before the APB access completes, and sets ``table_alias``. Two
-aligned ranges overlap when their DRAM bases agree above the larger of the
-two sizes. The scan reads the entries through the existing register read
-select, two words per entry, one pair per two cycles (70 cycles), and skips
-entries with a parity error, which cannot translate. While ``table_alias`` is
-set:
-
-* a write record is admitted, to the ELB or to the tracker, only when the
-  tracker is empty, and no record joins;
-* a read leaves the pick stage only when the tracker is empty;
-* while a read waits at the pick stage for this, no record goes to the
-  tracker, so the read cannot be starved.
-
-This serializes writes behind partial writes in such a configuration. The
-bench regions do not overlap, so no bench run sets ``table_alias``. Cost: 53
-flops and about 150 cells (about 45 um2 after layout), and 70 more cycles for every
-region-table write.
-
-Resets and flush
-^^^^^^^^^^^^^^^^
-
-A core reset clears the region table, ``table_alias``, the scan and every
-pending line, so the compares start again from an empty tracker. An APB reset
-leaves the core half of ``u_safety`` alone, so a region write that is
-draining or scanning completes in the core as a region write does today. A
-flush changes no tag and no pin, so it does not affect the compares.
+  check group.
+* ``apb_presetn`` does not reach the contexts or the tracker.
 
 Registers
 ~~~~~~~~~
 
-===============================  ======  ===========  ================================================
-Register                         Width   Change       Notes
-===============================  ======  ===========  ================================================
-``entry_check``                  32x64   removed      check words move to contexts 32 to 63
-``entry_parity``                 32x8    removed      with them, and their 32 clock gates
-context rows 32 to 63            115     same width   a second clock gate for the check group (72 bits)
-``snapshot_capture`` (tracker)   1       exported     blocks a data-read grant in its cycle
-``table_alias`` (safety)         1       new          set by the scan, reset by ``rst_n``
-scan entry register (safety)     32      new          DRAM base 35:12, SIZE_LOG2, PROTECT, VALID
-scan second word (safety)        12      new          CFG fields of the entry being compared
-scan state (safety)              8       new          two entry indices, word phase, busy
-===============================  ======  ===========  ================================================
+=============================  =======  ===========  ===============================================
+Register                       Width    Change       Notes
+=============================  =======  ===========  ===============================================
+``entry_check``                32x64    removed      check words move to contexts 32 to 63
+``entry_parity``               32x8     removed      with them, and their 32 clock gates
+context rows 32 to 63          115      same width   a second clock gate for the check group
+``snapshot_capture``           1        exported     holds a data-read grant in its cycle
+``snapshot_entry``             6        exported     selects the row of the check group (was 5)
+=============================  =======  ===========  ===============================================
 
-Expected saving, from the synthesized scratch variants of the area recovery
-study:
+Synthesis (``make synth``) of the RTL at commit adb6011 against release
+1.0 (commit 6a55ca7):
 
-=====================  ============================  ==========  ==============================
-Change                 Study variant (run 20 setup)  Flops       Layout saving
-=====================  ============================  ==========  ==============================
-snapshots              38,320 flops, 125,235 cells   -2,304      about 920 um2 (900 measured
-                                                                 with one 72-bit register kept)
-short compares         125,436 cells                 +53         about 170 um2 (214 measured,
-                                                                 less the alias scan)
-both                   122,417 cells                 -2,251      about 1,080 um2
-=====================  ============================  ==========  ==============================
+=====================  =========  =========  ==============  ================
+Build                  Cells      Flops      Area (um2)      Estimate slack
+=====================  =========  =========  ==============  ================
+release 1.0            128,305    40,552     30,984          -40 ps
+release 1.1            124,394    38,249     30,071          -35 ps
+=====================  =========  =========  ==============  ================
 
-The 32 added clock gates and the select and reservation terms are small
-against these. The figures must be measured again on the RTL.
+The cell counts leave out the 20 SRAMs, and the areas include them. 3,911
+cells, 2,303 flops and 913 um2 of synthesis area go, in line with the
+study's 2,304 flops and about 920 um2 after layout. The number of clock gates
+stays at 209, since the 32 gates of the tracker's check words come back as
+the check-group gates of contexts 32 to 63. The latest path of the estimate
+(``u_axi.aw_in_valid`` to ``u_axi.line_balance``) is outside the changed
+logic.
 
 Pipeline model
 ~~~~~~~~~~~~~~
 
-The pipeline model must gain:
-
-* a context record per context (owner: none, AXI read or tracker entry, and
-  the check-word version it holds), with tracker entry *t* owning context
-  ``NRD + t`` while allocated. The PW request's ``snap`` moves into that
-  record, and the late snapshot writes it;
-* the reservation as a rule under test (``RULE_CONTEXT_RESERVE``, with a
-  mutant), and the invariant that a kept old beat decodes with the
-  check-word version of its own line;
-* the compare on way and word for pinned items in place of the line, which
-  the ``RULE_PIN_TRACKER`` mutant must then break.
-
-The budgeted model cannot express starvation, and with one way it cannot
-re-allocate a line in another way, so the bounded waits and the bad-tag rule
-are left to the testbench.
+The pipeline model has a context record per context (owner: none, AXI read
+or tracker entry, the owning request and the check-word version it holds).
+Tracker entry *t* owns context ``NRD + t``, AXI reads take the highest open
+context at their grant (so they meet the tracker's contexts first), and the
+snapshot version of every read, old-line reads included, lives in the
+context record. ``RULE_CONTEXT_RESERVE`` keeps an allocated entry's context
+from AXI reads and makes its old-line read wait while an AXI read holds it.
+The model passes with 5,779,053 states, and without the rule an old-line
+read in flight loses its entry's context (``make model`` and ``make -C model
+mutants`` at commit adb6011 with this model). The model
+checks that a returning beat finds its context owned by its own request and
+that a kept old beat decodes with the check-word version of its line. The
+model still grants old-line reads only with the word held, so the late
+snapshot is left to the testbench, as are the bounded waits, which the
+budgeted model cannot express.
 
 Testbench cases
 ~~~~~~~~~~~~~~~
 
 Every bench run must pass with the figures of release 1.0: read and write
 35.204 GB/s, partial 3.875 and cold partial 4.361 cycles per line, read
-latency 6, lockstep report 4, streams 27.478 and 27.577 GB/s. The new tests
-go outside the locked testbench and may bind checkers to the internal names
-used above. These assertions hold in every test:
+latency 6, lockstep report 4, streams 27.478 and 27.577 GB/s. These
+assertions are written in the RTL and hold in every run:
 
 * A1: at an old-line read grant of entry *e*, ``context_live[63 - e]`` is low;
 * A2: an AXI allocation of context c >= 32 in cycle *t* only happens when
-  entry 63 - c was FREE in cycle *t* - 1;
+  entry 63 - c was FREE in cycle *t* - 1 (contexts whose entry does not
+  exist are skipped);
 * A3: for every kept old beat, the selected context has ID equal to
-  ``rd_tag`` and line equal to the entry's line;
+  ``rd_tag``, protect bit set, both beats, and line equal to the entry's line;
 * A4: ``entry_snapped[e]`` rises only at an edge that writes the check group
   of context 63 - *e*;
-* A5: no data-read grant in a cycle with ``snapshot_capture`` set;
-* A6: with ``table_alias`` low, the short and the 30-bit compares agree for
-  the head record, the next record and the pick in every cycle;
-* A7: no lookup allocates a line in a set in which a pinned valid way has a
-  tag with bad parity.
+* A5: no data-read grant in a cycle with ``snapshot_capture`` set, and the
+  context source chosen ahead of the grant agrees with the grant.
+
+The sign-off bench builds without assertions, so the twelve runs are also
+built with them (``tests/bench_assert.sh``). Directed cases for the new
+behaviour, to be written outside the locked testbench:
 
 ======================  ==========================================================  ==========================================
 Case                    Stimulus                                                    Expected
@@ -1011,42 +935,25 @@ Case                    Stimulus                                                
 starvation attempt      reads of warm lines at one line every two cycles on many    every partial write lands; every
                         ARIDs, with partial writes mixed in, steady and in bursts   old-line read granted within 260 cycles
                         of 32, for 20,000 cycles; also with the scheduler           of its allocation at the 120-cycle round
-                        returning slowly                                            trip; reads keep at least half rate;
-                                                                                    A1, A2
+                        returning slowly                                            trip; A1, A2
 late snapshot           partial writes to cold check lines, no warm-up, return      beats before the snapshot edge replayed,
                         latency swept so old beats land 0 to 4 cycles around the    after it merged; data exact; an AXI read
-                        snapshot; an AXI read ready in the capture cycle            granted one cycle later; A4, A5
+                        snapshot; an AXI read ready in the capture cycle;           granted one cycle later; A4, A5
+                        a late snapshot followed by an old-line read grant
 DISCARD replay          write grants held so the MWQ fills while old beats arrive   replays reuse tag and context; merged
                                                                                     data exact; no AXI read takes the context
-bad tag parity          force bad parity on the tag of a way pinned by a pending    lookups retry until the entry leaves;
-                        partial write, then write and read that line and another    DRAM order kept; read returns merged
-                        line of the same check line                                 data; unit 7 type 5 logged; A7
-region reprogrammed     partial write pending (slow return), then change its        APB write completes only after the drain;
-                        region (protect off, DRAM base moved), then access the      merged write reaches DRAM before the new
-                        same AXI address                                            request
-regions sharing DRAM    protected and unprotected regions over one DRAM range,      DRAM order kept in both directions;
-                        partial writes through one, writes and reads through the    data exact; A6 not checked while set
-                        other to the same lines
 failed read             decode-error read during partial writes at full rate        SLVERR beats within 300 cycles
 flush                   CTRL.FLUSH during mixed reads and partial writes            flush ends; DRAM image exact
 ``rst_n``               core reset with entries in WAIT, READ with and without      clean restart; the four-state run stays
                         snapshot, RETURN and DISCARD, and contexts live             free of unknowns
-``apb_presetn``         APB reset during traffic, during a region-write drain and   traffic and the table write complete;
-                        during the alias scan                                       log cleared
 ======================  ==========================================================  ==========================================
 
 Risks
 ~~~~~
 
-* The bank output now drives a bus mux and 64 context rows, where it drove 32
-  tracker entries. If layout misses on it, a 72-bit register can hold the
-  word and write it a cycle later, which costs 72 flops and may move the
-  cold partial figure.
-* A region-table write under partial traffic waits longer. The locked
-  testbench's region step has no bound on it, but software that expects a
-  quick write would see the drain.
-* The alias rule is a finding of this design, not of the study. It adds
-  about 45 um2 and a scan in the APB path. Forbidding overlapping DRAM ranges
-  instead would be an interface change.
+* The bank output now drives the check inputs of 64 context rows, where it
+  drove 32 tracker entries. If layout misses on it, a 72-bit register can
+  hold the word and write it a cycle later, which costs 72 flops and may
+  move the cold partial figure.
 * A2 allows the two-cycle window described above, so the bound on an
   old-line read's wait rests on one AXI read life.

@@ -19,6 +19,15 @@ the next lookup cycle. The arbiter, the lookup port and the context lookup
 never idle while they have work, while the AXI master and the scheduler can
 idle in any cycle.
 
+The pipeline model also has a record for each read context, with its owner
+(none, an AXI read or a tracker entry), the owning request and the version
+of the check word it holds. Tracker entry *t* owns context ``NRD + t``, as
+entry *e* owns context 63 - *e* in the RTL. An AXI read takes the highest
+open context at its grant, so it meets the tracker's contexts first, and the
+snapshot of every read, old-line reads included, is written into the
+context record. The old-line read still leaves only with its check word
+held, so the late snapshot is not modelled.
+
 A third build, ``pipeline_prefetch``, is the pipeline model with ``PREFETCH``
 set. The cache may then take the lookup port in any cycle for a check line
 that is not held, and allocate a slot that wants its fill as a read's miss
@@ -39,7 +48,8 @@ check lines              2      both map to the one modelled set
 check words per line     2      C1's second word is never written
 ways                     1      every miss to the set evicts
 accepted requests        4      reads, full writes and tracker entries together
-read contexts            2      two AXI IDs
+read contexts            2      two AXI IDs; the pipeline model adds one for each
+                                tracker entry
 tracker entries          2
 full writes waiting      1
 fill slots               2
@@ -89,6 +99,9 @@ deadlock               From every reachable state a state with no request, no fi
                        (a rumur liveness property).
 unexpected message     A return whose context, tracker entry or fill slot is not waiting
                        for it fails an assertion.
+context                A returning beat finds its context owned by its own request, and
+                       an old-line read in flight owns its entry's context (pipeline
+                       model).
 =====================  ====================================================================
 
 Rules under test
@@ -109,24 +122,28 @@ RULE_COMPARE_READS      later requests also wait for reads still queued         
 RULE_JOIN_CLOSE         a join closes when a later request to the line arrives   found by the model
 RULE_READ_ID_ORDER      reads of one AXI ID are granted in acceptance order      found by the model
 RULE_TRACKER_OLDEST     a tracker entry looks up only once oldest on its line    found by the model
+RULE_CONTEXT_RESERVE    an entry's context is kept from AXI reads, and its       release 1.1 (pipeline only)
+                        old-line read waits while an AXI read holds it
 ======================  =======================================================  =========================
 
 Results
 -------
 
 All three builds pass with every rule in place. Run times are wall-clock
-with three threads on a loaded machine, and include rumur's liveness proof.
+with four threads on a loaded machine, and include rumur's liveness proof.
+The pipeline figures are those of the release 1.1 model with the context
+records.
 
 =================  =========  ==========  ========
 Model              States     Rules       Time (s)
 =================  =========  ==========  ========
-messages           736,332    2,103,518   47
-pipeline           5,334,503  11,126,083  204
-pipeline_prefetch  322,056    627,931     8
+messages           736,332    2,103,518   18
+pipeline           5,779,053  11,992,678  172
+pipeline_prefetch  333,400    649,098     7
 =================  =========  ==========  ========
 
 With one rule removed, each model fails as follows. The whole
-``make -C model check mutants`` run takes about eight minutes.
+``make -C model check mutants`` run takes about ten minutes.
 
 ======================  =====================================================  =====================================================
 Rule removed            messages                                               pipeline
@@ -140,6 +157,7 @@ RULE_COMPARE_READS      full write leaves ahead of an older request            n
 RULE_JOIN_CLOSE         read returns a data version out of order               same
 RULE_READ_ID_ORDER      reads of one ID return out of order                    not run
 RULE_TRACKER_OLDEST     liveness violated (deadlock)                           same
+RULE_CONTEXT_RESERVE    not modelled                                           an old-line read in flight loses its entry's context
 ======================  =====================================================  =====================================================
 
 In the prefetch build, removing RULE_VICTIM_HOLD fails with a clean filled

@@ -110,7 +110,13 @@ and ``sch_req_ready`` is high again in t+3. The request is therefore granted at
 the latest in the cycle after the second cycle with ``sch_req_ready`` high,
 counted from t. With ``sch_req_ready`` high at least every second cycle, this
 is cycle t+4, so that request waits at most four cycles, two of them with
-link ready. Any other request that can be granted waits in addition for the
+link ready. An AXI read is also held in any cycle in which the merge tracker
+writes a check word into a read context, which is the cycle after an
+old-line read grant (a write turn anyway) or after a late snapshot grant.
+Its request still counts as waiting, so reads keep the turn and each such
+cycle adds one cycle to its wait. Late snapshots are taken at most once for
+each old-line read, by entries granted before t or in the wait, so an AXI
+read that goes first waits at most 4 + 32 = 36 cycles. Any other request that can be granted waits in addition for the
 requests of its side that go first, each costing at most the same again: at
 most one request of the other source of its side, and the fills or
 write-backs waiting meanwhile. At most 16 fills can be asked at a time, one
@@ -126,13 +132,15 @@ register, 6 in the address order queue, the splitter, 8 pending lines with the
 line register and translator, 3 lookup stages) and 16 in the read queue or
 write queue. A read so waits for at most 35 AXI reads, each with one old-line
 read before it, 16 fills and one old-line read before itself, which is 88
-requests with its own, or 352 cycles. A full write waits for at most 35 lines
-and the 5 ELB lines, each with one MWQ line before it, and one write-back,
-which is 82 requests with its own, or 328 cycles. Partial lines add round
-trips of 120 cycles to the larger of these: a line behind a partial line can
-wait for a tracker entry to turn over, and a partial line also for its own
-old line, so their bounds are 472 and 592 cycles. The bound assumes full
-queues and alternation at every step, so it is loose.
+requests with its own, or 352 cycles, and for one late snapshot of each of
+the 36 old-line reads and of the 32 entries granted before it, 420 cycles. A
+full write waits for at most 35 lines and the 5 ELB lines, each with one MWQ
+line before it, and one write-back, which is 82 requests with its own, or 328
+cycles. Partial lines add round trips of 120 cycles to the larger of these:
+a line behind a partial line can wait for a tracker entry to turn over, and a
+partial line also for its own old line, so their bounds are 540 and 660
+cycles. The bound assumes full queues and alternation at every step, so it
+is loose.
 
 Memories
 --------
@@ -173,8 +181,10 @@ Throughput is one 256-bit beat per cycle in each direction, 32 bytes every
   flop, input flop, syndrome, correction and merge, encode, grant of the merged
   write) 8 more, so an entry lives 128 cycles. With 32 entries one partial line
   is retired every 128 / 32 = 4 cycles, which is the partial-write rate.
-  ``TRACKER_ENTRIES`` may be set from 16 to 64, never below the 32 that this
-  rate needs.
+  ``TRACKER_ENTRIES`` may be set from 16 to 32, and only 32 meets this
+  rate. Entry *e* holds its check word in read context 63 - *e*, so more
+  than 32 entries would share contexts with each other, and elaboration
+  stops outside this range.
 * A cold stream needs a fill per check line, that is one fill every eight data
   lines. Sixteen fill slots cover 16 x 8 = 128 lines of reads in flight, which
   is more than the 64 that the read contexts allow.
@@ -382,7 +392,7 @@ same-line and pinned-way compares over the tracker entries, and on ASAP7
 every flip-flop with a load enable costs a multiplexer as well.
 
 ``TRACKER_ENTRIES`` stays at 32. The count is far above 50,000 cells at any
-size from 16 to 64, so the nearest allowed size is the smallest that keeps
+size from 16 to 32, so the nearest allowed size is the smallest that keeps
 ``partial_cycles_per_line`` at or below 4.0, and the rate needs 32 entries
 (128-cycle life divided by 4 cycles per line). The planned size of the block
 is corrected to about 140,000 cells, and the outline grows to keep the 53%

@@ -347,6 +347,26 @@ run about 4.5, the lockstep run about 4.5 and the partial run about 3. The
 random run takes about a second for each further seed (``+test=random
 +seed=N``).
 
+The RTL holds concurrent assertions (the release 1.1 context checks A1 to
+A5 of the microarchitecture). The sign-off bench build leaves them out, so
+``make bench-assert`` (``tests/bench_assert.sh OUT_DIR [JOBS] [RUNS_FILE]``)
+builds the same bench with ``--assert`` and runs the twelve runs, or the
+plusargs lines of RUNS_FILE. It also binds ``tests/context_events.sv``,
+which prints for each run how often the new context paths were taken
+(``EVENTS`` lines). The team's simulator checks the assertions in its own
+runs.
+
+The twelve runs and random seeds 3 to 14 never grant an old-line read in the
+cycle of a late snapshot's capture, and never hold an AXI read for a
+capture. Those cases are covered on the read path alone by ``make
+read-context`` (``tests/read_context_tb.sv``): an AXI read in a low and in a
+top-half context, an old-line read grant beside the late snapshot of
+another entry, a capture without the word, old and AXI beats at the decoder
+input, ``local_idle`` with old beats in stages 1 to 3, and the free index
+with reserved contexts. The bench fails when the capture is lost beside a
+grant, when a capture without the word writes its row, when the check
+inputs ignore the bank output, or when old beats hold a failed read.
+
 Four-state check
 ----------------
 
