@@ -1,4 +1,3 @@
-// Counts the release 1.1 context events in a bench run and prints them at the end.
 module context_events_sched (
   input logic clk,
   input logic rst_n,

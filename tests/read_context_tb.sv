@@ -1,4 +1,3 @@
-// Directed cases for the tracker's check words in the read contexts, on the read path alone.
 `timescale 1ns/1ps
 module read_context_tb;
 
