@@ -74,7 +74,7 @@ scan-sim-case: $(GLOBAL_PLACE)
 # RELEASE 1.1 CONTEXT CHECKS
 # The twelve runs with the RTL's assertions and the context event counts,
 # and the directed cases of the read contexts on the read path alone.
-.PHONY: bench-assert read-context
+.PHONY: bench-assert read-context context-pressure
 bench-assert:
 	bash tests/bench_assert.sh build/bench_assert
 
@@ -83,3 +83,28 @@ read-context:
 	    --Mdir build/read_context -o read_context models/ICGx1_ASAP7_75t_R.v rtl/clock_gate.sv \
 	    rtl/read_path.sv tests/read_context_tb.sv > build/read_context.log 2>&1 || { tail -20 build/read_context.log; exit 1; }
 	build/read_context/read_context | grep -v '^- ' | tee -a build/read_context.log | tail -1 | grep -q 'READ CONTEXT PASS'
+
+# The random run with slower check-line fills and a less ready request link.
+# Each run is SEED:EXTRA_FILL_CYCLES:READY_PERCENT. Seed 21 grants an
+# old-line read in the capture cycle of another entry's late snapshot, which
+# a lost capture fails, and seeds 25 and 28 hold an AXI read for a capture.
+PRESSURE_RUNS ?= 21:80:55 25:80:40 28:150:75 1:80:55 2:80:55
+context-pressure:
+	python3 -c "import json; d = json.load(open('design.json')); \
+	    models = ['models/ICGx1_ASAP7_75t_R.v', 'models/fakeram7_64x21.v', 'models/fakeram7_64x256.v', \
+	              'models/fakeram7_64x28.v', 'models/fakeram_256x64.v', 'models/fakeregfile_128x64.v']; \
+	    print('\n'.join(models + d['files'] + ['tests/context_events.sv'] + d['bench']['files'] \
+	                    + ['tests/context_pressure_top.sv']))" > build/context_pressure.f
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	    --Mdir build/context_pressure --top-module context_pressure_top -o bench -f build/context_pressure.f \
+	    > build/context_pressure.log 2>&1 || { tail -20 build/context_pressure.log; exit 1; }
+	@for run in $(PRESSURE_RUNS); do \
+	    seed=$${run%%:*}; rest=$${run#*:}; latency=$${rest%%:*}; ready=$${rest#*:}; \
+	    log=build/context_pressure_$$seed.log; \
+	    build/context_pressure/bench +test=random +seed=$$seed +check_latency=$$latency +ready_percent=$$ready \
+	        +period_ns=0.909 > $$log 2>&1; \
+	    result=$$(grep -v '^- \|^EVENTS' $$log | tail -n 1); \
+	    echo "$$run: $$result"; grep '^EVENTS sched' $$log | sed 's/^/    /'; \
+	    [ "$$result" = "BENCH PASS" ] && ! grep -q 'Assertion failed' $$log || exit 1; \
+	done
