@@ -379,11 +379,14 @@ catch it.
        ``entry_snapped``), with the bank output as data whenever
        ``snapshot_capture`` is set. The fields keep the grant's row index.
        Grants are not blocked, so the cold partial figure does not move.
-     - ``make read-context``, case "old-line read grant beside the late
-       snapshot of another entry", which fails with the capture lost
-       beside a grant; bench runs ``test=partial`` (cold partial figure),
-       ``test=ordering`` and ``test=random`` with assertions A3 and A4
-       (``make bench-assert``), although no bench run reaches the case
+     - ``make context-pressure``, seed 21 of the random run with slower
+       check-line reads and a less ready link, which reaches the case and
+       fails with the capture lost beside a grant; ``make read-context``,
+       case "old-line read grant beside the late snapshot of another
+       entry", which fails the same way; bench runs ``test=partial`` (cold
+       partial figure), ``test=ordering`` and ``test=random`` with
+       assertions A3 and A4, although none of the twelve runs reaches the
+       case
      - passes, figures as in release 1.0
    * - F2
      - high
@@ -418,10 +421,11 @@ catch it.
        so reads keep the turn. The wait bound of the specification (section
        Request arbiter) and the interface count one cycle for each capture:
        36 cycles for the first AXI read, 420 cycles at the ports.
-     - assertion A5 in all twelve runs and random seeds 3 to 14; bench
-       figures unchanged. No run holds an AXI read for a capture, so the
-       hold itself is not exercised
-     - passes, hold not reached
+     - assertion A5 in all runs; ``make context-pressure`` seeds 25 and 28
+       hold an AXI read for a capture and pass. Without the hold only A5
+       fails there, since those reads take contexts below 32, and none of
+       the twelve runs reaches the case
+     - passes
    * - F5
      - low
      - The design left open: the protect flag of old beats, the event line,

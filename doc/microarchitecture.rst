@@ -925,9 +925,12 @@ assertions are written in the RTL and hold in every run:
 * A5: no data-read grant in a cycle with ``snapshot_capture`` set, and the
   context source chosen ahead of the grant agrees with the grant.
 
-The sign-off bench builds without assertions, so the twelve runs are also
-built with them (``tests/bench_assert.sh``). Directed cases for the new
-behaviour, to be written outside the locked testbench:
+Verilator compiles them into every bench run. Of the cases below, the late
+snapshot case is covered in part by ``make context-pressure`` and ``make
+read-context`` (an old-line read grant beside another entry's late snapshot,
+an AXI read held for a capture, a capture without the word; see the
+verification document). The others remain to be written outside the locked
+testbench:
 
 ======================  ==========================================================  ==========================================
 Case                    Stimulus                                                    Expected

@@ -348,18 +348,29 @@ random run takes about a second for each further seed (``+test=random
 +seed=N``).
 
 The RTL holds concurrent assertions (the release 1.1 context checks A1 to
-A5 of the microarchitecture). The sign-off bench build leaves them out, so
-``make bench-assert`` (``tests/bench_assert.sh OUT_DIR [JOBS] [RUNS_FILE]``)
-builds the same bench with ``--assert`` and runs the twelve runs, or the
-plusargs lines of RUNS_FILE. It also binds ``tests/context_events.sv``,
-which prints for each run how often the new context paths were taken
-(``EVENTS`` lines). The team's simulator checks the assertions in its own
-runs.
+A5 of the microarchitecture). Verilator compiles them into the sign-off
+bench as well, and the team's simulator checks them in its own runs. ``make
+bench-assert`` (``tests/bench_assert.sh OUT_DIR [JOBS] [RUNS_FILE]``) builds
+the same bench with ``--assert`` and runs the twelve runs, or the plusargs
+lines of RUNS_FILE, with ``tests/context_events.sv`` bound in. That module
+prints for each run how often the new context paths were taken (``EVENTS``
+lines).
 
-The twelve runs and random seeds 3 to 14 never grant an old-line read in the
+The twelve runs and random seeds 3 to 80 never grant an old-line read in the
 cycle of a late snapshot's capture, and never hold an AXI read for a
-capture. Those cases are covered on the read path alone by ``make
-read-context`` (``tests/read_context_tb.sv``): an AXI read in a low and in a
+capture. ``make context-pressure`` (``tests/context_pressure_top.sv``) runs
+the random run with the scheduler model's check-line reads slower and the
+request link less ready, set from outside the locked testbench. Seed 21
+(80 extra cycles, 55% ready) grants an old-line read in a capture cycle, and
+fails with the capture lost beside the grant. Seeds 25 (80 cycles, 40%) and
+28 (150 cycles, 75%) hold an AXI read for a capture. Without the hold both
+still pass their data checks, because the held read would have taken a
+context below 32, whose check inputs never see the bank output, so only A5
+catches it there. Of 180 such runs (seeds 1 to 30 at 80 and 150 extra cycles
+and 40, 55 and 75% ready) all pass.
+
+The read path alone is driven by ``make read-context``
+(``tests/read_context_tb.sv``): an AXI read in a low and in a
 top-half context, an old-line read grant beside the late snapshot of
 another entry, a capture without the word, old and AXI beats at the decoder
 input, ``local_idle`` with old beats in stages 1 to 3, and the free index
