@@ -802,14 +802,15 @@ AXI reads can use 64 - *k* contexts while *k* entries are allocated, and a
 context lives from the grant to the lookup of the second beat, the round
 trip *R* plus 3 cycles. Under a steady partial stream at its full rate (one
 line every four cycles) the tracker holds (*R* + 8) / 4 entries, 32 at the
-120-cycle round trip. Old-line reads take a quarter of the grants and the
-read side gets at most half of them, so AXI reads get at most one grant
-every four cycles (0.25 lines per cycle). The contexts allow (64 - *k*) /
+120-cycle round trip. The read side is granted at most every second cycle
+and old-line reads take one of these grants every four cycles, so AXI reads
+get at most one grant every four cycles (0.25 lines per cycle). The contexts allow (64 - *k*) /
 (*R* + 3) lines per cycle, 32 / 123 = 0.26 at *R* = 120, so the arbiter and
 not the contexts sets the read rate there, as in release 1.0. Beyond a
-round trip of about 122 cycles the tracker stays full and the contexts
-become the limit, with 32 / (*R* + 3) lines per cycle (0.24 at *R* = 130)
-against 64 / (*R* + 3) in release 1.0. The workload, stream and latency runs
+round trip of about 122 cycles the tracker stays full, old-line reads slow
+to 32 / (*R* + 8) per cycle, and the contexts become the limit with
+32 / (*R* + 3) lines per cycle (0.24 at *R* = 130, where the arbiter would
+allow 0.27), against 64 / (*R* + 3) in release 1.0. The workload, stream and latency runs
 have no partial writes, so their allocation is bit for bit as in release 1.0.
 
 Failed reads, repeats and flush
