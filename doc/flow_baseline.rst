@@ -222,3 +222,38 @@ clock tree                      30 ps skew bound, clusters of 24 within 40 um, S
 repair margins                  10 ps of setup kept for the routes, 10 ps of hold at FF
 stage margins                   as above
 ==============================  ======================================================================
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 took the block's cell area down by 8% with the same RTL function
+(``runs/run21_area_flow.rst`` and ``runs/run22_release11_closure.rst``). The
+flow changes that carry over to the next block:
+
+* **Scan enable tree.** Both modes hold ``scan_en`` constant, so the tree
+  only has to meet the cells' slew and load limits. Leaves of up to 64 sinks
+  within 40 um on BUFx4 replace leaves of 16 within 20 um on BUFx8; the tree
+  fell from 948 to about 200 um2.
+* **Chains by clock leaf.** A chain stitched by location before the clock
+  tree changes leaf about once every 1.5 flops, and about one such shift path
+  in six needs hold buffers (one in 1,500 on a single leaf). Once the tree
+  stands, each chain is stitched again as a run of leaf groups in the order of
+  the first stitch. This took most of the hold buffers away.
+* **Own inputs for each lockstep copy.** Timed placement rebuilds the inverter
+  trees of a flat netlist and may keep one copy's inverter as the root for
+  both copies. Each net that feeds both copies now reaches each through a
+  buffer named into that copy and kept from repair, and the separation check
+  fails on any cell of one copy that drives the other through logic. The
+  router's option that forbids all logic rebuilding cost 40 to 70 ps here.
+* **No adders on port paths.** The timing model writer leaves out a cell's
+  output-to-output arc, so full and half adders between a port and its first
+  or last register are split into plain gates after synthesis. This closed
+  ``check-liberty`` at SS.
+* **HB delay cells for hold.** The kit's don't-use list bars the fractional
+  drives, the HB delay cells among them, to ease congestion. For their area
+  the HB cells give about twice a buffer's delay, so the hold stage and the
+  ECO may use them: the hold stage's added area fell from 204 to 116 um2.
+* **Outline and regions.** The outline is derived again from the new netlist
+  at 53%. The lockstep regions start 8.1 um above the south macro row and are
+  filled to 0.50, and global placement keeps the cells under the first merge
+  memory's south edge at 0.4, for the routes that turn there.

@@ -22,6 +22,14 @@ proc read_timing {{corners slow}} {
     }
 }
 
+# The kit's dont-use list bars the HB delay cells, with the other fractional
+# drives, to ease congestion. For their area they give about twice a buffer's
+# delay, so hold repair may use them: on run 21's repaired database they took
+# the hold stage's added area from 204 to 116 um2.
+proc free_hold_cells {} {
+    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+}
+
 proc set_wire_values {} {
     dict for {layer values} $::tech_layer_rc {
         set_layer_rc -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]

@@ -308,7 +308,7 @@ proc module_area {prefixes} {
     }
     return $area
 }
-set region_y0 [expr {$core_y0 + [height_of [lindex $banks 0]] + $macro_halo_y}]
+set region_y0 [expr {$core_y0 + [height_of [lindex $banks 0]] + $macro_halo_y + $region_south_clearance}]
 set region_y0 [expr {ceil(($region_y0 - $core_y0) / $row_height) * $row_height + $core_y0}]
 set region_y1 [expr {$core_y1 - $row_height}]
 set region_height [expr {$region_y1 - $region_y0}]

@@ -1,9 +1,9 @@
 # OUTLINE
-# Fixed from the frozen netlist's measured area (21,266 um2 of cells, 2,945 um2
-# of scan growth, 9,890 um2 of macros) at 53% and two to one: 6,644 sites by
-# 665 rows, a die of 363.10 x 183.87 um (66,763 um2).
-set core_width 358.776
-set core_height 179.55
+# From release 1.1's netlist (20,455 um2 of cells, 2,788 um2 of scan growth,
+# 9,890 um2 of macros) at 53% and two to one: 6,548 sites by 655 rows, a die
+# of 357.91 x 181.17 um (64,843 um2).
+set core_width 353.592
+set core_height 176.85
 set floorplan_utilization 0.53       ;# checked, not used for sizing
 set floorplan_core_margin 2.16       ;# core to die, eight rows, on the M4 track grid too
 
@@ -28,8 +28,9 @@ set floorplan_max_fanout 32          ;# first buffer trees, before placement
 set region_west_reserve 0.14         ;# share of the core width kept for the AXI interface
 set region_members {u_check {u_check u_compare} u_main {u_main}}
 set region_gap 12.0                  ;# free routing gap between u_check and u_main
-set region_density 0.55
+set region_density 0.50
 set region_min_width 20.0
+set region_south_clearance 8.1       ;# um above the south macro row, where the banks' nets leave their channels
 
 # POWER GRID
 # Each SRAM draws about 3 mW at the sign-off corner, the small ones too, and

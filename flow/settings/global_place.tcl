@@ -2,7 +2,7 @@
 set scan_chains 16
 
 # SCAN ENABLE TREE
-set scan_enable_leaf 48              ;# sinks on a leaf buffer
+set scan_enable_leaf 64              ;# sinks on a leaf buffer
 set scan_enable_leaf_span 40.0       ;# um, half perimeter of a leaf's sinks
 set scan_enable_trunk_span 100.0     ;# um, half perimeter from which a branch takes the trunk buffer
 set scan_enable_repeater_distance 150.0   ;# um, longest unbuffered edge of the tree
@@ -12,6 +12,7 @@ set scan_enable_trunk_layers M5-M7
 # PLACEMENT
 set place_density 0.56               ;# near the average, so that no area packs its pins tighter
 set place_seed 1
+set merge_south_density {10.0 16.0 0.4}  ;# um west of and under the first merge memory, and the density there
 
 # STAGE MARGINS
 set stage_margin(global_place) {setup -450 hold -60}
