@@ -640,7 +640,7 @@ to fail on its mutant:
 ======  =============================================  =======  =============================================
 Number  Survivor                                       Draw     Why the ports cannot show it
 ======  =============================================  =======  =============================================
-4       a write record at depth 8 not compared         all      the W buffer holds at most eight beats from
+27      a write record at depth 8 not compared         all      the W buffer holds at most eight beats from
         against a new read                                      their handshake to their record's admission,
                                                                 and every record has at least one beat, so a
                                                                 record with eight ahead of it has not had its
