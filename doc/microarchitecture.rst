@@ -559,6 +559,9 @@ u_safety          1,377   registers, log, region table
 u_main, u_check   1,462   pipeline registers of the two copies
 ================  ======  ============================================================
 
+The table gives release 1.0. Release 1.1 takes ``u_tracker`` to 5,467 flops
+and leaves every other unit as it is (section Release 1.1).
+
 This is about 1.8 times the flops and 2.5 times the cells of the plan's
 estimate (Chambal-IECC architecture, section Size estimate). The difference
 is storage and compare logic that the plan does not count: the R queue that

@@ -114,3 +114,16 @@ extraction         0               0              +6.8         +10.2
 =================  ==============  =============  ===========  ===========
 
 The synthesis margin met exactly, so a new netlist should derive it again.
+
+Release 1.1
+-----------
+
+The margins in force are unchanged for release 1.1. Run 22, the closure run
+on the release 1.1 RTL and outline, met every one of them (synthesis -35.0,
+floorplan -87.3, global placement -215.2, placement +13.7, clock tree
+-101.3, repair +17.0, hold +15.7, global route +5.3, detailed route +11.9,
+ECO +11.8 ps of setup; hold +10.1 ps after the ECO). Two trial runs on the
+way missed them: run 21 at hold (-1.4 ps) and global route (-33.5 ps) on
+the release 1.0 RTL, and a trial with the HB delay cells in the global
+route's own hold repair (-201 ps on the reset tree at global route). Both
+closed at the detailed route, so neither moved a margin.

@@ -83,15 +83,25 @@ Checks on run 22's layout
 =============================  =====================================================
 Check                          Result
 =============================  =====================================================
-``signoff --only slack,        see below
-electrical``
+sign-off ``slack`` and         pass (42 and 13 items, ``--only`` in a folder of its
+``electrical``                 own): setup +16.2 ps (func, SS), hold +10.0 ps (FF);
+                               worst slew 301.7 ps of 320 on a clock gate's
+                               scan enable pin (est.: SRAM views typical only)
 ``make check-liberty``         passes at SS, TT and FF; largest difference 2.1 ps
                                (SS clock to output), against run 20's 7.6 ps miss
 ``make lockstep-separation``   passes: gap 12.04 um, no cell of one copy drives
                                the other
 ``make scan-sim``              all 16 chains shift as restitched
-``make correlation-rc``        see below
+``make correlation-rc``        fails: 59.9% of 28,316 nets within 10% (90%
+                               needed), on sign-off's SS extraction of run 22
+``make correlation-wns``       passes: global-route estimate 7.1 ps, extracted
+                               11.9 ps, 4.8 ps apart (27 ps allowed)
 =============================  =====================================================
+
+Not run on run 22: the whole sign-off command (DRC, LVS, routing, IR,
+power, gate-level runs, equivalence of the final netlist, crossings and the
+constraint audits) and the own checks not listed above. These belong to the
+release run.
 
 Global route overflow
 ---------------------
@@ -124,3 +134,18 @@ detailed route has met them in every run so far, so detailed routing starts
 with that overflow. Removing it would take a floorplan in which the bank
 channels under the lockstep column carry fewer nets, for example banks that
 face the lockstep pair's own decoders, which was not tried.
+
+Costs of the port-path and copy-input fixes
+-------------------------------------------
+
+The 33 adders split off port paths each become a majority gate, an inverter
+and two XOR gates, 0.495 um2 in place of 0.204, so 9.6 um2 in all. Their
+effect on the port paths' slack was not measured apart from the other
+changes. The 2,308 copy-input
+buffers take 168 um2 and put one BUFx2 on each input that both copies read.
+
+The extra bench's ``test=context_pressure`` run reports its worst partial
+write at 474 cycles from acceptance to the write link on release 1.1,
+against 260 on release 1.0: with reads holding most contexts at full rate,
+an old-line read may now wait for its entry's context. Its bound is 736
+cycles, and the read rate in that run stays at 29.467 GB/s.

@@ -19,3 +19,5 @@ run,record,stage reached,WNS ps,TNS ps,hold ps,overflow edges,DRC markers,cell a
 18,run18_final.rst,GDS and whole sign-off run (ended at 2 h 11 min),6.8,0.0,10.2,379,0,,128325,40552,"clean checkout of 9e1a6b4 (sign-off at 9d1d0ef): final RTL, scan enable held low in func; global route -1.1 ps, detailed route +1.7 ps; sign-off: slack met in every mode and corner, electrical fails on the enable tree's slew, audit, routing and IR not reported"
 19,run18_final.rst,ECO and views,6.4,0.0,10.2,379,0,,128325,40552,"run 18 with the enable tree repaired in the ECO stage (86d5198); sign-off electrical passes, setup +9.2 ps, hold +9.6 ps"
 20,run20_release.rst,GDS and whole sign-off run (release),6.4,0.0,10.2,379,0,28174,128325,40552,"clean checkout of aa5126a, make signoff: SIGNOFF PASS (28 passed) in 3 h 29 min; own checks miss correlation-rc (54.6%) and check-liberty (SS, 7.6 ps on one port)"
+21,run21_area_flow.rst,final layout (STAGE_MARGINS=report),7.0,0.0,6.2,85,0,26888,128325,40552,"release 1.0 RTL with the 1.1 flow changes (scan enable leaves, chains by clock leaf, own inputs for each lockstep copy, adders off port paths); hold and global route missed their margins (-1.4, -33.5 ps); sign-off slack and electrical: setup +17.2 ps, hold +4.9 ps"
+22,run22_release11_closure.rst,final layout,11.8,0.0,10.1,287,0,25775,124414,38249,"release 1.1 RTL (snapshots in read contexts) on the re-derived outline (die 64,843 um2), HB cells for hold; every stage margin met; check-liberty passes at SS, TT and FF; correlation-rc 59.9%"
