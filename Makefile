@@ -273,7 +273,7 @@ signoff: views
 # slow corner, which the flow's extraction exceeds by about 8% of capacitance.
 SIGNOFF_SPEF := build/signoff/chambal_iecc/parasitics/SS.spef
 OWN_CHECKS := scan-sim xcheck correlation-rc correlation-wns check-port-clocks check-utilization check-liberty check-lef \
-              lockstep-separation
+              lockstep-separation netlist-read
 
 own-checks:
 	@status=0; \
@@ -281,7 +281,8 @@ own-checks:
 	    CHECK_DEF=$(BUILD)/final/final.def $(OPENROAD) scripts/$$check.tcl || { echo "FAILED $$check"; status=1; }; \
 	done; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD)/final/final.v FINAL_SPEF=$(SIGNOFF_SPEF) \
+	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD)/final/final.v NETLIST_READ=$(BUILD)/final/final.v \
+	        FINAL_SPEF=$(SIGNOFF_SPEF) \
 	        CHECK_OUT=build/checks/$$check || { echo "FAILED $$check"; status=1; }; \
 	done; \
 	exit $$status
@@ -289,6 +290,7 @@ own-checks:
 # CONTINUOUS INTEGRATION
 ci-flow: $(GLOBAL_PLACE)
 	CHECK_DEF=$(BUILD)/3_global_place/3_global_place.def $(OPENROAD) scripts/check_slvt.tcl
+	$(MAKE) --no-print-directory netlist-read
 
 equivalence: $(GLOBAL_PLACE)
 	$(EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/3_global_place/netlist.v $(RTL_LIST) $(BUILD)/1_synth/stages $(TECH)
@@ -322,7 +324,7 @@ EXPECT_FAILURE = expect_failure() { \
 	    if ! grep -q "$$expected" $(BUILD)/cases/$$name.log; then echo "$$name: failed without its message"; return 1; fi; \
 	    echo "$$name: fails as it must"; grep "^[A-Z]* " $(BUILD)/cases/$$name.log | tail -2 | sed 's/^/    /'; }
 
-check-cases: $(PLACE)
+check-cases: $(PLACE) netlist-read-case
 	@$(EXPECT_FAILURE); set -e; \
 	for case in $(filter %.sdc,$(FLOW_CASES)); do \
 	    expect_failure $$case '^CHECK' SDC=tests/cases/$$case $(LAYOUT) flow/check_case.tcl; done; \

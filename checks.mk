@@ -123,3 +123,24 @@ lockstep-separation-case:
 	    $(OPENROAD) scripts/lockstep_separation.tcl
 
 view-check-cases: check-liberty-case check-lef-case lockstep-separation-case
+
+# NETLIST READ
+# The sign-off checks read the written netlist through Yosys, which refuses a
+# cell and a net of one name. The flow's own tools accept such a netlist, so
+# it is read here once after global placement. The case gives one wire's name
+# to a new cell and must fail.
+NETLIST_READ ?= $(BUILD)/3_global_place/netlist.v
+
+.PHONY: netlist-read netlist-read-case
+netlist-read:
+	@mkdir -p $(CHECK_OUT)
+	@test -f $(NETLIST_READ) || { echo "NETLIST FAIL: no $(NETLIST_READ)"; exit 1; }
+	@cp $(NETLIST_READ) $(CHECK_OUT)/netlist_read.v
+	@if [ -n "$(NETLIST_EDIT)" ]; then sed -i -f $(NETLIST_EDIT) $(CHECK_OUT)/netlist_read.v; fi
+	@yosys -q -p "read_verilog $(CHECK_OUT)/netlist_read.v" > $(CHECK_OUT)/netlist_read.log 2>&1 \
+	    || { grep -m1 ERROR $(CHECK_OUT)/netlist_read.log; echo "NETLIST FAIL: Yosys does not read $(NETLIST_READ)"; exit 1; }
+	@echo "NETLIST PASS: Yosys reads $(NETLIST_READ)"
+
+netlist-read-case:
+	@$(CHECK_EXPECT_FAILURE); expect_failure name_clash.sed '^NETLIST FAIL' \
+	    $(MAKE) --no-print-directory netlist-read NETLIST_EDIT=tests/cases/name_clash.sed CHECK_OUT=$(CHECK_OUT)/cases/netlist

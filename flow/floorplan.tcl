@@ -160,7 +160,8 @@ scan_swap
 # The timing model writer leaves out a cell's output-to-output arc (FAx1 and
 # HAxp5, CON to SN), so a port path through one is missing from the block's
 # timing views. Adders in the logic between a port and its first or last
-# register are split into plain gates.
+# register are split into plain gates. Nets and cells share one name space
+# in the written netlist, so the new nets get names of their own.
 proc port_cone_cells {} {
     set cells {}
     set seen {}
@@ -220,12 +221,12 @@ foreach inst [port_cone_cells] {
     }
     if {$kind eq "FAx1"} {
         if {[dict exists $nets CON]} {
-            set majority [odb::dbNet_create $block ${name}_majority]
+            set majority [odb::dbNet_create $block ${name}_majority_net]
             add_gate ${name}_majority MAJx2_ASAP7_75t_$vt [dict create A [dict get $nets A] B [dict get $nets B] C [dict get $nets CI] Y $majority]
             add_gate ${name}_carry INVx1_ASAP7_75t_$vt [dict create A $majority Y [dict get $nets CON]]
         }
         if {[dict exists $nets SN]} {
-            set half [odb::dbNet_create $block ${name}_half]
+            set half [odb::dbNet_create $block ${name}_half_net]
             add_gate ${name}_half XOR2x2_ASAP7_75t_$vt [dict create A [dict get $nets A] B [dict get $nets B] Y $half]
             add_gate ${name}_sum XNOR2x2_ASAP7_75t_$vt [dict create A $half B [dict get $nets CI] Y [dict get $nets SN]]
         }
