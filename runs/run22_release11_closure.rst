@@ -8,6 +8,15 @@ snapshots held in read contexts 32 to 63) and the release 1.1 flow (commit
 the closure run, not the release run: the whole sign-off command has not run
 on it.
 
+The sign-off checks that read the final netlist through Yosys (``equiv``,
+``rtl``, ``structure``, ``crossings`` and ``gatesim`` on the final netlist)
+could not read run 22's netlist: the adders split off the port paths had a
+net and a cell of one name (``_111635__half``), which the router and the
+equivalence checker accept. The nets were renamed (fe95258), and CI and the
+own checks now read the written netlist with Yosys (``make netlist-read``,
+with a planted name clash that fails it). The layout was built again from
+the renamed netlist: every stage figure and the cell area came out as below.
+
 Synthesis
 ---------
 
@@ -89,6 +98,15 @@ sign-off ``slack`` and         pass (42 and 13 items, ``--only`` in a folder of 
                                scan enable pin (est.: SRAM views typical only)
 ``make check-liberty``         passes at SS, TT and FF; largest difference 2.1 ps
                                (SS clock to output), against run 20's 7.6 ps miss
+sign-off ``bench``, ``size``,   pass, each with ``--only`` in a folder of its own,
+``structure``, ``equiv``,      on the renamed netlist's layout: equivalence of
+``crossings``, ``gatesim``,    the final netlist proved, registers matched to
+``rtl``, ``lvs``,              the RTL (``rtl`` 7 of 7), crossings 5 of 5,
+``placement``, ``grid``,       gate-level runs 24 of 24, LVS 7 of 7 (traced, the
+``macros``, ``goals``          kit has no LVS deck), goals 15 of 15 with
+                               ``cell_area_um2`` = 25,775 and die 64,843 um2
+                               (goals on the layout before the rename, whose
+                               cells and places are the same)
 ``make lockstep-separation``   passes: gap 12.04 um, no cell of one copy drives
                                the other
 ``make scan-sim``              all 16 chains shift as restitched
@@ -98,10 +116,11 @@ sign-off ``slack`` and         pass (42 and 13 items, ``--only`` in a folder of 
                                11.9 ps, 4.8 ps apart (27 ps allowed)
 =============================  =====================================================
 
-Not run on run 22: the whole sign-off command (DRC, LVS, routing, IR,
-power, gate-level runs, equivalence of the final netlist, crossings and the
-constraint audits) and the own checks not listed above. These belong to the
-release run.
+Not run on run 22: the sign-off checks ``drc``, ``routing``, ``power``,
+``ir``, ``corners``, ``parasitics`` as a check, ``clocks``, ``sdc``,
+``constrained``, ``exceptions``, ``rebuilt``, ``faults`` and ``record``, and
+the own checks not listed above. These belong to the release run. The DRC deck has not yet seen the HB delay cells,
+which the kit's flow leaves out.
 
 Global route overflow
 ---------------------
