@@ -108,3 +108,40 @@ context-pressure:
 	    echo "$$run: $$result"; grep '^EVENTS sched' $$log | sed 's/^/    /'; \
 	    [ "$$result" = "BENCH PASS" ] && ! grep -q 'Assertion failed' $$log || exit 1; \
 	done
+
+# READ RATE BESIDE PARTIAL WRITES
+# AXI reads to distinct lines offered in every cycle beside partial lines
+# offered every four cycles, at round trips of 120, 130 and 160 cycles. Two
+# more runs offer partial lines a little below the tracker's rate, so that the
+# write address is not always valid and the direction balance leaves reads
+# alone. Each run is ROUND_TRIP:PARTIAL_GAP. The bench fails when the read rate
+# leaves the range that the arbiter and the read contexts allow, or the
+# partial lines fall behind. Release 1.0's RTL is measured with
+# READ_PARTIAL_RTL set to its rtl folder and READ_PARTIAL_CONTEXTS=0, because
+# its tracker holds no read context.
+READ_PARTIAL_RUNS ?= 120:4 130:4 160:4 130:5 160:6
+READ_PARTIAL_RTL ?= rtl
+READ_PARTIAL_CONTEXTS ?= 32
+READ_PARTIAL_OUT ?= build/read_beside_partial
+.PHONY: read-beside-partial
+read-beside-partial:
+	mkdir -p $(READ_PARTIAL_OUT)
+	python3 -c "import json; d = json.load(open('design.json')); \
+	    models = ['models/ICGx1_ASAP7_75t_R.v', 'models/fakeram7_64x21.v', 'models/fakeram7_64x256.v', \
+	              'models/fakeram7_64x28.v', 'models/fakeram_256x64.v', 'models/fakeregfile_128x64.v']; \
+	    rtl = [f.replace('rtl/', '$(READ_PARTIAL_RTL)/', 1) for f in d['files']]; \
+	    print('\n'.join(models + rtl + [f for f in d['bench']['files'] if not f.endswith('chambal_iecc_tb.sv')] + ['tests/read_beside_partial_tb.sv']))" \
+	    > $(READ_PARTIAL_OUT)/files.f
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	    -j 2 --Mdir $(READ_PARTIAL_OUT)/obj --top-module read_beside_partial_tb -o bench -f $(READ_PARTIAL_OUT)/files.f \
+	    > $(READ_PARTIAL_OUT)/build.log 2>&1 || { tail -20 $(READ_PARTIAL_OUT)/build.log; exit 1; }
+	@status=0; for run in $(READ_PARTIAL_RUNS); do \
+	    trip=$${run%%:*}; gap=$${run#*:}; log=$(READ_PARTIAL_OUT)/run_$${trip}_$$gap.log; \
+	    $(READ_PARTIAL_OUT)/obj/bench +round_trip=$$trip +partial_gap=$$gap \
+	        +tracker_contexts=$(READ_PARTIAL_CONTEXTS) +period_ns=0.909 > $$log 2>&1; \
+	    result=$$(grep '^READ BESIDE PARTIAL' $$log | tail -n 1); \
+	    echo "$$run: $${result:-no result}"; \
+	    grep '^FIGURE\|^bound\|^east\|^AXI\|BENCH FAIL\|Assertion failed' $$log | sed 's/^/    /'; \
+	    [ "$$result" = "READ BESIDE PARTIAL PASS" ] && ! grep -q 'Assertion failed' $$log || status=1; \
+	done; exit $$status
