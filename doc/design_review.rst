@@ -409,9 +409,18 @@ catch it.
        (64 - k) / (R + 3) lines per cycle with k entries allocated and
        round trip R. At R = 120 the arbiter's share (0.25 lines per cycle)
        stays the limit, and beyond about 122 cycles the contexts are.
-     - derived, not measured; the locked bench has no run that mixes reads
-       with a steady partial stream
-     - open
+     - ``make read-beside-partial``, a bench of its own that offers AXI
+       reads in every cycle beside partial lines every 4, 5 or 6 cycles at
+       round trips of 120, 130 and 160 cycles, run on release 1.1 and on
+       release 1.0's RTL. At 120 cycles both read 0.250 lines per cycle
+       beside partial lines every 4 cycles. With partial lines every 4
+       cycles at 130 and 160, both releases read at the partial rate, held
+       by the front end's address queue (0.235 and 0.193 on 1.1, 0.241 and
+       0.195 on 1.0). With partial lines every 5 cycles at 130 and every 6
+       at 160, the context bound holds within 1.2%: 0.270 and 0.219 on 1.1,
+       against 0.300 and 0.333 on 1.0.
+     - measured; release 1.1 reads 10% and 34% slower than release 1.0
+       in those two runs, a cost beyond the 120-cycle round trip (open)
    * - F4
      - low
      - An AXI read that is ready in the tracker's capture cycle was not

@@ -816,6 +816,19 @@ to 32 / (*R* + 8) per cycle, and the contexts become the limit with
 allow 0.27), against 64 / (*R* + 3) in release 1.0. The workload, stream and latency runs
 have no partial writes, so their allocation is bit for bit as in release 1.0.
 
+``make read-beside-partial`` measures these rates with reads offered in
+every cycle. At the 120-cycle round trip both releases read 0.250 lines per
+cycle beside a partial line every four cycles. Beyond it the derivation is
+only half right. With partial lines offered every four cycles the tracker
+cannot keep up, and the front end's address queue fills with write
+addresses, so reads follow the partial rate in both releases (0.235 lines
+per cycle on 1.1 and 0.241 on 1.0 at *R* = 130), and the contexts never bind.
+With partial lines offered a little below the tracker's rate (every five
+cycles at *R* = 130, every six at 160) the contexts bind as derived, within
+1.2%, and release 1.1 reads 0.270 and 0.219 lines per cycle against 0.300
+and 0.333 on release 1.0. An entry turns over in about *R* + 6 cycles on
+release 1.1 and *R* + 4 on release 1.0, not *R* + 8.
+
 Failed reads, repeats and flush
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

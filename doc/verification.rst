@@ -378,6 +378,18 @@ with reserved contexts. The bench fails when the capture is lost beside a
 grant, when a capture without the word writes its row, when the check
 inputs ignore the bank output, or when old beats hold a failed read.
 
+``make read-beside-partial`` (``tests/read_beside_partial_tb.sv``) drives
+the top level with a driver of its own and the scheduler model of the
+locked testbench. It offers AXI reads to distinct warm lines in every cycle
+beside one partial line every four to six cycles, at round trips of 120,
+130 and 160 cycles, and checks read data, write responses and the check
+bytes after a flush. It fails when the read rate leaves 95% to 101% of the
+smaller of the arbiter's and the contexts' bounds (Chambal-IECC
+microarchitecture, section Release 1.1), or when partial lines fall more
+than 5% behind their rate. Run with the contexts of release 1.0
+(``READ_PARTIAL_CONTEXTS=0``) on release 1.1's RTL it fails four of its five
+runs, and release 1.0's RTL fails it in the other direction.
+
 Four-state check
 ----------------
 
