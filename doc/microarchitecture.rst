@@ -892,11 +892,11 @@ Synthesis (``make synth``) of the RTL at commit adb6011 against release
 =====================  =========  =========  ==============  ================
 Build                  Cells      Flops      Area (um2)      Estimate slack
 =====================  =========  =========  ==============  ================
-release 1.0            128,305    40,552     30,984          -40 ps
-release 1.1            124,394    38,249     30,071          -35 ps
+release 1.0            128,325    40,552     30,984          -40 ps
+release 1.1            124,414    38,249     30,071          -35 ps
 =====================  =========  =========  ==============  ================
 
-The cell counts leave out the 20 SRAMs, and the areas include them. 3,911
+The cell counts and the areas include the 20 SRAMs. 3,911
 cells, 2,303 flops and 913 um2 of synthesis area go, in line with the
 study's 2,304 flops and about 920 um2 after layout. The number of clock gates
 stays at 209, since the 32 gates of the tracker's check words come back as

@@ -16,8 +16,8 @@ Stages
 =================  ========  ========  =======  ========================================
 Stage              WNS ps    TNS ps    hold ps  Note
 =================  ========  ========  =======  ========================================
-synthesis          -40.0               +1.1     layout estimate; 128,305 cells
-                                                and 20 SRAMs, 40,552 registers
+synthesis          -40.0               +1.1     layout estimate; 128,325 cells,
+                                                20 of them SRAMs; 40,552 registers
 floorplan          -109.0    -9,781    +10.2    53.1% starting utilization
 global placement   -180.3    -15,209   -5.2
 placement          +28.4     0         +25.4

@@ -20,8 +20,8 @@ Stages
 =================  ========  ========  =======  ========================================
 Stage              WNS ps    TNS ps    hold ps  Note
 =================  ========  ========  =======  ========================================
-synthesis          -40.0               +1.1     layout estimate; 128,305 cells
-                                                and 20 SRAMs, 40,552 registers
+synthesis          -40.0               +1.1     layout estimate; 128,325 cells,
+                                                20 of them SRAMs; 40,552 registers
 placement          +28.4     0         +25.4
 clock tree         -83.5     -1,587    -41.3
 repair             +32.5     0         -40.4

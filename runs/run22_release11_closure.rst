@@ -23,7 +23,7 @@ Synthesis
 =======================  ===========================  ===========================
 Figure                   Release 1.0 (run 20)         Release 1.1 (run 22)
 =======================  ===========================  ===========================
-cells                    128,305 and 20 SRAMs         124,394 and 20 SRAMs
+cells, with 20 SRAMs     128,325                      124,414
 flip-flops               40,552                       38,249
 cell area of synthesis   21,369 um2                   20,455 um2
 estimate slack           -40.0 ps                     -35.0 ps
