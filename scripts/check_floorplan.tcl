@@ -187,7 +187,7 @@ proc scan_loads {net} {
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SI"} { lappend found $inst }
-            if {$pin eq "A" && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+            if {$pin eq "A" && [regexp {^(BUF|INV|CKINV|HB[0-9])} [[$inst getMaster] getName]]} {
                 lappend nets [[$inst findITerm Y] getNet]
             }
         }
