@@ -356,6 +356,17 @@ register stuck at 1. Every use of that register is qualified by ``rd_valid``,
 so a load in an idle cycle changes nothing that is read, and no bench can
 catch it.
 
+Run 23, the release run of release 1.1 (``make signoff`` on a clean checkout
+of b8c99eb), gave SIGNOFF PASS on this design with the bench figures of
+release 1.0 (35.204 GB/s read and write, 3.875 and 4.361 cycles per partial
+line, six cycles of read latency, four cycles to the lockstep report, 27.478
+and 27.577 GB/s cold streams), coverage of 99.5% of lines and 98.9% of
+branches, and 28 of 30 drawn and 16 of 20 control mutants caught. The tests
+named below ran in that release run where they are bench runs, coverage or
+mutant runs of the sign-off command; ``make read-context``,
+``make context-pressure`` and ``make read-beside-partial`` are not part of it
+and were run on the same RTL before it.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 32 28 18 8

@@ -257,3 +257,12 @@ flow changes that carry over to the next block:
   at 53%. The lockstep regions start 8.1 um above the south macro row and are
   filled to 0.50, and global placement keeps the cells under the first merge
   memory's south edge at 0.4, for the routes that turn there.
+* **Own checks that trace scan chains.** Hold repair puts HB delay cells on
+  scan paths, and the floorplan check's chain tracer, which followed only
+  buffers and inverters, failed the release run's layout (run 23) with
+  35,434 faults while the scan shift simulation of the same netlist passed.
+  The tracer now follows HB cells too (commit 0147edb). A check that traces
+  through cells must follow every cell class that the flow may insert.
+
+The release run of release 1.1, run 23 (``runs/run23_release11.rst``), built
+commit b8c99eb and gave SIGNOFF PASS.

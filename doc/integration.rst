@@ -9,14 +9,16 @@ chip team needs to place, connect, time, power, test and analyse the block.
 Port behaviour and registers are in *Chambal-IECC interface*, the plan in
 *Chambal-IECC specification*.
 
-The figures come from run 20, the release run: ``make signoff`` on a clean
-checkout, which built the layout, the views and the whole sign-off run. Its
-layout equals that of run 19 (run 18, the closure run on the final RTL, with
-one more ECO step that repairs the scan enable's tree), so figures measured
-on runs 18 and 19 hold for it, and are marked with their run where they were
-not measured again. The ``make`` target named with each figure writes it
-again. Figures that rest on the SRAMs' typical-only views are estimates (see
-Estimates).
+The figures are those of release 1.1 and come from run 23, its release run:
+``make signoff`` on a clean checkout, which built the layout, the views and
+the whole sign-off run. Run 23 built the inputs of run 22, the closure run
+of release 1.1, and repeated every one of its stage figures, so figures
+measured on run 22 are marked with that run where they were not measured
+again. The ``make`` target named
+with each figure writes it again. Figures that rest on the SRAMs'
+typical-only views are estimates (see Estimates). Release 1.0 (run 20) had
+the same ports, function, pins by edge, clocks, test and safety behaviour on
+a larger outline.
 
 Views
 -----
@@ -61,7 +63,7 @@ timing of the layout at the same corner (see Timing).
 Outline and pins
 ----------------
 
-The block is 363.096 x 183.87 um. Every signal pin is on the edge
+The block is 357.912 x 181.17 um. Every signal pin is on the edge
 and layer that the floorplan gives it, on M4 at the west and east edges and
 on M5 at the north and south edges. ``make check-lef`` loads the LEF with the
 kit's technology LEF in a fresh session, checks this, and prints where each
@@ -70,16 +72,16 @@ group lies along its edge.
 ==============  =====  ======  =====  ============================  ==============================
 Group           Pins   Edge    Layer  Span along the edge (um)      Note
 ==============  =====  ======  =====  ============================  ==============================
-``axi_*``       763    west    M4     26.51 to 169.36               NoC AXI4 slave
-``sch_*``       671    east    M4     39.08 to 181.55               scheduler links
-``apb_*``       92     north   M5     293.96 to 306.83              between the north SRAMs
-``fault_*``     5      north   M5     292.24 to 295.60              at the west end of the APB pins
-``clk``         1      south   M5     175.79                        in the middle of the south row
-``rst_n``       1      south   M5     175.88                        as ``clk``
-``scan_en``     1      south   M5     167.92                        as ``clk``
-``scan_mode``   1      south   M5     175.60                        as ``clk``
-``scan_in``     16     south   M5     168.01 to 175.50              as ``clk``
-``scan_out``    16     south   M5     313.74 to 315.28              east of the south SRAM row
+``axi_*``       763    west    M4     38.41 to 167.72               NoC AXI4 slave
+``sch_*``       671    east    M4     37.26 to 178.19               scheduler links
+``apb_*``       92     north   M5     279.66 to 288.88              between the north SRAMs
+``fault_*``     5      north   M5     280.52 to 282.06              among the APB pins
+``clk``         1      south   M5     173.20                        in the middle of the south row
+``rst_n``       1      south   M5     173.29                        as ``clk``
+``scan_en``     1      south   M5     165.32                        as ``clk``
+``scan_mode``   1      south   M5     173.00                        as ``clk``
+``scan_in``     16     south   M5     165.42 to 172.91              as ``clk``
+``scan_out``    16     south   M5     311.15 to 312.59              east of the south SRAM row
 ==============  =====  ======  =====  ============================  ==============================
 
 The LEF blocks M1 to M9 over the whole outline, so no wire of the level
@@ -125,37 +127,33 @@ layout in parentheses.
 ================  ========================  ==============  ==============  ==============
 Interface         Figure                    SS              TT              FF
 ================  ========================  ==============  ==============  ==============
-west AXI          setup                     57.3 (+4.1)     14.5 (+2.0)     4.3 (+1.4)
-                  hold                      296.1 (+0.0)    221.1 (-0.0)    182.8 (-0.0)
-                  clock to output, max      724.4 (-1.1)    534.7 (+0.8)    426.2 (-0.4)
-                  clock to output, min      469.3 (-2.3)    341.3 (-1.5)    267.3 (-1.3)
-east scheduler    setup                     57.2 (+0.6)     27.1 (+0.4)     16.5 (+0.2)
-                  hold                      301.2 (-0.0)    225.9 (+0.0)    182.2 (+0.0)
-                  clock to output, max      783.5 (-2.1)    556.0 (+0.9)    425.4 (-0.8)
-                  clock to output, min      514.6 (-1.3)    367.9 (-1.0)    282.0 (-0.8)
-north APB         setup                     828.1 (+0.0)    537.9 (+0.0)    374.2 (+0.0)
-                  hold                      -93.9 (-7.6)    -46.9 (-4.8)    -22.1 (-2.0)
-                  clock to output, max      841.1 (+0.7)    581.9 (+0.9)    434.5 (+0.4)
-                  clock to output, min      479.4 (-0.8)    369.4 (-0.5)    307.0 (-0.4)
-north fault       clock to output, max      778.9 (+0.6)    592.7 (+1.0)    489.5 (+0.4)
-                  clock to output, min      628.9 (-0.5)    465.1 (-0.2)    368.8 (-0.3)
-south test        setup                     42.6 (+0.0)     -14.0 (+0.0)    -41.8 (-0.0)
-                  hold                      275.0 (+0.0)    212.9 (+0.0)    177.6 (-0.0)
-                  clock to output, max      804.7 (+0.6)    627.9 (+0.9)    522.7 (+0.4)
-                  clock to output, min      496.4 (-0.7)    379.5 (-0.5)    310.0 (-0.3)
+west AXI          setup                     43.9 (+0.1)     4.9 (+0.0)      17.0 (+0.0)
+                  hold                      289.7 (-0.0)    222.5 (+0.0)    181.9 (-0.0)
+                  clock to output, max      791.2 (-1.5)    585.4 (-1.1)    465.4 (-1.1)
+                  clock to output, min      478.7 (-1.8)    350.3 (-1.4)    276.6 (-1.0)
+east scheduler    setup                     60.2 (+0.2)     38.0 (+0.1)     35.1 (+0.1)
+                  hold                      286.4 (+0.0)    220.7 (+0.0)    182.8 (+0.0)
+                  clock to output, max      837.3 (-1.8)    631.9 (-1.1)    515.5 (-1.1)
+                  clock to output, min      472.7 (-2.1)    344.9 (-1.8)    272.0 (-1.2)
+north APB         setup                     632.2 (+0.3)    411.5 (+0.2)    286.8 (+0.1)
+                  hold                      117.7 (-0.0)    99.6 (-0.0)     86.6 (+0.0)
+                  clock to output, max      620.1 (-0.9)    432.4 (-0.3)    323.3 (+0.2)
+                  clock to output, min      417.6 (-0.7)    301.3 (-0.4)    234.5 (-0.4)
+north fault       clock to output, max      718.2 (-0.6)    520.3 (+0.4)    406.1 (-0.2)
+                  clock to output, min      572.6 (-0.4)    419.1 (-0.4)    328.7 (-0.4)
+south test        setup                     -60.6 (+0.0)    -78.9 (+0.0)    -84.0 (+0.0)
+                  hold                      269.2 (-0.0)    212.5 (-0.0)    181.4 (+0.0)
+                  clock to output, max      823.3 (+0.7)    607.3 (+1.0)    502.8 (+0.5)
+                  clock to output, min      370.3 (-0.7)    283.7 (-0.5)    233.0 (-0.4)
 ================  ========================  ==============  ==============  ==============
 
-One port misses the 5 ps at SS: the hold of ``apb_pwdata[25]`` is
--240.4 ps in the model against -232.9 ps on the layout, so the model asks
-for 7.6 ps less hold there than the layout needs. Every other port of every
-corner is within the 5 ps. On the layout the two shortest paths from that
-port (232.9 and 233.0 ps of hold slack, run 20 at SS) pass through the
-output-to-output arc of a full adder (``FAx1``, ``CON`` to ``SN``) in the
-parity tree of the APB write request; the next paths (240.45 ps rising,
-241.71 ps falling) equal the model's table at zero slew, so the model
-writer leaves paths through that arc out. The same port gives the largest
-hold differences at TT (4.8 ps) and FF (2.0 ps). Time the hold of
-``apb_pwdata[25]`` at the level above with 8 ps more margin at SS.
+Every port of every corner is within the 5 ps (run 23). Release 1.0's model
+asked 7.6 ps less hold than its layout needed on ``apb_pwdata[25]`` at SS,
+because the model writer leaves out paths through the output-to-output arc
+of a full adder (``FAx1``) on that port's parity tree. From release 1.1 on,
+the adders on paths from and to ports are split into plain gates, so no
+such arc lies on a port path, and the 8 ps of extra hold margin that release
+1.0 asked for is not needed.
 
 The figures count from the clock edge at the block's pin, so they hold the
 block's insertion delay. The models give it as the clock tree path of each
@@ -164,13 +162,17 @@ clock pin (without derate):
 ============  ==================  ==================  ==================
 Clock         SS (ps)             TT (ps)             FF (ps)
 ============  ==================  ==================  ==================
-``clk``       279 to 402          211 to 308          171 to 255
-``apb_pclk``  192 to 198          149 to 154          124 to 129
+``clk``       333 to 414          250 to 314          203 to 257
+``apb_pclk``  189 to 199          146 to 152          120 to 126
 ============  ==================  ==================  ==================
+
+The figures are the rising edge's minimum and maximum clock tree paths at
+zero input slew in the views of run 23; at 20 ps of input slew each is 4 to
+6 ps later.
 
 The port budgets count from the mean arrival at the block's registers, so
 the level above balances its registers at the block's ports to this delay.
-The AXI inputs, for example, must hold 296 ps after the edge at the block's
+The AXI inputs, for example, must hold 290 ps after the edge at the block's
 pin at SS, which a tree balanced so gives them.
 
 The models leave out the exceptions that name an end point. In the
@@ -208,7 +210,7 @@ direction; response data and error                   after the synchronized requ
 
 The paths between the two clocks are bounded by one core period (0.909 ns)
 as a datapath-only maximum delay, and each reset input by one period of its
-own domain. Every crossing passed the sign-off crossing check of run 20.
+own domain. Every crossing passed the sign-off crossing check of run 23.
 
 What each reset alone does:
 
@@ -257,7 +259,7 @@ Power
 
 The block has one supply, VDD and VSS (0.63 V at SS). Its supply pins are
 the M9 straps of its own grid, 1.6 um wide and 10.8 um apart on each net:
-32 VDD straps from x = 14.76 um and 33 VSS straps from x = 9.36 um, their
+32 VDD straps from x = 14.76 um and 32 VSS straps from x = 9.36 um, their
 left edges on a 10.8 um step, from y = 2.15 um to the top of the core
 (``make check-lef``). The grid, from ``flow/settings/floorplan.tcl``:
 
@@ -281,14 +283,14 @@ budget.
 =================================  ================================  ===============================
 Figure                             Value                             Run
 =================================  ================================  ===============================
-power on the workload              129.3 mW (est.)                   run 20 sign-off ``power``, sum
+power on the workload              130.4 mW (est.)                   run 23 sign-off ``power``, sum
                                                                      of its per-instance figures
-of which the 20 SRAMs              67.8 mW (est.)                    run 20 sign-off ``power``
-power fed to the drop analysis     167 mW (est.)                     run 20 sign-off ``ir``, equal to
-                                                                     the ``power_mw`` figure (167.27)
-static drop, VDD                   1.28% (est.)                      run 20 sign-off ``ir``
-static drop, VSS                   1.42% (est.)                      run 20 sign-off ``ir``
-share of the 3% limit              47% (est.)                        run 20
+of which the 20 SRAMs              67.8 mW (est.)                    run 23 sign-off ``power``
+power fed to the drop analysis     168 mW (est.)                     run 23 sign-off ``ir``, equal to
+                                                                     the ``power_mw`` figure (168.36)
+static drop, VDD                   1.47% (est.)                      run 23 sign-off ``ir``
+static drop, VSS                   1.47% (est.)                      run 23 sign-off ``ir``
+share of the 3% limit              49% (est.)                        run 23
 =================================  ================================  ===============================
 
 The drop analysis feeds each rail over all of its M9 pin shapes, so the
@@ -308,13 +310,17 @@ gates take their test enable from ``scan_en``.
 =====  ============  ==========  ===========  =================================
 Chain  Clock         Flip-flops  Output       Ports
 =====  ============  ==========  ===========  =================================
-0-14   ``clk``       2,697 each  inverted     ``scan_in[k]`` to ``scan_out[k]``
+0-2    ``clk``       2,544 each  plain        ``scan_in[k]`` to ``scan_out[k]``
+3      ``clk``       2,544       inverted     as above
+4-13   ``clk``       2,544 each  plain        as above
+14     ``clk``       2,536       plain        as above
 15     ``apb_pclk``  91          inverted     as above
 =====  ============  ==========  ===========  =================================
 
-Each scan flop passes its inverted output on, so a chain of odd length hands
-out its input inverted. The lengths and polarities are those of run 20's
-netlist in ``make scan-sim``, which shifts every chain of a netlist with the
+Each scan flop passes its inverted output on, and the chain links may hold
+inverters, so a chain hands out its input plain or inverted as the table
+gives. The lengths and polarities are those of run 23's netlist in ``make
+scan-sim``, which shifts every chain of a netlist with the
 kit's cell models.
 
 In shift, ``scan_en`` and ``scan_mode`` are held high, both clocks run at
@@ -363,11 +369,11 @@ join or cross them on a final DEF.
 =========================  ========================================================
 Item                       Value
 =========================  ========================================================
-``u_check`` region         (52.43, 46.17) to (86.78, 181.44) um, 15,883 cells with
-                           ``u_compare``, density 0.59
-``u_main`` region          (98.82, 46.17) to (118.85, 181.44) um, 7,707 cells,
-                           density 0.40
-gap                        12.04 um (x = 86.78 to 98.82 um), free of logic cells;
+``u_check`` region         (51.68, 54.27) to (94.07, 178.74) um, 16,425 cells with
+                           ``u_compare``, density 0.52
+``u_main`` region          (106.11, 54.27) to (126.14, 178.74) um, 8,682 cells,
+                           density 0.46
+gap                        12.04 um (x = 94.07 to 106.11 um), free of logic cells;
                            the specification asks for 10 um
 =========================  ========================================================
 
@@ -375,19 +381,20 @@ gap                        12.04 um (x = 86.78 to 98.82 um), free of logic cells
 Kind        Nets joining     Nets across   Note
             both regions     the gap
 ==========  ===============  ============  ==================================================
-clock       6                22            one branch of the ``clk`` tree and five leaf
-                                           nets reach both copies
-reset       7                26            the core reset synchronizer's output tree
-scan        13               200           the scan enable tree and chain links
-data        2,256            3,438         the checker's delayed inputs and the compare
-supply      VDD, VSS                       every row's M1 and M2 rails (252 of VDD and 251
-                                           of VSS on each layer), 17 M6 and 33 M8 straps of
-                                           each net cross the gap, and M5, M7 and M9 straps
-                                           run inside it
+clock       0                43            no clock net reaches both copies; the copies
+                                           share the ``clk`` tree above their leaf nets
+reset       1                37            the core reset synchronizer's output tree
+scan        14               107           the scan enable tree and chain links
+data        2,154            3,869         the checker's delayed inputs and the compare
+supply      VDD, VSS                       every row's M1 and M2 rails (247 of VDD and 246
+                                           of VSS on each layer), 16 M6 and 32 M8 straps of
+                                           VDD and 17 and 33 of VSS cross the gap, and M5,
+                                           M7 and M9 straps run inside it
 ==========  ===============  ============  ==================================================
 
 
-The copies share one clock tree, down to five leaf buffers, one reset
+The figures are those of run 23 (``make lockstep-separation``). The copies
+share one clock tree above their leaf nets, one reset
 synchronizer, the scan enable tree and the supply grid. A fault in one of
 these reaches both copies at once and may not be seen by the comparator, so
 the dependent-failure analysis covers them at the level above: the clock and
@@ -416,7 +423,7 @@ them is an estimate:
   under a 10% derate (the ports themselves never reach an SRAM without a
   flip-flop),
 * the block's power and static drop, with the SRAMs at their typical figures
-  (about 3.1 mW each in run 20's sign-off power run, 6.1 mW for a register
+  (about 3.1 mW each in the sign-off power runs of runs 20 and 23, 6.1 mW for a register
   file),
 * the timing models' figures inside the block that include SRAM paths, such
   as the minimum period.

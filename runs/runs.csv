@@ -21,3 +21,4 @@ run,record,stage reached,WNS ps,TNS ps,hold ps,overflow edges,DRC markers,cell a
 20,run20_release.rst,GDS and whole sign-off run (release),6.4,0.0,10.2,379,0,28174,128325,40552,"clean checkout of aa5126a, make signoff: SIGNOFF PASS (28 passed) in 3 h 29 min; own checks miss correlation-rc (54.6%) and check-liberty (SS, 7.6 ps on one port)"
 21,run21_area_flow.rst,final layout (STAGE_MARGINS=report),7.0,0.0,6.2,85,0,26888,128325,40552,"release 1.0 RTL with the 1.1 flow changes (scan enable leaves, chains by clock leaf, own inputs for each lockstep copy, adders off port paths); hold and global route missed their margins (-1.4, -33.5 ps); sign-off slack and electrical: setup +17.2 ps, hold +4.9 ps"
 22,run22_release11_closure.rst,final layout,11.8,0.0,10.1,287,0,25775,124414,38249,"release 1.1 RTL (snapshots in read contexts) on the re-derived outline (die 64,843 um2), HB cells for hold; every stage margin met; check-liberty passes at SS, TT and FF; correlation-rc 59.9%"
+23,run23_release11.rst,GDS and whole sign-off run (release),11.8,0.0,10.1,287,0,25775,124414,38249,"clean checkout of b8c99eb, make signoff: SIGNOFF PASS (28 passed) in 4 h 13 min, stage figures of run 22; own checks miss correlation-rc (59.9%) and, until its chain tracer followed HB delay cells (0147edb), check_floorplan"
