@@ -64,7 +64,7 @@ $(STAMPS)/synth: $(TECH) FORCE
 	$(call stamp,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/synth_slack.tcl flow/synth_check.tcl flow/settings/synth.tcl $(COMMON),$(SYNTHESIS))
 
 $(STAMPS)/floorplan: $(SYNTH) FORCE
-	$(call stamp,$(SYNTH) flow/floorplan.tcl flow/settings/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(COMMON),$(LAYOUT))
+	$(call stamp,$(SYNTH) flow/floorplan.tcl flow/settings/floorplan.tcl flow/utilization.tcl flow/pdn.tcl flow/scan.tcl $(COMMON),$(LAYOUT))
 
 $(STAMPS)/global_place: $(FLOORPLAN) FORCE
 	$(call stamp,$(FLOORPLAN) flow/global_place.tcl flow/settings/global_place.tcl flow/scan.tcl flow/regions.tcl flow/checks.tcl $(LAYOUT_HOOKS) $(COMMON),$(LAYOUT))
@@ -302,6 +302,7 @@ early: $(PLACE)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place/4_place.def
 
 check-floorplan: $(PLACE)
+	CHECK_NETLIST=$(SYNTH) $(OPENROAD) scripts/check_start_utilization.tcl
 	$(OPENROAD) scripts/check_floorplan.tcl
 	$(OPENROAD) scripts/check_lockstep.tcl
 	$(OPENROAD) scripts/check_slvt.tcl
@@ -332,6 +333,8 @@ check-cases: $(PLACE) netlist-read-case
 	    expect_failure $$case '^CHECK' CHECK_EDIT=tests/cases/$$case $(LAYOUT) flow/check_case.tcl; done; \
 	for case in $(FLOORPLAN_CASES); do \
 	    expect_failure $$case '^FLOORPLAN FAIL' CHECK_EDIT=tests/cases/$$case $(OPENROAD) scripts/check_floorplan.tcl; done; \
+	expect_failure outline_widened.tcl '^FLOORPLAN FAIL: starting utilization' CHECK_NETLIST=$(SYNTH) \
+	    CHECK_EDIT=tests/cases/outline_widened.tcl $(OPENROAD) scripts/check_start_utilization.tcl; \
 	for case in $(LOCKSTEP_CASES); do \
 	    expect_failure $$case '^LOCKSTEP FAIL' CHECK_EDIT=tests/cases/$$case $(OPENROAD) scripts/check_lockstep.tcl; done; \
 	for case in $(SLVT_CASES); do \

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/settings/floorplan.tcl
 source flow/scan.tcl
+source flow/utilization.tcl
 
 read_physical
 read_timing
@@ -14,24 +15,11 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {round($value * $::dbu)} }
 
 # SIZE
-# The outline is fixed. The starting utilization counts the cells with their
-# scan flops and the macros.
-set cell_area 0.0
-set macro_area 0.0
-set scan_growth 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-        continue
-    }
-    set cell_area [expr {$cell_area + $area}]
-    if {[dict exists $tech_scan_pairs [$master getName]]} {
-        set twin [[ord::get_db] findMaster [dict get $tech_scan_pairs [$master getName]]]
-        set scan_growth [expr {$scan_growth + ([$twin getWidth] - [$master getWidth]) * double([$master getHeight]) / $dbu / $dbu}]
-    }
-}
+# The outline is fixed, and the stage stops when the netlist no longer fits it
+# at the starting utilization.
+lassign [start_utilization $block] line problem
+puts "FLOORPLAN $line"
+if {$problem ne ""} { error $problem }
 
 proc macros_of {master_name} {
     set found {}
@@ -70,9 +58,6 @@ foreach {name size step} [list core_width $core_width $site_width core_height $c
     if {abs($size / $step - round($size / $step)) > 1e-6} { error "$name $size is not a multiple of $step" }
 }
 if {$core_width < $south_width + 2 * $south_end_margin} { error "core narrower than the south macro row" }
-set utilization [expr {($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]
-puts [format "FLOORPLAN cells %.0f um2, scan growth %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
-          $cell_area $scan_growth $macro_area $core_width $core_height [expr {100 * $utilization}]]
 
 set margin $floorplan_core_margin
 initialize_floorplan -site $tech_site \

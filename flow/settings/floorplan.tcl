@@ -4,7 +4,8 @@
 # of 357.91 x 181.17 um (64,843 um2).
 set core_width 353.592
 set core_height 176.85
-set floorplan_utilization 0.53       ;# checked, not used for sizing
+set floorplan_utilization 0.53       ;# starting, from the synthesized netlist and its scan twins
+set floorplan_utilization_tolerance 0.01
 set floorplan_core_margin 2.16       ;# core to die, eight rows, on the M4 track grid too
 
 # MACROS

@@ -1,0 +1,2 @@
+# The settings' core grown by a tenth in width, netlist unchanged.
+set core_width [expr {$core_width * 1.1}]
