@@ -249,10 +249,13 @@ flow changes that carry over to the next block:
   output-to-output arc, so full and half adders between a port and its first
   or last register are split into plain gates after synthesis. This closed
   ``check-liberty`` at SS.
-* **HB delay cells for hold.** The kit's don't-use list bars the fractional
-  drives, the HB delay cells among them, to ease congestion. For their area
-  the HB cells give about twice a buffer's delay, so the hold stage and the
-  ECO may use them: the hold stage's added area fell from 204 to 116 um2.
+* **Hold-fix cells.** Hold repair in the hold stage, the global route and the
+  ECO adds only the set-up's hold-fix cells (``BUFx2`` and ``HB1xp67`` to
+  ``HB4xp67`` in RVT), because every other buffer and delay cell is barred
+  while it runs. The kit's don't-use list bars the HB delay cells with the
+  other fractional drives to ease congestion, but for their area they give
+  about twice a buffer's delay: with them the hold stage's added area fell
+  from 204 to 116 um2 (run 21, which still let hold repair take any flavour).
 * **Outline and regions.** The outline is derived again from the new netlist
   at 53%. The lockstep regions start 8.1 um above the south macro row and are
   filled to 0.50, and global placement keeps the cells under the first merge

@@ -22,12 +22,22 @@ proc read_timing {{corners slow}} {
     }
 }
 
-# The kit's dont-use list bars the HB delay cells, with the other fractional
-# drives, to ease congestion. For their area they give about twice a buffer's
-# delay, so hold repair may use them: on run 21's repaired database they took
-# the hold stage's added area from 204 to 116 um2.
-proc free_hold_cells {} {
-    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+# Hold repair adds only the technology set-up's hold-fix cells. The kit's
+# dont-use list bars the HB delay cells with the other fractional drives to
+# ease congestion, but for their area they give about twice a buffer's delay.
+# While the given repair runs every other buffer and delay cell is barred, and
+# the layout's own list comes back after it.
+proc with_hold_cells {args} {
+    set others {}
+    foreach cell [get_lib_cells {*/BUF* */HB*}] {
+        if {[get_name $cell] ni $::tech_hold_cells} { lappend others $cell }
+    }
+    set_dont_use $others
+    unset_dont_use [get_lib_cells [lmap name $::tech_hold_cells { string cat */ $name }]]
+    set failed [catch {uplevel 1 $args} message]
+    unset_dont_use $others
+    set_dont_use $::tech_layout_dont_use
+    if {$failed} { error $message }
 }
 
 proc set_wire_values {} {

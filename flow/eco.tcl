@@ -20,8 +20,9 @@ global_route -end_incremental
 set_case_analysis 0 [get_ports scan_en]
 
 # REPAIR ON THE ROUTED DATABASE
-free_hold_cells
-repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $tech_rcx_rules
+# The rounds repair setup too, under the same bar: the routed database meets
+# setup with margin before them, so that repair has little to do.
+with_hold_cells repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $tech_rcx_rules
 
 # The router's checker runs once more, because the last extraction dropped
 # its patches, and the routes are mended where needed.

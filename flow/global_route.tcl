@@ -16,7 +16,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+with_hold_cells repair_timing -hold -hold_margin $route_hold_margin
 adopt_region_buffers
 detailed_placement
 global_route -end_incremental

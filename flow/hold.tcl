@@ -8,8 +8,7 @@ load_checkpoint 5_2_repair -tree -corners {slow fast}
 estimate_parasitics -placement
 
 # HOLD
-free_hold_cells
-repair_timing -hold -hold_margin $hold_margin
+with_hold_cells repair_timing -hold -hold_margin $hold_margin
 adopt_region_buffers
 detailed_placement
 check_placement -verbose
