@@ -243,11 +243,12 @@ latency from the last W beat to B is free. Write responses for one AWID are
 returned in the order of their address handshakes, and responses for
 different IDs may be returned in any order. The block accepts W beats in the
 order of the AW handshakes, as AXI4 requires, and it may accept AW ahead of W
-or W ahead of AW.
+or W ahead of AW. A master must take write responses without waiting for a
+read.
 
 A W beat with a data-byte parity error is written, and in a protected region
-the 64-bit words that hold a failing byte are written with poisoned check
-bytes. In an unprotected region the beat is written as received. A beat whose
+each 64-bit word that holds a failing byte and a strobed byte is written with
+a poisoned check byte. A word with no strobe set keeps its old data, unpoisoned. In an unprotected region the beat is written as received. A beat whose
 strobe or last parity fails is written with the strobes as received. Both are
 logged as interface parity errors. The block counts beats itself, and a
 ``wlast`` that disagrees with AxLEN is logged as an unsupported burst, with no
@@ -265,21 +266,29 @@ dropped.
 
 A data word is returned corrected when its syndrome shows a single-bit error,
 which is logged as correctable. A word with an uncorrectable syndrome, or whose
-check word failed parity in the check-line cache, or whose beat arrived with a
-data-byte parity error in that word, is returned as received with its
-``axi_rpoison`` bit set and ``axi_rresp`` OKAY, and the event is logged. Words
-of an unprotected region are returned as received with no poison.
+beat arrived with a data-byte parity error in that word, is returned with its
+``axi_rpoison`` bit set and ``axi_rresp`` OKAY, and the event is logged. Its
+data is the decoder's output, corrected where the syndrome names a data bit.
+When a check word fails parity in the check-line cache, a clean line is
+fetched again from DRAM before the read is granted and the read returns good
+data. On a dirty line only the word whose check byte failed parity is
+poisoned. Both cases are logged. Words of an unprotected region are returned
+as received with no poison, also when their beat arrived with a data-byte
+parity error, which is logged.
 
 Ordering between reads and writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Requests to one line leave the request link in the order in which the block
 accepted them, so a read returns the data of every write to its line whose AW
-handshake came before the read's AR handshake and whose data had been
-accepted, and none of a write accepted after the read. For a read and a write
+handshake came before the read's AR handshake and whose data for that line
+had been accepted, and none of a write accepted after the read. For a read and a write
 to the same line whose address handshakes fall in the same cycle the order is
 free. For a read that overlaps a write whose data is still arriving the
-outcome, per line, is either the old line or the new one.
+outcome, per line, is either the old line or the new one. A read of a line
+whose older write has had its address handshake but not yet its data waits for
+that data, so a master must not hold back a write's data until a read of the
+same line returns.
 
 East port behaviour
 -------------------
@@ -288,7 +297,8 @@ Requests
 ~~~~~~~~
 
 A request is sent when ``sch_req_valid`` and ``sch_req_ready`` are both high
-at a rising edge of ``clk``. Requests are data reads and writes of the AXI
+at a rising edge of ``clk``. Once ``sch_req_valid`` is high, it and the
+request's fields stay until the handshake. Requests are data reads and writes of the AXI
 traffic, reads of old lines for partial writes, check-line fills and
 check-line write-backs, all of one line. The tag and ordering ID are opaque to
 the scheduler. The block relies on these integration rules for the scheduler:
@@ -318,16 +328,18 @@ Write data
 Every write request is followed by exactly two beats on the write data link,
 beat 0 and then beat 1 with ``sch_wd_last`` set, in the order of the write
 requests. The first beat of a write is never presented before its request has
-been sent. A check-line write-back carries the eight check words of the line
+been sent. Once ``sch_wd_valid`` is high, it and the beat stay until the
+handshake. A check-line write-back carries the eight check words of the line
 in its two beats, with all masks clear.
 
 Read data
 ~~~~~~~~~
 
 A beat is taken when ``sch_rd_valid`` and ``sch_rd_ready`` are both high. The
-block lowers ``sch_rd_ready`` only while ``axi_rready`` holds back the read
-pipeline or while the core is in reset. A beat with a data-byte parity error
-poisons the words that hold the failing bytes. A beat whose tag or beat parity
+block lowers ``sch_rd_ready`` only while its R queue is full, which only an
+``axi_rready`` stall causes (a failed read's SLVERR beats can then keep it
+full for up to the length of that burst), and while the core is in reset. In
+a protected region, a beat with a data-byte parity error poisons the words that hold the failing bytes. A beat whose tag or beat parity
 fails is used as received and logged as an interface parity error.
 
 Timing figures
@@ -360,7 +372,9 @@ Registers
 The registers are 32 bits wide and reached over APB at byte addresses in
 ``apb_paddr``. A read of an unmapped address returns zero with PSLVERR, and a
 write to it has no effect and gets PSLVERR. A write to a read-only register is
-ignored without error. Reserved bits read as zero.
+ignored without error. An access whose PCTLPAR, or on a write PWDATAPAR,
+fails ends with PSLVERR and no effect, and a read returns zero. It is logged
+only while the core runs. Reserved bits read as zero.
 
 =========  ==============  ======  ===============================================================
 Address    Name            Access  Fields
@@ -377,7 +391,8 @@ Address    Name            Access  Fields
 0x020      LOG_INFO        RO      bit 31 VALID, bit 30 REPEAT, bits 11:8 UNIT, bits 3:0 TYPE
 0x024      LOG_ADDR        RO      bits 29:0 line address of the first logged error
 0x028      LOG_DETAIL      RO      bits 7:0 syndrome, bits 10:8 word within the line
-0x02C      LOG_CLEAR       WO      writing 1 to bit 0 clears LOG_INFO, LOG_ADDR and LOG_DETAIL
+0x02C      LOG_CLEAR       WO      writing 1 to bit 0 clears LOG_INFO, LOG_ADDR and LOG_DETAIL;
+                                   reads as zero
 0x040      INJECT          RW      bit 0 ARM, bit 1 CONTINUOUS, bit 2 COPY, bits 4:3 PATH,
                                    bit 5 TWO_BITS, bits 15:8 BIT0, bits 23:16 BIT1
 0x100+16r  REGION_AXI_LO   RW      bits 31:12 AXI base bits 31:12 of entry r (0 to 7)
@@ -397,11 +412,20 @@ types only set their status bits. When several units report in one cycle, the
 lowest unit number is logged. An error in the same cycle as a LOG_CLEAR write
 becomes the new first error.
 
-LOG_ADDR holds the DRAM line address for ECC, check-line parity and poison
-events, the AXI line address (AXI address bits 35 to 6) for decode errors,
-unsupported bursts and AXI parity errors, and zero for east-link and APB
-parity errors and lockstep mismatches. LOG_DETAIL holds the syndrome and word
-of ECC events and is zero for the others. The comparator cannot tell which
+LOG_ADDR holds the DRAM address of the data line for ECC and poison events and
+for the read path's check-line parity events (a poisoned word of a dirty
+line). For the cache's check-line parity events (a refetched clean line, a
+write-back, or a tag, where it is the check line looked up in that set) it
+holds the DRAM address of the check line. It holds the AXI line address (AXI
+address bits 35 to 6) for decode errors, region-table parity errors,
+unsupported bursts and AXI parity errors. For a W beat's parity error that is
+the line that the beat writes, and for a misplaced ``wlast`` the burst's first
+line. LOG_ADDR is zero for east-link and APB parity errors and lockstep
+mismatches. LOG_DETAIL holds the syndrome and word of ECC events and of the
+read path's check-line parity events, the first poisoned word with a zero
+syndrome for poison written back (type 9), and zero for the others. Of the
+words of one beat, the lowest is logged, and a second word with the same type
+follows a cycle later as a repeat. The comparator cannot tell which
 copy is at fault, so a lockstep mismatch names no copy.
 
 ====  ================  ====  ==========================================
@@ -431,7 +455,7 @@ decode error                                        4      4
 region-table parity error                           4      6
 ECC error in a read beat                            5      2, 3
 check-line parity error                             7      5
-ECC error in a partial write's old data             8      2, 3
+ECC error in a partial write's old data             5      2, 3
 uncorrectable old word written back poisoned        8      9
 lockstep mismatch                                   9      7
 ==================================================  =====  =====
@@ -468,7 +492,7 @@ block accepts no new AXI address, and the APB access completes once the write
 has taken effect. Traffic through other entries therefore sees no lockstep
 fault. The table is stored with byte parity, and a translation that reads an
 entry with a parity error gets a decode error and logs a region-table parity
-error.
+error. DECODE and TABLE_PARITY are both set, and the log takes type 6.
 
 Fault outputs
 ~~~~~~~~~~~~~
@@ -486,8 +510,10 @@ Both resets assert asynchronously and are released through a two-flop reset
 synchronizer in their own domain. Every other register is reset synchronously
 or not at all. The core reset is also synchronized into the APB domain. The
 APB reset sets a clear request in the APB domain, which stays set until the
-core domain has seen it. While the core domain sees the request, it holds the
-error log, FAULT_STATUS and the fault outputs cleared. The clear therefore
+core domain has seen it. The core domain sees it from the third rising edge of
+``clk`` after the first rising edge of ``apb_pclk`` in the APB reset, and
+while it sees it, it holds the error log, FAULT_STATUS and the fault outputs
+cleared. The clear therefore
 takes effect even when ``clk`` starts only after ``apb_presetn`` has been
 released, as at power-up, when the core clock's PLL is started over APB. The
 log, FAULT_STATUS and the fault outputs are valid from the third rising edge of
