@@ -7,10 +7,12 @@ proc build_clock_tree {max_skew args} {
 }
 
 # Each round extracts, repairs setup and hold at every loaded corner, routes
-# the touched nets again and is kept only if it gained.
-proc repair_routed {rounds setup_margin hold_margin rules} {
+# the touched nets again and is kept only if it gained. With hold 0 the
+# rounds leave hold alone.
+proc repair_routed {rounds setup_margin hold_margin rules {hold 1}} {
+    set words [expr {$hold ? {} : {-skip_hold}}]
     repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rules]
+        -extract_args [list -ext_model_file $rules] {*}$words
 }
 
 # The router, the repairs and the wire estimates keep these nets on the given
