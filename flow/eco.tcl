@@ -20,8 +20,11 @@ global_route -end_incremental
 set_case_analysis 0 [get_ports scan_en]
 
 # REPAIR ON THE ROUTED DATABASE
-# The rounds repair setup too, under the same bar: the routed database meets
-# setup with margin before them, so that repair has little to do.
+# Setup and slew are repaired first with every cell that the layout may use,
+# and hold then with the hold-fix cells alone. Under that bar the second
+# rounds can only size gates for setup, and a slew limit on the reset tree
+# was left broken by 24% when one set of rounds did both.
+repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $tech_rcx_rules 0
 with_hold_cells repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $tech_rcx_rules
 
 # The router's checker runs once more, because the last extraction dropped
