@@ -314,6 +314,7 @@ module chambal_iecc_extra_tb;
   int     aw_head = -1;
   int     ar_head = -1;
   int     r_ready_percent = 100;
+  bit     w_hold = 0;               // no new W beat while set
 
   int     b_fifo [256][$];
   int     burst_records [int][$];
@@ -602,15 +603,22 @@ module chambal_iecc_extra_tb;
     axi_awpar <= ~^{cmd.id, cmd.addr, cmd.len, 3'd5, 2'd1};
   endfunction
 
+  // Faults on chosen W beats, keyed by burst * 32 + beat: flipped data
+  // parity bits, or wlast set ahead of the burst's last beat.
+  bit [31:0] wdatapar_flip [int];
+  bit        early_wlast [int];
+
   function automatic void drive_w(int number, int beat);
     int key;
+    bit last;
     key = number * 32 + beat;
+    last = beat == int'(write_cmds[number].len) || early_wlast.exists(key);
     axi_wvalid <= 1;
     axi_wdata <= beat_data[key];
     axi_wstrb <= beat_strb[key];
-    axi_wlast <= (beat == int'(write_cmds[number].len));
-    axi_wdatapar <= byte_parity(beat_data[key]);
-    axi_wctlpar <= ~^{beat_strb[key], beat == int'(write_cmds[number].len)};
+    axi_wlast <= last;
+    axi_wdatapar <= byte_parity(beat_data[key]) ^ (wdatapar_flip.exists(key) ? wdatapar_flip[key] : 32'h0);
+    axi_wctlpar <= ~^{beat_strb[key], last};
   endfunction
 
   function automatic void drive_ar(int number);
@@ -701,7 +709,7 @@ module chambal_iecc_extra_tb;
         else if (aw_queue.size() > 0)
           drive_aw(aw_queue[0]);
       end
-      if (!(axi_wvalid && s_wready !== 1'b1) && w_queue.size() > 0)
+      if (!w_hold && !(axi_wvalid && s_wready !== 1'b1) && w_queue.size() > 0)
         drive_w(w_queue[0], w_beat);
       if (!(axi_arvalid && s_arready !== 1'b1)) begin
         if (ar_wait > 0)
@@ -955,7 +963,6 @@ module chambal_iecc_extra_tb;
 
   // CTRL.FLUSH reads 1 until the flush ends, and STATUS.FLUSH_BUSY with it.
   task automatic flush(string what, int limit, bit expect_clean = 1, int release_after = -1);
-    bit [31:0] value;
     longint start;
     apb_write(REG_CTRL, 1);
     start = now_cycle;
@@ -963,6 +970,11 @@ module chambal_iecc_extra_tb;
       tick(release_after);
       sched.wd_hold = 0;
     end
+    flush_wait(what, start, limit, expect_clean);
+  endtask
+
+  task automatic flush_wait(string what, longint start, int limit, bit expect_clean);
+    bit [31:0] value;
     do begin
       apb_read(REG_CTRL, value);
       if (now_cycle - start > limit) begin
@@ -1510,6 +1522,455 @@ module chambal_iecc_extra_tb;
     wait_idle();
   endtask
 
+  // FLUSH BESIDE FULL WRITES
+
+  // Words of a protected data line whose DRAM data or check byte does not
+  // match the image.
+  function automatic int check_word_errors(bit [29:0] line);
+    image_t value;
+    bit [511:0] data;
+    bit [29:0] check_line;
+    int index;
+    bit [63:0] check;
+    int errors;
+    commit_writes(NEVER);
+    value = image_read(line, 1);
+    data = dram_read(line);
+    if (!data_to_check(line, check_line, index))
+      return 8;
+    check = dram_read(check_line) >> (64 * index);
+    errors = 0;
+    for (int w = 0; w < 8; w++) begin
+      bit [63:0] corrected;
+      bit [7:0] unused_syndrome;
+      if (decode(data[64*w +: 64], check[8*w +: 8], corrected, unused_syndrome) != ECC_CLEAN
+          || data[64*w +: 64] != value.data[64*w +: 64])
+        errors++;
+    end
+    return errors;
+  endfunction
+
+  // The area holds three check lines, C0 to C2, none of them cached. A full
+  // write to C0 leaves an idle slot for the flush to fill. The write beside
+  // the flush goes to C1, or as a two-line burst to the last line of C1 and
+  // the first of C2, spacing cycles after the edge that raises PSEL for the
+  // CTRL write. Lines that no write touched must have their check words right
+  // in DRAM once the flush ends, whatever a later flush does.
+  task automatic flush_beside_write(input bit [35:0] area, input int beats, input int spacing,
+                                    output int untouched_bad);
+    longint start;
+    bit [35:0] target;
+    write_line(area);
+    wait_idle();
+    target = (beats == 2) ? area + 36'h200 : area + 36'h3C0;
+    fork
+      apb_write(REG_CTRL, 1);
+      begin
+        wait (apb_psel === 1'b1);
+        start = now_cycle;
+        repeat (spacing) @(negedge clk);
+        void'(queue_write(make_cmd(target, beats)));
+      end
+    join
+    flush_wait($sformatf("full write of %0d beats %0d cycles into a flush", beats, spacing), start, 5000, 0);
+    wait_idle();
+    untouched_bad = 0;
+    for (int k = 1; k < 24; k++) begin
+      bit [35:0] address;
+      address = area + 36'(64 * k);
+      if ((address < target || address >= target + 36'(32 * beats)) && check_word_errors(data_line_of(address)) > 0)
+        untouched_bad++;
+    end
+  endtask
+
+  task automatic test_flush_fill();
+    bit [35:0] base;
+    bit [35:0] areas [$];
+    int beat_counts [$];
+    int spacings [$];
+    int early_bad [$];
+    string failed [int];
+    int failures [int];
+    base = R0_AXI + 36'h3_0000;
+
+    // one line, then a two-line burst, beside a flush
+    for (int beats = 2; beats <= 4; beats += 2)
+      for (int spacing = 148; spacing <= 292; spacing += (beats == 2) ? 4 : 8) begin
+        bit [35:0] area;
+        int bad;
+        area = base + 36'(2048 * areas.size());
+        preload_area(area, 1536);
+        flush_beside_write(area, beats, spacing, bad);
+        early_bad.push_back(bad);
+        areas.push_back(area);
+        beat_counts.push_back(beats);
+        spacings.push_back(spacing);
+      end
+
+    // check lines left dirty may go out with this flush
+    flush("after the sweep", 5000);
+    foreach (areas[i]) begin
+      int bad_lines;
+      bad_lines = 0;
+      for (int k = 0; k < 24; k++)
+        if (check_word_errors(data_line_of(areas[i] + 36'(64 * k))) > 0)
+          bad_lines++;
+      if (bad_lines > 0 || early_bad[i] > 0) begin
+        int beats;
+        beats = beat_counts[i];
+        failed[beats] = {failed.exists(beats) ? {failed[beats], " "} : "", $sformatf("%0d", spacings[i])};
+        failures[beats] = (failures.exists(beats) ? failures[beats] : 0) + 1;
+        $display("full write of %0d beats %0d cycles into a flush: %0d untouched lines wrong after it, %0d lines after the last flush",
+                 beats, spacings[i], early_bad[i], bad_lines);
+      end
+    end
+    foreach (failed[beats])
+      fail($sformatf("full writes of %0d beats beside a flush: DRAM holds wrong check bytes after %0d spacings (%s cycles)",
+                     beats, failures[beats], failed[beats]));
+  endtask
+
+  // FLUSH AFTER PARTIAL WRITES TO ONE SET
+
+  // Six check lines 32 KB of data apart share a cache set of four ways, so
+  // fills meet their victims' write-backs. Returns come after 1 to 3
+  // cycles and write data is ready in 30% of cycles.
+  task automatic test_flush_grant();
+    bit [35:0] base;
+    base = R0_AXI + 36'h1_0000;
+    for (int j = 0; j < 6; j++)
+      preload_area(base + 36'(32768 * j), 512);
+    sched.latency = 1;
+    sched.extra_latency = 2;
+    sched.wd_ready_percent = 30;
+    for (int round = 0; round < 30; round++) begin
+      for (int i = 0; i < 40; i++)
+        partial_write(base + 36'(32768 * rand_below(6) + 32 * rand_below(16)), rand_below(20));
+      drain($sformatf("round %0d", round));
+      flush($sformatf("flush of round %0d", round), 5000);
+    end
+    sched.latency = 120;
+    sched.extra_latency = 0;
+    sched.wd_ready_percent = 100;
+  endtask
+
+  // FLUSH BESIDE A READ STREAM
+
+  // One-line reads of 512 cached lines in every cycle that AR allows, while
+  // 64 dirty check lines are flushed. The bound is that of a flush of 64
+  // dirty lines with no traffic, 600 cycles, widened for the reads.
+  localparam int FLUSH_READS_BOUND = 3000;
+
+  task automatic test_flush_reads();
+    bit [35:0] base;
+    bit [31:0] value;
+    longint start;
+    longint beats;
+    base = R0_AXI + 36'h8_0000;
+    preload_area(base, 32768);
+    warm(base, 32768);
+    for (int k = 0; k < 64; k++)
+      write_line(base + 36'(512 * k + 64 * rand_below(8)));
+    wait_idle();
+
+    // the same flush with no reads, for the figure
+    flush("flush of 64 dirty lines, no reads", FLUSH_READS_BOUND);
+    for (int k = 0; k < 64; k++)
+      write_line(base + 36'(512 * k + 64 * rand_below(8)));
+    wait_idle();
+
+    for (int i = 0; i < 3000; i++)
+      read_line(base + 36'(64 * rand_below(512)));
+    tick(300);
+    beats = r_beats;
+    apb_write(REG_CTRL, 1);
+    start = now_cycle;
+    do begin
+      apb_read(REG_STATUS, value);
+      if (value[0] && now_cycle - start > FLUSH_READS_BOUND) begin
+        fail($sformatf("flush beside reads: FLUSH_BUSY still set after %0d cycles, STATUS 0x%0h, %0d read beats meanwhile",
+                       FLUSH_READS_BOUND, value, r_beats - beats));
+        break;
+      end
+    end while (value[0]);
+    if (!value[0]) begin
+      $display("flush beside reads: flush took %0d cycles, %0d read beats meanwhile", now_cycle - start, r_beats - beats);
+      if (value[2])
+        fail("flush beside reads: STATUS.DIRTY set after the flush with no writes running");
+    end
+    if (ar_queue.size() == 0)
+      fail("flush beside reads: the read stream ended before the flush did");
+    wait_idle();
+  endtask
+
+  // APB ACCESSES ACROSS A CORE RESET
+
+  // An AXI read with wrong address parity sets FAULT_STATUS.PARITY. It is
+  // driven here with the master stopped, because the reference has no read
+  // for its SLVERR beats.
+  task automatic address_parity_error();
+    allowed_status |= 8'h08;
+    master_enabled = 0;
+    @(posedge clk);
+    axi_arvalid <= 1;
+    axi_arid <= 8'h05;
+    axi_araddr <= R0_AXI;
+    axi_arlen <= 8'd1;
+    axi_arsize <= 3'd5;
+    axi_arburst <= 2'd1;
+    axi_arpar <= ^{8'h05, R0_AXI, 8'd1, 3'd5, 2'd1};
+    axi_rready <= 1;
+    do
+      @(posedge clk);
+    while (s_arready !== 1'b1);
+    axi_arvalid <= 0;
+    tick(40);
+    master_enabled = 1;
+    apb_expect(REG_FAULT_STATUS, 32'h08, "after an AXI address parity error");
+  endtask
+
+  // One APB access, with rst_n asserted offset core cycles after the edge
+  // that raises PSEL and held low for low_cycles cycles, or low_ps
+  // picoseconds.
+  task automatic access_across_reset(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                                     input int offset, input int low_cycles, input int low_ps,
+                                     output bit [31:0] rdata, output bit slverr);
+    fork
+      apb_access(write, addr, wdata, rdata, slverr);
+      begin
+        wait (apb_psel === 1'b1);
+        repeat (offset) @(posedge clk);
+        #(0.2ns);
+        rst_n = 0;
+        clear_regions();
+        if (low_cycles > 0) begin
+          repeat (low_cycles) @(posedge clk);
+          #(0.1ns);
+        end else
+          #(low_ps * 1ps);
+        rst_n = 1;
+      end
+    join
+
+    // PSLVERR until the APB side has seen the release
+    tick(60);
+  endtask
+
+  // Each wrong outcome is listed, and each group fails once with its count.
+  int    apb_wrong = 0;
+  string apb_first = "";
+
+  function automatic void apb_outcome(bit wrong, string message);
+    if (!wrong)
+      return;
+    $display("  %s", message);
+    if (apb_wrong == 0)
+      apb_first = message;
+    apb_wrong++;
+  endfunction
+
+  function automatic void apb_group(string what, int total, int okay);
+    $display("%s: %0d OKAY, %0d PSLVERR, %0d wrong", what, okay, total - okay, apb_wrong);
+    if (apb_wrong > 0)
+      fail($sformatf("%s: %0d of %0d accesses wrong, first %s", what, apb_wrong, total, apb_first));
+    apb_wrong = 0;
+  endfunction
+
+  task automatic test_apb_reset();
+    bit [31:0] rdata;
+    bit [31:0] value;
+    bit slverr;
+    int okay;
+    int total;
+    int lows [2] = '{3, 30};
+    address_parity_error();
+
+    // reads of FAULT_STATUS
+    okay = 0;
+    total = 0;
+    for (int offset = 32; offset <= 56; offset++)
+      foreach (lows[i]) begin
+        string what;
+        what = $sformatf("rst_n low %0d cycles from %0d cycles after setup", lows[i], offset);
+        access_across_reset(0, REG_FAULT_STATUS, 0, offset, lows[i], 0, rdata, slverr);
+        total++;
+        okay += !slverr;
+        apb_outcome(!slverr && rdata !== 32'h08, $sformatf("%s: OKAY with PRDATA 0x%08h, FAULT_STATUS holds 0x08",
+                                                           what, rdata));
+        apb_read(REG_FAULT_STATUS, value);
+        apb_outcome(value !== 32'h08, $sformatf("%s: FAULT_STATUS reads 0x%02h afterwards", what, value));
+      end
+    apb_group("FAULT_STATUS reads across a core reset", total, okay);
+
+    // W1C of PARITY
+    okay = 0;
+    total = 0;
+    for (int offset = 16; offset <= 39; offset++)
+      foreach (lows[i]) begin
+        string what;
+        what = $sformatf("rst_n low %0d cycles from %0d cycles after setup", lows[i], offset);
+        access_across_reset(1, REG_FAULT_STATUS, 32'h08, offset, lows[i], 0, rdata, slverr);
+        total++;
+        okay += !slverr;
+        apb_read(REG_FAULT_STATUS, value);
+        apb_outcome(slverr && value !== 32'h08, $sformatf("%s: PSLVERR, but FAULT_STATUS reads 0x%02h", what, value));
+        apb_outcome(!slverr && value !== 32'h00, $sformatf("%s: OKAY, but FAULT_STATUS reads 0x%02h", what, value));
+        if (value[3] == 0)
+          address_parity_error();
+      end
+    apb_group("W1C of FAULT_STATUS.PARITY across a core reset", total, okay);
+
+    // IRQ_ENABLE write with a 3 ns reset while the request waits
+    okay = 0;
+    total = 0;
+    for (int offset = 12; offset <= 44; offset++) begin
+      string what;
+      what = $sformatf("rst_n low 3 ns from %0d cycles after setup", offset);
+      access_across_reset(1, REG_IRQ_ENABLE, 32'hA5, offset, 0, 3000, rdata, slverr);
+      total++;
+      okay += !slverr;
+      apb_read(REG_IRQ_ENABLE, value);
+      apb_outcome(slverr && value !== 32'h00, $sformatf("%s: PSLVERR, but IRQ_ENABLE reads 0x%02h", what, value));
+
+      // an OKAY write may have been applied before the reset cleared it
+      apb_outcome(!slverr && value !== 32'hA5 && value !== 32'h00,
+                  $sformatf("%s: OKAY, and IRQ_ENABLE reads 0x%02h", what, value));
+      if (value !== 0)
+        apb_write(REG_IRQ_ENABLE, 0);
+      apb_read(REG_FAULT_STATUS, value);
+      apb_outcome(value !== 32'h08, $sformatf("%s: FAULT_STATUS reads 0x%02h afterwards", what, value));
+    end
+    apb_group("IRQ_ENABLE writes of 0xA5 across a short core reset", total, okay);
+
+    clear_faults();
+    program_regions();
+  endtask
+
+  // LOG FIELDS
+
+  bit [7:0] east_bad_tag = 0;
+
+  always @(posedge clk)
+    if (rst_n && sch_rd_valid && sch_rd_ready
+        && (sch_rd_ctlpar !== ~^{sch_rd_tag, sch_rd_beat} || sch_rd_datapar !== byte_parity(sch_rd_data)))
+      east_bad_tag = sch_rd_tag;
+
+  task automatic expect_log_fields(string what, bit [3:0] unit, bit [3:0] kind, bit [31:0] addr);
+    bit [31:0] value;
+    wait_idle();
+    tick(8);
+    apb_read(REG_LOG_INFO, value);
+    if (!value[31] || value[11:8] != unit || value[3:0] != kind)
+      fail($sformatf("%s: LOG_INFO 0x%08h, expected unit %0d type %0d", what, value, unit, kind));
+    apb_read(REG_LOG_ADDR, value);
+    if (value !== addr)
+      fail($sformatf("%s: LOG_ADDR 0x%08h, expected 0x%08h", what, value, addr));
+    apb_read(REG_LOG_DETAIL, value);
+    if (value !== 0)
+      fail($sformatf("%s: LOG_DETAIL 0x%08h, expected 0", what, value));
+    clear_faults();
+  endtask
+
+  // The next returned beat of the line at addr carries a parity error.
+  function automatic void east_parity_fault(bit [35:0] addr, bit [31:0] datapar, bit ctlpar);
+    sched.inject_line = data_line_of(addr);
+    sched.inject_datapar = datapar;
+    sched.inject_ctlpar = ctlpar;
+    sched.inject_armed = 1;
+  endfunction
+
+  // A write of beats beats to the AXI line, with W held until AW is in or AW
+  // held until W is in. The parity of the data byte 4 is flipped on beat
+  // bad_beat, or wlast is set on beat early_beat.
+  task automatic faulty_write(string what, bit [29:0] axi_line, int beats, bit w_first, int bad_beat,
+                              int early_beat);
+    int number;
+    number = queue_write(make_cmd({axi_line, 6'b0}, beats, -1, w_first ? 40 : 0));
+    if (bad_beat >= 0)
+      wdatapar_flip[number * 32 + bad_beat] = 32'h0000_0010;
+    if (early_beat >= 0)
+      early_wlast[number * 32 + early_beat] = 1;
+    if (!w_first) begin
+      w_hold = 1;
+      while (!write_aw_cycle.exists(number))
+        tick(1);
+      tick(4);
+      w_hold = 0;
+    end else begin
+      while (!write_w_cycle.exists(number) && !write_aw_cycle.exists(number))
+        tick(1);
+      if (!write_w_cycle.exists(number))
+        fail($sformatf("%s: the address was taken before the last data beat", what));
+    end
+    wait_idle();
+  endtask
+
+  task automatic test_log_fields();
+    bit [35:0] base;
+    bit [35:0] target;
+    bit [29:0] axi_line;
+    base = R0_AXI + 36'h6_0000;
+    preload_area(base, 4096);
+    warm(base, 4096);
+
+    // east read link: tag parity, data parity, data parity of an old line
+    allowed_status = 8'h08;
+    for (int k = 0; k < 4; k++)
+      read_line(base + 36'(64 * k));
+    east_parity_fault(base + 36'(64 * 3), 0, 1);
+    expect_log_fields("read beat with wrong sch_rd_ctlpar", 2, 1, 0);
+    $display("wrong sch_rd_ctlpar on tag 0x%02h", east_bad_tag);
+
+    allowed_status = 8'h0A;
+    for (int k = 4; k < 8; k++)
+      read_line(base + 36'(64 * k));
+    east_parity_fault(base + 36'(64 * 7), 32'h0000_0100, 0);
+    expect_log_fields("read beat with a data-byte parity error", 2, 1, 0);
+    $display("data-byte parity error on tag 0x%02h", east_bad_tag);
+    poison_must.delete(data_line_of(base + 36'(64 * 7)));
+
+    allowed_status = 8'h0A;
+    target = base + 36'h400;
+    partial_write(target, 0, 32'h0000_00FF);
+    east_parity_fault(target, 32'h0000_0100, 0);
+    expect_log_fields("old-line beat with a data-byte parity error", 2, 1, 0);
+    $display("old-line data-byte parity error on tag 0x%02h", east_bad_tag);
+    poison_must.delete(data_line_of(target));
+    write_line(target);
+    wait_idle();
+
+    // W data parity: the line that the beat writes
+    axi_line = 30'h0400_0500;
+    preload_area({axi_line, 6'b0}, 1024);
+    allowed_status = 8'h0A;
+    faulty_write("W parity, W after AW", axi_line, 2, 0, 1, -1);
+    expect_log_fields("W data parity error, W after AW", 1, 1, {2'b0, axi_line});
+    write_line({axi_line, 6'b0});
+    allowed_status = 8'h0A;
+    faulty_write("W parity, W before AW", axi_line + 30'd2, 2, 1, 1, -1);
+    expect_log_fields("W data parity error, W before AW", 1, 1, {2'b0, axi_line + 30'd2});
+    write_line({axi_line + 30'd2, 6'b0});
+    allowed_status = 8'h0A;
+    faulty_write("W parity on the second line", axi_line + 30'd4, 4, 0, 3, -1);
+    expect_log_fields("W data parity error on beat 3 of four, W after AW", 1, 1, {2'b0, axi_line + 30'd5});
+    write_line({axi_line + 30'd5, 6'b0});
+    allowed_status = 8'h0A;
+    faulty_write("W parity on the second line, W first", axi_line + 30'd6, 4, 1, 2, -1);
+    expect_log_fields("W data parity error on beat 2 of four, W before AW", 1, 1, {2'b0, axi_line + 30'd7});
+    write_line({axi_line + 30'd7, 6'b0});
+    wait_idle();
+
+    // misplaced wlast: the burst's first line
+    allowed_status = 8'h80;
+    faulty_write("wlast on beat 1 of four", axi_line + 30'd8, 4, 0, -1, 1);
+    expect_log_fields("wlast on beat 1 of four, W after AW", 1, 8, {2'b0, axi_line + 30'd8});
+    allowed_status = 8'h80;
+    faulty_write("wlast on beat 1 of four, W first", axi_line + 30'd10, 4, 1, -1, 1);
+    expect_log_fields("wlast on beat 1 of four, W before AW", 1, 8, {2'b0, axi_line + 30'd10});
+    allowed_status = 8'h80;
+    faulty_write("wlast on beat 2 of four", axi_line + 30'd12, 4, 0, -1, 2);
+    expect_log_fields("wlast on beat 2 of four, W after AW", 1, 8, {2'b0, axi_line + 30'd12});
+  endtask
+
   // RUN SELECTION
 
   bit test_done = 0;
@@ -1520,10 +1981,16 @@ module chambal_iecc_extra_tb;
   initial begin wait (selected == 2); test_mwq_full();         test_done = 1; end
   initial begin wait (selected == 3); test_reset_mid();        test_done = 1; end
   initial begin wait (selected == 4); test_flush();            test_done = 1; end
+  initial begin wait (selected == 5); test_flush_fill();       test_done = 1; end
+  initial begin wait (selected == 6); test_flush_grant();      test_done = 1; end
+  initial begin wait (selected == 7); test_flush_reads();      test_done = 1; end
+  initial begin wait (selected == 8); test_apb_reset();        test_done = 1; end
+  initial begin wait (selected == 9); test_log_fields();       test_done = 1; end
 
   initial begin
-    string names [5] = '{"context_pressure", "late_snapshot", "mwq_full", "reset_mid", "flush"};
-    longint limits [5] = '{40000, 30000, 20000, 30000, 30000};
+    string names [10] = '{"context_pressure", "late_snapshot", "mwq_full", "reset_mid", "flush",
+                          "flush_fill", "flush_grant", "flush_reads", "apb_reset", "log_fields"};
+    longint limits [10] = '{40000, 30000, 20000, 30000, 30000, 60000, 80000, 30000, 50000, 20000};
     int chosen;
     int seed;
     seed = 1;
