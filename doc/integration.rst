@@ -226,8 +226,13 @@ CTRL, IRQ_ENABLE,
 INJECT
 FAULT_STATUS, log   kept                                    cleared
 fault outputs       held at their values                    low
-APB port            an access ends with PSLVERR after at    no access (APB is idle in reset)
-                    most two wait states
+APB port            an access that starts in reset ends     no access (APB is idle in reset)
+                    with PSLVERR after at most two wait
+                    states; one that waits when the reset
+                    comes ends with its data or effect if
+                    the core performed it, else with
+                    PSLVERR and no effect (``clk`` must
+                    run until it ends)
 ==================  ======================================  ======================================
 
 The first access allowed after each reset:

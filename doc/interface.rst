@@ -533,10 +533,16 @@ CTRL, IRQ_ENABLE,
 INJECT
 FAULT_STATUS, log   kept                                    cleared
 fault outputs       held at their values                    low
-APB port            an access completes with PSLVERR and    no access (the APB protocol is idle
-                    no effect after at most two wait        in reset)
-                    states, without waiting for the core
+APB port            an access that starts in reset ends     no access (the APB protocol is idle
+                    with PSLVERR and no effect after at     in reset)
+                    most two wait states; one that waits
+                    when the reset comes ends with its
+                    data or effect if the core performed
+                    it, else with PSLVERR and no effect
 ==================  ======================================  ======================================
+
+An APB access that waits when the core enters reset is answered by the core,
+so ``clk`` must run until it ends.
 
 A port accepts its first transfer no earlier than the first rising edge of
 ``clk`` (or ``apb_pclk``) after its reset synchronizer has released. The
