@@ -53,10 +53,11 @@ acknowledge is sampled on the next ``apb_pclk`` edge.
 
 The core's reset state reaches the APB domain through a synchronizer with no
 reset of its own. While it shows the core in reset, an access completes with
-PSLVERR in its first access cycle and never raises a request. If the core
-enters reset while a request waits, the access also ends with PSLVERR. A
-write that was already applied, or that the core applies after a short reset
-because the request was still high, keeps its effect.
+PSLVERR in its first access cycle and never raises a request. A request that
+is already raised is answered by the core side alone. An access that the core
+performed before its reset ends with its data or effect, and a request that
+the core sees while in reset is refused with PSLVERR and no effect. The core
+clock must therefore run while such a request waits.
 
 Resets
 ------
@@ -69,8 +70,9 @@ touch, and it alone clears the error log, FAULT_STATUS and the fault outputs.
 Registers                      Cleared by                   Notes
 =============================  ===========================  ==============================
 APB state, PREADY, PSLVERR     APB reset                    holding registers have no reset
-request synchronizer, ack,     core reset
-``table_hold``
+``table_hold``                 core reset
+request synchronizer, ack,     none                         ack falls with the request
+response
 CTRL, IRQ_ENABLE, INJECT,      core reset                   region parity bits reset to 1
 region table
 FAULT_STATUS, log              APB reset (in ``clk``)       kept through a core reset

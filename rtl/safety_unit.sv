@@ -140,19 +140,14 @@ module safety_unit (
         end
       end
 
-      if (request) begin
-        if (ack_seen) begin
-          request <= 1'b0;
-          apb_pready <= 1'b1;
-          apb_pslverr <= core_error;
-          apb_prdata <= core_rdata;
-          for (int b = 0; b < 4; b++) begin
-            apb_prdatapar[b] <= ~^core_rdata[8*b+:8];
-          end
-        end else if (!core_ready) begin
-          request <= 1'b0;
-          apb_pready <= 1'b1;
-          apb_pslverr <= 1'b1;
+      // A waiting request is answered by the core side alone, also when the core enters reset.
+      if (request && ack_seen) begin
+        request <= 1'b0;
+        apb_pready <= 1'b1;
+        apb_pslverr <= core_error;
+        apb_prdata <= core_rdata;
+        for (int b = 0; b < 4; b++) begin
+          apb_prdatapar[b] <= ~^core_rdata[8*b+:8];
         end
       end
     end
@@ -200,12 +195,13 @@ module safety_unit (
 
   logic request_seen;
 
+  // Kept out of the core reset, so that a request waiting in reset is still seen and refused.
   sync_2ff #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
   ) u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (request),
     .q     (request_seen)
   );
@@ -223,6 +219,7 @@ module safety_unit (
   );
 
   // ADDRESS DECODE
+  logic       waiting;
   logic       start;
   logic       select_id;
   logic       select_ctrl;
@@ -239,7 +236,8 @@ module safety_unit (
   logic [2:0] region_index;
   logic [1:0] region_word;
 
-  assign start = request_seen && !core_ack && !table_hold;
+  assign waiting = request_seen && !core_ack && !table_hold;
+  assign start = waiting && rst_n;
 
   assign select_id = (request_addr == 12'h000);
   assign select_ctrl = (request_addr == 12'h004);
@@ -484,35 +482,34 @@ module safety_unit (
   // A region write holds new translations off and is applied once none is in flight.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_ack <= 1'b0;
+      table_hold <= 1'b0;
+    end else if (start && request_write && select_region && !request_parity_error) begin
+      table_hold <= 1'b1;
+    end else if (table_hold && translate_idle) begin
+      table_hold <= 1'b0;
+    end
+  end
+
+  // The response and acknowledge are kept through a core reset, which refuses a waiting request
+  // with PSLVERR instead. Every access thus gets exactly one answer, from the core side, and the
+  // response is never changed while the APB side may sample it.
+  always_ff @(posedge clk) begin
+    if (waiting && (!rst_n || request_parity_error)) begin
+      core_ack <= 1'b1;
+      core_error <= 1'b1;
+      core_rdata <= '0;
+    end else if (start && !(request_write && select_region)) begin
+      core_ack <= 1'b1;
+      core_error <= !mapped;
+      core_rdata <= request_write ? 32'd0 : read_value;
+    end else if (table_hold && translate_idle && rst_n) begin
+      core_ack <= 1'b1;
       core_error <= 1'b0;
       core_rdata <= '0;
-      table_hold <= 1'b0;
-    end else begin
-      if (start) begin
-        if (request_parity_error) begin
-          core_ack <= 1'b1;
-          core_error <= 1'b1;
-          core_rdata <= '0;
-        end else if (request_write && select_region) begin
-          table_hold <= 1'b1;
-        end else begin
-          core_ack <= 1'b1;
-          core_error <= !mapped;
-          core_rdata <= request_write ? 32'd0 : read_value;
-        end
-      end
+    end
 
-      if (table_hold && translate_idle) begin
-        table_hold <= 1'b0;
-        core_ack <= 1'b1;
-        core_error <= 1'b0;
-        core_rdata <= '0;
-      end
-
-      if (!request_seen) begin
-        core_ack <= 1'b0;
-      end
+    if (!request_seen) begin
+      core_ack <= 1'b0;
     end
   end
 
