@@ -1121,7 +1121,7 @@ module sched_if #(
   always_ff @(posedge clk) begin
     east_err_type <= 4'd1;
     east_err_addr <= '0;
-    east_err_detail <= {5'd0, rd_tag};
+    east_err_detail <= '0;
   end
 
   // ----------------------------------------------------------------------
