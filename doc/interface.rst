@@ -400,9 +400,16 @@ becomes the new first error.
 LOG_ADDR holds the DRAM line address for ECC, check-line parity and poison
 events, the AXI line address (AXI address bits 35 to 6) for decode errors,
 unsupported bursts and AXI parity errors, and zero for east-link and APB
-parity errors and lockstep mismatches. LOG_DETAIL holds the syndrome and word
-of ECC events and is zero for the others. The comparator cannot tell which
-copy is at fault, so a lockstep mismatch names no copy.
+parity errors and lockstep mismatches. For a W beat with a parity error it is
+the line that the beat writes, or the burst's first line when the burst is
+unsupported, and for a misplaced ``wlast`` it is the burst's first line.
+W-channel errors are logged when the write path takes the beat, so a beat that
+arrives ahead of its AW is logged after its burst has been translated. The AXI
+line of a translated write is formed again from its DRAM line and region
+entry, so if the entry is rewritten between the translation and the taking of
+the beat, the line is formed with the new entry. LOG_DETAIL holds the syndrome
+and word of ECC events and is zero for the others. The comparator cannot tell
+which copy is at fault, so a lockstep mismatch names no copy.
 
 ====  ================  ====  ==========================================
 Unit  Name              Type  Name

@@ -355,8 +355,9 @@ Write path
 ----------
 
 The W buffer holds 8 beats (a head register plus seven entries) with the
-strobes already reduced to all-set and any-set flags, and a per-word poison
-bit from the byte parity check. The W consumer works on the head record:
+strobes already reduced to all-set and any-set flags, a per-word poison bit
+from the byte parity check and a flag for a strobe or last parity error. The
+W consumer works on the head record:
 
 * a local record drains its beats; ``wlast`` is compared with the beat count
   and a disagreement is logged as an unsupported burst (unit 1);
@@ -370,6 +371,17 @@ bit from the byte parity check. The W consumer works on the head record:
 The B response is queued when the last record of the burst has taken its
 beats, which is after every line of the burst is in the write queue in
 sequence order; it is SLVERR if any line of the burst was local.
+
+W parity and ``wlast`` events are raised when the consumer takes the beat,
+because only there is the beat matched to its line. The translator passes the
+number of the matching region entry (3 bits, inside the lockstep compare)
+with each line, and the write record keeps it in its beat count field, which
+only a local record uses. The AXI line of the beat is
+the entry's AXI base above the region size and the record's DRAM line below
+it, as both bases are aligned to the size. A local record holds its AXI line
+in place of the DRAM line, so it needs no entry. The burst's first line, for
+a misplaced ``wlast``, is that line less the records of the burst already
+taken, in the low six bits, as a burst never leaves its 4 KB page.
 
 The encoder input register has two sources: a merged beat from the tracker,
 which cannot wait, and the next raw ELB beat. ELB lines (5 entries) go
@@ -478,8 +490,8 @@ units: the line register (``u_axi``), the encoder input register
 (``u_write``) and the decoder input register (``u_read``).
 
 ``u_compare`` delays 598 input bits (translator 32, encoder 258, decoder 291,
-injection 17) by two cycles into ``u_check`` and compares 653 output bits
-(translator 67, encoder 289, decoder 297). The main outputs are delayed by two
+injection 17) by two cycles into ``u_check`` and compares 656 output bits
+(translator 70, encoder 289, decoder 297). The main outputs are delayed by two
 registers. Translator and encoder outputs leave both copies from registers,
 so they are compared straight from the second delay register and the
 checker's output registers. The decoder outputs come from the correction
@@ -596,7 +608,9 @@ Decisions left open by the architecture
 * Failed reads are answered locally once every earlier read has returned.
 * Ordering IDs: ARID[3:0] for AXI reads, entry or slot number otherwise.
 * The LOG_ADDR of ECC and merge events is the DRAM data line; of decode and
-  burst errors the AXI line.
+  burst errors the AXI line. W-channel events log the AXI line of the beat,
+  or for a misplaced ``wlast`` the burst's first line, formed again from the
+  region table when the beat is taken.
 * Fill beats with byte parity errors are stored with the received parity,
   so the snapshot check catches them.
 * A tag with bad parity is not a hit and its line is dropped without a

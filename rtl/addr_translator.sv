@@ -11,6 +11,7 @@ module addr_translator (
   output logic [29:0]       out_check_line,
   output logic [2:0]        out_word,
   output logic              out_protected,
+  output logic [2:0]        out_region,
   output logic              out_decode_error,
   output logic              out_table_parity_error
 );
@@ -123,6 +124,7 @@ module addr_translator (
   logic             selected_upper_eighth;
   logic             table_parity_error;
   logic             decode_error;
+  logic [2:0]       region;
 
   always_comb begin
     for (int r = 0; r < 8; r++) begin
@@ -157,6 +159,7 @@ module addr_translator (
   assign selected_upper_eighth = |(winner & stage_upper_eighth);
   assign table_parity_error = |(stage_parity_error & not_below);
   assign decode_error = !any_match || (selected_protect && selected_upper_eighth) || table_parity_error;
+  assign region = {|winner[7:4], |{winner[7:6], winner[3:2]}, |{winner[7], winner[5], winner[3], winner[1]}};
 
   // OUTPUT REGISTERS
   always_ff @(posedge clk) begin
@@ -166,6 +169,7 @@ module addr_translator (
       out_check_line <= '0;
       out_word <= '0;
       out_protected <= 1'b0;
+      out_region <= '0;
       out_decode_error <= 1'b0;
       out_table_parity_error <= 1'b0;
     end else begin
@@ -174,6 +178,7 @@ module addr_translator (
       out_check_line <= check_line;
       out_word <= stage_line[2:0];
       out_protected <= stage_valid && selected_protect && !decode_error;
+      out_region <= region;
       out_decode_error <= stage_valid && decode_error;
       out_table_parity_error <= stage_valid && table_parity_error;
     end

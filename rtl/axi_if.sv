@@ -74,6 +74,8 @@ module axi_if #(
   output logic         w_strb_any,
   input  logic         w_pop,
   input  logic         wlast_error,
+  input  logic [29:0]  w_line,
+  input  logic [29:0]  w_burst_line,
 
   input  logic         b_push,
   input  logic [7:0]   b_id,
@@ -464,7 +466,7 @@ module axi_if #(
   // W BUFFER
   // The head beat sits in a register of its own, with its strobes already reduced, so the write
   // path's admission starts from flops.
-  localparam int W_WIDTH = 295;
+  localparam int W_WIDTH = 296;
 
   logic [W_WIDTH-1:0]             w_queue_head;
   logic [$clog2(W_DEPTH)-1:0]     w_queue_count;
@@ -474,9 +476,10 @@ module axi_if #(
   logic                           w_from_queue;
   logic [W_WIDTH-1:0]             w_in_entry;
   logic [W_WIDTH-1:0]             w_head_q;
+  logic                           w_head_control_error;
   int                             w_total;
 
-  assign w_in_entry = {&w_in_strb, |w_in_strb, w_in_last, w_word_error, w_in_strb, w_in_data};
+  assign w_in_entry = {w_control_error, &w_in_strb, |w_in_strb, w_in_last, w_word_error, w_in_strb, w_in_data};
   assign w_out_load = !w_valid || w_pop;
   assign w_from_queue = w_out_load && !w_queue_empty;
 
@@ -520,7 +523,7 @@ module axi_if #(
     w_head_q <= w_from_queue ? w_queue_head : w_in_entry;
   end
 
-  assign {w_strb_full, w_strb_any, w_last, w_poison, w_strb, w_data} = w_head_q;
+  assign {w_head_control_error, w_strb_full, w_strb_any, w_last, w_poison, w_strb, w_data} = w_head_q;
 
   // Room for the beat in the input register and one more
   assign w_total = int'(w_queue_count) + int'(w_valid) + int'(w_in_valid) - int'(w_pop);
@@ -660,9 +663,12 @@ module axi_if #(
   end
 
   // ERROR EVENTS
+  // W parity is logged when the write path takes the beat, where its line is known.
   logic burst_check_event;
+  logic w_parity_event;
 
   assign burst_check_event = burst_load && (!head_parity_ok || !(head_incr_ok || head_wrap_ok));
+  assign w_parity_event = w_pop && ((|w_poison) || w_head_control_error);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -672,19 +678,20 @@ module axi_if #(
       err_detail <= '0;
       err_status <= '0;
     end else begin
-      err_valid <= burst_check_event || (w_in_valid && ((|w_word_error) || w_control_error)) || wlast_error;
+      err_valid <= burst_check_event || w_parity_event || wlast_error;
       err_status <= '0;
       err_detail <= '0;
-      err_addr <= '0;
       if (burst_check_event) begin
         err_type <= head_parity_ok ? 4'd8 : 4'd1;
         err_addr <= head_addr[35:6];
-      end else if (w_in_valid && ((|w_word_error) || w_control_error)) begin
+      end else if (w_parity_event) begin
         err_type <= 4'd1;
+        err_addr <= w_line;
       end else begin
         err_type <= 4'd8;
+        err_addr <= w_burst_line;
       end
-      err_status[3] <= (burst_load && !head_parity_ok) || (w_in_valid && ((|w_word_error) || w_control_error));
+      err_status[3] <= (burst_load && !head_parity_ok) || w_parity_event;
       err_status[7] <= (burst_load && head_parity_ok && !(head_incr_ok || head_wrap_ok)) || wlast_error;
     end
   end

@@ -93,7 +93,7 @@ module chambal_iecc #(
   localparam int ELB_DEPTH = 5;
   localparam int MWQ_DEPTH = 4;
   localparam int MAIN_IN_WIDTH = 598;
-  localparam int OUT_WIDTH = 653;
+  localparam int OUT_WIDTH = 656;
   localparam int DECODE_OUT_WIDTH = 297;   // decoder outputs, the low end of the compared vector
 
   // Scan chains are stitched after synthesis.
@@ -167,6 +167,7 @@ module chambal_iecc #(
   logic [29:0]  translate_out_check_line;
   logic [2:0]   translate_out_word;
   logic         translate_out_protected;
+  logic [2:0]   translate_out_region;
   logic         translate_out_decode_error;
   logic         translate_out_table_parity_error;
 
@@ -180,6 +181,8 @@ module chambal_iecc #(
   logic         w_strb_any;
   logic         w_pop;
   logic         wlast_error;
+  logic [29:0]  w_line;
+  logic [29:0]  w_burst_line;
   logic         b_push;
   logic [7:0]   b_id;
   logic [1:0]   b_resp;
@@ -218,6 +221,7 @@ module chambal_iecc #(
   logic         record_local;
   logic [8:0]   record_count;
   logic [29:0]  record_line;
+  logic [2:0]   record_region;
   logic         record_protected;
   logic [5:0]   record_set;
   logic [1:0]   record_way;
@@ -481,6 +485,8 @@ module chambal_iecc #(
     .w_strb_any         (w_strb_any),
     .w_pop              (w_pop),
     .wlast_error        (wlast_error),
+    .w_line             (w_line),
+    .w_burst_line       (w_burst_line),
     .b_push             (b_push),
     .b_id               (b_id),
     .b_resp             (b_resp),
@@ -563,6 +569,7 @@ module chambal_iecc #(
     .translate_out_check_line         (translate_out_check_line),
     .translate_out_word               (translate_out_word),
     .translate_out_protected          (translate_out_protected),
+    .translate_out_region             (translate_out_region),
     .translate_out_decode_error       (translate_out_decode_error),
     .translate_out_table_parity_error (translate_out_table_parity_error),
     .encode_out_valid                 (encode_out_valid),
@@ -593,6 +600,7 @@ module chambal_iecc #(
     .inject_two_bits                  (check_inject_two_bits),
     .inject_bit0                      (check_inject_bit0),
     .inject_bit1                      (check_inject_bit1),
+    .translate_out_region             (check_out[655:653]),
     .translate_out_valid              (check_out[652]),
     .translate_out_data_line          (check_out[651:622]),
     .translate_out_check_line         (check_out[621:592]),
@@ -610,7 +618,8 @@ module chambal_iecc #(
     .decode_out_syndrome              (check_out[31:0])
   );
 
-  assign main_out = {translate_out_valid, translate_out_data_line, translate_out_check_line, translate_out_word,
+  assign main_out = {translate_out_region,
+                     translate_out_valid, translate_out_data_line, translate_out_check_line, translate_out_word,
                      translate_out_protected, translate_out_decode_error, translate_out_table_parity_error,
                      encode_out_valid, encode_out_data, encode_out_check,
                      decode_out_valid, decode_out_data, decode_out_correctable, decode_out_uncorrectable,
@@ -686,6 +695,7 @@ module chambal_iecc #(
     .translate_check_line         (translate_out_check_line),
     .translate_word               (translate_out_word),
     .translate_protected          (translate_out_protected),
+    .translate_region             (translate_out_region),
     .translate_decode_error       (translate_out_decode_error),
     .translate_table_parity_error (translate_out_table_parity_error),
     .lookup_valid                 (lookup_valid),
@@ -708,6 +718,7 @@ module chambal_iecc #(
     .record_local                 (record_local),
     .record_count                 (record_count),
     .record_line                  (record_line),
+    .record_region                (record_region),
     .record_protected             (record_protected),
     .record_set                   (record_set),
     .record_way                   (record_way),
@@ -854,6 +865,7 @@ module chambal_iecc #(
     .record_local        (record_local),
     .record_count        (record_count),
     .record_line         (record_line),
+    .record_region       (record_region),
     .record_protected    (record_protected),
     .record_set          (record_set),
     .record_way          (record_way),
@@ -876,6 +888,9 @@ module chambal_iecc #(
     .w_strb_any          (w_strb_any),
     .w_pop               (w_pop),
     .wlast_error         (wlast_error),
+    .w_line              (w_line),
+    .w_burst_line        (w_burst_line),
+    .region_table        (region_table),
     .b_push              (b_push),
     .b_id                (b_id),
     .b_resp              (b_resp),

@@ -27,6 +27,7 @@ module lockstep_core (
   output logic [29:0]       translate_out_check_line,
   output logic [2:0]        translate_out_word,
   output logic              translate_out_protected,
+  output logic [2:0]        translate_out_region,
   output logic              translate_out_decode_error,
   output logic              translate_out_table_parity_error,
 
@@ -71,6 +72,7 @@ module lockstep_core (
     .out_check_line         (translate_out_check_line),
     .out_word               (translate_out_word),
     .out_protected          (translate_out_protected),
+    .out_region             (translate_out_region),
     .out_decode_error       (translate_out_decode_error),
     .out_table_parity_error (translate_out_table_parity_error)
   );

@@ -52,6 +52,7 @@ module sched_if #(
   input  logic [29:0]  translate_check_line,
   input  logic [2:0]   translate_word,
   input  logic         translate_protected,
+  input  logic [2:0]   translate_region,
   input  logic         translate_decode_error,
   input  logic         translate_table_parity_error,
 
@@ -78,6 +79,7 @@ module sched_if #(
   output logic         record_local,
   output logic [8:0]   record_count,
   output logic [29:0]  record_line,
+  output logic [2:0]   record_region,
   output logic         record_protected,
   output logic [5:0]   record_set,
   output logic [1:0]   record_way,
@@ -335,6 +337,14 @@ module sched_if #(
     end
   end
 
+  // A failed line keeps its AXI line in place of the DRAM line, for the log of its W beats. Only a
+  // failed line uses its beat count, so a translated line carries its region entry in that field.
+  logic [29:0] row_line;
+  logic [8:0]  row_count;
+
+  assign row_line = info_local ? info_axi_line : translate_data_line;
+  assign row_count = info_local ? info_count : 9'(translate_region);
+
   for (genvar i = 0; i < PENDING_DEPTH; i++) begin : g_pending
     logic                     row_clock;
     logic [PENDING_WIDTH-1:0] row;
@@ -347,8 +357,8 @@ module sched_if #(
     );
 
     always_ff @(posedge row_clock) begin
-      row <= {info_write, info_id, info_beats, info_first, info_last, info_local, info_count,
-              translate_data_line, translate_check_line, translate_word,
+      row <= {info_write, info_id, info_beats, info_first, info_last, info_local, row_count,
+              row_line, translate_check_line, translate_word,
               translate_protected && !info_local, next_sequence};
     end
 
@@ -521,6 +531,7 @@ module sched_if #(
   function automatic logic        r_last(input logic [RECORD_WIDTH-1:0] e);      return e[60]; endfunction
   function automatic logic        r_local(input logic [RECORD_WIDTH-1:0] e);     return e[59]; endfunction
   function automatic logic [8:0]  r_count(input logic [RECORD_WIDTH-1:0] e);     return e[58:50]; endfunction
+  function automatic logic [2:0]  r_region(input logic [RECORD_WIDTH-1:0] e);    return e[52:50]; endfunction
   function automatic logic [29:0] r_line(input logic [RECORD_WIDTH-1:0] e);      return e[49:20]; endfunction
   function automatic logic        r_protected(input logic [RECORD_WIDTH-1:0] e); return e[19]; endfunction
   function automatic logic [5:0]  r_set(input logic [RECORD_WIDTH-1:0] e);       return e[18:13]; endfunction
@@ -606,6 +617,7 @@ module sched_if #(
   assign record_local = r_local(write_entries[0]);
   assign record_count = r_count(write_entries[0]);
   assign record_line = r_line(write_entries[0]);
+  assign record_region = r_region(write_entries[0]);
   assign record_protected = r_protected(write_entries[0]);
   assign record_set = r_set(write_entries[0]);
   assign record_way = r_way(write_entries[0]);

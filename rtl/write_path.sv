@@ -16,6 +16,7 @@ module write_path #(
   input  logic         record_local,
   input  logic [8:0]   record_count,
   input  logic [29:0]  record_line,
+  input  logic [2:0]   record_region,
   input  logic         record_protected,
   input  logic [5:0]   record_set,
   input  logic [1:0]   record_way,
@@ -40,6 +41,8 @@ module write_path #(
   input  logic         w_strb_any,
   output logic         w_pop,
   output logic         wlast_error,
+  output logic [29:0]  w_line,          // AXI line of the beat taken
+  output logic [29:0]  w_burst_line,    // AXI line where its burst starts
 
   // Write responses
   output logic         b_push,
@@ -104,6 +107,8 @@ module write_path #(
   input  logic [5:0]   pin_query_set,
   output logic [3:0]   pin_mask,
 
+  input  logic [7:0][143:0] region_table,
+
   input  logic         inject_arm,
   input  logic         inject_continuous,
   input  logic         inject_copy,
@@ -125,6 +130,7 @@ module write_path #(
   logic         first_full;
   logic         first_any;
   logic         burst_failed;     // some line of the current burst gets SLVERR
+  logic [3:0]   burst_lines_done; // records of the current burst already finished
 
   logic         local_beat;
   logic         local_done;
@@ -229,6 +235,7 @@ module write_path #(
       taken <= '0;
       have_first <= 1'b0;
       burst_failed <= 1'b0;
+      burst_lines_done <= '0;
     end else begin
       if (local_done) begin
         taken <= '0;
@@ -242,6 +249,7 @@ module write_path #(
       end
       if (finish) begin
         burst_failed <= !record_last && (burst_failed || record_local);
+        burst_lines_done <= record_last ? 4'd0 : burst_lines_done + 4'd1;
       end
     end
   end
@@ -283,14 +291,31 @@ module write_path #(
   logic expected_last;
 
   assign expected_last = record_last && (record_local ? (taken + 9'd1 == record_count) : line_final);
+  assign wlast_error = w_pop && (w_last != expected_last);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wlast_error <= 1'b0;
-    end else begin
-      wlast_error <= w_pop && (w_last != expected_last);
+  // AXI LINE OF THE TAKEN BEAT
+  // A translated record holds the DRAM line, which is mapped back through its region entry. Both
+  // bases are aligned to the region size, so the AXI line is the entry's AXI base (table bits 35:12)
+  // above the size and the DRAM line below it. A failed record already holds its AXI line.
+  logic [143:0] region_entry;
+  logic [5:0]   region_size_log2;
+
+  assign region_entry = region_table[record_region];
+  assign region_size_log2 = region_entry[109:104];
+
+  always_comb begin
+    w_line[5:0] = record_line[5:0];
+    for (int k = 6; k < 30; k++) begin
+      if (record_local || (6'(k + 6) < region_size_log2)) begin
+        w_line[k] = record_line[k];
+      end else begin
+        w_line[k] = region_entry[k + 6];
+      end
     end
   end
+
+  // A burst stays within one 4 KB page, so its lines differ only in the low six bits.
+  assign w_burst_line = {w_line[29:6], w_line[5:0] - 6'(burst_lines_done)};
 
   // ----------------------------------------------------------------------
   // ENCODED LINE BUFFER
