@@ -418,15 +418,21 @@ line). For the cache's check-line parity events (a refetched clean line, a
 write-back, or a tag, where it is the check line looked up in that set) it
 holds the DRAM address of the check line. It holds the AXI line address (AXI
 address bits 35 to 6) for decode errors, region-table parity errors,
-unsupported bursts and AXI parity errors. For a W beat's parity error that is
-the line that the beat writes, and for a misplaced ``wlast`` the burst's first
-line. LOG_ADDR is zero for east-link and APB parity errors and lockstep
-mismatches. LOG_DETAIL holds the syndrome and word of ECC events and of the
-read path's check-line parity events, the first poisoned word with a zero
-syndrome for poison written back (type 9), and zero for the others. Of the
-words of one beat, the lowest is logged, and a second word with the same type
-follows a cycle later as a repeat. The comparator cannot tell which
-copy is at fault, so a lockstep mismatch names no copy.
+unsupported bursts and AXI parity errors. For a W beat with a parity error it
+is the line that the beat writes, or the burst's first line when the burst is
+unsupported, and for a misplaced ``wlast`` it is the burst's first line.
+W-channel errors are logged when the write path takes the beat, so a beat that
+arrives ahead of its AW is logged after its burst has been translated. The AXI
+line of a translated write is formed again from its DRAM line and region
+entry, so if the entry is rewritten between the translation and the taking of
+the beat, the line is formed with the new entry. LOG_ADDR is zero for
+east-link and APB parity errors and lockstep mismatches. LOG_DETAIL holds the
+syndrome and word of ECC events and of the read path's check-line parity
+events, the first poisoned word with a zero syndrome for poison written back
+(type 9), and zero for the others. Of the words of one beat, the lowest is
+logged, and a second word with the same type follows a cycle later as a
+repeat. The comparator cannot tell which copy is at fault, so a lockstep
+mismatch names no copy.
 
 ====  ================  ====  ==========================================
 Unit  Name              Type  Name
