@@ -208,10 +208,15 @@ snapshot's bank address and enables never wait for them. A cycle with
 ``write_slot_open`` passes the turn to reads, whether a write is granted or
 not, so a snapshot waits at most one cycle for writes.
 
-Flush first turns idle slots into fill requests and waits until no slot is
-live, then walks the 256 lines. A dirty line's tag is read in a cycle with
-no lookup, its words the cycle after, and it is written back and marked
-clean. ``cache_dirty`` is the registered OR of valid and dirty.
+Flush first waits until no slot is live, then walks the 256 lines. A dirty
+line's tag is read in a cycle with no lookup, its words the cycle after, and
+it is written back and marked clean. ``cache_dirty`` is the registered OR of
+valid and dirty. Until the flush ends it turns idle slots into fill
+requests, and the walk holds on a dirty line that still has a slot in state
+idle, want or issued, because the words that no write marked are not in the
+banks yet. A full write that misses during the walk, or a write to a line
+whose fill is outstanding, makes such a line. The hold ends when the fill
+completes, and the line is then written back whole.
 
 A check-word snapshot with bad parity on a clean line is refetched before the
 read is granted: lookups pause for a cycle so the cache can read the line's

@@ -826,15 +826,30 @@ module check_cache #(
   logic [1:0] flush_phase;       // 0 idle, 1 drain fill slots, 2 walk the lines
   logic [7:0] flush_index;
   logic       flush_candidate;
+  logic       flush_filling;     // the line has a slot that has not got its whole line
   logic       flush_tag_wait;
 
   logic refetch_tag_wait;
   // A dirty line's tag is read when no lookup uses the tag memories, and its words the cycle after.
+  // A line that a write made dirty while its slot still waits for marks or its fill is held until the
+  // slot completes, since its other words are not in the banks yet.
   assign flush_set = flush_index[7:2];
   assign flush_way = flush_index[1:0];
   assign flush_candidate = line_valid[flush_set][flush_way] && line_dirty[flush_set][flush_way];
-  assign flush_tag_read = (flush_phase == 2'd2) && flush_candidate && !flush_tag_wait && !writeback_busy
-                          && !a_valid && !c_alloc_tag && !b_valid && !refetch_tag_read && !refetch_tag_wait;
+
+  always_comb begin
+    flush_filling = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (slot_state[i] != SLOT_FREE && slot_state[i] != SLOT_DONE
+          && slot_set[i] == flush_set && slot_way[i] == flush_way) begin
+        flush_filling = 1'b1;
+      end
+    end
+  end
+
+  assign flush_tag_read = (flush_phase == 2'd2) && flush_candidate && !flush_filling && !flush_tag_wait
+                          && !writeback_busy && !a_valid && !c_alloc_tag && !b_valid && !refetch_tag_read
+                          && !refetch_tag_wait;
   assign flush_read = flush_tag_wait;
   assign flush_busy = (flush_phase != 2'd0);
 
@@ -1052,8 +1067,9 @@ module check_cache #(
       end
 
       // Flush, and a lookup that had to retry, ask every slot that waits for marks to fetch its
-      // line: such slots pin their ways and hold slots until their line is complete.
-      if (flush_phase == 2'd1 || (lookup_result_valid && lookup_result_retry && !c_conflict)) begin
+      // line: such slots pin their ways and hold slots until their line is complete. The flush asks
+      // until it ends, because a full write can allocate during the walk and the walk waits for the line.
+      if (flush_busy || (lookup_result_valid && lookup_result_retry && !c_conflict)) begin
         for (int i = 0; i < SLOTS; i++) begin
           if (slot_state[i] == SLOT_IDLE) begin
             slot_state[i] <= SLOT_WANT;
@@ -1147,5 +1163,12 @@ module check_cache #(
     end
     err_detail <= '0;
   end
+
+  // ----------------------------------------------------------------------
+  // ASSERTIONS
+  // ----------------------------------------------------------------------
+
+  // A flush takes no line whose slot has not got its whole line
+  assert property (@(posedge clk) disable iff (!rst_n) flush_read |-> !flush_filling);
 
 endmodule
