@@ -175,7 +175,9 @@ added from the result register.
 A dirty victim's words are read in the first cycle with no fill write and
 captured in the write-back buffer. Its line address stays in the slot until
 its write-back is granted, and a lookup that matches it retries (DR-9). The
-slot's own fill is requested only after the victim read.
+slot's own fill is requested only after the victim read. The grant frees a
+done slot, and a slot whose line completes in the cycle of the grant is
+freed at once rather than made done.
 
 A line read by a flush is held in the same way. It stays in the cache as a
 clean line, so a lookup of its set can evict it without a write-back, and a

@@ -142,6 +142,8 @@ module check_cache #(
   logic [1:0]             flush_victim_way;
 
   logic [SLOTS-1:0]       slot_live;
+  logic [SLOTS-1:0]       slot_victim_release;  // victim write-back granted in this cycle
+  logic [SLOTS-1:0]       slot_victim_held;     // victim still pending after this cycle
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -971,6 +973,15 @@ module check_cache #(
     end
   end
 
+  // A slot that completes in the cycle of its victim's grant is freed at once, as no later grant
+  // would free it.
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_victim_release[i] = writeback_grant && slot_victim[i] && slot_victim_line[i] == wb_line;
+      slot_victim_held[i] = slot_victim[i] && !slot_victim_release[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_valid <= '0;
@@ -1056,12 +1067,12 @@ module check_cache #(
       // A flush read starts only with the write-back buffer empty, so the next grant is its own.
       if (writeback_grant) begin
         flush_victim <= 1'b0;
-        for (int i = 0; i < SLOTS; i++) begin
-          if (slot_victim[i] && slot_victim_line[i] == wb_line) begin
-            slot_victim[i] <= 1'b0;
-            if (slot_state[i] == SLOT_DONE) begin
-              slot_state[i] <= SLOT_FREE;
-            end
+      end
+      for (int i = 0; i < SLOTS; i++) begin
+        if (slot_victim_release[i]) begin
+          slot_victim[i] <= 1'b0;
+          if (slot_state[i] == SLOT_DONE) begin
+            slot_state[i] <= SLOT_FREE;
           end
         end
       end
@@ -1100,7 +1111,7 @@ module check_cache #(
           slot_beat0[fill_slot] <= 1'b1;
         end
         if ((fill_beat ? slot_beat0[fill_slot] : slot_beat1[fill_slot])) begin
-          slot_state[fill_slot] <= slot_victim[fill_slot] ? SLOT_DONE : SLOT_FREE;
+          slot_state[fill_slot] <= slot_victim_held[fill_slot] ? SLOT_DONE : SLOT_FREE;
         end
       end
 
@@ -1112,7 +1123,7 @@ module check_cache #(
               && slot_set[i] == update_set && slot_way[i] == update_way) begin
             slot_marks[i][update_word] <= 1'b1;
             if (slot_state[i] == SLOT_IDLE && (slot_marks[i] | (8'd1 << update_word)) == 8'hFF) begin
-              slot_state[i] <= slot_victim[i] ? SLOT_DONE : SLOT_FREE;
+              slot_state[i] <= slot_victim_held[i] ? SLOT_DONE : SLOT_FREE;
             end
           end
         end
@@ -1170,5 +1181,10 @@ module check_cache #(
 
   // A flush takes no line whose slot has not got its whole line
   assert property (@(posedge clk) disable iff (!rst_n) flush_read |-> !flush_filling);
+
+  // A done slot still waits for its victim's write-back
+  for (genvar i = 0; i < SLOTS; i++) begin : g_done_check
+    assert property (@(posedge clk) disable iff (!rst_n) slot_state[i] == SLOT_DONE |-> slot_victim[i]);
+  end
 
 endmodule
