@@ -120,7 +120,8 @@ to the retried line, or to the line after an allocated one, so the tag write
 of an allocation takes exactly the lookup cycle of the squashed line (DR-16)
 and no lookup reads a tag that is about to change. Hits cost nothing; a miss
 costs three lookup cycles. Issue also pauses in the two cycles that the cache
-takes for a check-line prefetch (see Prefetch below).
+takes for a check-line prefetch (see Prefetch below) and while a flush waits
+to read a tag (see Check-line cache below).
 
 Read and write queues hold 16 read lines and 16 write records. Insertion
 checks credits against the lines already in stages A to C, and lines leave
@@ -210,15 +211,23 @@ snapshot's bank address and enables never wait for them. A cycle with
 ``write_slot_open`` passes the turn to reads, whether a write is granted or
 not, so a snapshot waits at most one cycle for writes.
 
-Flush first waits until no slot is live, then walks the 256 lines. A dirty
-line's tag is read in a cycle with no lookup, its words the cycle after, and
-it is written back and marked clean. ``cache_dirty`` is the registered OR of
-valid and dirty. Until the flush ends it turns idle slots into fill
-requests, and the walk holds on a dirty line that still has a slot in state
-idle, want or issued, because the words that no write marked are not in the
-banks yet. A full write that misses during the walk, or a write to a line
-whose fill is outstanding, makes such a line. The hold ends when the fill
-completes, and the line is then written back whole.
+Flush walks the 256 lines from the cycle after its start. A dirty line's
+tag is read in a cycle with no lookup, its words the cycle after, and it is
+written back and marked clean. ``cache_dirty`` is the registered OR of valid
+and dirty. A lookup every second cycle keeps stages A and B busy in turn, so
+when the walk finds a dirty line that it could read but for the lookups, a
+registered ``flush_pause`` holds the issue in ``u_sched`` (through
+``lookup_hold``) from the next cycle until the tag is read. The stages then
+empty, and the tag is read at most four cycles after the walk found the line.
+
+Until the flush ends it turns idle slots into fill requests, and the walk
+holds on a dirty line that still has a slot in state idle, want or issued,
+because the words that no write marked are not in the banks yet. A full
+write that misses during the walk, or a write to a line whose fill is
+outstanding, makes such a line. The hold ends when the fill completes, and
+the line is then written back whole. The walk waits for no other slot: a
+read miss's slot holds a clean line, and a victim keeps the write-back buffer
+busy, which the walk waits for anyway.
 
 A check-word snapshot with bad parity on a clean line is refetched before the
 read is granted: lookups pause for a cycle so the cache can read the line's
@@ -673,8 +682,22 @@ Open points
 * The old-line read pacing and the MWQ depth are tuned for the 32-byte
   consecutive case; a scheduler that holds ``sch_req_ready`` low for long
   makes merged lines replay, which is slow but correct.
-* A flush can be delayed by a continuous read stream, since it reads tags
-  only in cycles without a lookup.
+* A flush started with no write traffic ends within 256 + *D* (11 + *E*)
+  cycles while reads go on, where *D* is the number of dirty lines at its
+  start and *E* the longest extra wait of one write-back. The walk spends a
+  cycle on every line. A dirty line first waits for the write-back before it,
+  which takes at most 6 cycles (victim read, capture, a grant within two
+  cycles of the write turn and two data beats). The pause then empties the
+  lookup stages in at most 4 cycles, and the flush read takes one more. *E*
+  counts the fill beats that delay a victim read and the cycles in which
+  ``sch_req_ready`` or ``sch_wd_ready`` is low while a write-back waits. A
+  read miss that evicts a dirty line adds a write-back but takes the line
+  from the walk, so *D* bounds the write-backs. Two terms come on top: slots
+  of full writes that still wait for marks at the start hold the walk for up
+  to one fill round trip, and each refetch that reads its tag first costs two
+  cycles. Beside warm reads of one line every two cycles with every ready
+  high, 64 dirty lines took 637 cycles (bound 960) and 256 took 2,555 (bound
+  3,072).
 
 Release 1.1: snapshots in the read contexts
 -------------------------------------------

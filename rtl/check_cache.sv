@@ -265,6 +265,7 @@ module check_cache #(
 
   // The tag memories are written in the result cycle of an allocation, which drops the lookups behind it.
   logic flush_tag_read;
+  logic flush_pause;       // lookups held for the flush's tag read
 
   logic refetch_tag_read;
 
@@ -545,12 +546,12 @@ module check_cache #(
 
   // The scheduler holds its lookup in the cycle the prefetch enters, so a run of lookups cannot starve
   // it, and again two cycles later, which leaves the tag memories free for its tag write. One prefetch
-  // is in the stages at a time.
+  // is in the stages at a time. The flush walk holds lookups for its tag reads in the same way.
   logic prefetch_ready;
 
   assign prefetch_ready = prefetch_pending && region_count == 3'd4 && prefetch_mapped && !refetch_valid
                           && !flush_busy && !a_prefetch && !b_prefetch;
-  assign lookup_hold = prefetch_ready || b_prefetch;
+  assign lookup_hold = prefetch_ready || b_prefetch || flush_pause;
   assign prefetch_go = prefetch_ready && !squash;
 
   // ----------------------------------------------------------------------
@@ -825,10 +826,10 @@ module check_cache #(
   // FLUSH
   // ----------------------------------------------------------------------
 
-  logic [1:0] flush_phase;       // 0 idle, 1 drain fill slots, 2 walk the lines
   logic [7:0] flush_index;
   logic       flush_candidate;
   logic       flush_filling;     // the line has a slot that has not got its whole line
+  logic       flush_waiting;     // the line can be read once no lookup uses the tag memories
   logic       flush_tag_wait;
 
   logic refetch_tag_wait;
@@ -849,46 +850,34 @@ module check_cache #(
     end
   end
 
-  assign flush_tag_read = (flush_phase == 2'd2) && flush_candidate && !flush_filling && !flush_tag_wait
-                          && !writeback_busy && !a_valid && !c_alloc_tag && !b_valid && !refetch_tag_read
+  assign flush_waiting = flush_busy && flush_candidate && !flush_filling && !flush_tag_wait && !writeback_busy;
+  assign flush_tag_read = flush_waiting && !a_valid && !c_alloc_tag && !b_valid && !refetch_tag_read
                           && !refetch_tag_wait;
   assign flush_read = flush_tag_wait;
-  assign flush_busy = (flush_phase != 2'd0);
 
+  // A lookup every second cycle would keep stages A and B busy for ever, so issue stops from the cycle
+  // after the walk finds it has to wait until the tags are read. The hold is registered to keep the walk's
+  // line select off the issue path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_tag_wait <= 1'b0;
+      flush_pause <= 1'b0;
     end else begin
       flush_tag_wait <= flush_tag_read;
+      flush_pause <= flush_waiting && !flush_tag_read;
     end
   end
 
+  // The walk starts at once, since a slot still filling holds only its own dirty line.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flush_phase <= 2'd0;
+      flush_busy <= 1'b0;
       flush_index <= '0;
-    end else begin
-      case (flush_phase)
-        2'd0: begin
-          if (flush_start) begin
-            flush_phase <= 2'd1;
-          end
-        end
-        2'd1: begin
-          if (!(|slot_live)) begin
-            flush_phase <= 2'd2;
-            flush_index <= '0;
-          end
-        end
-        default: begin
-          if (!flush_candidate || flush_read) begin
-            flush_index <= flush_index + 8'd1;
-            if (flush_index == 8'd255) begin
-              flush_phase <= 2'd0;
-            end
-          end
-        end
-      endcase
+    end else if (!flush_busy) begin
+      flush_busy <= flush_start;
+    end else if (!flush_candidate || flush_read) begin
+      flush_index <= flush_index + 8'd1;
+      flush_busy <= (flush_index != 8'd255);
     end
   end
 

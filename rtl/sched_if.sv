@@ -432,8 +432,8 @@ module sched_if #(
     end
   end
 
-  // Lookups pause while a refetch waits, so it finds a cycle to read its tag, and in the two cycles
-  // that the cache takes for a prefetch.
+  // Lookups pause while a refetch waits, so it finds a cycle to read its tag, in the two cycles that
+  // the cache takes for a prefetch, and while the cache's flush waits to read a tag.
   logic take_read;
   logic take_write;
 
