@@ -142,6 +142,8 @@ module check_cache #(
   logic [1:0]             flush_victim_way;
 
   logic [SLOTS-1:0]       slot_live;
+  logic [SLOTS-1:0]       slot_victim_release;  // victim write-back granted in this cycle
+  logic [SLOTS-1:0]       slot_victim_held;     // victim still pending after this cycle
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -263,6 +265,7 @@ module check_cache #(
 
   // The tag memories are written in the result cycle of an allocation, which drops the lookups behind it.
   logic flush_tag_read;
+  logic flush_pause;       // lookups held for the flush's tag read
 
   logic refetch_tag_read;
 
@@ -543,12 +546,12 @@ module check_cache #(
 
   // The scheduler holds its lookup in the cycle the prefetch enters, so a run of lookups cannot starve
   // it, and again two cycles later, which leaves the tag memories free for its tag write. One prefetch
-  // is in the stages at a time.
+  // is in the stages at a time. The flush walk holds lookups for its tag reads in the same way.
   logic prefetch_ready;
 
   assign prefetch_ready = prefetch_pending && region_count == 3'd4 && prefetch_mapped && !refetch_valid
                           && !flush_busy && !a_prefetch && !b_prefetch;
-  assign lookup_hold = prefetch_ready || b_prefetch;
+  assign lookup_hold = prefetch_ready || b_prefetch || flush_pause;
   assign prefetch_go = prefetch_ready && !squash;
 
   // ----------------------------------------------------------------------
@@ -823,55 +826,58 @@ module check_cache #(
   // FLUSH
   // ----------------------------------------------------------------------
 
-  logic [1:0] flush_phase;       // 0 idle, 1 drain fill slots, 2 walk the lines
   logic [7:0] flush_index;
   logic       flush_candidate;
+  logic       flush_filling;     // the line has a slot that has not got its whole line
+  logic       flush_waiting;     // the line can be read once no lookup uses the tag memories
   logic       flush_tag_wait;
 
   logic refetch_tag_wait;
   // A dirty line's tag is read when no lookup uses the tag memories, and its words the cycle after.
+  // A line that a write made dirty while its slot still waits for marks or its fill is held until the
+  // slot completes, since its other words are not in the banks yet.
   assign flush_set = flush_index[7:2];
   assign flush_way = flush_index[1:0];
   assign flush_candidate = line_valid[flush_set][flush_way] && line_dirty[flush_set][flush_way];
-  assign flush_tag_read = (flush_phase == 2'd2) && flush_candidate && !flush_tag_wait && !writeback_busy
-                          && !a_valid && !c_alloc_tag && !b_valid && !refetch_tag_read && !refetch_tag_wait;
-  assign flush_read = flush_tag_wait;
-  assign flush_busy = (flush_phase != 2'd0);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flush_tag_wait <= 1'b0;
-    end else begin
-      flush_tag_wait <= flush_tag_read;
+  always_comb begin
+    flush_filling = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (slot_state[i] != SLOT_FREE && slot_state[i] != SLOT_DONE
+          && slot_set[i] == flush_set && slot_way[i] == flush_way) begin
+        flush_filling = 1'b1;
+      end
     end
   end
 
+  assign flush_waiting = flush_busy && flush_candidate && !flush_filling && !flush_tag_wait && !writeback_busy;
+  assign flush_tag_read = flush_waiting && !a_valid && !c_alloc_tag && !b_valid && !refetch_tag_read
+                          && !refetch_tag_wait;
+  assign flush_read = flush_tag_wait;
+
+  // A lookup every second cycle would keep stages A and B busy for ever, so issue stops from the cycle
+  // after the walk finds it has to wait until the tags are read. The hold is registered to keep the walk's
+  // line select off the issue path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flush_phase <= 2'd0;
-      flush_index <= '0;
+      flush_tag_wait <= 1'b0;
+      flush_pause <= 1'b0;
     end else begin
-      case (flush_phase)
-        2'd0: begin
-          if (flush_start) begin
-            flush_phase <= 2'd1;
-          end
-        end
-        2'd1: begin
-          if (!(|slot_live)) begin
-            flush_phase <= 2'd2;
-            flush_index <= '0;
-          end
-        end
-        default: begin
-          if (!flush_candidate || flush_read) begin
-            flush_index <= flush_index + 8'd1;
-            if (flush_index == 8'd255) begin
-              flush_phase <= 2'd0;
-            end
-          end
-        end
-      endcase
+      flush_tag_wait <= flush_tag_read;
+      flush_pause <= flush_waiting && !flush_tag_read;
+    end
+  end
+
+  // The walk starts at once, since a slot still filling holds only its own dirty line.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_busy <= 1'b0;
+      flush_index <= '0;
+    end else if (!flush_busy) begin
+      flush_busy <= flush_start;
+    end else if (!flush_candidate || flush_read) begin
+      flush_index <= flush_index + 8'd1;
+      flush_busy <= (flush_index != 8'd255);
     end
   end
 
@@ -953,6 +959,15 @@ module check_cache #(
       fill_request_valid <= fill_pick_valid;
       fill_request_slot <= 4'(fill_pick);
       fill_request_line <= slot_line[fill_pick];
+    end
+  end
+
+  // A slot that completes in the cycle of its victim's grant is freed at once, as no later grant
+  // would free it.
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_victim_release[i] = writeback_grant && slot_victim[i] && slot_victim_line[i] == wb_line;
+      slot_victim_held[i] = slot_victim[i] && !slot_victim_release[i];
     end
   end
 
@@ -1041,19 +1056,20 @@ module check_cache #(
       // A flush read starts only with the write-back buffer empty, so the next grant is its own.
       if (writeback_grant) begin
         flush_victim <= 1'b0;
-        for (int i = 0; i < SLOTS; i++) begin
-          if (slot_victim[i] && slot_victim_line[i] == wb_line) begin
-            slot_victim[i] <= 1'b0;
-            if (slot_state[i] == SLOT_DONE) begin
-              slot_state[i] <= SLOT_FREE;
-            end
+      end
+      for (int i = 0; i < SLOTS; i++) begin
+        if (slot_victim_release[i]) begin
+          slot_victim[i] <= 1'b0;
+          if (slot_state[i] == SLOT_DONE) begin
+            slot_state[i] <= SLOT_FREE;
           end
         end
       end
 
       // Flush, and a lookup that had to retry, ask every slot that waits for marks to fetch its
-      // line: such slots pin their ways and hold slots until their line is complete.
-      if (flush_phase == 2'd1 || (lookup_result_valid && lookup_result_retry && !c_conflict)) begin
+      // line: such slots pin their ways and hold slots until their line is complete. The flush asks
+      // until it ends, because a full write can allocate during the walk and the walk waits for the line.
+      if (flush_busy || (lookup_result_valid && lookup_result_retry && !c_conflict)) begin
         for (int i = 0; i < SLOTS; i++) begin
           if (slot_state[i] == SLOT_IDLE) begin
             slot_state[i] <= SLOT_WANT;
@@ -1084,7 +1100,7 @@ module check_cache #(
           slot_beat0[fill_slot] <= 1'b1;
         end
         if ((fill_beat ? slot_beat0[fill_slot] : slot_beat1[fill_slot])) begin
-          slot_state[fill_slot] <= slot_victim[fill_slot] ? SLOT_DONE : SLOT_FREE;
+          slot_state[fill_slot] <= slot_victim_held[fill_slot] ? SLOT_DONE : SLOT_FREE;
         end
       end
 
@@ -1096,7 +1112,7 @@ module check_cache #(
               && slot_set[i] == update_set && slot_way[i] == update_way) begin
             slot_marks[i][update_word] <= 1'b1;
             if (slot_state[i] == SLOT_IDLE && (slot_marks[i] | (8'd1 << update_word)) == 8'hFF) begin
-              slot_state[i] <= slot_victim[i] ? SLOT_DONE : SLOT_FREE;
+              slot_state[i] <= slot_victim_held[i] ? SLOT_DONE : SLOT_FREE;
             end
           end
         end
@@ -1146,6 +1162,18 @@ module check_cache #(
       err_addr <= {tag_rdata[refetch_way][23:0], refetch_set};
     end
     err_detail <= '0;
+  end
+
+  // ----------------------------------------------------------------------
+  // ASSERTIONS
+  // ----------------------------------------------------------------------
+
+  // A flush takes no line whose slot has not got its whole line
+  assert property (@(posedge clk) disable iff (!rst_n) flush_read |-> !flush_filling);
+
+  // A done slot still waits for its victim's write-back
+  for (genvar i = 0; i < SLOTS; i++) begin : g_done_check
+    assert property (@(posedge clk) disable iff (!rst_n) slot_state[i] == SLOT_DONE |-> slot_victim[i]);
   end
 
 endmodule
