@@ -1656,9 +1656,10 @@ module chambal_iecc_extra_tb;
   // FLUSH BESIDE A READ STREAM
 
   // One-line reads of 512 cached lines in every cycle that AR allows, while
-  // 64 dirty check lines are flushed. The bound is that of a flush of 64
-  // dirty lines with no traffic, 600 cycles, widened for the reads.
-  localparam int FLUSH_READS_BOUND = 3000;
+  // 64 dirty check lines are flushed. The bound is the microarchitecture's
+  // 256 + 11 cycles per dirty line, with every ready high, plus the 40 cycles
+  // of one APB status read.
+  localparam int FLUSH_READS_BOUND = 256 + 64 * 11 + 40;
 
   task automatic test_flush_reads();
     bit [35:0] base;
