@@ -519,8 +519,10 @@ module axi_if #(
     .gated_clk   (w_head_clock)
   );
 
+  // The gated clock already carries the load, so the source depends on the queue alone and the
+  // 296-bit select stays off the pop path.
   always_ff @(posedge w_head_clock) begin
-    w_head_q <= w_from_queue ? w_queue_head : w_in_entry;
+    w_head_q <= w_queue_empty ? w_in_entry : w_queue_head;
   end
 
   assign {w_head_control_error, w_strb_full, w_strb_any, w_last, w_poison, w_strb, w_data} = w_head_q;
