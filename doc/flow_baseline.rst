@@ -156,7 +156,7 @@ of ``flow/settings``, and later runs moved several of them.
 ===============  ==================  ==============  ======================================
 Stage            Setup (ps)          Hold (ps)       Derivation in ``runs/margins.rst``
 ===============  ==================  ==============  ======================================
-synthesis        -40                 -60             -100, judged on the layout estimate
+synthesis        -70                 -60             -100, judged on the layout estimate
 floorplan        -150                -60             -120
 global place     -450                -60             -450
 place            -45                 -60             -45
