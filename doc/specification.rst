@@ -259,19 +259,23 @@ The outline is a rectangle of about 2:1 with its long side east-west.
 
 * Macro area: 8 x 16.72 x 42.0 + 2 x 8.36 x 33.6 + 4 x 14.63 x 6.0 +
   2 x 33.25 x 46.8 + 4 x 5.51 x 11.2 = 9,890 um2.
-* Standard cells: 20,542 um2 in the synthesis of the current netlist, and
-  2,790 um2 more once its flops become scan flops, 23,332 um2 in all.
-* At 53% starting utilization the core needs (23,332 + 9,890) / 0.53 =
-  62,683 um2. At two to one that is 353.92 x 177.12 um (6,554 sites by 656
-  rows, 62,686 um2), and with the 2.16 um margin a die of 358.24 x 181.44 um
-  (64,998 um2, within the 67,500 um2 goal).
+* Standard cells: 20,455 um2 in the synthesis of release 1.1's netlist, and
+  2,788 um2 more once its flops become scan flops, 23,243 um2 in all.
+* At 53% starting utilization the core needs (23,243 + 9,890) / 0.53 =
+  62,515 um2. At two to one that is 353.59 x 176.85 um (6,548 sites by 655
+  rows, 62,533 um2), and with the 2.16 um margin a die of 357.91 x 181.17 um
+  (64,843 um2, within the 67,500 um2 goal).
 
 The outline is written into the floorplan settings as these numbers. The
 floorplan stage and the floorplan check in CI fail when the netlist's
 starting utilization in that outline is more than one point off 53%, and
-they name the outline that would meet it. Release 1.0 was laid out on a core
-of 358.78 x 179.55 um (die 66,763 um2) and release 1.1 on 353.59 x 176.85 um
-(die 64,843 um2), derived the same way from their netlists.
+they name the outline that would meet it. The repaired netlist of release
+1.1 (20,542 um2 of cells and 2,790 um2 of scan growth) starts at 53.1% in this
+outline, so the outline stays. Its own outline at 53.0% (353.92 x 177.12 um)
+moved the south macros by a fraction of a site, and the router then left 313
+markers on M4 along one macro's pin edge. Release 1.0 was laid out on a core
+of 358.78 x 179.55 um (die 66,763 um2), derived the same way from its netlist
+(21,266 um2 of cells and 2,945 um2 of scan growth).
 
 From west to east the core holds the AXI interface and the west half of the
 read pipeline, ``u_check`` with the comparator, a gap of at least 10 um,

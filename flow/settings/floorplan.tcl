@@ -1,9 +1,12 @@
 # OUTLINE
-# From the netlist (20,542 um2 of cells, 2,790 um2 of scan growth, 9,890 um2
-# of macros) at 53% and two to one: 6,554 sites by 656 rows, a die of
-# 358.24 x 181.44 um (64,998 um2).
-set core_width 353.916
-set core_height 177.12
+# From release 1.1's netlist at 53% and two to one: 6,548 sites by 655 rows,
+# a die of 357.91 x 181.17 um (64,843 um2). The repaired netlist (20,542 um2
+# of cells, 2,790 um2 of scan growth, 9,890 um2 of macros) starts at 53.1% in
+# it. Its own outline at 53.0%, 353.92 x 177.12 um, moved the south macros by
+# a fraction of a site, and the router left 313 markers on M4 where the pins
+# of one macro edge met the supply straps.
+set core_width 353.592
+set core_height 176.85
 set floorplan_utilization 0.53       ;# starting, from the synthesized netlist and its scan twins
 set floorplan_utilization_tolerance 0.01
 set floorplan_core_margin 2.16       ;# core to die, eight rows, on the M4 track grid too
