@@ -665,12 +665,28 @@ module axi_if #(
   end
 
   // ERROR EVENTS
-  // W parity is logged when the write path takes the beat, where its line is known.
-  logic burst_check_event;
-  logic w_parity_event;
+  // W parity is logged when the write path takes the beat, where its line is known. W events are
+  // registered once before the log, which keeps the line's mapping and the pop off one path.
+  logic        burst_check_event;
+  logic        w_parity_event;
+  logic        w_wlast_event;
+  logic [29:0] w_event_line;
 
   assign burst_check_event = burst_load && (!head_parity_ok || !(head_incr_ok || head_wrap_ok));
-  assign w_parity_event = w_pop && ((|w_poison) || w_head_control_error);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_parity_event <= 1'b0;
+      w_wlast_event <= 1'b0;
+    end else begin
+      w_parity_event <= w_pop && ((|w_poison) || w_head_control_error);
+      w_wlast_event <= wlast_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    w_event_line <= ((|w_poison) || w_head_control_error) ? w_line : w_burst_line;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -680,21 +696,18 @@ module axi_if #(
       err_detail <= '0;
       err_status <= '0;
     end else begin
-      err_valid <= burst_check_event || w_parity_event || wlast_error;
+      err_valid <= burst_check_event || w_parity_event || w_wlast_event;
       err_status <= '0;
       err_detail <= '0;
       if (burst_check_event) begin
         err_type <= head_parity_ok ? 4'd8 : 4'd1;
         err_addr <= head_addr[35:6];
-      end else if (w_parity_event) begin
-        err_type <= 4'd1;
-        err_addr <= w_line;
       end else begin
-        err_type <= 4'd8;
-        err_addr <= w_burst_line;
+        err_type <= w_parity_event ? 4'd1 : 4'd8;
+        err_addr <= w_event_line;
       end
       err_status[3] <= (burst_load && !head_parity_ok) || w_parity_event;
-      err_status[7] <= (burst_load && head_parity_ok && !(head_incr_ok || head_wrap_ok)) || wlast_error;
+      err_status[7] <= (burst_load && head_parity_ok && !(head_incr_ok || head_wrap_ok)) || w_wlast_event;
     end
   end
 
