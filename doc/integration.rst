@@ -18,7 +18,10 @@ again. The ``make`` target named
 with each figure writes it again. Figures that rest on the SRAMs'
 typical-only views are estimates (see Estimates). Release 1.0 (run 20) had
 the same ports, function, pins by edge, clocks, test and safety behaviour on
-a larger outline.
+a larger outline. The RTL after release 1.1 repairs the flush, the fill
+slots, the APB access across a core reset and two log fields, with the same
+ports. Its layout has not been signed off, so its figures are not given
+here, and the reset table below already states its APB behaviour.
 
 Views
 -----

@@ -127,3 +127,15 @@ way missed them: run 21 at hold (-1.4 ps) and global route (-33.5 ps) on
 the release 1.0 RTL, and a trial with the HB delay cells in the global
 route's own hold repair (-201 ps on the reset tree at global route). Both
 closed at the detailed route, so neither moved a margin.
+
+Repairs of release 1.1
+----------------------
+
+The repairs of the flush, the fill slots, the APB crossing and the error log
+changed the synthesis estimate far more than the logic they add. The repaired
+RTL estimated at -55 ps, and at -63 ps on other paths once the W head
+register's select left the pop path, against -35 ps for release 1.1. Run 25
+placed the -63 ps netlist at +7.8 ps, so placement gained 71 ps over the
+estimate there and 49 ps on release 1.1 (run 22). The synthesis margin is
+now -70 ps: with the smaller gain, such a netlist still reaches placement
+within that stage's -45 ps. The other margins are unchanged.
