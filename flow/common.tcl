@@ -26,15 +26,20 @@ proc read_timing {{corners slow}} {
 # dont-use list bars the HB delay cells with the other fractional drives to
 # ease congestion, but for their area they give about twice a buffer's delay.
 # While the given repair runs every other buffer and delay cell is barred, and
-# the layout's own list comes back after it.
+# the layout's own list comes back after it. The nets of the input ports are
+# left alone too, so that every data input still drives its port buffer only:
+# with RVT cells alone, hold repair put delay cells on three of those nets.
 proc with_hold_cells {args} {
     set others {}
     foreach cell [get_lib_cells {*/BUF* */HB*}] {
         if {[get_name $cell] ni $::tech_hold_cells} { lappend others $cell }
     }
+    set port_nets [get_nets -of_objects [all_inputs]]
     set_dont_use $others
     unset_dont_use [get_lib_cells [lmap name $::tech_hold_cells { string cat */ $name }]]
+    set_dont_touch $port_nets
     set failed [catch {uplevel 1 $args} message]
+    unset_dont_touch $port_nets
     unset_dont_use $others
     set_dont_use $::tech_layout_dont_use
     if {$failed} { error $message }
