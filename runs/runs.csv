@@ -22,3 +22,7 @@ run,record,stage reached,WNS ps,TNS ps,hold ps,overflow edges,DRC markers,cell a
 21,run21_area_flow.rst,final layout (STAGE_MARGINS=report),7.0,0.0,6.2,85,0,26888,128325,40552,"release 1.0 RTL with the 1.1 flow changes (scan enable leaves, chains by clock leaf, own inputs for each lockstep copy, adders off port paths); hold and global route missed their margins (-1.4, -33.5 ps); sign-off slack and electrical: setup +17.2 ps, hold +4.9 ps"
 22,run22_release11_closure.rst,final layout,11.8,0.0,10.1,287,0,25775,124414,38249,"release 1.1 RTL (snapshots in read contexts) on the re-derived outline (die 64,843 um2), HB cells for hold; every stage margin met; check-liberty passes at SS, TT and FF; correlation-rc 59.9%"
 23,run23_release11.rst,GDS and whole sign-off run (release),11.8,0.0,10.1,287,0,25775,124414,38249,"clean checkout of b8c99eb, make signoff: SIGNOFF PASS (28 passed) in 4 h 13 min, stage figures of run 22; own checks miss correlation-rc (59.9%) and, until its chain tracer followed HB delay cells (0147edb), check_floorplan"
+24,run24_hold_cells.rst,ECO (trial on release 1.1's netlist),9.8,0.0,7.1,299,0,25735,124414,38249,"hold repair with the RVT hold-fix cells alone; ECO under the bar ended at -66.5 ps (reset-tree slew 24% over), split into setup then hold rounds +9.8 ps; area by the standard cells without taps"
+25,run25_repaired_outline.rst,detailed route (failed),2.3,0.0,7.9,244,313,,,,"repaired RTL on its own outline at 53.0% (353.92 x 177.12 um); synthesis estimate -63 ps, placement +7.8 ps; 313 router markers on M4 at one south macro's pin edge; figures of the global route"
+26,run26_repaired.rst,ECO (STAGE_MARGINS=report),8.8,0.0,8.4,175,0,26128,,,"repaired RTL in release 1.1's outline (53.1%); clock tree, repair and hold missed their margins (-197.5, -158.2, -158.2 ps on W buffer clock-gate enables and the core reset's fan-out); area about 230 um2 over the 1.1 goal"
+27,run27_event_register.rst,ECO (STAGE_MARGINS=report),8.9,0.0,9.4,133,0,25905,124728,38304,"W-channel error events registered before the log; only the clock tree missed its margin (-168.7 ps, two W buffer clock-gate enables); the final stage's port check failed on three hold delay cells at input ports"
