@@ -389,7 +389,8 @@ beats, which is after every line of the burst is in the write queue in
 sequence order; it is SLVERR if any line of the burst was local.
 
 W parity and ``wlast`` events are raised when the consumer takes the beat,
-because only there is the beat matched to its line. The translator passes the
+because only there is the beat matched to its line, and ``u_axi`` registers
+them with their line once before the log. The translator passes the
 number of the matching region entry (3 bits, inside the lockstep compare)
 with each line, and the write record keeps it in its beat count field, which
 only a local record uses. The AXI line of the beat is
