@@ -372,8 +372,12 @@ Write path
 
 The W buffer holds 8 beats (a head register plus seven entries) with the
 strobes already reduced to all-set and any-set flags, a per-word poison bit
-from the byte parity check and a flag for a strobe or last parity error. The
-W consumer works on the head record:
+from the byte parity check and a flag for a strobe or last parity error.
+Each beat that arrives is written into
+the entry at the buffer's write index even when it goes straight to the head
+register (the entry is free then), so the entries' clock gates follow the
+arriving beat and not the consumer's pop, and the write index moves only for
+a beat that stays in the buffer. The W consumer works on the head record:
 
 * a local record drains its beats; ``wlast`` is compared with the beat count
   and a disagreement is logged as an unsupported burst (unit 1);
@@ -440,7 +444,10 @@ group.
 The R queue holds 9 beats including the output register. ``sch_rd_ready`` is
 a flop that is high while at least 8 entries are free, which covers the
 five beats in the pipeline and the ready delay, so ``sch_rd_ready`` falls only
-when ``axi_rready`` holds the queue.
+when ``axi_rready`` holds the queue. As in the W buffer, each beat is written
+into the entry at the write index, and the index moves only for a beat that
+does not go straight to the output register, so ``axi_rready`` does not reach
+the entries' clock gates.
 
 A failed read is answered in ``u_read``: it waits at the snapshot stage until
 no context is live and the pipeline is empty, then its beats are pushed with

@@ -1,4 +1,7 @@
 // First-in first-out queue with registered storage and a combinational head.
+// store writes push_data into the entry at the write index and push moves the index. store
+// covers push, and may also be set when that entry is free (the queue is not full), so that a
+// caller can write an entry without waiting for its decision to keep it.
 module queue_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
@@ -9,6 +12,7 @@ module queue_fifo #(
   input  logic                   rst_n,
   input  logic                   scan_en,
   input  logic                   push,
+  input  logic                   store,   // write the entry at the write index; push or a free entry
   input  logic [WIDTH-1:0]       push_data,
   input  logic                   pop,
   output logic [WIDTH-1:0]       head_data,
@@ -69,7 +73,7 @@ module queue_fifo #(
 
       clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (push && write_index == INDEX_WIDTH'(i)),
+        .enable      (store && write_index == INDEX_WIDTH'(i)),
         .test_enable (scan_en),
         .gated_clk   (entry_clock)
       );
@@ -84,10 +88,14 @@ module queue_fifo #(
     end
   end else begin : g_enabled
     always_ff @(posedge clk) begin
-      if (push) begin
+      if (store) begin
         storage[write_index] <= push_data;
       end
     end
   end
+
+  // store covers push, and writes no live entry
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> store);
+  assert property (@(posedge clk) disable iff (!rst_n) store && !push |-> !full);
 
 endmodule
