@@ -8,9 +8,11 @@ proc build_clock_tree {max_skew args} {
 
 # Each round extracts, repairs setup and hold at every loaded corner, routes
 # the touched nets again and is kept only if it gained. With hold 0 the
-# rounds leave hold alone.
-proc repair_routed {rounds setup_margin hold_margin rules {hold 1}} {
+# rounds leave hold alone. With recover 1 the first round gives setup slack
+# above the margin (and 1% of the period) back for cell area.
+proc repair_routed {rounds setup_margin hold_margin rules {hold 1} {recover 0}} {
     set words [expr {$hold ? {} : {-skip_hold}}]
+    if {$recover} { lappend words -recover }
     repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules] {*}$words
 }
