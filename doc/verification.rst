@@ -348,7 +348,11 @@ random run takes about a second for each further seed (``+test=random
 +seed=N``).
 
 The RTL holds concurrent assertions (the release 1.1 context checks A1 to
-A5 of the microarchitecture). Verilator compiles them into the sign-off
+A5 of the microarchitecture, the flush and fill-slot checks of the check
+cache, and in ``queue_fifo`` that an entry write covers every push and
+writes no live entry). With the W buffer's entry write tied low in a scratch
+copy of the RTL, the run ``test=latency`` of ``make bench-assert`` failed on
+the first; tied high, eleven of its twelve runs failed on the second. Verilator compiles them into the sign-off
 bench as well, and the team's simulator checks them in its own runs. ``make
 bench-assert`` (``tests/bench_assert.sh OUT_DIR [JOBS] [RUNS_FILE]``) builds
 the same bench with ``--assert`` and runs the twelve runs, or the plusargs
