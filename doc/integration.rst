@@ -18,10 +18,7 @@ again. The ``make`` target named
 with each figure writes it again. Figures that rest on the SRAMs'
 typical-only views are estimates (see Estimates). Release 1.0 (run 20) had
 the same ports, function, pins by edge, clocks, test and safety behaviour on
-a larger outline. The RTL after release 1.1 repairs the flush, the fill
-slots, the APB access across a core reset and two log fields, with the same
-ports. Its layout has not been signed off, so its figures are not given
-here, and the reset table below already states its APB behaviour.
+a larger outline.
 
 Views
 -----
@@ -193,7 +190,9 @@ Clock           Port            Period     Domain
                                            and acknowledge handshake
 ==============  ==============  =========  ==========================================
 
-The clocks are asynchronous, and the block needs no relation between them.
+The clocks are asynchronous. The one relation that the block needs is the
+APB reset's least length in ``clk`` edges (*Chambal-IECC interface*,
+section Resets).
 Its own tree has a skew bound of 30 ps, and each clock's insertion delay is
 in the timing model's clock tree path. The crossings inside the block are:
 

@@ -450,21 +450,22 @@ Unit  Name              Type  Name
 
 Each event is logged by one unit:
 
-==================================================  =====  =====
-Event                                               Unit   Type
-==================================================  =====  =====
-AXI address or W parity error                       1      1
-unsupported burst or misplaced ``wlast``            1      8
-east read link parity error                         2      1
-APB parity error                                    3      1
-decode error                                        4      4
-region-table parity error                           4      6
-ECC error in a read beat                            5      2, 3
-check-line parity error                             7      5
-ECC error in a partial write's old data             5      2, 3
-uncorrectable old word written back poisoned        8      9
-lockstep mismatch                                   9      7
-==================================================  =====  =====
+==================================================================================  =====  =====
+Event                                                                               Unit   Type
+==================================================================================  =====  =====
+AXI address or W parity error                                                       1      1
+unsupported burst or misplaced ``wlast``                                            1      8
+east read link parity error                                                         2      1
+APB parity error                                                                    3      1
+decode error                                                                        4      4
+region-table parity error                                                           4      6
+ECC error in a read beat                                                            5      2, 3
+check-line parity error in the cache (a refetched clean line, a write-back, a tag)  7      5
+check-line parity error of a dirty line's word in a read                            5      5
+ECC error in a partial write's old data                                             5      2, 3
+uncorrectable old word written back poisoned                                        8      9
+lockstep mismatch                                                                   9      7
+==================================================================================  =====  =====
 
 Fault injection
 ~~~~~~~~~~~~~~~
@@ -519,7 +520,9 @@ APB reset sets a clear request in the APB domain, which stays set until the
 core domain has seen it. The core domain sees it from the third rising edge of
 ``clk`` after the first rising edge of ``apb_pclk`` in the APB reset, and
 while it sees it, it holds the error log, FAULT_STATUS and the fault outputs
-cleared. The clear therefore
+cleared. ``apb_presetn`` must stay low for at least three rising edges of
+``clk`` after its first rising edge of ``apb_pclk``, so that an access that
+the reset abandons is also cleared on the core side. The clear therefore
 takes effect even when ``clk`` starts only after ``apb_presetn`` has been
 released, as at power-up, when the core clock's PLL is started over APB. The
 log, FAULT_STATUS and the fault outputs are valid from the third rising edge of
