@@ -73,7 +73,7 @@ $(STAMPS)/place: $(GLOBAL_PLACE) FORCE
 	$(call stamp,$(GLOBAL_PLACE) flow/detail_place.tcl flow/settings/global_place.tcl flow/settings/place.tcl flow/scan.tcl flow/regions.tcl flow/checks.tcl $(LAYOUT_HOOKS) $(COMMON),$(LAYOUT))
 
 $(STAMPS)/cts: $(PLACE) FORCE
-	$(call stamp,$(PLACE) flow/cts.tcl flow/settings/cts.tcl flow/scan.tcl flow/regions.tcl $(LAYOUT_HOOKS) $(COMMON),$(LAYOUT))
+	$(call stamp,$(PLACE) flow/cts.tcl flow/settings/global_place.tcl flow/settings/cts.tcl flow/scan.tcl flow/regions.tcl $(LAYOUT_HOOKS) $(COMMON),$(LAYOUT))
 
 $(STAMPS)/repair: $(CTS) FORCE
 	$(call stamp,$(CTS) flow/repair.tcl flow/settings/repair.tcl flow/regions.tcl $(COMMON),$(LAYOUT))

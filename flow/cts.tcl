@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/settings/cts.tcl
+source flow/settings/global_place.tcl
 source flow/regions.tcl
 source flow/scan.tcl
 source $::env(LAYOUT_HOOKS)
@@ -90,6 +91,12 @@ dict for {pin root} $sram_clocks {
 adopt_tree_buffers
 detailed_placement
 check_placement -verbose
+
+# SCAN ENABLE TREE
+# The tree builder moves each clock gate to its registers, up to 180 um from
+# the enable leaf that was built for it, and that net is kept from repair.
+# The enable tree is built again on the new places.
+scan_enable_tree
 
 # CHAINS
 # The new shift nets lose the buffers that placement gave the old ones, so

@@ -80,5 +80,14 @@ save_checkpoint 6_4_eco
 extract_for_timing
 report_checks -path_delay max -group_path_count 20 -format end > $report_folder/eco_setup_ends.txt
 report_checks -path_delay min -group_path_count 20 -format end > $report_folder/eco_hold_ends.txt
+
+# SCAN ENABLE SLEW
+# Both modes hold the scan enable, and sign-off checks its slew all the same.
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -violators > $report_folder/eco_scan_enable_slew.txt
+set slew_misses [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports scan_en]
+puts "ECO $slew_misses slew misses with the scan enable free"
 finish_stage eco
 if {$markers} { stage_fault "ROUTE $markers markers after the ECO" }
+if {$slew_misses} { stage_fault "$slew_misses pins over their slew limit with the scan enable free" }
