@@ -382,8 +382,8 @@ Address    Name            Access  Fields
 0x000      ID              RO      0x1ECC0100
 0x004      CTRL            RW      bit 0 FLUSH: writing 1 starts a flush of every dirty check
                                    line, reads 1 until the flush ends
-0x008      STATUS          RO      bit 0 FLUSH_BUSY, bit 1 TABLE_PENDING, bit 2 DIRTY (some
-                                   cached check line is dirty)
+0x008      STATUS          RO      bit 0 FLUSH_BUSY (a flush has not ended), bit 1 TABLE_PENDING,
+                                   bit 2 DIRTY (some cached check line is dirty)
 0x00C      IRQ_ENABLE      RW      one enable for each FAULT_STATUS bit
 0x010      FAULT_STATUS    W1C     sticky: bit 0 LOCKSTEP, bit 1 UNCORR, bit 2 CORR, bit 3 PARITY,
                                    bit 4 DECODE, bit 5 CACHE_PARITY, bit 6 TABLE_PARITY,
@@ -401,6 +401,13 @@ Address    Name            Access  Fields
 0x10C+16r  REGION_CFG      RW      bits 3:0 DRAM base bits 35:32, bits 13:8 SIZE_LOG2 (12 to 36),
                                    bit 16 PROTECT, bit 31 VALID
 =========  ==============  ======  ===============================================================
+
+A flush reads every dirty check line in the cache and writes it back. It
+ends once every line has been read and the last data beat of every
+write-back in the block, of the flush or of an eviction, has been taken on
+``sch_wd``. Until then CTRL.FLUSH and STATUS.FLUSH_BUSY read 1, also while a
+low ``sch_req_ready`` or ``sch_wd_ready`` holds a write-back. With no write
+traffic running, a core reset after the flush therefore loses no check word.
 
 Error log
 ~~~~~~~~~

@@ -220,6 +220,15 @@ registered ``flush_pause`` holds the issue in ``u_sched`` (through
 ``lookup_hold``) from the next cycle until the tag is read. The stages then
 empty, and the tag is read at most four cycles after the walk found the line.
 
+After the walk the flush ends, and ``flush_busy`` falls, in the first cycle
+with no write-back left in the block: none in the write-back buffer and none
+in ``u_sched``. ``u_sched`` counts each write-back from its grant until its
+last beat is taken on ``sch_wd``, and tells the cache through
+``writeback_queued``. The ``sch_wd`` skid carries a mark on that beat, since
+the beats ahead of it may be of other writes. A write-back that a low
+``sch_req_ready`` or ``sch_wd_ready`` holds thus holds the flush, and a core
+reset after the flush drops no write-back.
+
 Until the flush ends it turns idle slots into fill requests, and the walk
 holds on a dirty line that still has a slot in state idle, want or issued,
 because the words that no write marked are not in the banks yet. A full
@@ -235,9 +244,16 @@ tag (the read path keeps only set and way), a slot is taken for the line with
 no marks, the read waits until the word is present again and then reads its
 snapshot again. The cache logs the parity error (unit 7, type 5), since the
 read itself then sees a good word. On a dirty line the read leaves and its
-words are poisoned (DR-3). Cache parity
-injection flips bit BIT0 of the parity of the next check word written, by an
-update or by the first unmarked word of a fill beat.
+words are poisoned (DR-3). The dirty bit that decides the refetch is read in
+the snapshot's data cycle, and a full write of another data line of the same
+check line can update its word after that. The cache therefore reads the bit
+again in the cycle it takes the slot, together with any update of the line in
+that cycle. A line that has turned dirty takes no slot, because its fill would
+overwrite the new word. The read then reads its snapshot again without waiting
+for a fill, finds the line dirty and leaves with the failing word poisoned,
+and the read path logs the error (unit 5, type 5) in place of the cache. Cache
+parity injection flips bit BIT0 of the parity of the next check word written,
+by an update or by the first unmarked word of a fill beat.
 
 Prefetch
 ~~~~~~~~
@@ -704,13 +720,16 @@ Open points
 * The old-line read pacing and the MWQ depth are tuned for the 32-byte
   consecutive case; a scheduler that holds ``sch_req_ready`` low for long
   makes merged lines replay, which is slow but correct.
-* A flush started with no write traffic ends within 256 + *D* (11 + *E*)
+* A flush started with no write traffic ends within 256 + (*D* + 1) (11 + *E*)
   cycles while reads go on, where *D* is the number of dirty lines at its
   start and *E* the longest extra wait of one write-back. The walk spends a
   cycle on every line. A dirty line first waits for the write-back before it,
   which takes at most 6 cycles (victim read, capture, a grant within two
   cycles of the write turn and two data beats). The pause then empties the
-  lookup stages in at most 4 cycles, and the flush read takes one more. *E*
+  lookup stages in at most 4 cycles, and the flush read takes one more. After
+  the walk the last write-back still has to leave: its last beat is taken on
+  ``sch_wd`` at most 7 + *E* cycles after its flush read, and the flush ends
+  two cycles later. *E*
   counts the fill beats that delay a victim read and the cycles in which
   ``sch_req_ready`` or ``sch_wd_ready`` is low while a write-back waits. A
   read miss that evicts a dirty line adds a write-back but takes the line
@@ -718,8 +737,8 @@ Open points
   of full writes that still wait for marks at the start hold the walk for up
   to one fill round trip, and each refetch that reads its tag first costs two
   cycles. Beside warm reads of one line every two cycles with every ready
-  high, 64 dirty lines took 637 cycles (bound 960) and 256 took 2,555 (bound
-  3,072).
+  high, 64 dirty lines took 642 cycles (bound 971) and 256 took 2,562 (bound
+  3,083).
 
 Release 1.1: snapshots in the read contexts
 -------------------------------------------

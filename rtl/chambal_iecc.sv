@@ -323,6 +323,7 @@ module chambal_iecc #(
   logic [255:0] writeback_beat0;
   logic [255:0] writeback_beat1;
   logic         writeback_sent;
+  logic         writeback_queued;
   logic         mwq_valid;
   logic [29:0]  mwq_line;
   logic [5:0]   mwq_set;
@@ -798,6 +799,7 @@ module chambal_iecc #(
     .writeback_beat0              (writeback_beat0),
     .writeback_beat1              (writeback_beat1),
     .writeback_sent               (writeback_sent),
+    .writeback_queued             (writeback_queued),
     .mwq_valid                    (mwq_valid),
     .mwq_line                     (mwq_line),
     .mwq_set                      (mwq_set),
@@ -1107,6 +1109,7 @@ module chambal_iecc #(
     .writeback_beat0     (writeback_beat0),
     .writeback_beat1     (writeback_beat1),
     .writeback_sent      (writeback_sent),
+    .writeback_queued    (writeback_queued),
     .flush_start         (flush_start),
     .flush_busy          (flush_busy),
     .cache_dirty         (cache_dirty),

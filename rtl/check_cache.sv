@@ -72,6 +72,7 @@ module check_cache #(
   output logic [255:0] writeback_beat0,
   output logic [255:0] writeback_beat1,
   input  logic         writeback_sent,
+  input  logic         writeback_queued,    // a granted write-back still waits in the east queues
 
   input  logic         flush_start,
   output logic         flush_busy,
@@ -827,6 +828,7 @@ module check_cache #(
   // ----------------------------------------------------------------------
 
   logic [7:0] flush_index;
+  logic       flush_walk;        // the walk has lines left
   logic       flush_candidate;
   logic       flush_filling;     // the line has a slot that has not got its whole line
   logic       flush_waiting;     // the line can be read once no lookup uses the tag memories
@@ -850,7 +852,7 @@ module check_cache #(
     end
   end
 
-  assign flush_waiting = flush_busy && flush_candidate && !flush_filling && !flush_tag_wait && !writeback_busy;
+  assign flush_waiting = flush_walk && flush_candidate && !flush_filling && !flush_tag_wait && !writeback_busy;
   assign flush_tag_read = flush_waiting && !a_valid && !c_alloc_tag && !b_valid && !refetch_tag_read
                           && !refetch_tag_wait;
   assign flush_read = flush_tag_wait;
@@ -868,16 +870,24 @@ module check_cache #(
     end
   end
 
-  // The walk starts at once, since a slot still filling holds only its own dirty line.
+  // The walk starts at once, since a slot still filling holds only its own dirty line. The flush
+  // ends after the walk once no write-back is left in the block: a core reset drops what the
+  // scheduler has not taken, so a write-back still in the buffer or the east queues would be lost.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_busy <= 1'b0;
+      flush_walk <= 1'b0;
       flush_index <= '0;
     end else if (!flush_busy) begin
       flush_busy <= flush_start;
-    end else if (!flush_candidate || flush_read) begin
-      flush_index <= flush_index + 8'd1;
-      flush_busy <= (flush_index != 8'd255);
+      flush_walk <= flush_start;
+    end else if (flush_walk) begin
+      if (!flush_candidate || flush_read) begin
+        flush_index <= flush_index + 8'd1;
+        flush_walk <= (flush_index != 8'd255);
+      end
+    end else if (!writeback_busy && !flush_victim && !writeback_queued) begin
+      flush_busy <= 1'b0;
     end
   end
 
@@ -890,6 +900,7 @@ module check_cache #(
   logic                  alloc;
   logic [SLOT_INDEX-1:0] refetch_slot;
   logic                  refetch_busy;
+  logic                  refetch_fill;
 
   assign alloc = c_alloc || c_prefetch_alloc;
 
@@ -937,6 +948,13 @@ module check_cache #(
       refetch_tag_wait <= refetch_tag_read;
     end
   end
+
+  // The read found the line clean in its snapshot's data cycle, but a full write may have updated a
+  // word of the line since then, or may update one now. Such a line takes no slot, since a fill
+  // would overwrite the new word. The read then takes its snapshot again, finds the line dirty and
+  // leaves with the failing word poisoned.
+  assign refetch_fill = refetch_accept && !line_dirty[refetch_set][refetch_way]
+                        && !(update_valid && bank_ok && update_set == refetch_set && update_way == refetch_way);
 
   always_comb begin
     fill_pick_valid = 1'b0;
@@ -1017,7 +1035,7 @@ module check_cache #(
       end
 
       // Refetch of a clean line whose check word failed parity
-      if (refetch_accept) begin
+      if (refetch_fill) begin
         slot_state[refetch_slot] <= SLOT_WANT;
         slot_line[refetch_slot] <= {tag_rdata[refetch_way][23:0], refetch_set};
         slot_set[refetch_slot] <= refetch_set;
@@ -1146,9 +1164,9 @@ module check_cache #(
       err_valid <= 1'b0;
       err_status <= '0;
     end else begin
-      err_valid <= (|tag_error) || writeback_error || refetch_accept;
+      err_valid <= (|tag_error) || writeback_error || refetch_fill;
       err_status <= '0;
-      err_status[5] <= (|tag_error) || writeback_error || refetch_accept;
+      err_status[5] <= (|tag_error) || writeback_error || refetch_fill;
     end
   end
 
@@ -1170,6 +1188,18 @@ module check_cache #(
 
   // A flush takes no line whose slot has not got its whole line
   assert property (@(posedge clk) disable iff (!rst_n) flush_read |-> !flush_filling);
+
+  // A flush ends with no write-back in the buffer or the east queues
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   flush_busy && (writeback_busy || flush_victim || writeback_queued) |=> flush_busy);
+
+  // A slot that waits for its fill with no word marked holds a clean line, so its fill overwrites no
+  // word that a write put in
+  for (genvar i = 0; i < SLOTS; i++) begin : g_fill_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     (slot_state[i] == SLOT_IDLE || slot_state[i] == SLOT_WANT || slot_state[i] == SLOT_ISSUED)
+                     && slot_marks[i] == '0 |-> !line_dirty[slot_set[i]][slot_way[i]]);
+  end
 
   // A done slot still waits for its victim's write-back
   for (genvar i = 0; i < SLOTS; i++) begin : g_done_check

@@ -169,6 +169,7 @@ module sched_if #(
   input  logic [255:0] writeback_beat0,
   input  logic [255:0] writeback_beat1,
   output logic         writeback_sent,
+  output logic         writeback_queued,
   input  logic         mwq_valid,
   input  logic [29:0]  mwq_line,
   input  logic [5:0]   mwq_set,
@@ -1060,20 +1061,40 @@ module sched_if #(
     end
   end
 
-  // Mask, last and their parity are cleared in reset; data and its parity are not.
+  // Mask, last, their parity and the write-back mark are cleared in reset; data and its parity are not.
+  logic wd_writeback_last;   // the beat at the output is the last one of a write-back
+
   skid_buffer #(
-    .WIDTH      (322),
-    .RESET_MASK ({1'b1, 32'd0, 1'b1, 32'hFFFF_FFFF, 256'd0})
+    .WIDTH      (323),
+    .RESET_MASK ({1'b1, 1'b1, 32'd0, 1'b1, 32'hFFFF_FFFF, 256'd0})
   ) u_write_data_skid (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (move_push),
     .in_ready  (data_ready),
-    .in_data   ({~^{move_mask, move_beat}, move_datapar, move_beat, move_mask, move_data}),
+    .in_data   ({move_beat && (move_source_head == 2'd0), ~^{move_mask, move_beat}, move_datapar, move_beat,
+                 move_mask, move_data}),
     .out_valid (sch_wd_valid),
     .out_ready (sch_wd_ready),
-    .out_data  ({sch_wd_ctlpar, sch_wd_datapar, sch_wd_last, sch_wd_mask, sch_wd_data})
+    .out_data  ({wd_writeback_last, sch_wd_ctlpar, sch_wd_datapar, sch_wd_last, sch_wd_mask, sch_wd_data})
   );
+
+  // WRITE-BACKS IN THE EAST QUEUES
+  // A write-back counts from its grant until its last beat is taken on sch_wd, so that a flush ends
+  // only once its write-backs have left the block. The move queue and the data skid hold at most
+  // three writes between them.
+  logic [2:0] writebacks_queued;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writebacks_queued <= '0;
+    end else begin
+      writebacks_queued <= writebacks_queued + 3'(writeback_grant)
+                           - 3'(sch_wd_valid && sch_wd_ready && wd_writeback_last);
+    end
+  end
+
+  assign writeback_queued = (writebacks_queued != 3'd0);
 
   // ----------------------------------------------------------------------
   // READ DATA INPUT
