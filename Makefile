@@ -79,7 +79,7 @@ $(STAMPS)/repair: $(CTS) FORCE
 	$(call stamp,$(CTS) flow/repair.tcl flow/settings/repair.tcl flow/regions.tcl $(COMMON),$(LAYOUT))
 
 $(STAMPS)/hold: $(REPAIR) FORCE
-	$(call stamp,$(REPAIR) flow/hold.tcl flow/settings/hold.tcl flow/regions.tcl $(COMMON),$(LAYOUT))
+	$(call stamp,$(REPAIR) flow/hold.tcl flow/settings/hold.tcl flow/settings/global_route.tcl flow/regions.tcl $(COMMON),$(LAYOUT))
 
 $(STAMPS)/global_route: $(HOLD) FORCE
 	$(call stamp,$(HOLD) flow/global_route.tcl flow/settings/global_route.tcl flow/regions.tcl $(COMMON),$(LAYOUT))

@@ -38,7 +38,7 @@ Target              Script                  Checkpoint                 Work
 ``cts``             ``cts.tcl``             ``5_1_cts``                clock tree, SRAM clock pins joined to the
                                                                        register tree afterwards
 ``repair``          ``repair.tcl``          ``5_2_repair``             design rules and setup at SS
-``hold``            ``hold.tcl``            ``5_3_hold``               hold at SS and FF
+``hold``            ``hold.tcl``            ``5_3_hold``               hold at SS and FF on global routes
 ``global-route``    ``global_route.tcl``    ``6_1_global_route``       global routing and repair on its estimate;
                                                                        gcell edges over the held-back share are
                                                                        counted and left to the detailed route
@@ -162,7 +162,7 @@ global place     -450                -60             -450
 place            -45                 -60             -45
 clock tree       -150                -100            -100
 repair           0                   -100            -40
-hold             0                   0               -40
+hold             -80                 0               -40, judged on global routes
 global route     -20                 0               -10
 detailed route   -20                 0               0
 antenna          -20                 0               0
@@ -171,7 +171,7 @@ extraction       0                   0               0
 ===============  ==================  ==============  ======================================
 
 Hold is judged at SS and FF from the hold stage on, with 8 ps of uncertainty and
-the hold repair's own 10 ps margin on top. Before the tree the clocks are
+the hold repair's own 5 ps margin on top. Before the tree the clocks are
 ideal, so hold there only guards against gross faults. The margins rest on
 one RTL that closed and a handful of runs, and a new block sets them again
 from its own first runs.
@@ -219,7 +219,7 @@ route adjustments               a quarter of M2 and M3 and a fifth of M4 held ba
                                 M7, where the north macros' pins escape, and 150 congestion rounds
 clock tree                      30 ps skew bound, clusters of 24 within 40 um, SRAM clock pins fed
                                 from the register tree
-repair margins                  10 ps of setup kept for the routes, 10 ps of hold at FF
+repair margins                  10 ps of setup kept for the routes, 5 ps of hold at FF
 stage margins                   as above
 ==============================  ======================================================================
 
@@ -269,3 +269,17 @@ flow changes that carry over to the next block:
 
 The release run of release 1.1, run 23 (``runs/run23_release11.rst``), built
 commit b8c99eb and gave SIGNOFF PASS.
+
+Changes after release 1.1
+-------------------------
+
+* **Scan enable tree after the clock tree.** The tree builder moves each
+  clock gate to the centre of its registers, up to 180 um from the enable
+  leaf built for it at placement, and the enable tree is kept from repair.
+  The clock tree stage builds the enable tree again on the new places, and
+  the ECO fails on any pin over its slew limit with the scan enable free.
+* **Hold on global routes.** Placement's estimate of the clock wires is far
+  from their routes, so hold repaired on it was largely not needed once
+  routed. The hold stage now routes globally and repairs hold on that
+  estimate with a 5 ps margin, and its setup figure, which the global route
+  stage repairs, is judged on the same routes.
