@@ -77,7 +77,8 @@ reason = "held for the whole handshake and read only after the synchronized requ
 top = "chambal_iecc_extra_tb"
 files = ["tb/iecc_ref_pkg.sv", "tb/iecc_sched_model.sv", "tests/bench/chambal_iecc_extra_tb.sv"]
 plusargs = ["+test=context_pressure", "+test=late_snapshot", "+test=mwq_full", "+test=reset_mid", "+test=flush",
-            "+test=flush_fill", "+test=flush_grant", "+test=flush_reads", "+test=apb_reset", "+test=log_fields"]
+            "+test=flush_fill", "+test=flush_grant", "+test=flush_reads", "+test=apb_reset", "+test=log_fields",
+            "+test=flush_drain", "+test=refetch_update"]
 
 # RELEASE 1.1 TARGETS
 # Less cell area than release 1.0 (28,174 um2 on run 20) by 8%, with no bench

@@ -120,6 +120,8 @@ module chambal_iecc_extra_tb;
   logic         fault_interface;
   logic         fault_irq;
 
+  logic [31:0]  model_rd_datapar;
+
   chambal_iecc dut (.*);
 
   iecc_sched_model sched (
@@ -129,7 +131,7 @@ module chambal_iecc_extra_tb;
     .sch_wd_valid, .sch_wd_ready, .sch_wd_data, .sch_wd_mask, .sch_wd_last,
     .sch_wd_datapar, .sch_wd_ctlpar,
     .sch_rd_valid, .sch_rd_ready, .sch_rd_data, .sch_rd_tag, .sch_rd_beat,
-    .sch_rd_datapar, .sch_rd_ctlpar
+    .sch_rd_datapar(model_rd_datapar), .sch_rd_ctlpar
   );
 
   // SAMPLED OUTPUTS
@@ -186,6 +188,49 @@ module chambal_iecc_extra_tb;
     now_cycle   <= now_cycle + 1;
   end
 
+  // CHECK-LINE FILL WATCH
+
+  // The read request of fill_line is noted with its tag, and the handshake of
+  // beat 0 of its data; that beat reaches the block with the parity bits of
+  // fill_flip inverted.
+  bit        fill_watch = 0;
+  bit [29:0] fill_line = 0;
+  bit [31:0] fill_flip = 0;
+  bit        fill_requested = 0;
+  bit [7:0]  fill_tag = 0;
+  longint    fill_request_cycle = 0;
+  bit        fill_returned = 0;
+  longint    fill_return_cycle = 0;
+
+  assign sch_rd_datapar = model_rd_datapar
+                          ^ ((fill_watch && fill_requested && !fill_returned && sch_rd_valid
+                              && sch_rd_tag == fill_tag && !sch_rd_beat) ? fill_flip : 32'h0);
+
+  always @(posedge clk)
+    if (rst_n && fill_watch) begin
+      if (!fill_requested && s_req_valid === 1'b1 && sch_req_ready && !s_req_write && s_req_addr == fill_line) begin
+        fill_requested <= 1;
+        fill_tag <= s_req_tag;
+        fill_request_cycle <= now_cycle;
+      end
+      if (fill_requested && !fill_returned && sch_rd_valid && sch_rd_ready && sch_rd_tag == fill_tag
+          && !sch_rd_beat) begin
+        fill_returned <= 1;
+        fill_return_cycle <= now_cycle;
+      end
+    end
+
+  // First cycle in which the block sees AWVALID for present_addr
+  bit        present_watch = 0;
+  bit [35:0] present_addr = 0;
+  longint    present_cycle = 0;
+
+  always @(posedge clk)
+    if (present_watch && axi_awvalid && axi_awaddr == present_addr) begin
+      present_watch <= 0;
+      present_cycle <= now_cycle;
+    end
+
   // RUN CONTROL
 
   string  test_name = "";
@@ -228,9 +273,11 @@ module chambal_iecc_extra_tb;
   localparam bit [11:0] REG_LOG_CLEAR    = 12'h02C;
   localparam bit [11:0] REG_INJECT       = 12'h040;
 
-  localparam bit [7:0] ST_UNCORR = 8'h02;
-  localparam bit [7:0] ST_CORR   = 8'h04;
-  localparam bit [7:0] ST_DECODE = 8'h10;
+  localparam bit [7:0] ST_UNCORR       = 8'h02;
+  localparam bit [7:0] ST_CORR         = 8'h04;
+  localparam bit [7:0] ST_PARITY       = 8'h08;
+  localparam bit [7:0] ST_DECODE       = 8'h10;
+  localparam bit [7:0] ST_CACHE_PARITY = 8'h20;
 
   // AXI COMMANDS
 
@@ -1972,6 +2019,288 @@ module chambal_iecc_extra_tb;
     expect_log_fields("wlast on beat 2 of four, W after AW", 1, 8, {2'b0, axi_line + 30'd12});
   endtask
 
+  // ONE PROTECTED REGION OF 1 MB
+
+  // Entry 0 becomes a 1 MB protected region and the other entries are turned
+  // off; after a core reset only entry 0 is written again.
+  task automatic program_sole_region();
+    program_region(0, R0_AXI, 20, 36'h0_0400_0000, 1);
+    for (int r = 1; r < 3; r++)
+      if (regions[r].valid) begin
+        apb_write(12'h10C + 12'(16 * r), 0);
+        regions[r] = '0;
+      end
+  endtask
+
+  // FLUSH BEFORE A PLANNED CORE RESET
+
+  // Software sets CTRL.FLUSH, polls STATUS and resets the core with the
+  // scheduler as soon as FLUSH_BUSY reads 0. The scheduler drops every request
+  // and beat that it has not taken, so FLUSH_BUSY may read 0 only once the
+  // write-back's last data beat is in DRAM. The write-back is held at the
+  // east port for FLUSH_HOLD_CYCLES after the CTRL write.
+  localparam int FLUSH_HOLD_CYCLES = 1000;
+  localparam int FLUSH_DRAIN_LIMIT = 2000;
+
+  task automatic flush_drain_case(bit [35:0] area, int word, bit hold_data, int low_cycles);
+    string what;
+    bit [35:0] target;
+    bit [29:0] line;
+    map_t map;
+    bit [31:0] value;
+    longint start;
+    bit held;
+    if (hold_data)
+      what = $sformatf("flush with sch_wd_ready held, rst_n low %0d cycles", low_cycles);
+    else
+      what = $sformatf("flush with sch_req_ready held, rst_n low %0d cycles", low_cycles);
+    target = area + 36'(64 * word);
+    map = translate(target);
+    line = map.data_line;
+    preload_area(area, 512);
+
+    // the target's check line cached, dirty and the only dirty line
+    read_line(target);
+    wait_idle();
+    write_line(target);
+    wait_idle();
+    apb_read(REG_STATUS, value);
+    if (!value[2])
+      fail($sformatf("%s: STATUS.DIRTY clear after a full write of a cached line", what));
+
+    // the flush, with its write-back held at the east port at first
+    if (hold_data)
+      sched.wd_hold = 1;
+    else
+      sched.req_ready_percent = 0;
+    held = 1;
+    apb_write(REG_CTRL, 1);
+    start = now_cycle;
+    forever begin
+      apb_read(REG_STATUS, value);
+      if (!value[0])
+        break;
+      if (held && now_cycle - start > FLUSH_HOLD_CYCLES) begin
+        sched.wd_hold = 0;
+        sched.req_ready_percent = 100;
+        held = 0;
+      end
+      if (now_cycle - start > FLUSH_HOLD_CYCLES + FLUSH_DRAIN_LIMIT) begin
+        fail($sformatf("%s: FLUSH_BUSY still set %0d cycles after the CTRL write", what, now_cycle - start));
+        break;
+      end
+    end
+    if (!value[0]) begin
+      string ready;
+      ready = held ? "with ready still low" : "after ready was released";
+      if (check_word_errors(line) > 0)
+        fail($sformatf("%s: FLUSH_BUSY reads 0 %0d cycles after the CTRL write, %s, before the write-back of check line 0x%0h left the block",
+                       what, now_cycle - start, ready, map.check_line));
+      else
+        $display("%s: FLUSH_BUSY reads 0 %0d cycles after the CTRL write, %s", what, now_cycle - start, ready);
+    end
+
+    // planned reset of the core and the scheduler
+    @(negedge clk);
+    #(0.13ns);
+    rst_n = 0;
+    clear_regions();
+    repeat (low_cycles) @(posedge clk);
+    #(0.1ns);
+    rst_n = 1;
+    sched.wd_hold = 0;
+    sched.req_ready_percent = 100;
+    tick(4);
+    for (int i = 0; i < 100 && s_arready !== 1'b1; i++)
+      tick(1);
+    tick(30);
+    program_sole_region();
+
+    // every line of the check line read back
+    for (int k = 0; k < 8; k++)
+      read_line(area + 36'(64 * k));
+    wait_idle();
+  endtask
+
+  task automatic test_flush_drain();
+    bit [35:0] base;
+    int lows [3] = '{3, 11, 30};
+    int number;
+    base = R0_AXI + 36'h4_0000;
+    program_sole_region();
+    number = 0;
+    for (int port = 0; port < 2; port++)
+      foreach (lows[i]) begin
+        flush_drain_case(base + 36'(4608 * number), number % 8, port == 0, lows[i]);
+        number++;
+      end
+  endtask
+
+  // REFETCH BESIDE A FULL WRITE OF THE SAME CHECK LINE
+
+  // Line A holds word 0 of a check line C that is not cached, line B word 1.
+  // A read of A misses, and the fill of C returns with a wrong parity bit on
+  // a byte of A's check word, so A's snapshot fails parity. A full write of B
+  // is presented on AXI at offset cycles from the handshake of that beat.
+  // Whether C is clean or already dirty when A's snapshot is checked depends
+  // on that offset, so A's failing word may come back poisoned, but B's read
+  // must always return its written data. Each case has a check line of its
+  // own, seven check lines apart, so no two cases form a stream.
+  localparam int REFETCH_EARLIEST = -45;
+  localparam int REFETCH_LATEST = 15;
+
+  int refetch_next_area = 0;
+
+  function automatic bit [35:0] refetch_area();
+    refetch_next_area++;
+    return R0_AXI + 36'(3584 * (refetch_next_area - 1));
+  endfunction
+
+  task automatic wait_fill_request(string what);
+    longint start;
+    start = now_cycle;
+    while (!fill_requested) begin
+      tick(1);
+      if (now_cycle - start > 2000) begin
+        fail($sformatf("%s: no fill of check line 0x%0h requested", what, fill_line));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Cycles from a fill's request to its beat 0, and from queueing a write to
+  // the block seeing AWVALID, measured on a line of their own.
+  task automatic refetch_calibrate(input int latency, output longint return_delay, output longint present_delay);
+    bit [35:0] area;
+    map_t map;
+    longint queued;
+    area = refetch_area();
+    preload_area(area, 512);
+    map = translate(area);
+    fill_line = map.check_line;
+    fill_flip = 0;
+    fill_requested = 0;
+    fill_returned = 0;
+    fill_watch = 1;
+    read_line(area);
+    wait_idle();
+    fill_watch = 0;
+    return_delay = fill_return_cycle - fill_request_cycle;
+    present_addr = area + 36'h40;
+    present_watch = 1;
+    queued = now_cycle;
+    write_line(area + 36'h40);
+    wait_idle();
+    present_delay = present_cycle - queued;
+    $display("round trip %0d: fill beat 0 %0d cycles after its request, AWVALID seen %0d cycles after queueing",
+             latency, return_delay, present_delay);
+  endtask
+
+  task automatic refetch_case(int latency, int offset, int flip_byte, longint return_delay, longint present_delay,
+                              output int seen_offset);
+    string what;
+    bit [35:0] area;
+    bit [29:0] line_a;
+    map_t map;
+    longint queue_at;
+    area = refetch_area();
+    what = $sformatf("round trip %0d, write of B %0d cycles from the fill", latency, offset);
+    preload_area(area, 512);
+    map = translate(area);
+    line_a = map.data_line;
+    poison_may[line_a] = 8'h01 << flip_byte;
+
+    // read of A, and its fill with one wrong parity bit in A's check word
+    fill_line = map.check_line;
+    fill_flip = 32'h1 << flip_byte;
+    fill_requested = 0;
+    fill_returned = 0;
+    fill_watch = 1;
+    read_line(area);
+    wait_fill_request(what);
+
+    // full write of B, offset cycles from the fill's beat 0
+    queue_at = fill_request_cycle + return_delay + offset - present_delay;
+    while (now_cycle < queue_at)
+      tick(1);
+    present_addr = area + 36'h40;
+    present_watch = 1;
+    write_line(area + 36'h40);
+    wait_idle();
+    fill_watch = 0;
+    if (!fill_returned)
+      fail($sformatf("%s: beat 0 of the fill never returned", what));
+    seen_offset = int'(present_cycle - fill_return_cycle);
+
+    // B read back, then A written again over the failing check word
+    read_line(area + 36'h40);
+    wait_idle();
+    write_line(area);
+    wait_idle();
+    poison_may.delete(line_a);
+  endtask
+
+  task automatic refetch_sweep(int latency);
+    longint return_delay;
+    longint present_delay;
+    bit covered [int];
+    string failed;
+    int failures;
+    int cases;
+    sched.latency = latency;
+    sched.extra_latency = 0;
+    sched.check_latency = 0;
+    refetch_calibrate(latency, return_delay, present_delay);
+    failed = "";
+    failures = 0;
+    cases = 0;
+    for (int offset = REFETCH_EARLIEST; offset <= REFETCH_LATEST; offset++) begin
+      int earlier;
+      int seen;
+      earlier = fail_count;
+      refetch_case(latency, offset, cases % 8, return_delay, present_delay, seen);
+      cases++;
+      covered[seen] = 1;
+      if (fail_count > earlier) begin
+        if (failures > 0)
+          failed = {failed, " "};
+        failed = {failed, $sformatf("%0d", seen)};
+        failures++;
+        $display("round trip %0d: write of B presented %0d cycles from the fill's beat 0: %0d failed checks",
+                 latency, seen, fail_count - earlier);
+      end
+    end
+    for (int offset = REFETCH_EARLIEST; offset <= REFETCH_LATEST; offset++)
+      if (!covered.exists(offset))
+        fail($sformatf("round trip %0d: no write of B was presented %0d cycles from the fill's beat 0", latency,
+                       offset));
+    if (failures > 0)
+      fail($sformatf("round trip %0d: B or A read back wrong in %0d of %0d cases (write of B at %s cycles from the fill)",
+                     latency, failures, cases, failed));
+    else
+      $display("round trip %0d: %0d cases, every read right", latency, cases);
+  endtask
+
+  task automatic test_refetch_update();
+    bit [31:0] value;
+    program_sole_region();
+    allowed_status = ST_PARITY | ST_CACHE_PARITY | ST_UNCORR;
+    refetch_sweep(60);
+    refetch_sweep(100);
+    refetch_sweep(150);
+    refetch_sweep(200);
+    sched.latency = 120;
+
+    // east parity and cache parity in every case, poison allowed
+    tick(8);
+    apb_read(REG_FAULT_STATUS, value);
+    if ((value[7:0] & (ST_PARITY | ST_CACHE_PARITY)) != (ST_PARITY | ST_CACHE_PARITY)
+        || (value & ~{24'h0, allowed_status}) != 0)
+      fail($sformatf("FAULT_STATUS 0x%02h after the refetch cases, expected 0x%02h with 0x%02h allowed", value,
+                     ST_PARITY | ST_CACHE_PARITY, ST_UNCORR));
+    clear_faults();
+  endtask
+
   // RUN SELECTION
 
   bit test_done = 0;
@@ -1987,11 +2316,15 @@ module chambal_iecc_extra_tb;
   initial begin wait (selected == 7); test_flush_reads();      test_done = 1; end
   initial begin wait (selected == 8); test_apb_reset();        test_done = 1; end
   initial begin wait (selected == 9); test_log_fields();       test_done = 1; end
+  initial begin wait (selected == 10); test_flush_drain();     test_done = 1; end
+  initial begin wait (selected == 11); test_refetch_update();  test_done = 1; end
 
   initial begin
-    string names [10] = '{"context_pressure", "late_snapshot", "mwq_full", "reset_mid", "flush",
-                          "flush_fill", "flush_grant", "flush_reads", "apb_reset", "log_fields"};
-    longint limits [10] = '{40000, 30000, 20000, 30000, 30000, 60000, 80000, 30000, 50000, 20000};
+    string names [12] = '{"context_pressure", "late_snapshot", "mwq_full", "reset_mid", "flush",
+                          "flush_fill", "flush_grant", "flush_reads", "apb_reset", "log_fields",
+                          "flush_drain", "refetch_update"};
+    longint limits [12] = '{40000, 30000, 20000, 30000, 30000, 60000, 80000, 30000, 50000, 20000,
+                            40000, 250000};
     int chosen;
     int seed;
     seed = 1;
