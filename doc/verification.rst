@@ -387,34 +387,44 @@ reference model and the scheduler model and runs inside the sign-off
 command's coverage and mutant checks, not in its bench check. Besides the
 five runs of release 1.1 (context pressure, late snapshots, a full merged
 write queue, a reset in mid-traffic and flushes under traffic) it holds one
-run for each repaired defect of release 1.1. Each of them fails on release
-1.1's RTL and passes on the repaired RTL.
+run for each repaired defect of release 1.1. Each of them fails on the RTL
+before its repair and passes on the repaired RTL.
 
-================  ======================================================================
-Run               What it checks
-================  ======================================================================
-``flush_fill``    a full write to an uncached check line 148 to 292 cycles after a
-                  flush starts (one line, and a burst over two check lines): after the
-                  flush DRAM holds the right check bytes of every untouched line, and
-                  of every line after a second flush
-``flush_grant``   30 rounds of 40 partial writes to six check lines of one set, with
-                  reads returned in 1 to 3 cycles and ``sch_wd_ready`` high 30% of the
-                  time; each flush ends within 5,000 cycles
-``flush_reads``   a flush of 64 dirty check lines beside one-line reads in every cycle
-                  that AR allows; it ends within the microarchitecture's bound
-                  (256 + 11 cycles per dirty line, plus one status read)
-``apb_reset``     FAULT_STATUS reads, W1C writes and IRQ_ENABLE writes overtaken by a
-                  core reset at many offsets; each ends OKAY with its value or effect,
-                  or with PSLVERR and no effect
-``log_fields``    LOG_DETAIL is zero for east link parity errors, and LOG_ADDR holds the
-                  AXI line for W parity errors and the burst's first line for a
-                  misplaced ``wlast``, with W before and after AW
-================  ======================================================================
+==================  ======================================================================
+Run                 What it checks
+==================  ======================================================================
+``flush_fill``      a full write to an uncached check line 148 to 292 cycles after a
+                    flush starts (one line, and a burst over two check lines): after the
+                    flush DRAM holds the right check bytes of every untouched line, and
+                    of every line after a second flush
+``flush_grant``     30 rounds of 40 partial writes to six check lines of one set, with
+                    reads returned in 1 to 3 cycles and ``sch_wd_ready`` high 30% of the
+                    time; each flush ends within 5,000 cycles
+``flush_reads``     a flush of 64 dirty check lines beside one-line reads in every cycle
+                    that AR allows; it ends within the microarchitecture's bound
+                    (256 + 11 cycles for each dirty line and one more, and a status read)
+``apb_reset``       FAULT_STATUS reads, W1C writes and IRQ_ENABLE writes overtaken by a
+                    core reset at many offsets; each ends OKAY with its value or effect,
+                    or with PSLVERR and no effect
+``log_fields``      LOG_DETAIL is zero for east link parity errors, and LOG_ADDR holds the
+                    AXI line for W parity errors and the burst's first line for a
+                    misplaced ``wlast``, with W before and after AW
+``flush_drain``     a flush of one dirty line with ``sch_wd_ready`` or ``sch_req_ready``
+                    held low for 1,000 cycles, then a core reset of 3, 11 or 30 cycles:
+                    FLUSH_BUSY stays 1 until the write-back is in DRAM, and every line of
+                    the check line reads back clean after the reset
+``refetch_update``  a fill with a bad parity bit on a read's check word and a full
+                    write of the next line of that check line, presented at each cycle
+                    from 45 before to 15 after the fill, at round trips of 60, 100, 150
+                    and 200 cycles: the written line reads back exact and unpoisoned
+==================  ======================================================================
 
 Their limits on what they see: ``flush_fill`` checks DRAM contents, not that
 the fill was requested; ``apb_reset`` accepts 0 or 0xA5 in IRQ_ENABLE after
 an OKAY write, because the reset clears a write that was applied just before
-it, so it cannot catch an OKAY write that was lost.
+it, so it cannot catch an OKAY write that was lost; ``refetch_update``
+accepts the read's failing word poisoned when the write came before the
+refetch was accepted, as the interface states for a dirty line.
 
 ``make read-beside-partial`` (``tests/read_beside_partial_tb.sv``) drives
 the top level with a driver of its own and the scheduler model of the
