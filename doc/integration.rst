@@ -220,6 +220,8 @@ What each reset alone does:
 Item                ``rst_n`` low (core reset alone)        ``apb_presetn`` low (APB reset alone)
 ==================  ======================================  ======================================
 AXI and east ports  every ready and valid output low        unaffected
+                    from the second ``clk`` edge after
+                    ``rst_n`` falls
 cache, tracker,     lost, dirty check lines too             unaffected
 read contexts,
 queues
@@ -242,11 +244,11 @@ The first access allowed after each reset:
 =================  ==============================================================================
 Reset              First access
 =================  ==============================================================================
-``rst_n``          AXI and scheduler transfers from the first ``clk`` edge after the core reset
-                   synchronizer releases, two ``clk`` edges after ``rst_n`` rises, and the AXI
-                   ones only after the region table is written. APB accesses end with PSLVERR
-                   until the APB side has seen the release through its own two-flop
-                   synchronizer.
+``rst_n``          AXI and scheduler transfers from the second ``clk`` edge after the core reset
+                   synchronizer releases (two ``clk`` edges after ``rst_n`` rises), since each
+                   unit takes the release through a register of its own, and the AXI ones only
+                   after the region table is written. APB accesses end with PSLVERR until the
+                   APB side has seen the release through its own two-flop synchronizer.
 ``apb_presetn``    APB accesses from the first ``apb_pclk`` edge after the APB reset synchronizer
                    releases. The clear of the log, FAULT_STATUS and the fault outputs takes
                    effect in the core domain from the third ``clk`` edge after ``clk`` runs, even

@@ -522,25 +522,28 @@ Resets
 
 Both resets assert asynchronously and are released through a two-flop reset
 synchronizer in their own domain. Every other register is reset synchronously
-or not at all. The core reset is also synchronized into the APB domain. The
-APB reset sets a clear request in the APB domain, which stays set until the
-core domain has seen it. The core domain sees it from the third rising edge of
-``clk`` after the first rising edge of ``apb_pclk`` in the APB reset, and
-while it sees it, it holds the error log, FAULT_STATUS and the fault outputs
-cleared. ``apb_presetn`` must stay low for at least three rising edges of
-``clk`` after its first rising edge of ``apb_pclk``, so that an access that
-the reset abandons is also cleared on the core side. The clear therefore
-takes effect even when ``clk`` starts only after ``apb_presetn`` has been
-released, as at power-up, when the core clock's PLL is started over APB. The
-log, FAULT_STATUS and the fault outputs are valid from the third rising edge of
-``clk``, so ``rst_n`` must stay asserted for at least three ``clk`` cycles
-after the clock starts.
+or not at all. Each unit of the core takes the core reset from a register of
+its own behind the synchronizer, so all units enter and leave reset together,
+one ``clk`` cycle after the synchronizer. The core reset is also synchronized
+into the APB domain. The APB reset sets a clear request in the APB domain,
+which stays set until the core domain has seen it. The core domain sees it
+from the third rising edge of ``clk`` after the first rising edge of
+``apb_pclk`` in the APB reset, and while it sees it, it holds the error log,
+FAULT_STATUS and the fault outputs cleared. ``apb_presetn`` must stay low for
+at least three rising edges of ``clk`` after its first rising edge of
+``apb_pclk``, so that an access that the reset abandons is also cleared on the
+core side. The clear therefore takes effect even when ``clk`` starts only
+after ``apb_presetn`` has been released, as at power-up, when the core clock's
+PLL is started over APB. The log, FAULT_STATUS and the fault outputs are valid
+from the third rising edge of ``clk``, so ``rst_n`` must stay asserted for at
+least three ``clk`` cycles after the clock starts.
 
 ==================  ======================================  ======================================
 Item                ``rst_n`` low (core reset alone)        ``apb_presetn`` low (APB reset alone)
 ==================  ======================================  ======================================
 AXI and east ports  no handshake: every ready and valid     unaffected
-                    output low
+                    output low from the second ``clk``
+                    edge after ``rst_n`` falls
 cache, tracker,     cleared: cached check lines (dirty      unaffected
 read contexts,      ones too), tracker entries, read
 queues              contexts and queued requests are lost
@@ -560,14 +563,16 @@ APB port            an access that starts in reset ends     no access (the APB p
 An APB access that waits when the core enters reset is answered by the core,
 so ``clk`` must run until it ends.
 
-A port accepts its first transfer no earlier than the first rising edge of
-``clk`` (or ``apb_pclk``) after its reset synchronizer has released. The
-testbench must allow a few cycles after ``rst_n`` rises before ready outputs
-go high. The core may be reset only together with the scheduler and the NoC
-port, because a core reset loses dirty check lines and pending reads. Before a
-planned core reset or clock stop, software sets CTRL.FLUSH and waits for
-FLUSH_BUSY to clear with no write traffic running. After an unplanned core
-reset, software rewrites every protected region before use.
+An AXI or east port accepts its first transfer no earlier than the second
+rising edge of ``clk`` after the core reset synchronizer has released, and the
+APB port no earlier than the first rising edge of ``apb_pclk`` after the APB
+reset synchronizer has released. The testbench must allow a few cycles after
+``rst_n`` rises before ready outputs go high. The core may be reset only
+together with the scheduler and the NoC port, because a core reset loses dirty
+check lines and pending reads. Before a planned core reset or clock stop,
+software sets CTRL.FLUSH and waits for FLUSH_BUSY to clear with no write
+traffic running. After an unplanned core reset, software rewrites every
+protected region before use.
 
 Scan
 ----

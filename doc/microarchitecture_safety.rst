@@ -62,9 +62,12 @@ clock must therefore run while such a request waits.
 Resets
 ------
 
-``rst_n`` and ``apb_presetn_sync`` arrive already synchronized. The APB reset
-is carried into ``clk`` through a synchronizer that the core reset does not
-touch, and it alone clears the error log, FAULT_STATUS and the fault outputs.
+``apb_presetn_sync`` comes from the APB reset synchronizer, and ``rst_n`` is
+the unit's own register of the synchronized core reset (``core_reset_safety``
+in the top), which changes in the same cycle as every other unit's. The APB
+reset is carried into ``clk`` through a synchronizer that the core reset does
+not touch, and it alone clears the error log, FAULT_STATUS and the fault
+outputs.
 
 =============================  ===========================  ==============================
 Registers                      Cleared by                   Notes

@@ -123,6 +123,34 @@ module chambal_iecc #(
     .rst_n_out   (apb_rst_n)
   );
 
+  // Each unit takes the core reset from a register of its own, so that the synchronizer drives ten
+  // flops and not the whole core. The copies are low in reset like core_rst_n and have no reset
+  // themselves: every unit enters and leaves reset one cycle after the synchronizer, all in the same
+  // cycle. The two lockstep copies and the comparator have one each, so they share no driver.
+  logic core_reset_axi;
+  logic core_reset_sched;
+  logic core_reset_write;
+  logic core_reset_read;
+  logic core_reset_cache;
+  logic core_reset_tracker;
+  logic core_reset_main;
+  logic core_reset_check;
+  logic core_reset_compare;
+  logic core_reset_safety;
+
+  always_ff @(posedge clk) begin
+    core_reset_axi <= core_rst_n;
+    core_reset_sched <= core_rst_n;
+    core_reset_write <= core_rst_n;
+    core_reset_read <= core_rst_n;
+    core_reset_cache <= core_rst_n;
+    core_reset_tracker <= core_rst_n;
+    core_reset_main <= core_rst_n;
+    core_reset_check <= core_rst_n;
+    core_reset_compare <= core_rst_n;
+    core_reset_safety <= core_rst_n;
+  end
+
   // ----------------------------------------------------------------------
   // SIGNALS BETWEEN UNITS
   // ----------------------------------------------------------------------
@@ -423,7 +451,7 @@ module chambal_iecc #(
 
   axi_if u_axi (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_reset_axi),
     .scan_en            (scan_en),
     .axi_awvalid        (axi_awvalid),
     .axi_awready        (axi_awready),
@@ -549,7 +577,7 @@ module chambal_iecc #(
 
   lockstep_core u_main (
     .clk                              (clk),
-    .rst_n                            (core_rst_n),
+    .rst_n                            (core_reset_main),
     .region_table                     (region_table),
     .translate_valid                  (line_valid),
     .translate_line                   (line_addr),
@@ -585,7 +613,7 @@ module chambal_iecc #(
 
   lockstep_core u_check (
     .clk                              (clk),
-    .rst_n                            (core_rst_n),
+    .rst_n                            (core_reset_check),
     .region_table                     (region_table),
     .translate_valid                  (check_translate_valid),
     .translate_line                   (check_translate_line),
@@ -632,7 +660,7 @@ module chambal_iecc #(
     .LATE_WIDTH    (DECODE_OUT_WIDTH)
   ) u_compare (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_reset_compare),
     .main_in   (main_in),
     .check_in  (check_in),
     .main_out  (main_out),
@@ -656,7 +684,7 @@ module chambal_iecc #(
     .MWQ_DEPTH       (MWQ_DEPTH)
   ) u_sched (
     .clk                          (clk),
-    .rst_n                        (core_rst_n),
+    .rst_n                        (core_reset_sched),
     .scan_en                      (scan_en),
     .sch_req_valid                (sch_req_valid),
     .sch_req_ready                (sch_req_ready),
@@ -857,7 +885,7 @@ module chambal_iecc #(
     .MWQ_DEPTH (MWQ_DEPTH)
   ) u_write (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (core_reset_write),
     .scan_en             (scan_en),
     .record_valid        (record_valid),
     .record_id           (record_id),
@@ -976,7 +1004,7 @@ module chambal_iecc #(
     .TRACKER_ENTRIES (TRACKER_ENTRIES)
   ) u_read (
     .clk                      (clk),
-    .rst_n                    (core_rst_n),
+    .rst_n                    (core_reset_read),
     .scan_en                  (scan_en),
     .context_free_valid       (context_free_valid),
     .context_free_index       (context_free_index),
@@ -1051,7 +1079,7 @@ module chambal_iecc #(
 
   check_cache u_cache (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (core_reset_cache),
     .lookup_valid        (lookup_valid),
     .lookup_check_line   (lookup_check_line),
     .lookup_word         (lookup_word),
@@ -1134,7 +1162,7 @@ module chambal_iecc #(
     .MWQ_DEPTH       (MWQ_DEPTH)
   ) u_tracker (
     .clk                      (clk),
-    .rst_n                    (core_rst_n),
+    .rst_n                    (core_reset_tracker),
     .scan_en                  (scan_en),
     .partial_valid            (partial_valid),
     .partial_join             (partial_join),
@@ -1241,7 +1269,7 @@ module chambal_iecc #(
     .apb_prdatapar       (apb_prdatapar),
     .apb_pslverr         (apb_pslverr),
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (core_reset_safety),
     .err_valid           (err_valid),
     .err_type            (err_type),
     .err_addr            (err_addr),
