@@ -64,7 +64,7 @@ reason = "asynchronous resets, each released through the two-flop reset synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_safety.request", "u_safety.core_ack", "u_safety.clear_request", "u_safety.u_clear_sync.q", "u_core_reset_sync.rst_n_out"]
+from = ["u_safety.request", "u_safety.core_ack", "u_safety.clear_request", "u_safety.u_clear_sync.q", "core_reset_safety"]
 reason = "the APB request and acknowledge of the four-phase handshake, the APB reset's log clear request and its acknowledge, and the core reset state seen in the APB domain pass two-flop synchronizers"
 
 [[crossing]]

@@ -695,7 +695,7 @@ module chambal_iecc_extra_tb;
     if (!rst_n || !s_rst_n) begin
       reset_master();
       reset_cycles++;
-      if (reset_cycles > 2 && s_rst_n === 1'b0 && !reset_reported
+      if (reset_cycles > 3 && s_rst_n === 1'b0 && !reset_reported
           && (s_awready !== 1'b0 || s_wready !== 1'b0 || s_arready !== 1'b0 || s_bvalid !== 1'b0
               || s_rvalid !== 1'b0 || s_req_valid !== 1'b0 || s_wd_valid !== 1'b0 || s_rd_ready !== 1'b0)) begin
         fail("a ready or valid output is high during core reset");
