@@ -25,7 +25,6 @@ GLOBAL_PLACE := $(BUILD)/3_global_place/3_global_place.odb
 PLACE := $(BUILD)/4_place/4_place.odb
 CTS := $(BUILD)/5_1_cts/5_1_cts.odb
 REPAIR := $(BUILD)/5_2_repair/5_2_repair.odb
-HOLD := $(BUILD)/5_3_hold/5_3_hold.odb
 GLOBAL_ROUTE := $(BUILD)/6_1_global_route/6_1_global_route.odb
 DETAIL_ROUTE := $(BUILD)/6_2_detail_route/6_2_detail_route.odb
 ANTENNA := $(BUILD)/6_3_antenna/6_3_antenna.odb
@@ -39,10 +38,10 @@ COMMON := flow/common.tcl $(TECH) $(SDC)
 .DELETE_ON_ERROR:
 # A stage that fails, a missed margin included, keeps what it wrote so that it
 # can be read, and loses its stamp so that the next call runs it again.
-.PRECIOUS: $(SYNTH) $(FLOORPLAN) $(GLOBAL_PLACE) $(PLACE) $(CTS) $(REPAIR) $(HOLD) $(GLOBAL_ROUTE) \
+.PRECIOUS: $(SYNTH) $(FLOORPLAN) $(GLOBAL_PLACE) $(PLACE) $(CTS) $(REPAIR) $(GLOBAL_ROUTE) \
            $(DETAIL_ROUTE) $(ANTENNA) $(ECO) $(FINAL) $(SPEF)
 
-.PHONY: all tech synth floorplan global-place place cts repair hold global-route detail-route antenna eco \
+.PHONY: all tech synth floorplan global-place place cts repair global-route detail-route antenna eco \
         final extract final-timing gds views lef liberty netlist spef sdc signoff own-checks ci-flow equivalence equivalence-final \
         early check-floorplan pictures check-cases rtl-paths clean FORCE
 all: gds
@@ -78,11 +77,8 @@ $(STAMPS)/cts: $(PLACE) FORCE
 $(STAMPS)/repair: $(CTS) FORCE
 	$(call stamp,$(CTS) flow/repair.tcl flow/settings/repair.tcl flow/regions.tcl $(COMMON),$(LAYOUT))
 
-$(STAMPS)/hold: $(REPAIR) FORCE
-	$(call stamp,$(REPAIR) flow/hold.tcl flow/settings/hold.tcl flow/settings/global_route.tcl flow/regions.tcl $(COMMON),$(LAYOUT))
-
-$(STAMPS)/global_route: $(HOLD) FORCE
-	$(call stamp,$(HOLD) flow/global_route.tcl flow/settings/global_route.tcl flow/regions.tcl $(COMMON),$(LAYOUT))
+$(STAMPS)/global_route: $(REPAIR) FORCE
+	$(call stamp,$(REPAIR) flow/global_route.tcl flow/settings/global_route.tcl flow/regions.tcl $(COMMON),$(LAYOUT))
 
 $(STAMPS)/detail_route: $(GLOBAL_ROUTE) FORCE
 	$(call stamp,$(GLOBAL_ROUTE) flow/detail_route.tcl flow/settings/detail_route.tcl $(COMMON),$(LAYOUT))
@@ -158,10 +154,6 @@ $(CTS): $(STAMPS)/cts
 repair: $(REPAIR)
 $(REPAIR): $(STAMPS)/repair
 	$(call layout_stage,flow/repair.tcl,5_2_repair)
-
-hold: $(HOLD)
-$(HOLD): $(STAMPS)/hold
-	$(call layout_stage,flow/hold.tcl,5_3_hold)
 
 global-route: $(GLOBAL_ROUTE)
 $(GLOBAL_ROUTE): $(STAMPS)/global_route

@@ -38,7 +38,6 @@ Target              Script                  Checkpoint                 Work
 ``cts``             ``cts.tcl``             ``5_1_cts``                clock tree, SRAM clock pins joined to the
                                                                        register tree afterwards
 ``repair``          ``repair.tcl``          ``5_2_repair``             design rules and setup at SS
-``hold``            ``hold.tcl``            ``5_3_hold``               hold at SS and FF on global routes
 ``global-route``    ``global_route.tcl``    ``6_1_global_route``       global routing and repair on its estimate;
                                                                        gcell edges over the held-back share are
                                                                        counted and left to the detailed route
@@ -160,9 +159,8 @@ synthesis        -70                 -60             -100, judged on the layout 
 floorplan        -150                -60             -120
 global place     -450                -60             -450
 place            -45                 -60             -45
-clock tree       -150                -100            -100
+clock tree       -200                -100            -100
 repair           0                   -100            -40
-hold             -80                 0               -40, judged on global routes
 global route     -20                 0               -10
 detailed route   -20                 0               0
 antenna          -20                 0               0
@@ -170,8 +168,8 @@ ECO              0                   0               0
 extraction       0                   0               0
 ===============  ==================  ==============  ======================================
 
-Hold is judged at SS and FF from the hold stage on, with 8 ps of uncertainty and
-the hold repair's own 5 ps margin on top. Before the tree the clocks are
+Hold is judged at SS and FF from the global route stage on, with 8 ps of
+uncertainty and the hold repair's own 5 ps margin on top. Before the tree the clocks are
 ideal, so hold there only guards against gross faults. The margins rest on
 one RTL that closed and a handful of runs, and a new block sets them again
 from its own first runs.
@@ -249,8 +247,8 @@ flow changes that carry over to the next block:
   output-to-output arc, so full and half adders between a port and its first
   or last register are split into plain gates after synthesis. This closed
   ``check-liberty`` at SS.
-* **Hold-fix cells.** Hold repair in the hold stage, the global route and the
-  ECO adds only the set-up's hold-fix cells (``BUFx2`` and ``HB1xp67`` to
+* **Hold-fix cells.** Hold repair in the global route stage and the ECO
+  adds only the set-up's hold-fix cells (``BUFx2`` and ``HB1xp67`` to
   ``HB4xp67`` in RVT), because every other buffer and delay cell is barred
   while it runs. The kit's don't-use list bars the HB delay cells with the
   other fractional drives to ease congestion, but for their area they give
@@ -279,7 +277,8 @@ Changes after release 1.1
   The clock tree stage builds the enable tree again on the new places, and
   the ECO fails on any pin over its slew limit with the scan enable free.
 * **Hold on global routes.** Placement's estimate of the clock wires is far
-  from their routes, so hold repaired on it was largely not needed once
-  routed. The hold stage now routes globally and repairs hold on that
-  estimate with a 5 ps margin, and its setup figure, which the global route
-  stage repairs, is judged on the same routes.
+  from their routes, so most delay cells that a hold stage placed on it were
+  not needed once routed, and the setup repair at global route broke hold
+  elsewhere. Hold is now repaired only at global route, after its setup
+  repair, and in the ECO, with 5 ps of margin on top of the 8 ps
+  uncertainty.

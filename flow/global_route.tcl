@@ -2,7 +2,11 @@ source flow/common.tcl
 source flow/settings/global_route.tcl
 source flow/regions.tcl
 
-load_checkpoint 5_3_hold -tree -corners {slow fast}
+# Hold is repaired here, on the routes and after setup, with both corners
+# loaded so that no hold buffer costs the slow corner its setup. Repaired
+# earlier on placement's estimate of the clock wires, it placed delay cells
+# that the routes did not need.
+load_checkpoint 5_2_repair -tree -corners {slow fast}
 set report_folder $build/reports
 file mkdir $report_folder
 

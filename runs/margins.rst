@@ -139,3 +139,24 @@ placed the -63 ps netlist at +7.8 ps, so placement gained 71 ps over the
 estimate there and 49 ps on release 1.1 (run 22). The synthesis margin is
 now -70 ps: with the smaller gain, such a netlist still reaches placement
 within that stage's -45 ps. The other margins are unchanged.
+
+Clock tree margin after the repairs
+-----------------------------------
+
+Three netlists of the repaired RTL left the clock tree stage below its
+-150 ps margin on the addresses and enables of the check-data banks, and
+each of them reached sign-off timing after it. The repair stage after the
+tree gained 190 to 210 ps on them, against 16 to 49 ps of tree cost in the
+runs that set the margin.
+
+===========================================  ==========  ==========  ==========
+Netlist                                      Clock tree  Repair      ECO
+===========================================  ==========  ==========  ==========
+run 28, repaired RTL                         -168.7      (report)    +24.4
+check-cache mends without the reset copies   -193.3      +16.7       +15.9
+run 30, with the reset copies                -158.5      +32.2       +32.7
+===========================================  ==========  ==========  ==========
+
+The clock tree margin is now -200 ps. The hold stage is gone: hold is
+repaired at global route and in the ECO, each to 5 ps over the 8 ps
+uncertainty. The other margins are unchanged.

@@ -6,5 +6,5 @@ set cts_cluster_diameter 40          ;# um
 set cts_sram_buffer BUFx8_ASAP7_75t_L
 
 # STAGE MARGINS
-# Setup and hold are repaired in the next two stages.
-set stage_margin(cts) {setup -150 hold -100}
+# Setup is repaired in the next stage, and hold at global route.
+set stage_margin(cts) {setup -200 hold -100}

@@ -11,7 +11,7 @@ set route_congestion_iterations 150
 
 # REPAIR
 set route_setup_margin 5             ;# ps
-set route_hold_margin 5              ;# ps
+set route_hold_margin 5              ;# ps at the fast corner, on top of the 8 ps uncertainty
 
 # STAGE MARGINS
 set stage_margin(global_route) {setup -20 hold 0}
