@@ -621,7 +621,9 @@ u_main, u_check   1,462   pipeline registers of the two copies
 ================  ======  ============================================================
 
 The table gives release 1.0. Release 1.1 takes ``u_tracker`` to 5,467 flops
-and leaves every other unit as it is (section Release 1.1).
+and leaves every other unit as it is (section Release 1.1). The repairs
+after it add 71 flops, 10 of them the units' copies of the core reset in the
+top.
 
 This is about 1.8 times the flops and 2.5 times the cells of the plan's
 estimate (Chambal-IECC architecture, section Size estimate). The difference
@@ -967,13 +969,15 @@ context rows 32 to 63          115      same width   a second clock gate for the
 =============================  =======  ===========  ===============================================
 
 Synthesis (``make synth``) of the RTL at commit adb6011 against release
-1.0 (commit 6a55ca7):
+1.0 (commit 6a55ca7), and of the repaired RTL that run 30 built (commit
+0234599):
 
 =====================  =========  =========  ==============  ================
 Build                  Cells      Flops      Area (um2)      Estimate slack
 =====================  =========  =========  ==============  ================
 release 1.0            128,325    40,552     30,984          -40 ps
 release 1.1            124,414    38,249     30,071          -35 ps
+repairs (run 30)       125,812    38,320     30,206          -27 ps
 =====================  =========  =========  ==============  ================
 
 The cell counts and the areas include the 20 SRAMs. 3,911

@@ -269,8 +269,8 @@ The outline is a rectangle of about 2:1 with its long side east-west.
 The outline is written into the floorplan settings as these numbers. The
 floorplan stage and the floorplan check in CI fail when the netlist's
 starting utilization in that outline is more than one point off 53%, and
-they name the outline that would meet it. The netlist as it stands (20,542
-um2 of cells and 2,790 um2 of scan growth) starts at 53.1% in this outline.
+they name the outline that would meet it. The netlist as it stands (20,590
+um2 of cells and 2,793 um2 of scan growth) starts at 53.2% in this outline.
 Release 1.0 was laid out on a core
 of 358.78 x 179.55 um (die 66,763 um2), derived the same way from its netlist
 (21,266 um2 of cells and 2,945 um2 of scan growth).
