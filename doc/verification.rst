@@ -650,7 +650,10 @@ Mutant check
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic, and starts every run from all-ones register contents. On this
 bench it caught 28 of 30 (26 needed) and 16 of 20 in control logic (14
-needed), so both bars are met. Before the stream run judged its rates it
+needed), so both bars are met, on release 1.1 and on the repaired RTL. The
+repaired RTL's draw numbers two of the same survivors one higher (21 and 28,
+below); the draw's line for 28 names the function and the register, not the
+element of the record array. Before the stream run judged its rates it
 caught 27 and 16, and before the fill-slot and join-window steps 26 and 14.
 
 These steps were added for mutants that the runs missed, and each was seen
@@ -700,13 +703,13 @@ to fail on its mutant:
 ======  =============================================  =======  =============================================
 Number  Survivor                                       Draw     Why the ports cannot show it
 ======  =============================================  =======  =============================================
-27      a write record at depth 8 not compared         all      the W buffer holds at most eight beats from
+28      a write record at depth 8 not compared         all      the W buffer holds at most eight beats from
         against a new read                                      their handshake to their record's admission,
                                                                 and every record has at least one beat, so a
                                                                 record with eight ahead of it has not had its
                                                                 last beat taken at the read's pick, nor at
                                                                 its earlier AR, and either order is allowed
-20      first APB reset synchronizer flop without      all      the APB port leaves reset one cycle early,
+21      first APB reset synchronizer flop without      all      the APB port leaves reset one cycle early,
         reset                                                   which the interface allows
 98      ``axi_bid`` reloaded while ``axi_bvalid`` is   control  the B fields are read only with valid, and
         low                                                     ``axi_bpar`` is reloaded with them
