@@ -28,3 +28,4 @@ run,record,stage reached,WNS ps,TNS ps,hold ps,overflow edges,DRC markers,cell a
 27,run27_event_register.rst,ECO (STAGE_MARGINS=report),8.9,0.0,9.4,133,0,25905,124728,38304,"W-channel error events registered before the log; only the clock tree missed its margin (-168.7 ps, two W buffer clock-gate enables); the final stage's port check failed on three hold delay cells at input ports"
 28,run28_repairs.rst,GDS and the whole sign-off run (stopped before its end),24.4,0.0,7.7,228,0,25915,124728,38304,"commit fa8c58d, repaired RTL in release 1.1's outline; clock tree missed its margin (-168.7 ps) and the stages ran with STAGE_MARGINS=report; the sign-off run was stopped after 20 checks passed and none failed; goals run alone fails on cell_area_um2 25,915 > 25,900; sign-off slack +33.9 ps setup, +5.0 ps hold (est.)"
 29,run29_repairs.rst,GDS and the whole sign-off run,16.7,0.0,7.8,252,0,26413,124731,38304,"commit dbb218b, queue entries written on arrival (clock tree meets its margin); repair stage missed (-61.3 ps, core reset fan-out into the check cache) and the stages ran with STAGE_MARGINS=report; ECO takes delay cells off input ports; SIGNOFF FAIL: electrical (two W buffer clock-gate SE pins 0.3239 and 0.3205 ns over 0.32), goals open (cell area 26,413); sign-off slack +24.0 ps setup, +7.5 ps hold (est.); own checks all pass but correlation-rc"
+30,run30_cache_mends.rst,GDS and the whole sign-off run,36.4,0.0,7.6,166,0,25921,125812,38320,"commit 0234599, check-cache mends of the flush's end and the refetch, a core reset copy per unit, enable tree built again after the clock tree, hold repaired only at global route, clock tree margin -200 ps; every stage met its margin; SIGNOFF FAIL with 27 passed: goals on cell area 25,921 (listed) and the cold streams 27.477/27.576 (one cycle of reset release, listed after the run); sign-off slack +45.8 ps setup, +4.7 ps hold (est.); own checks all pass but correlation-rc"
