@@ -1,6 +1,6 @@
 source flow/common.tcl
-source flow/settings/cts.tcl
 source flow/settings/global_place.tcl
+source flow/settings/cts.tcl
 source flow/regions.tcl
 source flow/scan.tcl
 source $::env(LAYOUT_HOOKS)

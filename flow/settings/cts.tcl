@@ -5,6 +5,12 @@ set cts_cluster_size 24
 set cts_cluster_diameter 40          ;# um
 set cts_sram_buffer BUFx8_ASAP7_75t_L
 
+# SCAN ENABLE TREE, BUILT AGAIN AFTER THE CLOCK TREE
+# Its branches and repeaters drive three loads on average, and the enable is
+# held still in func and has over 2 ns to spare in shift, so they take the
+# leaf buffer (this file is read after the placement settings).
+dict set scan_enable_buffers branch BUFx4_ASAP7_75t_L
+
 # STAGE MARGINS
 # Setup is repaired in the next stage, and hold at global route.
 set stage_margin(cts) {setup -200 hold -100}
