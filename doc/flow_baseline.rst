@@ -276,6 +276,9 @@ Changes after release 1.1
   leaf built for it at placement, and the enable tree is kept from repair.
   The clock tree stage builds the enable tree again on the new places, and
   the ECO fails on any pin over its slew limit with the scan enable free.
+  That rebuild puts the branches and repeaters on BUFx4 as well: they drive
+  about three loads each, and the enable has over 2 ns to spare in shift.
+  This took 35 um2 off run 30's placement (run 31).
 * **Hold on global routes.** Placement's estimate of the clock wires is far
   from their routes, so most delay cells that a hold stage placed on it were
   not needed once routed, and the setup repair at global route broke hold

@@ -29,3 +29,4 @@ run,record,stage reached,WNS ps,TNS ps,hold ps,overflow edges,DRC markers,cell a
 28,run28_repairs.rst,GDS and the whole sign-off run (stopped before its end),24.4,0.0,7.7,228,0,25915,124728,38304,"commit fa8c58d, repaired RTL in release 1.1's outline; clock tree missed its margin (-168.7 ps) and the stages ran with STAGE_MARGINS=report; the sign-off run was stopped after 20 checks passed and none failed; goals run alone fails on cell_area_um2 25,915 > 25,900; sign-off slack +33.9 ps setup, +5.0 ps hold (est.)"
 29,run29_repairs.rst,GDS and the whole sign-off run,16.7,0.0,7.8,252,0,26413,124731,38304,"commit dbb218b, queue entries written on arrival (clock tree meets its margin); repair stage missed (-61.3 ps, core reset fan-out into the check cache) and the stages ran with STAGE_MARGINS=report; ECO takes delay cells off input ports; SIGNOFF FAIL: electrical (two W buffer clock-gate SE pins 0.3239 and 0.3205 ns over 0.32), goals open (cell area 26,413); sign-off slack +24.0 ps setup, +7.5 ps hold (est.); own checks all pass but correlation-rc"
 30,run30_cache_mends.rst,GDS and the whole sign-off run,36.4,0.0,7.6,166,0,25921,125812,38320,"commit 0234599, check-cache mends of the flush's end and the refetch, a core reset copy per unit, enable tree built again after the clock tree, hold repaired only at global route, clock tree margin -200 ps; every stage met its margin; SIGNOFF FAIL with 27 passed: goals on cell area 25,921 (listed) and the cold streams 27.477/27.576 (one cycle of reset release, listed after the run); sign-off slack +45.8 ps setup, +4.7 ps hold (est.); own checks all pass but correlation-rc"
+31,run31_repairs_signoff.rst,GDS and the whole sign-off run,32.3,0.0,5.2,159,0,25886,125812,38320,"commit 6ad9fb1, run 30's RTL and placement with the scan enable's branches and repeaters on BUFx4 after the clock tree; every stage met its margin; SIGNOFF OPEN with 27 passed: goals open only on the cold streams 27.477/27.576 (the scheduler interface's pacing tick meets the stream one cycle later since the units leave reset one cycle later, listed); cell area 25,886 meets 25,900; sign-off slack +39.3 ps setup, +4.2 ps hold (est.); own checks all pass but correlation-rc (57.9%)"
