@@ -1,5 +1,5 @@
 Run 31: the repaired RTL with the scan enable's branches on BUFx4, to GDS and the whole sign-off
-===============================================================================================
+================================================================================================
 
 Run 31 built commit 6ad9fb1. Its RTL, constraints and every stage up to
 placement are run 30's (commit 0234599): the placement database is the same
