@@ -529,9 +529,9 @@ into the APB domain. The APB reset sets a clear request in the APB domain,
 which stays set until the core domain has seen it. The core domain sees it
 from the third rising edge of ``clk`` after the first rising edge of
 ``apb_pclk`` in the APB reset, and while it sees it, it holds the error log,
-FAULT_STATUS and the fault outputs cleared. ``apb_presetn`` must stay low for
-at least three rising edges of ``clk`` after its first rising edge of
-``apb_pclk``, so that an access that the reset abandons is also cleared on the
+FAULT_STATUS and the fault outputs cleared. While ``clk`` runs,
+``apb_presetn`` must stay low for at least three rising edges of ``clk`` after
+its first rising edge of ``apb_pclk``, so that an access that the reset abandons is also cleared on the
 core side. The clear therefore takes effect even when ``clk`` starts only
 after ``apb_presetn`` has been released, as at power-up, when the core clock's
 PLL is started over APB. The log, FAULT_STATUS and the fault outputs are valid
