@@ -202,9 +202,11 @@ Crossing                            Scheme           Note
 ``rst_n``, ``apb_presetn``          reset            asserted asynchronously, released through
                                                      the two-flop synchronizer of the own domain
 APB request and core acknowledge    synchronizer     two flops each way, four-phase handshake
-APB reset's log clear request and   synchronizer     two flops each way
-its acknowledge
-core reset state into ``apb_pclk``  synchronizer     two flops, no reset of its own
+APB reset's log clear request and   synchronizer     two flops each way; the acknowledge is
+its acknowledge                                      low while the core is in reset
+core reset state into ``apb_pclk``  synchronizer     two flops, no reset of its own; the state
+                                                     falls with ``rst_n`` also while ``clk`` is
+                                                     stopped
 request address, write data and     qualified        held for the whole handshake and read only
 direction; response data and error                   after the synchronized request or
                                                      acknowledge
@@ -232,7 +234,8 @@ FAULT_STATUS, log   kept                                    cleared
 fault outputs       held at their values                    low
 APB port            an access that starts in reset ends     no access (APB is idle in reset)
                     with PSLVERR after at most two wait
-                    states; one that waits when the reset
+                    states, also while ``clk`` is
+                    stopped; one that waits when the reset
                     comes ends with its data or effect if
                     the core performed it, else with
                     PSLVERR and no effect (``clk`` must

@@ -521,22 +521,33 @@ Resets
 ------
 
 Both resets assert asynchronously and are released through a two-flop reset
-synchronizer in their own domain. Every other register is reset synchronously
-or not at all. Each unit of the core takes the core reset from a register of
-its own behind the synchronizer, so all units enter and leave reset together,
-one ``clk`` cycle after the synchronizer. The core reset is also synchronized
-into the APB domain. The APB reset sets a clear request in the APB domain,
-which stays set until the core domain has seen it. The core domain sees it
-from the third rising edge of ``clk`` after the first rising edge of
-``apb_pclk`` in the APB reset, and while it sees it, it holds the error log,
-FAULT_STATUS and the fault outputs cleared. While ``clk`` runs,
-``apb_presetn`` must stay low for at least three rising edges of ``clk`` after
-its first rising edge of ``apb_pclk``, so that an access that the reset abandons is also cleared on the
-core side. The clear therefore takes effect even when ``clk`` starts only
-after ``apb_presetn`` has been released, as at power-up, when the core clock's
-PLL is started over APB. The log, FAULT_STATUS and the fault outputs are valid
-from the third rising edge of ``clk``, so ``rst_n`` must stay asserted for at
-least three ``clk`` cycles after the clock starts.
+synchronizer in their own domain. Each unit of the core takes the core reset
+from a register of its own behind the synchronizer, which the synchronizer
+clears asynchronously. Every unit is therefore in reset as soon as ``rst_n``
+falls, also while ``clk`` is stopped, and all units leave reset together, one
+``clk`` cycle after the synchronizer. Every other register is reset
+synchronously or not at all. The core reset is also synchronized into the APB
+domain, so an APB access that starts in a core reset ends with PSLVERR whether
+``clk`` runs or not.
+
+The APB reset sets a clear request in the APB domain, which stays set until
+the core domain has acknowledged it. The core domain sees it from the third
+rising edge of ``clk`` after the first rising edge of ``apb_pclk`` in the APB
+reset, and while it sees it, it holds the error log, FAULT_STATUS and the
+fault outputs cleared. The clear therefore takes effect even when ``clk``
+starts only after ``apb_presetn`` has been released, as at power-up, when the
+core clock's PLL is started over APB. The log, FAULT_STATUS and the fault
+outputs are valid from the third rising edge of ``clk``, so ``rst_n`` must
+stay asserted for at least three ``clk`` cycles after the clock starts. While
+``clk`` runs, ``apb_presetn`` must stay low for at least three rising edges of
+``clk`` after its first rising edge of ``apb_pclk``, so that an access that
+the reset abandons is also cleared on the core side.
+
+The core domain acknowledges the clear only at a ``clk`` edge out of the core
+reset. The clear is therefore held through a core reset, and it ends about
+three ``apb_pclk`` cycles after the units have left reset, or after the
+request where the core is not in reset. An error reported before the clear
+ends is not logged.
 
 ==================  ======================================  ======================================
 Item                ``rst_n`` low (core reset alone)        ``apb_presetn`` low (APB reset alone)
@@ -554,7 +565,8 @@ FAULT_STATUS, log   kept                                    cleared
 fault outputs       held at their values                    low
 APB port            an access that starts in reset ends     no access (the APB protocol is idle
                     with PSLVERR and no effect after at     in reset)
-                    most two wait states; one that waits
+                    most two wait states, also while
+                    ``clk`` is stopped; one that waits
                     when the reset comes ends with its
                     data or effect if the core performed
                     it, else with PSLVERR and no effect

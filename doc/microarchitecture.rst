@@ -48,17 +48,22 @@ Clocks and resets
 -----------------
 
 * Everything but the APB half of ``u_safety`` runs on ``clk``. Both resets
-  pass through ``u_core_reset_sync`` and ``u_apb_reset_sync``; every other
-  register resets synchronously, and wide data registers are not reset.
+  pass through ``u_core_reset_sync`` and ``u_apb_reset_sync``, the only
+  flops that the raw resets reach. Every other register resets synchronously,
+  and wide data registers are not reset, except the reset copies below and
+  the safety unit's clear acknowledge, which the synchronized core reset
+  clears asynchronously.
 * Each unit instance takes the core reset from a register of its own in the
-  top, ``core_reset_axi`` to ``core_reset_safety``, which samples
-  ``core_rst_n`` and has no reset itself. The synchronizer then drives ten
-  flops instead of every reset flop of the core, which shortens the reset
-  fan-out that the layout's repair has to buffer. All units enter and leave
-  reset one cycle after the synchronizer, in the same cycle. The two lockstep
-  copies and the comparator have a register each, so they share no reset
-  driver, and the APB half of ``u_safety`` sees the core reset state from
-  ``core_reset_safety``. The registers are ordinary flops on the scan chains.
+  top, ``core_reset_axi`` to ``core_reset_safety``. The synchronizer clears
+  them asynchronously and they load 1 at the next ``clk`` edge after its
+  release. The synchronizer then drives ten flops instead of every reset flop
+  of the core, which shortens the reset fan-out that the layout's repair has
+  to buffer. All units enter reset as soon as ``rst_n`` falls, also while
+  ``clk`` is stopped, and leave it one cycle after the synchronizer, in the
+  same cycle. The two lockstep copies and the comparator have a register
+  each, so they share no reset driver, and the APB half of ``u_safety`` sees
+  the core reset state from ``core_reset_safety``. Having an asynchronous
+  clear, the registers have no scan twin and stay off the scan chains.
 * Every ready output comes from a flop that is low while its unit is in
   reset. Skid buffers with a registered ready sit on ``sch_req`` and
   ``sch_wd``; the AXI inputs are captured in input registers whose readies are

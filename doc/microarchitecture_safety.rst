@@ -53,7 +53,11 @@ acknowledge is sampled on the next ``apb_pclk`` edge.
 
 The core's reset state reaches the APB domain through a synchronizer with no
 reset of its own. While it shows the core in reset, an access completes with
-PSLVERR in its first access cycle and never raises a request. A request that
+PSLVERR in its first access cycle and never raises a request. The state it
+samples, ``core_reset_safety``, falls with ``rst_n`` also while ``clk`` is
+stopped, so this holds at power-up and in a clock stop. The APB side raises a
+request only once the core is out of reset, by when the core has lowered
+``core_ack``, so neither the acknowledge nor its synchronizer needs a reset. A request that
 is already raised is answered by the core side alone. An access that the core
 performed before its reset ends with its data or effect, and a request that
 the core sees while in reset is refused with PSLVERR and no effect. The core
@@ -64,10 +68,22 @@ Resets
 
 ``apb_presetn_sync`` comes from the APB reset synchronizer, and ``rst_n`` is
 the unit's own register of the synchronized core reset (``core_reset_safety``
-in the top), which changes in the same cycle as every other unit's. The APB
-reset is carried into ``clk`` through a synchronizer that the core reset does
+in the top), which changes in the same cycle as every other unit's and falls
+with ``rst_n`` also while ``clk`` is stopped. The APB reset is carried into
+``clk`` as ``clear_request`` through a synchronizer that the core reset does
 not touch, and it alone clears the error log, FAULT_STATUS and the fault
 outputs.
+
+* ``clear_taken`` (the synchronizer's output) holds the log, FAULT_STATUS and
+  the fault outputs cleared. It has no reset, and at power-up it follows the
+  request from the second ``clk`` edge.
+* ``clear_ack`` returns the request to the APB side. It is ``clear_taken``
+  registered once more, and ``rst_n`` clears it asynchronously. It is thus
+  low at power-up and while ``clk`` is stopped in a core reset, and it rises
+  only at a ``clk`` edge out of reset. No power-up value can end the clear
+  before the core has run it.
+* The APB side drops ``clear_request`` when ``clear_ack`` has passed its
+  two-flop synchronizer.
 
 =============================  ===========================  ==============================
 Registers                      Cleared by                   Notes
@@ -75,7 +91,8 @@ Registers                      Cleared by                   Notes
 APB state, PREADY, PSLVERR     APB reset                    holding registers have no reset
 ``table_hold``                 core reset
 request synchronizer, ack,     none                         ack falls with the request
-response
+response, clear synchronizer
+clear acknowledge              core reset (asynchronous)
 CTRL, IRQ_ENABLE, INJECT,      core reset                   region parity bits reset to 1
 region table
 FAULT_STATUS, log              APB reset (in ``clk``)       kept through a core reset

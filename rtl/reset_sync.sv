@@ -7,7 +7,7 @@ module reset_sync (
 
   logic meta;
 
-  // These two flops hold the only asynchronous resets of the design.
+  // The raw reset reaches these two flops alone.
   always_ff @(posedge clk or negedge async_rst_n) begin
     if (!async_rst_n) begin
       meta <= 1'b0;

@@ -159,7 +159,8 @@ module safety_unit (
   // that makes it is started over APB).
   logic clear_request;
   logic clear_taken;                      // request seen in clk
-  logic clear_done;                       // clear_taken seen back in apb_pclk
+  logic clear_ack;                        // clear_taken, given once the core is out of reset
+  logic clear_done;                       // clear_ack seen back in apb_pclk
 
   always_ff @(posedge apb_pclk) begin
     if (!apb_presetn_sync) begin
@@ -175,7 +176,7 @@ module safety_unit (
   ) u_clear_ack_sync (
     .clk   (apb_pclk),
     .rst_n (apb_presetn_sync),
-    .d     (clear_taken),
+    .d     (clear_ack),
     .q     (clear_done)
   );
 
@@ -217,6 +218,19 @@ module safety_unit (
     .d     (clear_request),
     .q     (clear_taken)
   );
+
+  // The acknowledge is cleared asynchronously by the core reset, which is low at power-up and low as
+  // soon as rst_n falls, so it is never given by a power-up value or while clk is stopped. It rises
+  // only at a clk edge after the core has left reset, by when clear_taken has followed the request
+  // for at least three edges: the clear is held from the third clk edge until the APB side has seen
+  // the acknowledge and dropped the request.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_ack <= 1'b0;
+    end else begin
+      clear_ack <= clear_taken;
+    end
+  end
 
   // ADDRESS DECODE
   logic       waiting;

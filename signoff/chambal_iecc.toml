@@ -64,7 +64,7 @@ reason = "asynchronous resets, each released through the two-flop reset synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_safety.request", "u_safety.core_ack", "u_safety.clear_request", "u_safety.u_clear_sync.q", "core_reset_safety"]
+from = ["u_safety.request", "u_safety.core_ack", "u_safety.clear_request", "u_safety.clear_ack", "core_reset_safety"]
 reason = "the APB request and acknowledge of the four-phase handshake, the APB reset's log clear request and its acknowledge, and the core reset state seen in the APB domain pass two-flop synchronizers"
 
 [[crossing]]
@@ -78,7 +78,8 @@ top = "chambal_iecc_extra_tb"
 files = ["tb/iecc_ref_pkg.sv", "tb/iecc_sched_model.sv", "tests/bench/chambal_iecc_extra_tb.sv"]
 plusargs = ["+test=context_pressure", "+test=late_snapshot", "+test=mwq_full", "+test=reset_mid", "+test=flush",
             "+test=flush_fill", "+test=flush_grant", "+test=flush_reads", "+test=apb_reset", "+test=log_fields",
-            "+test=flush_drain", "+test=refetch_update"]
+            "+test=flush_drain", "+test=refetch_update", "+test=power_up_late_clock",
+            "+test=reset_clock_stopped", "+test=clear_clock_stopped"]
 
 # RELEASE 1.1 TARGETS
 # Less cell area than release 1.0 (28,174 um2 on run 20) by 8%, with no bench

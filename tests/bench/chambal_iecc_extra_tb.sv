@@ -5,17 +5,26 @@ module chambal_iecc_extra_tb;
 
   // CLOCKS
 
+  localparam string POWER_UP_RUN = "power_up_late_clock";
+
   real  period_ns = 0.909;
   logic clk = 0;
   logic apb_pclk = 0;
+  bit   clock_running = 1;          // looked at on each falling edge of clk
 
   initial begin
     int period_ps;
     int high_ps;
+    string run;
     void'($value$plusargs("period_ns=%f", period_ns));
     period_ps = int'(period_ns * 1000.0);
     high_ps = period_ps / 2;
+
+    // no clk edge at all until the power-up run starts the clock
+    if ($value$plusargs("test=%s", run) && run == POWER_UP_RUN)
+      clock_running = 0;
     forever begin
+      wait (clock_running);
       #((period_ps - high_ps) * 1ps);
       clk = 1;
       #(high_ps * 1ps);
@@ -835,7 +844,7 @@ module chambal_iecc_extra_tb;
   end
 
   task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
-                            output bit [31:0] rdata, output bit slverr);
+                            output logic [31:0] rdata, output logic slverr, input int limit = 2000);
     @(posedge apb_pclk);
     apb_psel <= 1;
     apb_penable <= 0;
@@ -852,8 +861,9 @@ module chambal_iecc_extra_tb;
       if (s_pready === 1'b1)
         break;
       apb_waits++;
-      if (apb_waits > 2000) begin
-        fail($sformatf("APB access to 0x%03h never completes", addr));
+      if (apb_waits > limit) begin
+        fail($sformatf("APB %s of 0x%03h has no PREADY after %0d wait states", write ? "write" : "read", addr,
+                       limit));
         finish_run();
       end
     end
@@ -2301,6 +2311,304 @@ module chambal_iecc_extra_tb;
     clear_faults();
   endtask
 
+  // RESETS WITH THE CORE CLOCK STOPPED
+
+  // The cycle watchdog stands still while clk is stopped, so each APB access
+  // of these runs has its own bound.
+  localparam int RESET_ACCESS_LIMIT = 50;
+  localparam int FAULT_WATCH_CYCLES = 300;
+
+  // clk stops low after the falling edge that follows
+  task automatic stop_clock();
+    @(posedge clk);
+    clock_running = 0;
+    @(negedge clk);
+  endtask
+
+  function automatic logic [4:0] fault_outputs();
+    return {fault_irq, fault_interface, fault_correctable, fault_uncorrectable, fault_lockstep};
+  endfunction
+
+  task automatic access_in_reset(string what, bit write, bit [11:0] addr, bit [31:0] wdata = 0);
+    logic [31:0] rdata;
+    logic slverr;
+    apb_access(write, addr, wdata, rdata, slverr, RESET_ACCESS_LIMIT);
+    if (slverr !== 1'b1 || apb_waits > 2)
+      fail($sformatf("%s: APB %s of 0x%03h in core reset ends with PSLVERR %b after %0d wait states", what,
+                     write ? "write" : "read", addr, slverr, apb_waits));
+  endtask
+
+  // A read with every bit known, and no PSLVERR
+  task automatic expect_known(bit [11:0] addr, bit [31:0] expected, string what);
+    logic [31:0] data;
+    logic slverr;
+    apb_access(0, addr, 0, data, slverr, RESET_ACCESS_LIMIT);
+    if (slverr !== 1'b0 || data !== expected)
+      fail($sformatf("%s: register 0x%03h reads 0x%08h with PSLVERR %b, expected 0x%08h", what, addr, data,
+                     slverr, expected));
+  endtask
+
+  // Checked at each falling edge of clk from the one after the third rising
+  // edge, and reported once.
+  task automatic expect_faults_low(string what, int cycles);
+    for (int i = 3; i < 3 + cycles; i++) begin
+      @(negedge clk);
+      if (fault_outputs() !== 5'h00) begin
+        fail($sformatf("%s: fault outputs %b (irq, interface, correctable, uncorrectable, lockstep) after clk edge %0d",
+                       what, fault_outputs(), i));
+        break;
+      end
+    end
+  endtask
+
+  task automatic release_core(string what, int low_cycles);
+    repeat (low_cycles) @(posedge clk);
+    #(0.1ns);
+    rst_n = 1;
+    master_enabled = 1;
+    tick(4);
+    for (int i = 0; i < 100 && s_arready !== 1'b1; i++)
+      tick(1);
+    if (s_arready !== 1'b1)
+      fail($sformatf("%s: arready still low 100 cycles after the core reset", what));
+
+    // PSLVERR until the APB side has seen the release
+    tick(60);
+  endtask
+
+  // POWER-UP WITH A LATE CORE CLOCK
+
+  // Both resets are low and clk is stopped on entry. The APB reset is
+  // released first, with the core still in reset, then clk starts and rst_n
+  // is released after low_cycles rising edges. The APB reset's clear must
+  // hold from the third rising edge of clk.
+  task automatic late_clock_start(string what, int low_cycles);
+    repeat (4) @(posedge apb_pclk);
+    #(0.4ns);
+    apb_presetn = 1;
+    repeat (3) @(posedge apb_pclk);
+    access_in_reset(what, 0, REG_ID);
+    access_in_reset(what, 0, REG_FAULT_STATUS);
+    access_in_reset(what, 0, REG_LOG_INFO);
+
+    #(30ns);
+    clock_running = 1;
+    fork
+      begin
+        repeat (3) @(posedge clk);
+        expect_faults_low(what, low_cycles + FAULT_WATCH_CYCLES);
+      end
+      begin
+        release_core(what, low_cycles);
+        expect_known(REG_FAULT_STATUS, 0, what);
+        expect_known(REG_LOG_INFO, 0, what);
+        expect_known(REG_LOG_ADDR, 0, what);
+        expect_known(REG_LOG_DETAIL, 0, what);
+        expect_known(REG_IRQ_ENABLE, 0, what);
+        expect_known(REG_ID, 32'h1ECC_0100, what);
+      end
+    join
+    watch_faults = 1;
+  endtask
+
+  task automatic test_power_up_late_clock();
+    int lows [3] = '{8, 5, 3};
+    bit [31:0] value;
+
+    // The declared low values of the resets raise no edge, so the
+    // asynchronous resets would act at no flip-flop before a clock edge. A
+    // short high pulse before the first edge of either clock makes them act
+    // as resets held low from power-up.
+    #(1ns);
+    rst_n = 1;
+    apb_presetn = 1;
+    #(1ns);
+    rst_n = 0;
+    apb_presetn = 0;
+    late_clock_start("power-up with clk started late", 3);
+
+    // again with a logged error, both resets asserted while clk is stopped
+    foreach (lows[i]) begin
+      string what;
+      what = $sformatf("both resets with clk stopped, rst_n low %0d cycles", lows[i]);
+      address_parity_error();
+      allowed_status |= ST_DECODE;
+      read_line(UNMAPPED);
+      wait_idle();
+      apb_write(REG_IRQ_ENABLE, 32'hFF);
+      tick(8);
+      if (fault_outputs() !== 5'h18)
+        fail($sformatf("%s: fault outputs %b before the resets, expected 11000", what, fault_outputs()));
+      apb_read(REG_LOG_INFO, value);
+      if (!value[31])
+        fail($sformatf("%s: no error logged before the resets", what));
+
+      stop_clock();
+      #(5ns);
+      rst_n = 0;
+      apb_presetn = 0;
+      clear_regions();
+      allowed_status = 0;
+      fault_reported = 0;
+      watch_faults = 0;
+      late_clock_start(what, lows[i]);
+    end
+  endtask
+
+  // CORE RESET WITH THE CLOCK STOPPED
+
+  // After a flush with no traffic running, clk stops and the core is reset
+  // while it is stopped. The APB port must answer from the reset alone.
+  task automatic reset_stopped_case(bit [35:0] area, int low_cycles);
+    string what;
+    what = $sformatf("core reset with clk stopped, rst_n low %0d cycles", low_cycles);
+    preload_area(area, 8192);
+    mixed_traffic(area, 120);
+    drain(what);
+    apb_write(REG_IRQ_ENABLE, 32'h40);
+    flush(what, 5000);
+
+    stop_clock();
+    #(7ns);
+    rst_n = 0;
+    clear_regions();
+    repeat (4) @(posedge apb_pclk);
+    access_in_reset(what, 0, REG_IRQ_ENABLE);
+    access_in_reset(what, 1, REG_IRQ_ENABLE, 32'hFF);
+    access_in_reset(what, 0, REG_IRQ_ENABLE);
+    if (fault_outputs() !== 5'h00)
+      fail($sformatf("%s: fault outputs %b during the core reset", what, fault_outputs()));
+
+    // clk again, the core out of reset with its registers cleared
+    #(20ns);
+    clock_running = 1;
+    release_core(what, low_cycles);
+    expect_known(REG_IRQ_ENABLE, 0, what);
+    expect_known(REG_CTRL, 0, what);
+    expect_known(REG_FAULT_STATUS, 0, what);
+    for (int r = 0; r < 3; r++)
+      for (int i = 0; i < 4; i++)
+        expect_known(12'h100 + 12'(16 * r + 4 * i), 0, what);
+
+    // the area read back through the rewritten entry
+    program_sole_region();
+    for (int offset = 0; offset < 8192; offset += 512)
+      void'(queue_read(make_cmd(area + 36'(offset), 16)));
+    wait_idle();
+  endtask
+
+  task automatic test_reset_clock_stopped();
+    program_sole_region();
+    reset_stopped_case(R0_AXI + 36'h1_0000, 3);
+    reset_stopped_case(R0_AXI + 36'h3_0000, 8);
+  endtask
+
+  // APB RESET WITH THE CORE CLOCK STOPPED
+
+  // An APB reset ends while clk runs, and clk stops soon after. An
+  // erroneous AXI read is taken gap edges before the stop, so its error may
+  // still be on its way to the log. With clk stopped, rst_n is asserted and
+  // a second APB reset is asserted and released. The second clear must hide
+  // that error: the log, FAULT_STATUS and the fault outputs read zero from
+  // the third rising edge of clk.
+  //
+  // The stop is swept across the end of the first clear in the core,
+  // because a clear that the core has only just dropped when clk stops can
+  // leave an acknowledge that the second reset takes as its own.
+  localparam int CLEAR_FIRST_STOP = 19;       // clk edges from the third apb_pclk edge after the release
+  localparam int CLEAR_LAST_STOP = 27;
+  localparam int CLEAR_PARITY_MAX_GAP = 5;    // logged three edges after the handshake
+  localparam int CLEAR_DECODE_MAX_GAP = 10;
+
+  task automatic apb_reset_pulse();
+    @(posedge apb_pclk);
+    #(2ns);
+    apb_presetn = 0;
+    repeat (4) @(posedge apb_pclk);
+    #(2ns);
+    apb_presetn = 1;
+  endtask
+
+  task automatic clear_stopped_case(bit wrong_parity, int stop_edge, int gap, int low_cycles);
+    string what;
+    bit parity;
+    int earlier;
+    what = $sformatf("%s read taken %0d edges before clk stops at edge %0d, rst_n low %0d cycles",
+                     wrong_parity ? "wrong-parity" : "unmapped", gap, stop_edge, low_cycles);
+    earlier = fail_count;
+    parity = ~^{8'h05, UNMAPPED, 8'd1, 3'd5, 2'd1};
+    master_enabled = 0;
+    watch_faults = 0;
+
+    // first APB reset, with clk running
+    apb_reset_pulse();
+    repeat (3) @(posedge apb_pclk);
+
+    // the read, then clk stopped gap rising edges after its handshake
+    repeat (stop_edge - gap - 1) @(posedge clk);
+    axi_arvalid <= 1;
+    axi_arid <= 8'h05;
+    axi_araddr <= UNMAPPED;
+    axi_arlen <= 8'd1;
+    axi_arsize <= 3'd5;
+    axi_arburst <= 2'd1;
+    axi_arpar <= wrong_parity ? !parity : parity;
+    axi_rready <= 1;
+    @(posedge clk);
+    if (s_arready !== 1'b1)
+      fail($sformatf("%s: arready low at the read's handshake", what));
+    axi_arvalid <= 0;
+    repeat (gap) @(posedge clk);
+    clock_running = 0;
+    @(negedge clk);
+
+    // both resets with clk stopped
+    #(5ns);
+    rst_n = 0;
+    clear_regions();
+    allowed_status = 0;
+    fault_reported = 0;
+    apb_reset_pulse();
+    repeat (30) @(posedge apb_pclk);
+
+    // clk again, and nothing from before the resets
+    clock_running = 1;
+    fork
+      begin
+        repeat (3) @(posedge clk);
+        expect_faults_low(what, low_cycles + FAULT_WATCH_CYCLES);
+      end
+      begin
+        release_core(what, low_cycles);
+        expect_known(REG_FAULT_STATUS, 0, what);
+        expect_known(REG_LOG_INFO, 0, what);
+      end
+    join
+
+    // a failed case must not leave its fault to the next
+    if (fail_count > earlier) begin
+      apb_write(REG_FAULT_STATUS, 32'hFF);
+      apb_write(REG_LOG_CLEAR, 1);
+      tick(6);
+    end
+    watch_faults = 1;
+  endtask
+
+  task automatic test_clear_clock_stopped();
+    int number;
+    number = 0;
+    for (int stop_edge = CLEAR_FIRST_STOP; stop_edge <= CLEAR_LAST_STOP; stop_edge++) begin
+      for (int gap = 0; gap <= CLEAR_PARITY_MAX_GAP; gap++) begin
+        clear_stopped_case(1, stop_edge, gap, 3 + number % 6);
+        number++;
+      end
+      for (int gap = 0; gap <= CLEAR_DECODE_MAX_GAP; gap++) begin
+        clear_stopped_case(0, stop_edge, gap, 3 + number % 6);
+        number++;
+      end
+    end
+  endtask
+
   // RUN SELECTION
 
   bit test_done = 0;
@@ -2318,13 +2626,17 @@ module chambal_iecc_extra_tb;
   initial begin wait (selected == 9); test_log_fields();       test_done = 1; end
   initial begin wait (selected == 10); test_flush_drain();     test_done = 1; end
   initial begin wait (selected == 11); test_refetch_update();  test_done = 1; end
+  initial begin wait (selected == 12); test_power_up_late_clock(); test_done = 1; end
+  initial begin wait (selected == 13); test_reset_clock_stopped(); test_done = 1; end
+  initial begin wait (selected == 14); test_clear_clock_stopped(); test_done = 1; end
 
   initial begin
-    string names [12] = '{"context_pressure", "late_snapshot", "mwq_full", "reset_mid", "flush",
+    string names [15] = '{"context_pressure", "late_snapshot", "mwq_full", "reset_mid", "flush",
                           "flush_fill", "flush_grant", "flush_reads", "apb_reset", "log_fields",
-                          "flush_drain", "refetch_update"};
-    longint limits [12] = '{40000, 30000, 20000, 30000, 30000, 60000, 80000, 30000, 50000, 20000,
-                            40000, 250000};
+                          "flush_drain", "refetch_update", POWER_UP_RUN, "reset_clock_stopped",
+                          "clear_clock_stopped"};
+    longint limits [15] = '{40000, 30000, 20000, 30000, 30000, 60000, 80000, 30000, 50000, 20000,
+                            40000, 250000, 20000, 20000, 90000};
     int chosen;
     int seed;
     seed = 1;
@@ -2342,7 +2654,10 @@ module chambal_iecc_extra_tb;
       finish_run();
     end
     cycle_limit = limits[chosen];
-    start_run();
+
+    // the power-up run drives the resets and starts clk itself
+    if (test_name != POWER_UP_RUN)
+      start_run();
     selected = chosen;
     wait (test_done);
     end_run();
