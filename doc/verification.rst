@@ -390,41 +390,59 @@ write queue, a reset in mid-traffic and flushes under traffic) it holds one
 run for each repaired defect of release 1.1. Each of them fails on the RTL
 before its repair and passes on the repaired RTL.
 
-==================  ======================================================================
-Run                 What it checks
-==================  ======================================================================
-``flush_fill``      a full write to an uncached check line 148 to 292 cycles after a
-                    flush starts (one line, and a burst over two check lines): after the
-                    flush DRAM holds the right check bytes of every untouched line, and
-                    of every line after a second flush
-``flush_grant``     30 rounds of 40 partial writes to six check lines of one set, with
-                    reads returned in 1 to 3 cycles and ``sch_wd_ready`` high 30% of the
-                    time; each flush ends within 5,000 cycles
-``flush_reads``     a flush of 64 dirty check lines beside one-line reads in every cycle
-                    that AR allows; it ends within the microarchitecture's bound
-                    (256 + 11 cycles for each dirty line and one more, and a status read)
-``apb_reset``       FAULT_STATUS reads, W1C writes and IRQ_ENABLE writes overtaken by a
-                    core reset at many offsets; each ends OKAY with its value or effect,
-                    or with PSLVERR and no effect
-``log_fields``      LOG_DETAIL is zero for east link parity errors, and LOG_ADDR holds the
-                    AXI line for W parity errors and the burst's first line for a
-                    misplaced ``wlast``, with W before and after AW
-``flush_drain``     a flush of one dirty line with ``sch_wd_ready`` or ``sch_req_ready``
-                    held low for 1,000 cycles, then a core reset of 3, 11 or 30 cycles:
-                    FLUSH_BUSY stays 1 until the write-back is in DRAM, and every line of
-                    the check line reads back clean after the reset
-``refetch_update``  a fill with a bad parity bit on a read's check word and a full
-                    write of the next line of that check line, presented at each cycle
-                    from 45 before to 15 after the fill, at round trips of 60, 100, 150
-                    and 200 cycles: the written line reads back exact and unpoisoned
-==================  ======================================================================
+=======================  ======================================================================
+Run                      What it checks
+=======================  ======================================================================
+``flush_fill``           a full write to an uncached check line 148 to 292 cycles after a
+                         flush starts (one line, and a burst over two check lines): after the
+                         flush DRAM holds the right check bytes of every untouched line, and
+                         of every line after a second flush
+``flush_grant``          30 rounds of 40 partial writes to six check lines of one set, with
+                         reads returned in 1 to 3 cycles and ``sch_wd_ready`` high 30% of the
+                         time; each flush ends within 5,000 cycles
+``flush_reads``          a flush of 64 dirty check lines beside one-line reads in every cycle
+                         that AR allows; it ends within the microarchitecture's bound
+                         (256 + 11 cycles for each dirty line and one more, and a status read)
+``apb_reset``            FAULT_STATUS reads, W1C writes and IRQ_ENABLE writes overtaken by a
+                         core reset at many offsets; each ends OKAY with its value or effect,
+                         or with PSLVERR and no effect
+``log_fields``           LOG_DETAIL is zero for east link parity errors, and LOG_ADDR holds the
+                         AXI line for W parity errors and the burst's first line for a
+                         misplaced ``wlast``, with W before and after AW
+``flush_drain``          a flush of one dirty line with ``sch_wd_ready`` or ``sch_req_ready``
+                         held low for 1,000 cycles, then a core reset of 3, 11 or 30 cycles:
+                         FLUSH_BUSY stays 1 until the write-back is in DRAM, and every line of
+                         the check line reads back clean after the reset
+``refetch_update``       a fill with a bad parity bit on a read's check word and a full
+                         write of the next line of that check line, presented at each cycle
+                         from 45 before to 15 after the fill, at round trips of 60, 100, 150
+                         and 200 cycles: the written line reads back exact and unpoisoned
+``power_up_late_clock``  power-up with ``clk`` stopped until after the APB reset's release:
+                         reads of ID, FAULT_STATUS and LOG_INFO before ``clk`` starts end with
+                         PSLVERR within two wait states; after ``clk`` starts and ``rst_n``
+                         rises 3 to 8 cycles later, the fault outputs are 0 from the third
+                         edge and the log and FAULT_STATUS read 0, also after logged faults
+``reset_clock_stopped``  a core reset while ``clk`` is stopped after a flush: a read, a write
+                         and a read of IRQ_ENABLE end with PSLVERR within two wait states and
+                         have no effect, and the block works after the restart
+``clear_clock_stopped``  153 cases of an APB reset released while ``clk`` runs, ``clk``
+                         stopped 19 to 27 edges after the third ``apb_pclk`` edge that
+                         follows, an AXI parity error or a decode error taken up to 5 or 10
+                         edges before the stop, then a core reset and a second APB reset with
+                         ``clk`` stopped: no fault of before the resets is seen afterwards
+=======================  ======================================================================
 
 Their limits on what they see: ``flush_fill`` checks DRAM contents, not that
 the fill was requested; ``apb_reset`` accepts 0 or 0xA5 in IRQ_ENABLE after
 an OKAY write, because the reset clears a write that was applied just before
 it, so it cannot catch an OKAY write that was lost; ``refetch_update``
 accepts the read's failing word poisoned when the write came before the
-refetch was accepted, as the interface states for a dirty line.
+refetch was accepted, as the interface states for a dirty line. The power-up
+runs start from unknown register contents, in which the simulator keeps the
+acknowledge path unknown and so cannot show a clear that ends too early;
+``clear_clock_stopped`` therefore makes the stale state at the ports, and
+the RTL before the repair fails it in two of its 153 cases only, so a
+change of pipeline depth could move the window out of its sweep.
 
 ``make read-beside-partial`` (``tests/read_beside_partial_tb.sv``) drives
 the top level with a driver of its own and the scheduler model of the
