@@ -200,10 +200,13 @@ in the timing model's clock tree path. The crossings inside the block are:
 Crossing                            Scheme           Note
 ==================================  ===============  ==========================================
 ``rst_n``, ``apb_presetn``          reset            asserted asynchronously, released through
-                                                     the two-flop synchronizer of the own domain
+                                                     the two-flop synchronizer of the own domain;
+                                                     ``rst_n`` also clears the units' reset
+                                                     copies, which load the synchronizer's output
 APB request and core acknowledge    synchronizer     two flops each way, four-phase handshake
 APB reset's log clear request and   synchronizer     two flops each way; the acknowledge is
-its acknowledge                                      low while the core is in reset
+its acknowledge                                      taken only while the core is seen out of
+                                                     reset
 core reset state into ``apb_pclk``  synchronizer     two flops, no reset of its own; the state
                                                      falls with ``rst_n`` also while ``clk`` is
                                                      stopped

@@ -522,9 +522,9 @@ Resets
 
 Both resets assert asynchronously and are released through a two-flop reset
 synchronizer in their own domain. Each unit of the core takes the core reset
-from a register of its own behind the synchronizer, which the synchronizer
-clears asynchronously. Every unit is therefore in reset as soon as ``rst_n``
-falls, also while ``clk`` is stopped, and all units leave reset together, one
+from a register of its own behind the synchronizer, which ``rst_n`` clears
+asynchronously. Every unit is therefore in reset as soon as ``rst_n`` falls,
+also while ``clk`` is stopped, and all units leave reset together, one
 ``clk`` cycle after the synchronizer. Every other register is reset
 synchronously or not at all. The core reset is also synchronized into the APB
 domain, so an APB access that starts in a core reset ends with PSLVERR whether
@@ -543,11 +543,11 @@ stay asserted for at least three ``clk`` cycles after the clock starts. While
 ``clk`` after its first rising edge of ``apb_pclk``, so that an access that
 the reset abandons is also cleared on the core side.
 
-The core domain acknowledges the clear only at a ``clk`` edge out of the core
-reset. The clear is therefore held through a core reset, and it ends about
-three ``apb_pclk`` cycles after the units have left reset, or after the
-request where the core is not in reset. An error reported before the clear
-ends is not logged.
+The APB domain takes the core domain's acknowledge of the clear only while it
+sees the core out of reset. The clear is therefore held through a core
+reset, and it ends about three ``apb_pclk`` cycles after the units have left
+reset, or after the request where the core is not in reset. An error
+reported before the clear ends is not logged.
 
 ==================  ======================================  ======================================
 Item                ``rst_n`` low (core reset alone)        ``apb_presetn`` low (APB reset alone)

@@ -48,17 +48,15 @@ Clocks and resets
 -----------------
 
 * Everything but the APB half of ``u_safety`` runs on ``clk``. Both resets
-  pass through ``u_core_reset_sync`` and ``u_apb_reset_sync``, the only
-  flops that the raw resets reach. Every other register resets synchronously,
-  and wide data registers are not reset, except the reset copies below and
-  the safety unit's clear acknowledge, which the synchronized core reset
-  clears asynchronously.
+  pass through ``u_core_reset_sync`` and ``u_apb_reset_sync``. Every other
+  register resets synchronously, and wide data registers are not reset,
+  except the reset copies below, which ``rst_n`` clears asynchronously.
 * Each unit instance takes the core reset from a register of its own in the
-  top, ``core_reset_axi`` to ``core_reset_safety``. The synchronizer clears
-  them asynchronously and they load 1 at the next ``clk`` edge after its
-  release. The synchronizer then drives ten flops instead of every reset flop
-  of the core, which shortens the reset fan-out that the layout's repair has
-  to buffer. All units enter reset as soon as ``rst_n`` falls, also while
+  top, ``core_reset_axi`` to ``core_reset_safety``, which ``rst_n`` clears
+  asynchronously and which loads ``core_rst_n`` at each ``clk`` edge. The
+  synchronizer then drives ten flops instead of every reset flop of the
+  core, which shortens the reset fan-out that the layout's repair has to
+  buffer. All units enter reset as soon as ``rst_n`` falls, also while
   ``clk`` is stopped, and leave it one cycle after the synchronizer, in the
   same cycle. The two lockstep copies and the comparator have a register
   each, so they share no reset driver, and the APB half of ``u_safety`` sees

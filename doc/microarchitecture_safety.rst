@@ -57,11 +57,11 @@ PSLVERR in its first access cycle and never raises a request. The state it
 samples, ``core_reset_safety``, falls with ``rst_n`` also while ``clk`` is
 stopped, so this holds at power-up and in a clock stop. The APB side raises a
 request only once the core is out of reset, by when the core has lowered
-``core_ack``, so neither the acknowledge nor its synchronizer needs a reset. A request that
-is already raised is answered by the core side alone. An access that the core
-performed before its reset ends with its data or effect, and a request that
-the core sees while in reset is refused with PSLVERR and no effect. The core
-clock must therefore run while such a request waits.
+``core_ack``, so neither the acknowledge nor its synchronizer needs a reset. A
+request that is already raised is answered by the core side alone. An access
+that the core performed before its reset ends with its data or effect, and a
+request that the core sees while in reset is refused with PSLVERR and no
+effect. The core clock must therefore run while such a request waits.
 
 Resets
 ------
@@ -77,13 +77,12 @@ outputs.
 * ``clear_taken`` (the synchronizer's output) holds the log, FAULT_STATUS and
   the fault outputs cleared. It has no reset, and at power-up it follows the
   request from the second ``clk`` edge.
-* ``clear_ack`` returns the request to the APB side. It is ``clear_taken``
-  registered once more, and ``rst_n`` clears it asynchronously. It is thus
-  low at power-up and while ``clk`` is stopped in a core reset, and it rises
-  only at a ``clk`` edge out of reset. No power-up value can end the clear
-  before the core has run it.
-* The APB side drops ``clear_request`` when ``clear_ack`` has passed its
-  two-flop synchronizer.
+* ``clear_taken`` also returns to the APB side through a two-flop
+  synchronizer as the acknowledge. The APB side drops ``clear_request`` on
+  the acknowledge only while it sees the core out of reset. Until ``clk``
+  has run the core out of reset, ``clear_taken`` may hold its power-up value
+  (also while ``clk`` is stopped), so no such value can end the clear before
+  the core has run it.
 
 =============================  ===========================  ==============================
 Registers                      Cleared by                   Notes
@@ -92,7 +91,6 @@ APB state, PREADY, PSLVERR     APB reset                    holding registers ha
 ``table_hold``                 core reset
 request synchronizer, ack,     none                         ack falls with the request
 response, clear synchronizer
-clear acknowledge              core reset (asynchronous)
 CTRL, IRQ_ENABLE, INJECT,      core reset                   region parity bits reset to 1
 region table
 FAULT_STATUS, log              APB reset (in ``clk``)       kept through a core reset

@@ -124,11 +124,10 @@ module chambal_iecc #(
   );
 
   // Each unit takes the core reset from a register of its own, so that the synchronizer drives ten
-  // flops and not the whole core. The copies are cleared asynchronously by the synchronized reset,
-  // so they are low as soon as rst_n falls, also while clk is stopped, and released at the first clk
-  // edge after the synchronizer: every unit enters reset with rst_n and leaves it one cycle after the
-  // synchronizer, all in the same cycle. The two lockstep copies and the comparator have one each, so
-  // they share no driver.
+  // flops and not the whole core. The copies are cleared asynchronously by rst_n, so they are low
+  // as soon as it falls, also while clk is stopped, and they load the synchronizer's output: every
+  // unit leaves reset one cycle after the synchronizer, all in the same cycle. The two lockstep
+  // copies and the comparator have one each, so they share no driver.
   logic core_reset_axi;
   logic core_reset_sched;
   logic core_reset_write;
@@ -140,8 +139,8 @@ module chambal_iecc #(
   logic core_reset_compare;
   logic core_reset_safety;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       core_reset_axi <= 1'b0;
       core_reset_sched <= 1'b0;
       core_reset_write <= 1'b0;
@@ -153,16 +152,16 @@ module chambal_iecc #(
       core_reset_compare <= 1'b0;
       core_reset_safety <= 1'b0;
     end else begin
-      core_reset_axi <= 1'b1;
-      core_reset_sched <= 1'b1;
-      core_reset_write <= 1'b1;
-      core_reset_read <= 1'b1;
-      core_reset_cache <= 1'b1;
-      core_reset_tracker <= 1'b1;
-      core_reset_main <= 1'b1;
-      core_reset_check <= 1'b1;
-      core_reset_compare <= 1'b1;
-      core_reset_safety <= 1'b1;
+      core_reset_axi <= core_rst_n;
+      core_reset_sched <= core_rst_n;
+      core_reset_write <= core_rst_n;
+      core_reset_read <= core_rst_n;
+      core_reset_cache <= core_rst_n;
+      core_reset_tracker <= core_rst_n;
+      core_reset_main <= core_rst_n;
+      core_reset_check <= core_rst_n;
+      core_reset_compare <= core_rst_n;
+      core_reset_safety <= core_rst_n;
     end
   end
 

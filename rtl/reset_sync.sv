@@ -7,7 +7,6 @@ module reset_sync (
 
   logic meta;
 
-  // The raw reset reaches these two flops alone.
   always_ff @(posedge clk or negedge async_rst_n) begin
     if (!async_rst_n) begin
       meta <= 1'b0;

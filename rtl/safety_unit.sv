@@ -156,16 +156,16 @@ module safety_unit (
   // LOG CLEAR REQUEST
   // The APB reset's clear of the log and fault state is held as a request until the core clock
   // has taken it, because the core clock may not run while the APB reset is asserted (the PLL
-  // that makes it is started over APB).
+  // that makes it is started over APB). The acknowledge is taken only while the core is seen out
+  // of reset, because clear_taken may hold its power-up value until clk has run.
   logic clear_request;
   logic clear_taken;                      // request seen in clk
-  logic clear_ack;                        // clear_taken, given once the core is out of reset
-  logic clear_done;                       // clear_ack seen back in apb_pclk
+  logic clear_done;                       // clear_taken seen back in apb_pclk
 
   always_ff @(posedge apb_pclk) begin
     if (!apb_presetn_sync) begin
       clear_request <= 1'b1;
-    end else if (clear_done) begin
+    end else if (clear_done && core_ready) begin
       clear_request <= 1'b0;
     end
   end
@@ -176,7 +176,7 @@ module safety_unit (
   ) u_clear_ack_sync (
     .clk   (apb_pclk),
     .rst_n (apb_presetn_sync),
-    .d     (clear_ack),
+    .d     (clear_taken),
     .q     (clear_done)
   );
 
@@ -218,19 +218,6 @@ module safety_unit (
     .d     (clear_request),
     .q     (clear_taken)
   );
-
-  // The acknowledge is cleared asynchronously by the core reset, which is low at power-up and low as
-  // soon as rst_n falls, so it is never given by a power-up value or while clk is stopped. It rises
-  // only at a clk edge after the core has left reset, by when clear_taken has followed the request
-  // for at least three edges: the clear is held from the third clk edge until the APB side has seen
-  // the acknowledge and dropped the request.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      clear_ack <= 1'b0;
-    end else begin
-      clear_ack <= clear_taken;
-    end
-  end
 
   // ADDRESS DECODE
   logic       waiting;

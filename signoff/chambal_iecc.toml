@@ -60,11 +60,11 @@ reason = "the scan chains are stitched after the first global placement"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_presetn"]
-reason = "asynchronous resets, each released through the two-flop reset synchronizer of its own domain"
+reason = "asynchronous resets, each released through the two-flop reset synchronizer of its own domain; rst_n also clears the units' reset copies, which load the core synchronizer's output"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_safety.request", "u_safety.core_ack", "u_safety.clear_request", "u_safety.clear_ack", "core_reset_safety"]
+from = ["u_safety.request", "u_safety.core_ack", "u_safety.clear_request", "u_safety.u_clear_sync.q", "core_reset_safety"]
 reason = "the APB request and acknowledge of the four-phase handshake, the APB reset's log clear request and its acknowledge, and the core reset state seen in the APB domain pass two-flop synchronizers"
 
 [[crossing]]

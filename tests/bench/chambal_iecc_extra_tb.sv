@@ -2349,17 +2349,37 @@ module chambal_iecc_extra_tb;
   endtask
 
   // Checked at each falling edge of clk from the one after the third rising
-  // edge, and reported once.
-  task automatic expect_faults_low(string what, int cycles);
-    for (int i = 3; i < 3 + cycles; i++) begin
-      @(negedge clk);
+  // edge, and reported once. A process of its own watches, because a fork in
+  // these runs' long initial block does not build in the coverage and
+  // mutant compile.
+  string fault_watch_what;
+  int    fault_watch_skip = 0;      // rising edges before the first check
+  int    fault_watch_left = 0;      // falling edges still to check
+  int    fault_watch_edge = 0;
+
+  task automatic start_fault_watch(string what, int cycles);
+    fault_watch_what = what;
+    fault_watch_skip = 3;
+    fault_watch_edge = 3;
+    fault_watch_left = cycles;
+  endtask
+
+  always @(posedge clk)
+    if (fault_watch_skip > 0)
+      fault_watch_skip <= fault_watch_skip - 1;
+
+  always @(negedge clk) begin
+    if (fault_watch_skip == 0 && fault_watch_left > 0) begin
       if (fault_outputs() !== 5'h00) begin
         fail($sformatf("%s: fault outputs %b (irq, interface, correctable, uncorrectable, lockstep) after clk edge %0d",
-                       what, fault_outputs(), i));
-        break;
+                       fault_watch_what, fault_outputs(), fault_watch_edge));
+        fault_watch_left = 0;
+      end else begin
+        fault_watch_left = fault_watch_left - 1;
+        fault_watch_edge = fault_watch_edge + 1;
       end
     end
-  endtask
+  end
 
   task automatic release_core(string what, int low_cycles);
     repeat (low_cycles) @(posedge clk);
@@ -2392,22 +2412,16 @@ module chambal_iecc_extra_tb;
     access_in_reset(what, 0, REG_LOG_INFO);
 
     #(30ns);
+    start_fault_watch(what, low_cycles + FAULT_WATCH_CYCLES);
     clock_running = 1;
-    fork
-      begin
-        repeat (3) @(posedge clk);
-        expect_faults_low(what, low_cycles + FAULT_WATCH_CYCLES);
-      end
-      begin
-        release_core(what, low_cycles);
-        expect_known(REG_FAULT_STATUS, 0, what);
-        expect_known(REG_LOG_INFO, 0, what);
-        expect_known(REG_LOG_ADDR, 0, what);
-        expect_known(REG_LOG_DETAIL, 0, what);
-        expect_known(REG_IRQ_ENABLE, 0, what);
-        expect_known(REG_ID, 32'h1ECC_0100, what);
-      end
-    join
+    release_core(what, low_cycles);
+    expect_known(REG_FAULT_STATUS, 0, what);
+    expect_known(REG_LOG_INFO, 0, what);
+    expect_known(REG_LOG_ADDR, 0, what);
+    expect_known(REG_LOG_DETAIL, 0, what);
+    expect_known(REG_IRQ_ENABLE, 0, what);
+    expect_known(REG_ID, 32'h1ECC_0100, what);
+    wait (fault_watch_left == 0);
     watch_faults = 1;
   endtask
 
@@ -2572,18 +2586,12 @@ module chambal_iecc_extra_tb;
     repeat (30) @(posedge apb_pclk);
 
     // clk again, and nothing from before the resets
+    start_fault_watch(what, low_cycles + FAULT_WATCH_CYCLES);
     clock_running = 1;
-    fork
-      begin
-        repeat (3) @(posedge clk);
-        expect_faults_low(what, low_cycles + FAULT_WATCH_CYCLES);
-      end
-      begin
-        release_core(what, low_cycles);
-        expect_known(REG_FAULT_STATUS, 0, what);
-        expect_known(REG_LOG_INFO, 0, what);
-      end
-    join
+    release_core(what, low_cycles);
+    expect_known(REG_FAULT_STATUS, 0, what);
+    expect_known(REG_LOG_INFO, 0, what);
+    wait (fault_watch_left == 0);
 
     // a failed case must not leave its fault to the next
     if (fail_count > earlier) begin
