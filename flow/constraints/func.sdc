@@ -89,10 +89,12 @@ set_output_delay {*}$apb_edge -max 3000 [get_ports scan_out[15]]
 set_output_delay {*}$apb_edge -min 0 [get_ports scan_out[15]]
 
 # RESETS
-# Both resets are asserted asynchronously and reach only their own reset
-# synchronizer, so each gets a bound of one period of its domain.
+# Both resets are asserted asynchronously and reach their own reset
+# synchronizer, and rst_n also the units' reset copies, so each gets a bound
+# of one period of its domain.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 909
-# The reset synchronizer removes any hold hazard at assertion.
+# The reset synchronizer removes any hold hazard at assertion, and the copies
+# load core_rst_n, still low, in the cycle that rst_n releases them.
 set_false_path -hold -from [get_ports rst_n]
 # As for rst_n, in the APB domain.
 set_max_delay -ignore_clock_latency -from [get_ports apb_presetn] 10000

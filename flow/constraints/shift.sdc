@@ -54,7 +54,7 @@ set_output_delay {*}$apb_edge -min 0 $apb_out
 # RESETS
 # Both resets stay asynchronous in shift, bounded by the shift period.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 3000
-# The reset synchronizer removes any hold hazard at assertion.
+# As in func, for the synchronizer and the reset copies.
 set_false_path -hold -from [get_ports rst_n]
 # As for rst_n, in the APB domain.
 set_max_delay -ignore_clock_latency -from [get_ports apb_presetn] 3000
