@@ -1,9 +1,10 @@
 # laypnr's own commands and options, which the layout scripts reach only by
 # these procedures.
 
-# The tree builder spends skew on timing unless a bound is given.
-proc build_clock_tree {max_skew args} {
-    clock_tree_synthesis {*}$args -max_skew $max_skew
+# The tree builder spends skew on timing unless a bound is given. The leaves
+# aim at the libraries' slew times leaf_slew_scale.
+proc build_clock_tree {max_skew leaf_slew_scale args} {
+    clock_tree_synthesis {*}$args -max_skew $max_skew -load_ratio [format %.2f [expr {0.6 * $leaf_slew_scale}]]
 }
 
 # Each round extracts, repairs setup and hold at every loaded corner, routes
