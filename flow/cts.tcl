@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
-build_clock_tree $cts_max_skew -buf_list $tech_clock_buffers -root_buf $cts_root_buffer \
+build_clock_tree $cts_max_skew $cts_leaf_slew_scale -buf_list $tech_clock_buffers -root_buf $cts_root_buffer \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 
 # SRAMS ON THE REGISTER TREE
