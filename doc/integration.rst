@@ -9,16 +9,15 @@ chip team needs to place, connect, time, power, test and analyse the block.
 Port behaviour and registers are in *Chambal-IECC interface*, the plan in
 *Chambal-IECC specification*.
 
-The figures are those of release 1.1 and come from run 23, its release run:
-``make signoff`` on a clean checkout, which built the layout, the views and
-the whole sign-off run. Run 23 built the inputs of run 22, the closure run
-of release 1.1, and repeated every one of its stage figures, so figures
-measured on run 22 are marked with that run where they were not measured
-again. The ``make`` target named
-with each figure writes it again. Figures that rest on the SRAMs'
-typical-only views are estimates (see Estimates). Release 1.0 (run 20) had
-the same ports, function, pins by edge, clocks, test and safety behaviour on
-a larger outline.
+The figures are those of run 34, the layout of the RTL repaired after
+release 1.1: ``make signoff`` in the working build folder, which built the
+layout, the views and the whole sign-off run. Its sign-off verdict is
+SIGNOFF OPEN on three listed goals, so the block is not signed off (README,
+Status). Release 1.1's figures are those of run 23 in its run record. The
+``make`` target named with each figure writes it again. Figures that rest
+on the SRAMs' typical-only views are estimates (see Estimates). Release 1.0
+(run 20) had the same ports, function, pins by edge, clocks, test and safety
+behaviour on a larger outline.
 
 Views
 -----
@@ -72,10 +71,10 @@ group lies along its edge.
 ==============  =====  ======  =====  ============================  ==============================
 Group           Pins   Edge    Layer  Span along the edge (um)      Note
 ==============  =====  ======  =====  ============================  ==============================
-``axi_*``       763    west    M4     38.41 to 167.72               NoC AXI4 slave
-``sch_*``       671    east    M4     37.26 to 178.19               scheduler links
-``apb_*``       92     north   M5     279.66 to 288.88              between the north SRAMs
-``fault_*``     5      north   M5     280.52 to 282.06              among the APB pins
+``axi_*``       763    west    M4     56.27 to 168.78               NoC AXI4 slave
+``sch_*``       671    east    M4     39.47 to 178.09               scheduler links
+``apb_*``       92     north   M5     279.66 to 288.40              between the north SRAMs
+``fault_*``     5      north   M5     288.49 to 288.88              beside the APB pins
 ``clk``         1      south   M5     173.20                        in the middle of the south row
 ``rst_n``       1      south   M5     173.29                        as ``clk``
 ``scan_en``     1      south   M5     165.32                        as ``clk``
@@ -127,27 +126,30 @@ layout in parentheses.
 ================  ========================  ==============  ==============  ==============
 Interface         Figure                    SS              TT              FF
 ================  ========================  ==============  ==============  ==============
-west AXI          setup                     43.9 (+0.1)     4.9 (+0.0)      17.0 (+0.0)
-                  hold                      289.7 (-0.0)    222.5 (+0.0)    181.9 (-0.0)
-                  clock to output, max      791.2 (-1.5)    585.4 (-1.1)    465.4 (-1.1)
-                  clock to output, min      478.7 (-1.8)    350.3 (-1.4)    276.6 (-1.0)
-east scheduler    setup                     60.2 (+0.2)     38.0 (+0.1)     35.1 (+0.1)
-                  hold                      286.4 (+0.0)    220.7 (+0.0)    182.8 (+0.0)
-                  clock to output, max      837.3 (-1.8)    631.9 (-1.1)    515.5 (-1.1)
-                  clock to output, min      472.7 (-2.1)    344.9 (-1.8)    272.0 (-1.2)
-north APB         setup                     632.2 (+0.3)    411.5 (+0.2)    286.8 (+0.1)
-                  hold                      117.7 (-0.0)    99.6 (-0.0)     86.6 (+0.0)
-                  clock to output, max      620.1 (-0.9)    432.4 (-0.3)    323.3 (+0.2)
-                  clock to output, min      417.6 (-0.7)    301.3 (-0.4)    234.5 (-0.4)
-north fault       clock to output, max      718.2 (-0.6)    520.3 (+0.4)    406.1 (-0.2)
-                  clock to output, min      572.6 (-0.4)    419.1 (-0.4)    328.7 (-0.4)
-south test        setup                     -60.6 (+0.0)    -78.9 (+0.0)    -84.0 (+0.0)
-                  hold                      269.2 (-0.0)    212.5 (-0.0)    181.4 (+0.0)
-                  clock to output, max      823.3 (+0.7)    607.3 (+1.0)    502.8 (+0.5)
-                  clock to output, min      370.3 (-0.7)    283.7 (-0.5)    233.0 (-0.4)
+west AXI          setup                     -3.4 (+5.1)     -23.7 (+0.1)    -26.7 (+0.0)
+                  hold                      325.8 (-0.0)    234.4 (-0.0)    192.5 (-0.0)
+                  clock to output, max      778.1 (-0.7)    574.1 (+0.9)    456.1 (+0.4)
+                  clock to output, min      494.3 (-1.4)    359.1 (-1.1)    281.5 (-0.9)
+east scheduler    setup                     11.4 (+0.2)     -7.1 (+0.1)     -12.0 (+0.1)
+                  hold                      327.7 (+0.0)    250.5 (+0.0)    204.9 (+0.0)
+                  clock to output, max      811.2 (-1.2)    570.1 (-1.0)    432.4 (-0.8)
+                  clock to output, min      550.4 (-1.5)    392.6 (-1.0)    302.7 (-0.8)
+north APB         setup                     718.5 (+0.2)    473.1 (+0.2)    335.8 (+0.1)
+                  hold                      -110.9 (+0.0)   -63.5 (+0.0)    -35.2 (-0.0)
+                  clock to output, max      780.9 (-0.9)    552.4 (+0.9)    421.4 (-0.5)
+                  clock to output, min      476.8 (-0.7)    365.8 (-0.6)    298.4 (-0.5)
+north fault       clock to output, max      802.7 (-0.8)    581.6 (+0.3)    452.3 (-0.5)
+                  clock to output, min      657.6 (-0.8)    485.6 (-0.7)    385.7 (-0.6)
+south test        setup                     -100.4 (+0.0)   -96.0 (-0.0)    -88.0 (+0.0)
+                  hold                      324.3 (+0.0)    244.9 (-0.0)    199.6 (+0.0)
+                  clock to output, max      878.4 (+0.7)    672.3 (+1.0)    549.8 (+0.5)
+                  clock to output, min      472.3 (-0.7)    363.4 (-0.5)    298.3 (-0.4)
 ================  ========================  ==============  ==============  ==============
 
-Every port of every corner is within the 5 ps (run 23). Release 1.0's model
+Every port of every corner is within 5 ps except the setup of ``axi_rready``
+at SS, which the model states 5.1 ps above the layout (-15.3 against
+-20.4 ps), on the safe side (run 34; ``check-liberty`` fails on it).
+Release 1.0's model
 asked 7.6 ps less hold than its layout needed on ``apb_pwdata[25]`` at SS,
 because the model writer leaves out paths through the output-to-output arc
 of a full adder (``FAx1``) on that port's parity tree. From release 1.1 on,
@@ -162,17 +164,17 @@ clock pin (without derate):
 ============  ==================  ==================  ==================
 Clock         SS (ps)             TT (ps)             FF (ps)
 ============  ==================  ==================  ==================
-``clk``       333 to 414          250 to 314          203 to 257
-``apb_pclk``  189 to 199          146 to 152          120 to 126
+``clk``       359 to 438          265 to 327          212 to 269
+``apb_pclk``  186 to 192          147 to 152          124 to 128
 ============  ==================  ==================  ==================
 
 The figures are the rising edge's minimum and maximum clock tree paths at
-zero input slew in the views of run 23; at 20 ps of input slew each is 4 to
+zero input slew in the views of run 34; at 20 ps of input slew each is 4 to
 6 ps later.
 
 The port budgets count from the mean arrival at the block's registers, so
 the level above balances its registers at the block's ports to this delay.
-The AXI inputs, for example, must hold 290 ps after the edge at the block's
+The AXI inputs, for example, must hold 326 ps after the edge at the block's
 pin at SS, which a tree balanced so gives them.
 
 The models leave out the exceptions that name an end point. In the
@@ -316,9 +318,10 @@ Test
 ----
 
 Scan is a mux-scan of 16 chains, stitched by location after the first
-placement. Every flip-flop is on a chain except six: the four of
-the two reset synchronizers, which have an asynchronous reset and no scan
-twin, and the two first stages of crossings that capture the other clock. No
+placement. Every flip-flop is on a chain except 17: the four of the two
+reset synchronizers and the ten reset copies, which have an asynchronous
+clear and no scan twin, and the three first stages of crossings that
+capture the other clock. No
 chain mixes the two clocks or ends on a synchronizer's first stage. The clock
 gates take their test enable from ``scan_en``.
 
@@ -384,11 +387,11 @@ join or cross them on a final DEF.
 =========================  ========================================================
 Item                       Value
 =========================  ========================================================
-``u_check`` region         (51.68, 54.27) to (94.07, 178.74) um, 16,425 cells with
+``u_check`` region         (51.68, 54.27) to (94.23, 178.74) um, 17,012 cells with
                            ``u_compare``, density 0.52
-``u_main`` region          (106.11, 54.27) to (126.14, 178.74) um, 8,682 cells,
-                           density 0.46
-gap                        12.04 um (x = 94.07 to 106.11 um), free of logic cells;
+``u_main`` region          (106.27, 54.27) to (126.31, 178.74) um, 8,948 cells,
+                           density 0.47
+gap                        12.04 um (x = 94.23 to 106.27 um), free of logic cells;
                            the specification asks for 10 um
 =========================  ========================================================
 
@@ -396,11 +399,13 @@ gap                        12.04 um (x = 94.07 to 106.11 um), free of logic cell
 Kind        Nets joining     Nets across   Note
             both regions     the gap
 ==========  ===============  ============  ==================================================
-clock       0                43            no clock net reaches both copies; the copies
-                                           share the ``clk`` tree above their leaf nets
-reset       1                37            the core reset synchronizer's output tree
-scan        14               107           the scan enable tree and chain links
-data        2,154            3,869         the checker's delayed inputs and the compare
+clock       1                26            one leaf net (``clknet_leaf_0_clk``) reaches
+                                           both copies; above the leaves they share
+                                           the ``clk`` tree
+reset       0                3             each copy and the compare have a reset copy
+                                           of their own
+scan        16               120           the scan enable tree and chain links
+data        2,142            3,739         the checker's delayed inputs and the compare
 supply      VDD, VSS                       every row's M1 and M2 rails (247 of VDD and 246
                                            of VSS on each layer), 16 M6 and 32 M8 straps of
                                            VDD and 17 and 33 of VSS cross the gap, and M5,
@@ -408,9 +413,10 @@ supply      VDD, VSS                       every row's M1 and M2 rails (247 of V
 ==========  ===============  ============  ==================================================
 
 
-The figures are those of run 23 (``make lockstep-separation``). The copies
-share one clock tree above their leaf nets, one reset
-synchronizer, the scan enable tree and the supply grid. A fault in one of
+The figures are those of run 34 (``make lockstep-separation``). The copies
+share one clock tree above their leaf nets and one leaf net, the reset
+port and its synchronizer ahead of their own reset copies, the scan enable
+tree and the supply grid. A fault in one of
 these reaches both copies at once and may not be seen by the comparator, so
 the dependent-failure analysis covers them at the level above: the clock and
 the supplies by the SoC's monitors, the reset by its reset controller, and
