@@ -76,8 +76,9 @@ Liberty                     SS, FF and TT, each with the five groups (AO, INVBUF
 Macros                      Liberty (typical only) and LEF of the five SRAM masters
 Don't-use                   the platform's own list, every flip-flop without a scan twin, the
                             latches and negative-edge flops (``DFFL*``, ``DHL*``, ``DLL*``); the
-                            asynchronous-reset flop stays for the two reset synchronizers and the
-                            clock gates (``ICG*``) stay usable
+                            asynchronous-reset flop stays for the two reset synchronizers (and,
+                            from run 33 on, the units' reset copies), and the clock gates
+                            (``ICG*``) stay usable
 Layout don't-use            the same without the scan flops, which layout may resize
 Scan pairs                  each ``DFFHQNx*`` with its ``SDFHx*`` twin
 Clock-tree buffers          ``BUFx4``, ``BUFx8`` and ``BUFx12`` in LVT
@@ -215,8 +216,8 @@ scan chains and enable tree     16 chains, and a buffered enable tree with its t
 placement density 0.56          near the average density, so that no area packs its pins tighter
 route adjustments               a quarter of M2 and M3 and a fifth of M4 held back, less on M5 to
                                 M7, where the north macros' pins escape, and 150 congestion rounds
-clock tree                      30 ps skew bound, clusters of 24 within 40 um, SRAM clock pins fed
-                                from the register tree
+clock tree                      30 ps skew bound, clusters of 24 within 40 um, leaves aiming at 50 ps
+                                of slew (from run 34), SRAM clock pins fed from the register tree
 repair margins                  10 ps of setup kept for the routes, 5 ps of hold at FF
 stage margins                   as above
 ==============================  ======================================================================
