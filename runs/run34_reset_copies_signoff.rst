@@ -1,9 +1,13 @@
-Run 33: reset copies cleared by rst_n, to GDS and the whole sign-off
+Run 34: reset copies cleared by rst_n, to GDS and the whole sign-off
 =====================================================================
 
-Run 33 built commit 7ceb9cc from synthesis on, at ``FLOW_THREADS=6`` in the
-working build folder, with every stage margin in force. The RTL changes from
-run 31 are in the top's reset copies and in the safety unit's clear:
+Run 34 built commit 755fa1f (RTL of 7ceb9cc, clock tree settings of
+8c8db9c) from global placement on, at ``FLOW_THREADS=6`` in the working
+build folder, with every stage margin in force; synthesis and the
+floorplan are run 33's. ``make signoff SIGNOFF_JOBS=6`` then ran the whole
+sign-off command with ``--record`` and the project's own checks. The RTL
+changes from run 31 are in the top's reset copies and in the safety unit's
+clear:
 
 * The ten reset copies (``core_reset_axi`` to ``core_reset_safety``) had no
   reset and took ``core_rst_n`` only at ``clk`` edges. With ``clk`` stopped
@@ -19,6 +23,10 @@ run 31 are in the top's reset copies and in the safety unit's clear:
   ``clk`` ran. The APB side now takes that acknowledge only while it sees
   the core out of reset, which it cannot before ``clk`` has run the core out
   of reset.
+
+The one flow change from run 33 (``runs/run33_reset_copies_area.rst``) is
+that the clock tree's leaves aim at 50 ps of slew instead of the libraries'
+37.5 ps.
 
 Run 32 (``runs/run32_reset_copies_first.rst``) laid out a first form of
 this mend and was stopped in its sign-off run.
@@ -41,45 +49,43 @@ Stages
 =================  ========  ========  =======  ========================================
 Stage              WNS ps    TNS ps    hold ps  Note
 =================  ========  ========  =======  ========================================
-synthesis          -33.0     -10,220   -9.3     125,638 cells, 20 of them SRAMs;
-                                                38,321 flip-flops, 15 with an
-                                                asynchronous clear
-floorplan          -92.0     -19,281   +3.5     53.2% starting utilization
-global placement   -163.3    -11,179   -3.6
-placement          +36.9     0         +26.8
-clock tree         -87.4     -3,643    -28.4    meets -200
-repair             +29.5     0         -26.4
-global route       +2.0      0         +2.7     271 gcell edges over the held-back
+synthesis          -32.0     -6,566    +3.2     run 33's: 125,804 cells, 20 of them
+                                                SRAMs; 38,320 flip-flops
+floorplan          -138.2    -22,540   +15.6    run 33's
+global placement   -70.4     -2,398    -5.1     as run 33
+placement          +31.7     0         +25.0    as run 33
+clock tree         -83.6     -1,950    -35.5    meets -200; 3,639 buffers, 3,239 leaves,
+                                                skew 25.5 ps
+repair             +27.5     0         -33.2
+global route       +2.6      0         +6.1     242 gcell edges over the held-back
                                                 share
-detailed route     +11.2     0         +4.7     no router marker
-ECO                +11.1     0         +7.2     no router marker
-extraction         +11.1     0         +7.2
+detailed route     +25.6     0         +5.8     no router marker
+ECO                +25.6     0         +5.8     no router marker
+extraction         +25.6     0         +5.8
 =================  ========  ========  =======  ========================================
 
-Every stage met its margin. The scan stage swapped 38,303 flops; the 15
-flops with an asynchronous clear have no scan twin, and three first stages
-of crossings stay off the chains, so run 31's 38,313 scan flops lose the
-ten copies. The global route left 271 edges over the held-back share
-against run 31's 159, and the detailed route left no marker.
+Every stage met its margin. The scan stage swapped 38,303 flops; the 14
+flops with an asynchronous clear (the two synchronizers and the ten copies)
+have no scan twin, and three first stages of crossings stay off the chains,
+so run 31's 38,313 scan flops lose the ten copies.
 
 Cell area
 ---------
 
-Cell area by class after the ECO, from the same script on both layouts:
-
 =====================  ========  ========
-Class                  Run 31    Run 32
+Class                  Run 31    Run 34
 =====================  ========  ========
-logic and flip-flops   22,596.5  22,605.8
-inverters              1,470.7   1,494.0
-buffers                979.5     936.1
-clock tree buffers     588.8     418.5
-hold cells             250.2     305.4
-total                  25,885.7  25,759.8
+logic and flip-flops   22,596.5  22,711.6
+inverters              1,470.7   1,533.6
+buffers                979.5     949.8
+clock tree buffers     588.8     471.3
+hold cells             250.2     244.2
+total                  25,885.7  25,910.5
 =====================  ========  ========
 
-The goal of 25,900 um2 is met. The new placement took a clock tree of
-170 um2 less buffer area and 55 um2 more hold cells.
+The goal of 25,900 um2 is missed by 10.5 um2. Run 33's record gives the
+cause and the three attempts, and the goal is listed in
+``signoff/pending``.
 
 Cold streams
 ------------
@@ -102,7 +108,8 @@ reads and writes at every grant and in every cycle when its own side has
 nothing to grant, so it alternates in each idle cycle. Its phase when the
 stream starts thus follows the parity of the idle cycles since reset, and
 the units have left reset one cycle later since run 30. Three attempts at
-that cause were simulated on copies of the RTL, and none was kept:
+that cause were simulated on copies of run 32's RTL (8c22403), whose stream
+figures are those of 7ceb9cc, and none was kept:
 
 ====================================  ==============  ===============  ===============================
 Attempt                               Read, write     Cold partial     Result
@@ -128,12 +135,53 @@ with this cause.
 Sign-off
 --------
 
-SIGNOFF_RESULT
+``make signoff SIGNOFF_JOBS=6`` ran from 03:05 to 05:44 on a machine that
+also ran the CI job twice for 11 minutes each; the sign-off command took
+about 2 h 38 min and the own checks 4 minutes. Its last lines:
+
+.. code-block:: text
+
+   OPEN  goals        12 of 15 items passed, 0 s
+           fail cell_area_um2: 25911 (at most 25900) [open: ...]
+           fail bench_read_stream_gbytes_per_s: 27.477 (at least 27.478) [open: ...]
+           fail bench_write_stream_gbytes_per_s: 27.576 (at least 27.577) [open: ...]
+   SIGNOFF OPEN chambal_iecc (not signed off): 27 passed; open: goals;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed, ``crossings`` (5 of 5) and ``electrical`` among
+them, and ``goals`` failed only on its three listed items, so the verdict is
+open and not signed off. From the report: setup +31.0 ps (func SS), hold
++3.9 ps (FF, est.), power 168.6 mW on the workload (est.), static drop
+1.55% on VDD and 1.47% on VSS (est.), die 64,843 um2, coverage 99.8% of
+lines and 99.3% of branches, 28 of 30 and 16 of 20 mutants caught with the
+same six survivors (21, 28, 97, 98, 102 and 105), gate-level runs 24 of 24,
+equivalence proved, DRC clean with 215,140 markers of stock-block rules not
+judged, LVS and routing clean. ``runs/signoff.csv`` holds this run's
+record.
 
 Own checks
 ----------
 
-OWN_CHECKS_RESULT
+``make own-checks`` ran on the same layout. The floorplan check, the
+lockstep check, the SLVT share, the scan shift of all 16 chains, the
+four-state run, ``correlation-wns`` (global route 2.6 ps against 25.6 ps
+extracted, 22.9 ps apart, limit 27), the port-register clocks, utilization,
+``check-lef``, ``lockstep-separation`` (gap 12.04 um) and the read of the
+final netlist passed. Two failed, and both are listed in
+``signoff/pending``:
+
+* ``correlation-rc``: 57.5% of 28,457 nets within 10%, as before.
+* ``check-liberty``: at SS the model asks 5.1 ps more setup of
+  ``axi_rready`` than the flat layout (-15.3 against -20.4 ps), over the
+  5 ps tolerance and on the safe side. Every other port at SS and every port
+  at TT and FF are within 5 ps (largest 1.5 ps). The worst flat path runs
+  through the input buffer, a hold cell and the AXI read buffer's enable
+  fan-out (an INVx5 driving 35 fF at 80 ps of slew) to
+  ``u_axi.axi_rdata[16]``. The cause in the model writer was not looked into.
+
+``lockstep-separation`` also shows one clock leaf net, ``clknet_leaf_0_clk``,
+that reaches registers of both copies (none on runs 31 and 33); the check
+does not fail on it, and the integration notes count it as shared.
 
 Estimates
 ---------

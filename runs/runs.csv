@@ -30,3 +30,6 @@ run,record,stage reached,WNS ps,TNS ps,hold ps,overflow edges,DRC markers,cell a
 29,run29_repairs.rst,GDS and the whole sign-off run,16.7,0.0,7.8,252,0,26413,124731,38304,"commit dbb218b, queue entries written on arrival (clock tree meets its margin); repair stage missed (-61.3 ps, core reset fan-out into the check cache) and the stages ran with STAGE_MARGINS=report; ECO takes delay cells off input ports; SIGNOFF FAIL: electrical (two W buffer clock-gate SE pins 0.3239 and 0.3205 ns over 0.32), goals open (cell area 26,413); sign-off slack +24.0 ps setup, +7.5 ps hold (est.); own checks all pass but correlation-rc"
 30,run30_cache_mends.rst,GDS and the whole sign-off run,36.4,0.0,7.6,166,0,25921,125812,38320,"commit 0234599, check-cache mends of the flush's end and the refetch, a core reset copy per unit, enable tree built again after the clock tree, hold repaired only at global route, clock tree margin -200 ps; every stage met its margin; SIGNOFF FAIL with 27 passed: goals on cell area 25,921 (listed) and the cold streams 27.477/27.576 (one cycle of reset release, listed after the run); sign-off slack +45.8 ps setup, +4.7 ps hold (est.); own checks all pass but correlation-rc"
 31,run31_repairs_signoff.rst,GDS and the whole sign-off run,32.3,0.0,5.2,159,0,25886,125812,38320,"commit 6ad9fb1, run 30's RTL and placement with the scan enable's branches and repeaters on BUFx4 after the clock tree; every stage met its margin; SIGNOFF OPEN with 27 passed: goals open only on the cold streams 27.477/27.576 (the scheduler interface's pacing tick meets the stream one cycle later since the units leave reset one cycle later, listed); cell area 25,886 meets 25,900; sign-off slack +39.3 ps setup, +4.2 ps hold (est.); own checks all pass but correlation-rc (57.9%)"
+32,run32_reset_copies_first.rst,GDS and views; sign-off stopped after 8 checks,11.1,0.0,7.2,271,0,25760,125638,38321,"commit 8c22403, reset copies cleared by core_rst_n and a clear acknowledge cleared by the safety unit's copy; every stage met its margin; stopped because the compiled extra bench of coverage and mutants did not build, and random-start power-ups hung in simulation (copies cleared by a reset that starts low)"
+33,run33_reset_copies_area.rst,GDS and views,5.8,0.0,6.4,253,0,25915,125804,38320,"commits 7ceb9cc and a49c0b5, reset copies cleared by rst_n, clear acknowledge taken with the core out of reset; every stage met its margin; cell area 25,915 over the 25,900 goal, three attempts (ECO area recovery 25,914.8, repair-stage recovery no change, clock-tree leaves at 50 ps of slew 25,910.5 and +25.6 ps, kept)"
+34,run34_reset_copies_signoff.rst,GDS and the whole sign-off run,25.6,0.0,5.8,242,0,25911,125804,38320,"commit 755fa1f, reset copies cleared by rst_n and the clear taken with the core out of reset, clock-tree leaves at 50 ps of slew; every stage met its margin; SIGNOFF OPEN with 27 passed: goals open on the cold streams 27.477/27.576 and cell area 25,910.5, each listed after three attempts; sign-off slack +31.0 ps setup, +3.9 ps hold (est.); own checks all pass but correlation-rc (57.5%) and check-liberty (5.1 ps at SS on axi_rready)"

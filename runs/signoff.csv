@@ -7,16 +7,16 @@ chambal_iecc,bench_read_latency_cycles,6
 chambal_iecc,bench_read_stream_gbytes_per_s,27.477
 chambal_iecc,bench_write_gbytes_per_s,35.204
 chambal_iecc,bench_write_stream_gbytes_per_s,27.576
-chambal_iecc,cell_area_um2,25885.7
+chambal_iecc,cell_area_um2,25910.5
 chambal_iecc,core_area_um2,62532.7
 chambal_iecc,die_area_um2,64842.9
-chambal_iecc,excepted_endpoints,5300
+chambal_iecc,excepted_endpoints,5340
 chambal_iecc,exceptions,20
-chambal_iecc,hold_slack_ns,0.004201
+chambal_iecc,hold_slack_ns,0.003855
 chambal_iecc,max_delays_ns,13.909
 chambal_iecc,period_ns,0.909
-chambal_iecc,power_mw,170.432
-chambal_iecc,setup_slack_ns,0.039344
-chambal_iecc,synth_cells,125792
+chambal_iecc,power_mw,168.585
+chambal_iecc,setup_slack_ns,0.031046
+chambal_iecc,synth_cells,125784
 chambal_iecc,timed_endpoints,158214
-chambal_iecc,wire_length_um,1.91256e+06
+chambal_iecc,wire_length_um,1.95955e+06
