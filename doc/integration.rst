@@ -13,7 +13,9 @@ The figures are those of run 34, the layout of the RTL repaired after
 release 1.1: ``make signoff`` in the working build folder, which built the
 layout, the views and the whole sign-off run. Its sign-off verdict is
 SIGNOFF OPEN on three listed goals, so the block is not signed off (README,
-Status). Release 1.1's figures are those of run 23 in its run record. The
+Status). Where a figure names run 23, the release run of release 1.1, it
+was not written again for run 34 (the power table and the scan chain
+lengths). The
 ``make`` target named with each figure writes it again. Figures that rest
 on the SRAMs' typical-only views are estimates (see Estimates). Release 1.0
 (run 20) had the same ports, function, pins by edge, clocks, test and safety
@@ -219,7 +221,7 @@ direction; response data and error                   after the synchronized requ
 
 The paths between the two clocks are bounded by one core period (0.909 ns)
 as a datapath-only maximum delay, and each reset input by one period of its
-own domain. Every crossing passed the sign-off crossing check of run 23.
+own domain. Every crossing passed the sign-off crossing check of run 34.
 
 What each reset alone does:
 
