@@ -361,9 +361,13 @@ write   write-back, then MWQ head or ELB head (bank port free for        4 cycle
 One request is granted in a cycle, into the request skid, and only on the side
 that holds the turn. The turn is a register (``write_turn``). It passes to the
 other side at every grant, and in any cycle in which its own side has nothing
-that could be granted, so either kind can be granted in any cycle. While a
-side waits it keeps the turn, even through cycles in which the skid is full,
-and it loses it only by a grant. The request that a waiting side would grant
+that could be granted, so either kind can be granted in any cycle. Out of
+reset the turn is on the write side. While nothing waits it passes in every
+cycle, so the side that holds it when traffic starts follows the parity of
+the cycles since the units left reset, and a stream that starts a fixed
+time after reset meets it in a fixed phase. While a side waits it keeps the
+turn, even through cycles in which the skid is full, and it loses it only by
+a grant. The request that a waiting side would grant
 first is therefore granted at the second request that the skid takes at the
 latest, after at most one request of the other side. The longest wait in the
 table holds for that request with ``sch_req_ready`` high at least every second

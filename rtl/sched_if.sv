@@ -858,10 +858,10 @@ module sched_if #(
 
   // Reads and writes take turns from a register, which keeps the grants off the other side's logic.
   // The turn passes at every grant, and also in a cycle when its own side has nothing to grant, so
-  // a side that waits gets the next grant but one.
+  // a side that waits gets the next grant but one. Out of reset the turn is on the write side.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_turn <= 1'b0;
+      write_turn <= 1'b1;
     end else if (write_turn) begin
       write_turn <= write_waiting && !write_slot_taken;
     end else begin
