@@ -31,7 +31,8 @@ scan_stitch $scan_chains
 
 # TIMING-DRIVEN PLACEMENT
 estimate_parasitics -placement
-global_placement -timing_driven -routability_driven -incremental -density $place_density -random_seed $place_seed
+global_placement -timing_driven -routability_driven -incremental -density $place_density -random_seed $place_seed \
+    -keep_resize_below_overflow $place_keep_resize
 
 # DESIGN RULES
 # The wide fan-outs are built again by location, and the scan enable gets its
