@@ -160,3 +160,22 @@ run 30, with the reset copies                -158.5      +32.2       +32.7
 The clock tree margin is now -200 ps. The hold stage is gone: hold is
 repaired at global route and in the ECO, each to 5 ps over the 8 ps
 uncertainty. The other margins are unchanged.
+
+Global placement margin without the placer's own repairs
+--------------------------------------------------------
+
+From commit 3b9d423 on, the timing-driven placement pass keeps none of the
+sizes and buffers of its own repair passes, which had added 976 um2 on the
+netlist of 4ff563e. This stage's timing then has only the design-rule
+buffers, and placement repair gains far more after it:
+
+===========================================  ===========  =========  =========
+Netlist and flow                             Global       Placement  Gain
+                                             placement
+===========================================  ===========  =========  =========
+4ff563e, placer's repairs kept (trial)       -121.0       +27.8      149
+4ff563e, placer's repairs dropped (run 35)   -490.8       +26.1      517
+===========================================  ===========  =========  =========
+
+The global placement margin is now -600 ps: the placement margin of -45 ps
+less the 517 ps gained, rounded down. The other margins are unchanged.
