@@ -33,3 +33,4 @@ run,record,stage reached,WNS ps,TNS ps,hold ps,overflow edges,DRC markers,cell a
 32,run32_reset_copies_first.rst,GDS and views; sign-off stopped after 8 checks,11.1,0.0,7.2,271,0,25760,125638,38321,"commit 8c22403, reset copies cleared by core_rst_n and a clear acknowledge cleared by the safety unit's copy; every stage met its margin; stopped because the compiled extra bench of coverage and mutants did not build, and random-start power-ups hung in simulation (copies cleared by a reset that starts low)"
 33,run33_reset_copies_area.rst,GDS and views,5.8,0.0,6.4,253,0,25915,125804,38320,"commits 7ceb9cc and a49c0b5, reset copies cleared by rst_n, clear acknowledge taken with the core out of reset; every stage met its margin; cell area 25,915 over the 25,900 goal, three attempts (ECO area recovery 25,914.8, repair-stage recovery no change, clock-tree leaves at 50 ps of slew 25,910.5 and +25.6 ps, kept)"
 34,run34_reset_copies_signoff.rst,GDS and the whole sign-off run,25.6,0.0,5.8,242,0,25911,125804,38320,"commit 755fa1f, reset copies cleared by rst_n and the clear taken with the core out of reset, clock-tree leaves at 50 ps of slew; every stage met its margin; SIGNOFF OPEN with 27 passed: goals open on the cold streams 27.477/27.576 and cell area 25,910.5, each listed after three attempts; sign-off slack +31.0 ps setup, +3.9 ps hold (est.); own checks all pass but correlation-rc (57.5%) and check-liberty (5.1 ps at SS on axi_rready)"
+35,run35_turn_and_placement_signoff.rst,GDS and the whole sign-off run,8.8,0.0,7.3,427,0,25685,125574,38320,"commit a43eeab, the arbiter's turn out of reset on the write side and timing-driven placement keeping none of its own repairs; every stage met its margin; SIGNOFF PASS with 28 passed, every goal met (cell area 25,685.5, cold streams 27.478/27.577); sign-off slack +27.2 ps setup, +6.5 ps hold (est.); own checks all pass but correlation-rc (56.4%), check-liberty (up to 6.1 ps at SS on three handshake inputs) and lockstep-separation (one u_check inverter on a scan link into u_main)"
