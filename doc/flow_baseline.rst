@@ -158,7 +158,7 @@ Stage            Setup (ps)          Hold (ps)       Derivation in ``runs/margin
 ===============  ==================  ==============  ======================================
 synthesis        -70                 -60             -100, judged on the layout estimate
 floorplan        -150                -60             -120
-global place     -450                -60             -450
+global place     -600                -60             -450
 place            -45                 -60             -45
 clock tree       -200                -100            -100
 repair           0                   -100            -40
@@ -286,3 +286,14 @@ Changes after release 1.1
   elsewhere. Hold is now repaired only at global route, after its setup
   repair, and in the ECO, with 5 ps of margin on top of the 8 ps
   uncertainty.
+* **Timing-driven placement keeps none of its own repairs.** The
+  timing-driven pass of global placement sizes and buffers the netlist in
+  repair passes of its own while the cells are still spread out (at 30% and
+  18% of density overflow), and by default it keeps what they did. On this
+  block that was 976 um2, about 5% of the movable cells, which the later
+  repairs did not take back. The pass now only weights the nets
+  (``-keep_resize_below_overflow 0``, setting ``place_keep_resize``), and
+  placement repair sizes and buffers on the legal places. The routed cells
+  came out 272 um2 smaller from the same floorplan, with every later margin
+  met, and the global placement stage's setup margin moved from -450 to
+  -600 ps, since its timing now has only the design-rule buffers (run 35).

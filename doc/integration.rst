@@ -9,13 +9,14 @@ chip team needs to place, connect, time, power, test and analyse the block.
 Port behaviour and registers are in *Chambal-IECC interface*, the plan in
 *Chambal-IECC specification*.
 
-The figures are those of run 34, the layout of the RTL repaired after
+The figures are those of run 35, the layout of the RTL repaired after
 release 1.1: ``make signoff`` in the working build folder, which built the
-layout, the views and the whole sign-off run. Its sign-off verdict is
-SIGNOFF OPEN on three listed goals, so the block is not signed off (README,
-Status). Where a figure names run 23, the release run of release 1.1, it
-was not written again for run 34 (the power table and the scan chain
-lengths). The
+layout, the views and the whole sign-off run. The sign-off command gave
+SIGNOFF PASS, but three own checks failed on the run (``correlation-rc``,
+``check-liberty`` and the separation of the lockstep copies, below), so the
+block is not signed off (README, Status). Where a figure names run 23, the
+release run of release 1.1, it was not written again for run 35 (the power
+table and the scan chain lengths). The
 ``make`` target named with each figure writes it again. Figures that rest
 on the SRAMs' typical-only views are estimates (see Estimates). Release 1.0
 (run 20) had the same ports, function, pins by edge, clocks, test and safety
@@ -128,29 +129,32 @@ layout in parentheses.
 ================  ========================  ==============  ==============  ==============
 Interface         Figure                    SS              TT              FF
 ================  ========================  ==============  ==============  ==============
-west AXI          setup                     -3.4 (+5.1)     -23.7 (+0.1)    -26.7 (+0.0)
-                  hold                      325.8 (-0.0)    234.4 (-0.0)    192.5 (-0.0)
-                  clock to output, max      778.1 (-0.7)    574.1 (+0.9)    456.1 (+0.4)
-                  clock to output, min      494.3 (-1.4)    359.1 (-1.1)    281.5 (-0.9)
-east scheduler    setup                     11.4 (+0.2)     -7.1 (+0.1)     -12.0 (+0.1)
-                  hold                      327.7 (+0.0)    250.5 (+0.0)    204.9 (+0.0)
-                  clock to output, max      811.2 (-1.2)    570.1 (-1.0)    432.4 (-0.8)
-                  clock to output, min      550.4 (-1.5)    392.6 (-1.0)    302.7 (-0.8)
-north APB         setup                     718.5 (+0.2)    473.1 (+0.2)    335.8 (+0.1)
-                  hold                      -110.9 (+0.0)   -63.5 (+0.0)    -35.2 (-0.0)
-                  clock to output, max      780.9 (-0.9)    552.4 (+0.9)    421.4 (-0.5)
-                  clock to output, min      476.8 (-0.7)    365.8 (-0.6)    298.4 (-0.5)
-north fault       clock to output, max      802.7 (-0.8)    581.6 (+0.3)    452.3 (-0.5)
-                  clock to output, min      657.6 (-0.8)    485.6 (-0.7)    385.7 (-0.6)
-south test        setup                     -100.4 (+0.0)   -96.0 (-0.0)    -88.0 (+0.0)
-                  hold                      324.3 (+0.0)    244.9 (-0.0)    199.6 (+0.0)
-                  clock to output, max      878.4 (+0.7)    672.3 (+1.0)    549.8 (+0.5)
-                  clock to output, min      472.3 (-0.7)    363.4 (-0.5)    298.3 (-0.4)
+west AXI          setup                     55.3 (+6.1)     23.9 (+3.2)     14.6 (+2.4)
+                  hold                      266.5 (-0.0)    205.3 (-0.0)    174.9 (+0.0)
+                  clock to output, max      628.0 (+0.5)    446.8 (+0.4)    342.9 (-0.3)
+                  clock to output, min      458.1 (-1.6)    332.4 (-1.2)    260.2 (-1.0)
+east scheduler    setup                     90.7 (+5.2)     53.6 (+3.2)     38.4 (+2.1)
+                  hold                      275.2 (-0.0)    205.0 (-0.0)    170.6 (-0.0)
+                  clock to output, max      765.4 (-1.1)    531.1 (+0.9)    404.4 (-0.9)
+                  clock to output, min      448.6 (-1.6)    328.9 (-1.1)    260.5 (-1.0)
+north APB         setup                     811.5 (+0.0)    528.3 (+0.0)    379.3 (+0.0)
+                  hold                      -107.6 (+0.0)   -63.6 (-0.0)    -38.1 (+0.0)
+                  clock to output, max      920.3 (+0.4)    626.1 (+0.7)    457.2 (-0.5)
+                  clock to output, min      485.8 (-0.4)    353.2 (-0.6)    276.8 (-0.7)
+north fault       clock to output, max      719.2 (-0.6)    537.4 (+0.4)    436.4 (-0.3)
+                  clock to output, min      584.1 (-0.4)    442.7 (-0.3)    360.1 (-0.2)
+south test        setup                     -69.7 (-0.0)    -75.6 (-0.0)    -71.0 (+0.0)
+                  hold                      271.6 (+0.0)    210.1 (+0.0)    178.3 (+0.0)
+                  clock to output, max      831.9 (+0.6)    646.2 (+0.9)    532.2 (+0.4)
+                  clock to output, min      535.9 (-0.7)    399.8 (-0.4)    321.7 (-0.4)
 ================  ========================  ==============  ==============  ==============
 
-Every port of every corner is within 5 ps except the setup of ``axi_rready``
-at SS, which the model states 5.1 ps above the layout (-15.3 against
--20.4 ps), on the safe side (run 34; ``check-liberty`` fails on it).
+Every port of every corner is within 5 ps except the setup of three inputs
+at SS, which the model states above the layout, on the safe side:
+``axi_arvalid`` 53.2 against 47.0 ps, ``axi_wvalid`` 37.8 against 32.4 ps
+and ``sch_rd_valid`` 49.6 against 44.4 ps (run 35; ``check-liberty`` fails
+on them). Each enables a wide register, and its worst path ends in hold
+cells.
 Release 1.0's model
 asked 7.6 ps less hold than its layout needed on ``apb_pwdata[25]`` at SS,
 because the model writer leaves out paths through the output-to-output arc
@@ -166,17 +170,17 @@ clock pin (without derate):
 ============  ==================  ==================  ==================
 Clock         SS (ps)             TT (ps)             FF (ps)
 ============  ==================  ==================  ==================
-``clk``       359 to 438          265 to 327          212 to 269
-``apb_pclk``  186 to 192          147 to 152          124 to 128
+``clk``       320 to 399          243 to 305          199 to 253
+``apb_pclk``  187 to 193          147 to 151          123 to 127
 ============  ==================  ==================  ==================
 
 The figures are the rising edge's minimum and maximum clock tree paths at
-zero input slew in the views of run 34; at 20 ps of input slew each is 4 to
+zero input slew in the views of run 35; at 20 ps of input slew each is 4 to
 6 ps later.
 
 The port budgets count from the mean arrival at the block's registers, so
 the level above balances its registers at the block's ports to this delay.
-The AXI inputs, for example, must hold 326 ps after the edge at the block's
+The AXI inputs, for example, must hold 267 ps after the edge at the block's
 pin at SS, which a tree balanced so gives them.
 
 The models leave out the exceptions that name an end point. In the
@@ -221,7 +225,7 @@ direction; response data and error                   after the synchronized requ
 
 The paths between the two clocks are bounded by one core period (0.909 ns)
 as a datapath-only maximum delay, and each reset input by one period of its
-own domain. Every crossing passed the sign-off crossing check of run 34.
+own domain. Every crossing passed the sign-off crossing check of run 35.
 
 What each reset alone does:
 
@@ -389,10 +393,10 @@ join or cross them on a final DEF.
 =========================  ========================================================
 Item                       Value
 =========================  ========================================================
-``u_check`` region         (51.68, 54.27) to (94.23, 178.74) um, 17,012 cells with
+``u_check`` region         (51.68, 54.27) to (94.23, 178.74) um, 16,582 cells with
                            ``u_compare``, density 0.52
-``u_main`` region          (106.27, 54.27) to (126.31, 178.74) um, 8,948 cells,
-                           density 0.47
+``u_main`` region          (106.27, 54.27) to (126.31, 178.74) um, 8,789 cells,
+                           density 0.46
 gap                        12.04 um (x = 94.23 to 106.27 um), free of logic cells;
                            the specification asks for 10 um
 =========================  ========================================================
@@ -401,13 +405,14 @@ gap                        12.04 um (x = 94.23 to 106.27 um), free of logic cell
 Kind        Nets joining     Nets across   Note
             both regions     the gap
 ==========  ===============  ============  ==================================================
-clock       1                26            one leaf net (``clknet_leaf_0_clk``) reaches
+clock       1                63            one leaf net (``clknet_leaf_0_clk``) reaches
                                            both copies; above the leaves they share
                                            the ``clk`` tree
 reset       0                3             each copy and the compare have a reset copy
                                            of their own
-scan        16               120           the scan enable tree and chain links
-data        2,142            3,739         the checker's delayed inputs and the compare
+scan        31               155           the scan enable tree and chain links; one
+                                           link passes a ``u_check`` inverter (below)
+data        2,197            3,674         the checker's delayed inputs and the compare
 supply      VDD, VSS                       every row's M1 and M2 rails (247 of VDD and 246
                                            of VSS on each layer), 16 M6 and 32 M8 straps of
                                            VDD and 17 and 33 of VSS cross the gap, and M5,
@@ -415,10 +420,17 @@ supply      VDD, VSS                       every row's M1 and M2 rails (247 of V
 ==========  ===============  ============  ==================================================
 
 
-The figures are those of run 34 (``make lockstep-separation``). The copies
+The figures are those of run 35 (``make lockstep-separation``). The copies
 share one clock tree above their leaf nets and one leaf net, the reset
 port and its synchronizer ahead of their own reset copies, the scan enable
-tree and the supply grid. A fault in one of
+tree and the supply grid. On run 35 they also share one cell: the scan
+chain's link into ``u_main.u_translator.out_check_line[5]`` is taken from
+``u_check._07398_``, the inverter on the output of
+``u_check.u_translator.stage_match[2]``, through an inverter that the repair
+stage after the clock tree added. The separation check fails on it. A fault
+in that cell reaches ``u_main`` only through a scan input, which the
+functional mode ignores (``scan_en`` low), so in that mode it affects one
+copy; in shift it breaks the chain through both. A fault in one of
 these reaches both copies at once and may not be seen by the comparator, so
 the dependent-failure analysis covers them at the level above: the clock and
 the supplies by the SoC's monitors, the reset by its reset controller, and
