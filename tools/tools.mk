@@ -14,6 +14,8 @@ OPENROAD := openroad -no_init -exit
 RTL_PATHS := tclsh tools/rtl_paths.tcl
 # every bench run in the simulator: tools/bench_sim.sh OUT_DIR
 BENCH_SIM := bash tools/bench_sim.sh
+# one extra bench run in the simulator on a patched copy of the RTL: tools/bench_case.sh OUT_DIR PATCH RUN
+BENCH_CASE := bash tools/bench_case.sh
 
 # fails when one of the tools above is missing
 TOOL_CHECK := for tool in gatesyn laypnr poppy eqcheck; do \
