@@ -40,7 +40,7 @@ signoff-early: $(PLACE)
 ci: tool-check
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) --keep-going --output-sync=target ci-checks
 
-ci-checks: signoff-ci ci-flow equivalence signoff-early check-floorplan
+ci-checks: signoff-ci ci-flow equivalence signoff-early check-floorplan bench-cases
 
 tool-check:
 	@$(TOOL_CHECK)
@@ -56,6 +56,20 @@ xcheck:
 xcheck-case:
 	@$(EXPECT_FAILURE); expect_failure xcheck_valid_reset.patch '^XCHECK sch_req_valid unknown' \
 	    bash tools/xcheck.sh build/xcheck_case tests/cases/xcheck_valid_reset.patch
+
+# PLANTED RTL FAULTS
+# Each fault is planted in a copy of the RTL, and the extra bench run that
+# must catch it has to fail with its message.
+.PHONY: bench-cases
+bench-cases:
+	@$(EXPECT_FAILURE); status=0; \
+	expect_failure decode_log_line_lost.patch '^BENCH FAIL: .* of no region: LOG_ADDR 0x[0-9a-f]*, expected' \
+	    $(BENCH_CASE) build/bench_cases/decode_log_line_lost tests/cases/decode_log_line_lost.patch log_fields \
+	    || status=1; \
+	expect_failure fill_first_beat_one.patch '^BENCH FAIL: .*: fill of line .* has sch_req_first 1, expected 0' \
+	    $(BENCH_CASE) build/bench_cases/fill_first_beat_one tests/cases/fill_first_beat_one.patch request_first \
+	    || status=1; \
+	exit $$status
 
 # SCAN SHIFT
 # Every chain of the netlist after global placement is traced and then

@@ -301,7 +301,11 @@ at a rising edge of ``clk``. Once ``sch_req_valid`` is high, it and the
 request's fields stay until the handshake. Requests are data reads and writes of the AXI
 traffic, reads of old lines for partial writes, check-line fills and
 check-line write-backs, all of one line. The tag and ordering ID are opaque to
-the scheduler. The block relies on these integration rules for the scheduler:
+the scheduler. A data read asks for beat 1 first (``sch_req_first`` high)
+only for the first line of a burst that starts at the upper beat. Every other
+data read, every fill and old-line read and every write has
+``sch_req_first`` low. The block relies on these integration rules for the
+scheduler:
 
 * requests to one line address are carried out in request order,
 * reads with one ordering ID return their data in request order,

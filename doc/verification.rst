@@ -390,6 +390,13 @@ write queue, a reset in mid-traffic and flushes under traffic) it holds one
 run for each repaired defect of release 1.1. Each of them fails on the RTL
 before its repair and passes on the repaired RTL.
 
+Its request monitor checks ``sch_req_first`` of every request in every run
+against the interface document. A data read must ask for beat 1 first
+exactly when it is the first line of a burst that starts at the upper beat,
+and every fill, old-line read and write must ask for beat 0. The data reads
+of one line are matched in AR order with the lines that the AXI master
+expects to reach DRAM, and a data read with no such line fails.
+
 =======================  ======================================================================
 Run                      What it checks
 =======================  ======================================================================
@@ -408,7 +415,10 @@ Run                      What it checks
                          or with PSLVERR and no effect
 ``log_fields``           LOG_DETAIL is zero for east link parity errors, and LOG_ADDR holds the
                          AXI line for W parity errors and the burst's first line for a
-                         misplaced ``wlast``, with W before and after AW
+                         misplaced ``wlast``, with W before and after AW, and the AXI line
+                         that failed for decode errors (a read and a write of no region, the
+                         second line of a burst past 7/8 of a 4 KB region, and a one-beat
+                         read of the upper half of that region's last line)
 ``flush_drain``          a flush of one dirty line with ``sch_wd_ready`` or ``sch_req_ready``
                          held low for 1,000 cycles, then a core reset of 3, 11 or 30 cycles:
                          FLUSH_BUSY stays 1 until the write-back is in DRAM, and every line of
@@ -430,6 +440,11 @@ Run                      What it checks
                          follows, an AXI parity error or a decode error taken up to 5 or 10
                          edges before the stop, then a core reset and a second APB reset with
                          ``clk`` stopped: no fault of before the resets is seen afterwards
+``request_first``        cold check lines and every request kind: at least 8 fills, old-line
+                         reads, writes, data reads of beat 0 first and data reads of beat 1
+                         first (one-beat, three-beat and four-beat bursts from both beats, in
+                         a protected and an unprotected region) must pass the request
+                         monitor's ``sch_req_first`` check
 =======================  ======================================================================
 
 Their limits on what they see: ``flush_fill`` checks DRAM contents, not that
@@ -650,7 +665,9 @@ decoder with one bit of its index inverted (``fault_lockstep`` never rises
 for bit 19).
 
 The two checks outside the bench each have a planted fault in
-``tests/cases/``:
+``tests/cases/``, and so do two extra bench runs. ``make bench-cases``
+patches a copy of the RTL, runs the extra bench run in the simulator and
+fails unless that run fails with its message. It runs in CI.
 
 ======================  ==========================================  ==========================
 Target                  Fault                                       Seen
@@ -660,7 +677,17 @@ Target                  Fault                                       Seen
 ``make scan-sim-case``  the scan enable of the first flop of chain  chain 3 shows no delayed
                         3 is tied low (an edit of a copy of the     copy of its input
                         netlist)
+``make bench-cases``    the translator's event register never       ``log_fields``: LOG_ADDR
+                        loads the AXI line                          of every decode error
+``make bench-cases``    a check-line fill asks for beat 1 first     ``request_first``, and 12
+                                                                    other extra runs: the
+                                                                    fill's ``sch_req_first``
 ======================  ==========================================  ==========================
+
+The locked testbench does not compare LOG_ADDR of decode errors, and its
+scheduler model uses ``sch_req_first`` only to order the returned beats.
+The block takes a fill's beats in either order, so the fill's request field
+is the only output that shows the second fault.
 
 Mutant check
 ------------
@@ -766,6 +793,8 @@ Not checked
 * TABLE_PENDING is checked only to be clear after the table writes, and
   the hold of AXI addresses while a table write waits is not observed.
 * Region-table parity errors, because no input reaches the stored table.
+  Their type and LOG_ADDR are therefore unchecked, while the decode errors
+  that share the translator's event register are checked in ``log_fields``.
 * A flip of the main copy's check path by two bits, and continuous
   injection on the main copy.
 * The latency of ``fault_*`` outputs against their status bits, which are

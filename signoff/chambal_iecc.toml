@@ -79,7 +79,7 @@ files = ["tb/iecc_ref_pkg.sv", "tb/iecc_sched_model.sv", "tests/bench/chambal_ie
 plusargs = ["+test=context_pressure", "+test=late_snapshot", "+test=mwq_full", "+test=reset_mid", "+test=flush",
             "+test=flush_fill", "+test=flush_grant", "+test=flush_reads", "+test=apb_reset", "+test=log_fields",
             "+test=flush_drain", "+test=refetch_update", "+test=power_up_late_clock",
-            "+test=reset_clock_stopped", "+test=clear_clock_stopped"]
+            "+test=reset_clock_stopped", "+test=clear_clock_stopped", "+test=request_first"]
 
 # RELEASE 1.1 TARGETS
 # Less cell area than release 1.0 (28,174 um2 on run 20) by 8%, with no bench

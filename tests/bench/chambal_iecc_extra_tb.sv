@@ -167,6 +167,7 @@ module chambal_iecc_extra_tb;
   logic         s_req_write;
   logic [29:0]  s_req_addr;
   logic [7:0]   s_req_tag;
+  logic         s_req_first;
   logic         s_wd_valid;
   logic         s_rd_ready;
 
@@ -192,6 +193,7 @@ module chambal_iecc_extra_tb;
     s_req_write <= sch_req_write;
     s_req_addr  <= sch_req_addr;
     s_req_tag   <= sch_req_tag;
+    s_req_first <= sch_req_first;
     s_wd_valid  <= sch_wd_valid;
     s_rd_ready  <= sch_rd_ready;
     now_cycle   <= now_cycle + 1;
@@ -270,6 +272,7 @@ module chambal_iecc_extra_tb;
   localparam bit [35:0] R1_AXI = 36'h0_8000_0000;    // protected, 2 MB, DRAM above 4 GB
   localparam bit [35:0] R2_AXI = 36'h0_4000_0000;    // unprotected, 64 KB
   localparam bit [35:0] UNMAPPED = 36'h0_6000_0000;
+  localparam bit [35:0] SMALL_AXI = 36'h0_7000_0000;  // protected, 4 KB, for the log fields
 
   localparam bit [11:0] REG_ID           = 12'h000;
   localparam bit [11:0] REG_CTRL         = 12'h004;
@@ -387,6 +390,7 @@ module chambal_iecc_extra_tb;
   int          r_fifo [256][$];
   read_state_t read_state [int];
   map_t        read_maps [int];       // key read * 16 + line index
+  bit          read_first [bit [29:0]][$];   // sch_req_first of each data read, in AR order
   longint      open_reads [int];
 
   longint r_beats = 0;
@@ -548,8 +552,11 @@ module chambal_iecc_extra_tb;
     cmd = read_cmds[number];
     state = '0;
     state.ar_cycle = now_cycle;
-    for (int i = 0; i <= (int'(cmd.addr[5]) + int'(cmd.len)) / 2; i++)
+    for (int i = 0; i <= (int'(cmd.addr[5]) + int'(cmd.len)) / 2; i++) begin
       read_maps[number * 16 + i] = translate({cmd.addr[35:6], 6'b0} + 36'(64 * i));
+      if (read_maps[number * 16 + i].kind != MAP_DECODE)
+        read_first[read_maps[number * 16 + i].data_line].push_back(i == 0 && cmd.addr[5]);
+    end
     read_state[number] = state;
     r_fifo[cmd.id].push_back(number);
     open_reads[number] = now_cycle;
@@ -787,6 +794,33 @@ module chambal_iecc_extra_tb;
 
   // EAST REQUEST MONITOR
 
+  // A data read asks for beat 1 first only on the first line of a burst that
+  // starts at the upper beat. Fills, old-line reads and writes ask for beat 0.
+  longint first_checked [string];     // requests checked, by kind
+
+  function automatic void check_first();
+    string kind;
+    bit expected;
+    kind = s_req_write ? "write" : (s_req_tag[7:6] == 2'b01 ? "old-line read" : "fill");
+    if (!s_req_write && s_req_tag[7:6] == 2'b00) begin
+      if (!read_first.exists(s_req_addr)) begin
+        fail($sformatf("data read of line 0x%0h with no AXI read of it waiting", s_req_addr));
+        return;
+      end
+      kind = "data read";
+      expected = read_first[s_req_addr].pop_front();
+      if (read_first[s_req_addr].size() == 0)
+        read_first.delete(s_req_addr);
+    end else
+      expected = 0;
+    if (expected)
+      kind = "data read of beat 1 first";
+    first_checked[kind] = first_checked.exists(kind) ? first_checked[kind] + 1 : 1;
+    if (s_req_first !== expected)
+      fail($sformatf("%s of line 0x%0h with tag 0x%02h has sch_req_first %0b, expected %0b",
+                     kind, s_req_addr, s_req_tag, s_req_first, expected));
+  endfunction
+
   // An old-line read (tag 01) of a line that was already read for its pending
   // write, with no write of the line in between, is a replay.
   bit        old_read_open [bit [29:0]];
@@ -799,9 +833,11 @@ module chambal_iecc_extra_tb;
     if (!rst_n || !s_rst_n) begin
       old_read_open.delete();
       old_read_tag.delete();
+      read_first.delete();
     end else if (s_req_valid === 1'b1 && sch_req_ready) begin
       east_requests++;
       last_east_cycle = now_cycle;
+      check_first();
       if (!s_req_write && s_req_tag[7:6] == 2'b01) begin
         if (old_read_open.exists(s_req_addr)) begin
           replays++;
@@ -1962,6 +1998,60 @@ module chambal_iecc_extra_tb;
     wait_idle();
   endtask
 
+  // A one-beat write to an address of no region, driven with the master
+  // stopped, because the reference keeps no write that reaches no region. Its
+  // response must be SLVERR.
+  task automatic unmapped_write(string what, bit [35:0] addr);
+    bit [255:0] data;
+    bit aw_open;
+    bit w_open;
+    int waited;
+    data = rand256();
+    master_enabled = 0;
+    @(posedge clk);
+    axi_awvalid <= 1;
+    axi_awid <= 8'h06;
+    axi_awaddr <= addr;
+    axi_awlen <= 8'd0;
+    axi_awsize <= 3'd5;
+    axi_awburst <= 2'd1;
+    axi_awpar <= ~^{8'h06, addr, 8'd0, 3'd5, 2'd1};
+    axi_wvalid <= 1;
+    axi_wdata <= data;
+    axi_wstrb <= '1;
+    axi_wlast <= 1;
+    axi_wdatapar <= byte_parity(data);
+    axi_wctlpar <= ~^{32'hFFFF_FFFF, 1'b1};
+    axi_bready <= 1;
+    aw_open = 1;
+    w_open = 1;
+    waited = 0;
+    while ((aw_open || w_open) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+      if (aw_open && s_awready === 1'b1) begin
+        aw_open = 0;
+        axi_awvalid <= 0;
+      end
+      if (w_open && s_wready === 1'b1) begin
+        w_open = 0;
+        axi_wvalid <= 0;
+      end
+    end
+    while (s_bvalid !== 1'b1 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 200)
+      fail($sformatf("%s: no handshake within %0d cycles (AW open %0b, W open %0b, B %0b)",
+                     what, waited, aw_open, w_open, s_bvalid));
+    else if (s_bid !== 8'h06 || s_bresp !== 2'd2 || s_bpar !== ~^{s_bid, s_bresp})
+      fail($sformatf("%s: write response ID %0h resp %0d parity %0b, expected ID 6 with SLVERR",
+                     what, s_bid, s_bresp, s_bpar));
+    tick(4);
+    master_enabled = 1;
+  endtask
+
   task automatic test_log_fields();
     bit [35:0] base;
     bit [35:0] target;
@@ -2027,6 +2117,54 @@ module chambal_iecc_extra_tb;
     allowed_status = 8'h80;
     faulty_write("wlast on beat 2 of four", axi_line + 30'd12, 4, 0, -1, 2);
     expect_log_fields("wlast on beat 2 of four, W after AW", 1, 8, {2'b0, axi_line + 30'd12});
+
+    // decode errors: the AXI line that failed, also when it is not the burst's first
+    allowed_status = ST_DECODE;
+    read_line(UNMAPPED + 36'h1C0);
+    expect_log_fields("read of a line of no region", 4, 4, {2'b0, UNMAPPED[35:6] + 30'h7});
+    allowed_status = ST_DECODE;
+    unmapped_write("write to a line of no region", UNMAPPED + 36'h2060);
+    expect_log_fields("write to a line of no region", 4, 4, {2'b0, UNMAPPED[35:6] + 30'h81});
+    program_region(3, SMALL_AXI, 12, 36'h0_0800_0000, 1);
+    preload_area(SMALL_AXI + 36'hDC0, 64);
+    allowed_status = ST_DECODE;
+    void'(queue_read(make_cmd(SMALL_AXI + 36'hDC0, 4)));
+    expect_log_fields("second line of a read past 7/8 of a 4 KB region", 4, 4,
+                      {2'b0, SMALL_AXI[35:6] + 30'h38});
+    allowed_status = ST_DECODE;
+    void'(queue_read(make_cmd(SMALL_AXI + 36'hFE0, 1)));
+    expect_log_fields("upper beat of the last line of a 4 KB region", 4, 4,
+                      {2'b0, SMALL_AXI[35:6] + 30'h3F});
+  endtask
+
+  // REQUEST FIELDS
+
+  // Cold check lines, so that every request kind reaches the east link: fills,
+  // data reads that start at the lower or the upper beat and cross a line,
+  // old-line reads of partial writes and full writes. The request monitor
+  // checks sch_req_first of each.
+  task automatic test_request_first();
+    bit [35:0] base;
+    string kinds [5] = '{"fill", "data read", "data read of beat 1 first", "old-line read", "write"};
+    base = R0_AXI + 36'h8_0000;
+    preload_area(base, 8192);
+    preload_area(R2_AXI, 1024);
+    for (int k = 0; k < 16; k++) begin
+      void'(queue_read(make_cmd(base + 36'(512 * k + 32), 1)));
+      void'(queue_read(make_cmd(base + 36'(512 * k + 96), 3)));
+      void'(queue_read(make_cmd(base + 36'(512 * k + 192), 4)));
+      partial_write(base + 36'(512 * k + 320), 2);
+      write_line(base + 36'(512 * k + 384));
+      if (k < 8)
+        void'(queue_read(make_cmd(R2_AXI + 36'(128 * k + 32), 2)));
+    end
+    wait_idle();
+    foreach (kinds[i])
+      if (!first_checked.exists(kinds[i]) || first_checked[kinds[i]] < 8)
+        fail($sformatf("only %0d requests of kind %s were checked", first_checked.exists(kinds[i])
+                       ? first_checked[kinds[i]] : 0, kinds[i]));
+    foreach (first_checked[kind])
+      $display("sch_req_first checked on %0d requests: %s", first_checked[kind], kind);
   endtask
 
   // ONE PROTECTED REGION OF 1 MB
@@ -2637,14 +2775,15 @@ module chambal_iecc_extra_tb;
   initial begin wait (selected == 12); test_power_up_late_clock(); test_done = 1; end
   initial begin wait (selected == 13); test_reset_clock_stopped(); test_done = 1; end
   initial begin wait (selected == 14); test_clear_clock_stopped(); test_done = 1; end
+  initial begin wait (selected == 15); test_request_first();   test_done = 1; end
 
   initial begin
-    string names [15] = '{"context_pressure", "late_snapshot", "mwq_full", "reset_mid", "flush",
+    string names [16] = '{"context_pressure", "late_snapshot", "mwq_full", "reset_mid", "flush",
                           "flush_fill", "flush_grant", "flush_reads", "apb_reset", "log_fields",
                           "flush_drain", "refetch_update", POWER_UP_RUN, "reset_clock_stopped",
-                          "clear_clock_stopped"};
-    longint limits [15] = '{40000, 30000, 20000, 30000, 30000, 60000, 80000, 30000, 50000, 20000,
-                            40000, 250000, 20000, 20000, 90000};
+                          "clear_clock_stopped", "request_first"};
+    longint limits [16] = '{40000, 30000, 20000, 30000, 30000, 60000, 80000, 30000, 50000, 20000,
+                            40000, 250000, 20000, 20000, 90000, 20000};
     int chosen;
     int seed;
     seed = 1;
